@@ -1,0 +1,210 @@
+Unit interfaces
+===============
+
+The top's units meet at four interfaces: the descriptor and configuration
+handed from the decoder to the sequencer, the pass handshake between the
+band writer and the sequencer, the bank write queues, and the span issue.
+All of them are in the ``core_clk`` domain. Every core unit is reset by
+``stream_rst_n``, which is low while either domain is in reset (see the
+specification, section Resets). The tiles take the same reset.
+
+Descriptor and configuration
+----------------------------
+
+``packet_decoder`` holds one screen-tile descriptor at a time and offers
+it to ``span_sequencer``, which takes it when the screen tile starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - function
+   * - ``desc_valid``
+     - 1
+     - a descriptor is waiting
+   * - ``desc_ready``
+     - 1
+     - the sequencer takes it in this cycle
+   * - ``desc_tx``, ``desc_ty``
+     - 7, 7
+     - screen tile position
+   * - ``desc_layers``
+     - 3
+     - layer count, 1 to 4
+   * - ``desc_frame_start``
+     - 1
+     - a frame-start header came before this descriptor
+   * - ``desc_frame_end``
+     - 1
+     - last screen tile of the frame
+   * - ``desc_layer``
+     - 6 x 2
+     - layer index per slot entry (``3*pass + slot``)
+   * - ``desc_vy``, ``desc_vn``
+     - 6 x 13, 6 x 7
+     - band rectangle rows per entry
+   * - ``desc_vk``, ``desc_vm``
+     - 6 x 10, 6 x 3
+     - band rectangle segments per entry
+   * - ``layer_hom``
+     - 4 x 9 x 32
+     - homography coefficients per layer
+   * - ``layer_z0``, ``layer_zx``, ``layer_zy``
+     - 4 x 32, 4 x 16, 4 x 16
+     - depth plane per layer
+   * - ``layer_opacity``, ``layer_test``
+     - 4 x 8, 4
+     - opacity and depth test per layer
+   * - ``layer_width``, ``layer_height``
+     - 4 x 13, 4 x 13
+     - source size per layer
+
+The ``layer_*`` outputs are the decoder's configuration registers. While a
+descriptor waits, the decoder holds any later layer header, so the
+sequencer copies the configuration that belongs to the screen tile when it
+takes the descriptor.
+
+Pass handshake
+--------------
+
+Passes are numbered in the order in which screen tiles and their passes
+arrive, from 0 after a reset, and pass ``k`` uses buffer half ``k mod 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - function
+   * - ``pass_written``
+     - ``band_writer``
+     - one-cycle pulse: every beat of the next pass, in order, is in the banks
+   * - ``pass_issued``
+     - ``span_sequencer``
+     - one-cycle pulse: the last issue of a pass has been made
+
+The sequencer starts pass ``k`` only after the ``k+1``-th ``pass_written``
+pulse. The band writer starts writing pass ``k`` only after the
+``(k-1)``-th ``pass_issued`` pulse (for pass 0 and 1, at once), and holds
+it until the bank reads of that issue are done, two cycles later. A pass
+of a single empty update (no beats) is written at once.
+
+Bank write queues
+-----------------
+
+Bank ``b`` is ``8*slot + 4*parity + column``. The band writer keeps a
+two-entry queue per bank and shows its head to ``bank_reader``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - function
+   * - ``bank_write_valid``
+     - 8N
+     - the queue of bank ``b`` holds a word
+   * - ``bank_write_address``
+     - 8N x 8
+     - its address, ``{half, (Y >> 1) mod 32, segment mod 4}``
+   * - ``bank_write_data``
+     - 8N x 128
+     - its four texels, texel 0 in bits 31:0
+   * - ``bank_write_take``
+     - 8N
+     - the bank is written in this cycle; the queue drops its head
+
+``bank_write_take`` is ``bank_write_valid`` and not a read of that bank
+in the same cycle.
+
+Span issue
+----------
+
+``span_sequencer`` drives one issue per cycle from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - function
+   * - ``issue_valid``
+     - 1
+     - an issue
+   * - ``issue_lane_en``
+     - 8
+     - lanes served
+   * - ``issue_pass_start``
+     - 1
+     - first issue of a pass; the kept bank words are cleared
+   * - ``issue_first_pass``
+     - 1
+     - first pass of the screen tile (clear value, no store read)
+   * - ``issue_last_pass``
+     - 1
+     - last pass of the screen tile (results are final)
+   * - ``issue_tile_end``
+     - 1
+     - last issue of the screen tile's last pass
+   * - ``issue_frame_start``, ``issue_frame_end``
+     - 1, 1
+     - the screen tile's frame marks
+   * - ``issue_address``
+     - 7
+     - composite store address, ``4*row + span``
+   * - ``issue_half``
+     - 1
+     - buffer half of the pass
+   * - ``issue_slot_en``
+     - N
+     - the slot holds a layer
+   * - ``issue_row_ok``
+     - N x 2
+     - window row 0 and row 1 lie inside the layer and the band, and the row's anchors are valid
+   * - ``issue_row``
+     - N x 16
+     - window row ``Y0``, signed
+   * - ``issue_base``
+     - N x 16
+     - window column ``A``, signed
+   * - ``issue_column_low``, ``issue_column_high``
+     - N x 16, N x 16
+     - texels at columns from ``low`` to ``high - 1`` are kept, others cleared
+   * - ``issue_x0``, ``issue_dx``, ``issue_y0``, ``issue_dy``
+     - N x 24, N x 22, N x 24, N x 22
+     - lane 0 coordinates and steps
+   * - ``issue_z0``, ``issue_dz``
+     - N x 34, N x 16
+     - lane 0 depth plane value and step
+   * - ``issue_alpha``, ``issue_test``
+     - N x 8, N
+     - opacity and depth test
+
+The issue's reads of the banks and of the composite store are made by
+``bank_reader`` and ``composite_store`` in the cycle after the issue, and
+the window, the span fields and the partial composite reach every tile's
+``feed_*`` in the same cycle.
+
+Drain state
+-----------
+
+``collector`` reports the drain to the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - function
+   * - ``drain_tiles``
+     - 2
+     - count of completed drains, wrapping
+   * - ``drain_next``
+     - 8
+     - addresses of the current drain already read, 0 to 128
+
+The sequencer counts the screen tiles whose last pass it has issued. With
+one drain owed, a first-pass issue at address ``a`` waits until
+``drain_next > a``, and an issue of any later pass waits until no drain is
+owed.

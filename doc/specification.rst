@@ -1,0 +1,305 @@
+Reprojection compositor
+=======================
+
+The compositor sits between the memory fabric and the display engine of
+the headset SoC. It takes source texel rows and configuration from the
+fabric, warps up to four layers of each 32x32 screen tile through each
+layer's homography, composites them in depth order with premultiplied
+over, and streams eight RGB10 pixels per cycle to the display engine.
+
+It is built on ASAP7 as two levels. ``compositor_tile`` is a hardened
+partition that filters and blends one lane of eight pixels; it is placed
+eight times (``u_tile_0`` to ``u_tile_7``). ``compositor`` is the top. It
+holds the stream input, the feeders that compute coordinates and read the
+layer buffers, the collector, and all 32 SRAMs.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - scope
+   * - ``core_clk``
+     - 0.943 ns (1.06 GHz)
+     - the whole core and every tile
+   * - ``fabric_clk``
+     - 1.111 ns (900 MHz)
+     - input pins, input port and the write side of the input FIFO
+
+The clocks are asynchronous. In the ``func`` mode ``scan_en`` is 0. In the
+``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous reset. Each raw reset enters a two-stage
+synchronizer in its own domain. Clock gates are the ICG cell behind the
+``clock_gate`` wrapper, with its test enable on ``scan_en``.
+
+``LAYERS_PER_PASS`` (``N``) sets the slots per pass: the tile's filters
+and blend steps and the number of layer-buffer slots of eight banks each.
+It is 2 or 3, and the top has ``8*N`` bank macros. A screen tile has at
+most four layers, so it takes one or two passes.
+
+Data flow
+---------
+
+In data-flow order, the top's units are:
+
+``input_port``
+   Pin registers on ``in_valid`` and ``in_data``, a two-entry skid buffer,
+   and ``in_ready`` from a register. ``in_ready`` falls while the FIFO has
+   room for at least the beats that may already be in flight.
+
+``input_fifo``
+   A 64-entry, 512-bit two-clock FIFO on eight ``fakeregfile_64x64``
+   macros (bits ``64m+63:64m`` in macro ``m``), written on ``fabric_clk``
+   and read on ``core_clk``. Pointers cross in Gray code through
+   two-stage synchronizers. The reset handshake between the domains is
+   here.
+
+``packet_decoder``
+   Classifies beats by the header marker, discards beats after a reset
+   until a frame-start header, holds the four layers' configuration, and
+   passes screen-tile descriptors and their texel beats on. The
+   configuration has a shadow copy that layer headers write and an
+   active copy per screen tile; see the interface specification for when
+   a layer header waits.
+
+``band_writer``
+   Splits each texel beat into four bank words and queues each at its
+   bank. It assigns each pass a buffer half, counts the pass's beats, and
+   tells the sequencer when a pass is complete.
+
+``warp_unit``
+   Computes each layer's anchors for every row of a screen tile through
+   one shared, pipelined reciprocal, and the row's steps ``dx`` and
+   ``dy``. It runs ahead of the span issue.
+
+``span_sequencer``
+   Issues one span (eight pixels of one row of the screen tile) per cycle,
+   with the lane enables, each slot's window base column and row, and the
+   composite store address. A span whose footprints do not fit one window
+   is issued again for the lanes left (span masking).
+
+``bank_reader``
+   Reads the layer buffers, keeps each row's last words, rotates the
+   words into an aligned window of 12 texels per row, and clears texels
+   outside the layer and the band rectangle.
+
+``window_trunk``
+   Registers the aligned windows and the span broadcast and carries them
+   down the tile column, with copies of the launch registers for the
+   upper and lower four tiles.
+
+``composite_store``
+   Eight ``fakeregfile_128x64`` macros, one per lane, each holding the
+   partial composite of 1,024 pixels (one screen tile) as 128 entries of
+   56 bits.
+
+``collector``
+   Writes the tiles' results into the store by issue order, drains final
+   pixels into ``out_data``, and holds the output register and its
+   two-entry skid buffer.
+
+Layer buffer
+------------
+
+The layer buffer has ``N`` slots. A slot has eight ``fakeram_256x128``
+banks: two row parities by four word columns, four texels a word. The
+mapping is the rectangle-only scheme of *Scalability Study of Polymorphic
+Register Files* (section II, Table I): with ``p = 2`` and ``q = 4``, the
+texel word ``b = X >> 2`` of row ``Y`` is in bank ``(Y mod 2, b mod 4)``.
+The address follows equation 1 of the same section with a band of 64 rows
+and 16 words (four 16-texel segments), circular in both directions::
+
+   address = { half, (Y >> 1) mod 32, (b >> 2) mod 4 }
+
+so each half of a bank is 128 words. Any window of two rows and four
+consecutive words therefore touches eight different banks, and a span
+reads its 2 x 12 aligned texels in one cycle.
+
+Each pass owns one half of every bank. Halves are assigned in turn from
+a pass counter that the reset clears: the first pass after reset uses half
+0, the next half 1, and so on. The band writer writes a pass's beats into
+its half only after the last span of the previous pass on that half has
+issued, so a pass never sees writes for a later pass. While one pass is
+read, the beats of the next pass fill the other half.
+
+Each beat is four bank words for one parity of one slot. The words queue
+at their banks (two entries each), and a queue writes in any cycle in
+which the span issue does not read that bank. A beat leaves the decoder
+when all four of its queues have room.
+
+Reads keep the last word of every bank in a register, tagged with its row
+and word, and read a bank only when the span needs another word. At unit
+step a span moves eight texels, so it reads two of the four word columns
+and leaves the other two free for writes. The kept words are cleared at
+the start of every pass.
+
+The window base
+---------------
+
+Lane ``i`` of a span needs texels ``X0(i)`` and ``X0(i) + 1`` of rows
+``Y0(i)`` and ``Y0(i) + 1``. The issue sends each slot an aligned row of
+12 texels starting at column ``A``, and lane ``i`` takes texels ``i`` to
+``i + 4`` of it. Lane ``i`` is served when ``X0(i) - A - i`` is 0 to 3
+and ``Y0(i)`` is the window's row.
+
+For the lanes ``U`` not served yet, with ``j`` the lowest and ``k`` the
+highest, each enabled slot whose row is valid takes::
+
+   A  = max(X0(j) - j - 3, min(X0(j) - j, X0(k) - k))
+   Y0 = Y0(j)
+
+Lane ``j`` is always served, so a span takes at most eight issues. An
+issue serves every lane of ``U`` that fits every enabled slot with a valid
+row. For ``U`` the whole span this is ``A = min(X0(0), X0(7) - 7)``, which
+serves all eight lanes in one issue at source steps from 4/7 to 10/7 of a
+texel per pixel when the lanes share a row.
+
+Composite store and drain
+-------------------------
+
+Span ``s`` of row ``r`` of a screen tile has store address ``4r + s``. A
+pass that is not a screen tile's first reads each lane's entry at issue
+and sends it with the span. Every issue writes the served lanes' results
+back.
+
+When the last pass of a screen tile has written its last result, the
+drain reads the 128 addresses in order and sends one output word each.
+The drain does not wait for another screen tile. The first pass of the
+next screen tile reads no composite, so it runs beside the drain, and its
+span at address ``a`` issues only after the drain has read ``a``. A later
+pass needs the read port, so it starts only after the drain is complete.
+
+Tile pipeline
+-------------
+
+The tile is 12 register stages from ``feed_*`` to ``result_*``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - T0
+     - input registers at the west edge
+   * - T1
+     - lane coordinates ``x0 + lane_id*dx`` and ``y0 + lane_id*dy``, footprint offset, weights, lane depth
+   * - T2
+     - footprint select, 2x2 of the 2x5 window
+   * - T3
+     - horizontal lerp
+   * - T4
+     - vertical lerp
+   * - T5
+     - opacity scale
+   * - T6
+     - depth comparisons of every pair of items
+   * - T7
+     - stack order from the comparisons, items reordered
+   * - T8
+     - first over: multiplies
+   * - T9
+     - first over: add and round
+   * - T10
+     - second over: multiplies
+   * - T11
+     - second over: add and round, into the output registers at the east edge
+
+With three slots the tile has three over steps, and the stages from T1 to
+T11 are split again to keep the latency at 12.
+
+Resets
+------
+
+A reset of either domain clears the stream state of both. Each domain
+sends its synchronized reset to the other through a two-stage
+synchronizer, and each domain's stream logic is held cleared while its own
+reset or the other's is active. ``in_ready`` is held low until both
+domains are out of reset and the handshake has settled. The packet
+decoder then discards beats until a frame-start header, so a reset in the
+middle of a screen tile loses that screen tile and nothing else.
+
+Throughput and budgets
+----------------------
+
+The panel shows two eyes of 3,840 x 3,840 pixels at 120 Hz, which is
+3.539 Gpixel/s or 3.456 million screen tiles a second. At 1.06 GHz that
+leaves 306 core cycles per screen tile. Two passes of 128 spans take 256
+cycles, so span masking, pass turnaround and refill stalls share 50
+cycles.
+
+Three budgets meet in a four-layer screen tile at unit step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - need
+     - supply
+   * - input stream
+     - 4 layers x 33 rows x 2 new segments = 264 texel beats, and one descriptor beat
+     - 16 texels per fabric cycle: 265 beats take 294 ns, or 312 core cycles
+   * - bank writes
+     - 33 beats per layer reach each bank of the layer's row parity, so a bank takes 66 writes per screen tile
+     - a unit-step span reads two of four word columns, so a bank is free in 128 of 256 cycles
+   * - output drain
+     - 128 words
+     - 128 cycles beside the first pass with ``out_ready`` high
+
+The input stream binds. The shared 33rd row of a screen tile is read again
+by the screen-tile row below, and a whole row of a layer (3,840 texels)
+would not fit in a buffer half, so it is sent twice. The stream then needs
+312 cycles against the panel's 306, 2% short. This is a conflict between
+the stated stream width, the fabric clock and the panel rate, and it
+stands as an open item until a change of one of them removes it.
+
+Floorplan
+---------
+
+The eight tiles stack in one column, all in orientation R0, with plain
+channels of at most 10 um between them. Data flows west to east.
+
+- West edge, centred: the ``in_*`` pins, the eight input FIFO macros in a
+  column with their pins facing east, the fabric-domain logic and the
+  decoder.
+- Layer buffer: the bank macros in two columns, one per slot, facing each
+  other across a channel that holds the bank address, write queue and
+  read registers. The rotation sits at mid-height.
+- Trunk strip: between the banks and the tile column, carrying the
+  aligned windows and the span broadcast down the column on M3, M5 and
+  M7. Each tile's slice enters its west edge.
+- Tile column: ``feed_*`` pins on each tile's west edge in one order,
+  ``result_*`` on its east edge, ``core_clk`` at the middle of the west
+  edge.
+- East strip: each lane's composite store macro beside its tile, the
+  collector, the output register and the ``out_*`` pins at mid-height.
+
+The tile outline is a rectangle 1.1 times as tall as it is wide, at 58%
+utilization, routed on M1 to M6 with pins on M4 and M6 and power pins on
+M6. The outline is derived from the measured cell area after the scan
+flop swap: at 27,000 cells of 0.13 um2 and 8% for scan, 6,540 um2 of core
+gives about 77 x 85 um, and the column is then about 750 um tall. The
+top routes signals on M1 to M7 and carries its power mesh on M8 and M9,
+which reaches the tiles' M6 pins and the macros' M4 pins.
+
+Clocking
+--------
+
+``core_clk`` enters at mid-height of the west edge and runs down the trunk
+strip with one tap per tile row. Registers of the top that talk to a tile
+are balanced against that tile's internal insertion delay, which only
+flat timing across both levels shows. The SRAM clock pins hang on the
+register tree, not on a separate macro tree. ``fabric_clk`` has a local
+tree at the west edge.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 1% inside a tile and
+2% at the top, since the drops add. Drop is measured from feed points at
+a stated bump pitch on M9, not from every strap. The SRAMs are taken at
+8 mW for each ``fakeram_256x128`` and 3 mW for each register file.
