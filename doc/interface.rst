@@ -198,8 +198,9 @@ Slot entry fields (bit offsets within the entry):
      - zero
 
 The layers of a screen tile, in submission order, fill pass 0 slot 0,
-pass 0 slot 1 and so on, ``LAYERS_PER_PASS`` to a pass. Entries past the
-layer count are ignored. The band rectangle covers rows ``vy`` to
+pass 0 slot 1 and so on, ``LAYERS_PER_PASS`` to a pass: layer ``j`` is in
+entry ``3*(j / N) + j mod N``. An entry whose pass and slot hold no layer
+is ignored, so with ``N`` = 2 entries 2 and 5 are never used. The band rectangle covers rows ``vy`` to
 ``vy + vn - 1`` and columns ``16*vk`` to ``16*(vk + vm) - 1``; texels
 outside it are transparent. The update rectangle (``uy``, ``un``, ``uk``,
 ``um``) lies inside it and lists the texel beats that follow.
