@@ -1,0 +1,37 @@
+include = "signoff/compositor_tile.limits.toml"
+design = "designs/compositor_tile.json"
+
+[files]
+synth = "build/flow/compositor_tile/results/asap7/compositor_tile/base/1_2_yosys.v"
+odb = "build/flow/compositor_tile/results/asap7/compositor_tile/base/6_final.odb"
+gds = "build/flow/compositor_tile/results/asap7/compositor_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/compositor_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/compositor_tile_shift.sdc"]
+
+# port environment and the tile's own budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "feed_*"
+modes = ["func"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_pct = [0, 60]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
