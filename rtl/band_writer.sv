@@ -1,0 +1,160 @@
+module band_writer #(
+  parameter LAYERS_PER_PASS = 2
+) (
+  input  logic                                  core_clk,
+  input  logic                                  stream_rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  beat_valid,
+  output logic                                  beat_ready,
+  input  logic                                  beat_pass_end,
+  input  logic [1:0]                            beat_slot,
+  input  logic [5:0]                            beat_row,
+  input  logic [1:0]                            beat_segment,
+  input  logic [511:0]                          beat_data,
+  output logic                                  pass_written,
+  input  logic                                  pass_issued,
+  output logic [8*LAYERS_PER_PASS-1:0]          bank_write_valid,
+  output logic [8*LAYERS_PER_PASS-1:0][7:0]     bank_write_address,
+  output logic [8*LAYERS_PER_PASS-1:0][127:0]   bank_write_data,
+  input  logic [8*LAYERS_PER_PASS-1:0]          bank_write_take
+);
+
+  localparam int BANKS = 8 * LAYERS_PER_PASS;
+
+  logic [3:0] passes_ahead;
+  logic       issued_delayed;
+  logic       write_half;
+  logic       written_half;
+  logic [1:0] end_pending;
+  logic       beat_accept;
+  logic       end_accept;
+  logic       write_open;
+  logic       written_now;
+  logic [2:0] group;
+  logic [7:0] group_room;
+  logic [7:0] address_in;
+
+  logic [BANKS-1:0]        push;
+  logic [BANKS-1:0]        second_valid;
+  logic [BANKS-1:0][1:0]   queued_half;
+
+  // A pass enters the queues while at most one pass before it is unissued.
+  // pass_issued is counted a cycle late, so the first word of a pass on that
+  // half reaches its bank three cycles after the pulse, once the reads of the
+  // last issue are done.
+  assign group = {beat_slot, beat_row[0]};
+  assign write_open = passes_ahead <= 4'd1;
+  assign beat_ready = beat_pass_end ? !end_pending[write_half] : write_open && group_room[group];
+  assign beat_accept = beat_valid && beat_ready && !beat_pass_end;
+  assign end_accept = beat_valid && beat_ready && beat_pass_end;
+  assign address_in = {write_half, beat_row[5:1], beat_segment};
+
+  for (genvar index = 0; index < 8; index++) begin : g_group
+    if (index < 2 * LAYERS_PER_PASS) begin : g_used
+      assign group_room[index] = !(|second_valid[4*index+:4]);
+    end else begin : g_unused
+      assign group_room[index] = 1'b0;
+    end
+  end
+
+  // bank queues, the head is the output register
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
+    logic         head_load;
+    logic         second_load;
+    logic         head_clock;
+    logic         second_clock;
+    logic [7:0]   head_address;
+    logic [127:0] head_data;
+    logic [7:0]   second_address;
+    logic [127:0] second_data;
+
+    assign push[bank] = beat_accept && group == 3'(bank / 4);
+
+    always_ff @(posedge core_clk) begin
+      if (!stream_rst_n) begin
+        bank_write_valid[bank] <= 1'b0;
+        second_valid[bank] <= 1'b0;
+      end else if (bank_write_take[bank]) begin
+        bank_write_valid[bank] <= second_valid[bank] || push[bank];
+        second_valid[bank] <= 1'b0;
+      end else begin
+        bank_write_valid[bank] <= bank_write_valid[bank] || push[bank];
+        second_valid[bank] <= second_valid[bank] || (bank_write_valid[bank] && push[bank]);
+      end
+    end
+
+    assign head_load = (push[bank] && (!bank_write_valid[bank] || bank_write_take[bank])) || (bank_write_take[bank] && second_valid[bank]);
+    assign second_load = push[bank] && bank_write_valid[bank] && !bank_write_take[bank];
+
+    clock_gate u_head_gate (
+      .clock       (core_clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clock (head_clock)
+    );
+
+    clock_gate u_second_gate (
+      .clock       (core_clk),
+      .enable      (second_load),
+      .test_enable (scan_en),
+      .gated_clock (second_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (second_valid[bank]) begin
+        head_address <= second_address;
+        head_data <= second_data;
+      end else begin
+        head_address <= address_in;
+        head_data <= beat_data[128*(bank%4)+:128];
+      end
+    end
+
+    always_ff @(posedge second_clock) begin
+      second_address <= address_in;
+      second_data <= beat_data[128*(bank%4)+:128];
+    end
+
+    assign bank_write_address[bank] = head_address;
+    assign bank_write_data[bank] = head_data;
+    assign queued_half[bank][0] = (bank_write_valid[bank] && !head_address[7]) || (second_valid[bank] && !second_address[7]);
+    assign queued_half[bank][1] = (bank_write_valid[bank] && head_address[7]) || (second_valid[bank] && second_address[7]);
+  end
+
+  // A pass is written once its end has been accepted and no queue holds a
+  // word of its half. No later pass on that half can have entered by then.
+  always_comb begin
+    written_now = end_pending[written_half];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      written_now = written_now && !queued_half[bank][written_half];
+    end
+  end
+
+  // pass order
+  always_ff @(posedge core_clk) begin
+    if (!stream_rst_n) begin
+      pass_written <= 1'b0;
+      issued_delayed <= 1'b0;
+      passes_ahead <= '0;
+      write_half <= 1'b0;
+      written_half <= 1'b0;
+      end_pending <= '0;
+    end else begin
+      pass_written <= written_now;
+      issued_delayed <= pass_issued;
+      passes_ahead <= passes_ahead + {3'd0, end_accept} - {3'd0, issued_delayed};
+      if (end_accept) begin
+        write_half <= !write_half;
+        end_pending[write_half] <= 1'b1;
+      end
+      if (written_now) begin
+        written_half <= !written_half;
+        end_pending[written_half] <= 1'b0;
+      end
+    end
+  end
+
+  take_without_word: assert property (@(posedge core_clk) disable iff (!stream_rst_n) (bank_write_take & ~bank_write_valid) == '0);
+  issued_before_written: assert property (@(posedge core_clk) disable iff (!stream_rst_n) !(issued_delayed && passes_ahead == 4'd0));
+
+endmodule
