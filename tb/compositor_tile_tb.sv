@@ -10,6 +10,11 @@ module compositor_tile_tb;
   localparam int RESULT_BITS = 60;
   localparam int REPORT_LIMIT = 8;
 
+  // control fields at the top of a feed line
+  localparam int RESET_BIT = FEED_BITS - 2;
+  localparam int LANE_TOP = FEED_BITS - 3;
+  localparam int VALID_BIT = FEED_BITS - 6;
+
   logic core_clk = 1'b0;
   logic scan_en = 1'b0;
   logic [3:0] scan_in = '0;
@@ -90,7 +95,7 @@ module compositor_tile_tb;
     return 1'b1;
   endfunction
 
-  // The time step still completes after $finish, so other processes may
+  // the time step still completes after $finish, so other processes may
   // run once more and must not print a verdict.
   task automatic fail(input string reason);
     if (!failed)
@@ -113,6 +118,7 @@ module compositor_tile_tb;
       test_name = "tile_random";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
+    $display("test %s, core_clk %0.3f ns", test_name, period_ns);
     case (test_name)
       "tile_random", "tile_directed": case_name = test_name;
       default: fail($sformatf("unknown test %s", test_name));
@@ -123,17 +129,21 @@ module compositor_tile_tb;
     feed_path = {"tests/cases/", case_name, ".feed.hex"};
     result_path = {"tests/cases/", case_name, ".result.hex"};
     count_path = {"tests/cases/", case_name, ".count.hex"};
-    if (!file_exists(feed_path) || !file_exists(result_path) || !file_exists(count_path))
+    if (!failed && (!file_exists(feed_path) || !file_exists(result_path) || !file_exists(count_path)))
       fail($sformatf("case %s is missing one of its files under tests/cases", case_name));
-    count_line[0] = '0;
-    $readmemh(count_path, count_line);
-    cycles = int'(count_line[0]);
-    if (cycles < LATENCY || cycles > MAX_CYCLES)
-      fail($sformatf("case %s has %0d cycles, outside %0d to %0d", case_name, cycles, LATENCY, MAX_CYCLES));
-    $readmemh(feed_path, feed_lines);
-    $readmemh(result_path, result_lines);
-    $display("test %s: %0d cycles, core_clk %0.3f ns", test_name, cycles, period_ns);
-    setup_done = 1'b1;
+    if (!failed) begin
+      count_line[0] = '0;
+      $readmemh(count_path, count_line);
+      cycles = int'(count_line[0]);
+      if (cycles < LATENCY || cycles > MAX_CYCLES)
+        fail($sformatf("case %s has %0d cycles, outside %0d to %0d", case_name, cycles, LATENCY, MAX_CYCLES));
+    end
+    if (!failed) begin
+      $readmemh(feed_path, feed_lines);
+      $readmemh(result_path, result_lines);
+      $display("case %s: %0d cycles", case_name, cycles);
+    end
+    setup_done = !failed;
   end
 
   // clock
@@ -155,10 +165,9 @@ module compositor_tile_tb;
     fail("watchdog: the run did not finish");
   end
 
-  // Feed line n goes out on the falling edge before the rising edge that
-  // samples it into the input registers. The output registers are the
-  // twelfth stage, so they take its result eleven rising edges later, and
-  // the falling edge after that compares it.
+  // feed line n goes out on the falling edge before the rising edge that
+  // samples it. the output registers, the twelfth stage, take its result
+  // eleven rising edges later, and the next falling edge compares it.
   initial begin
     logic [RESULT_BITS-1:0] expected;
     int first_judged;
@@ -174,10 +183,12 @@ module compositor_tile_tb;
     judged = 0;
     compared = 0;
     for (int n = 0; n < cycles && first_judged < 0; n++)
-      if (!feed_lines[n][FEED_BITS-2])
+      if (!feed_lines[n][RESET_BIT])
         first_judged = n;
-    if (first_judged < 0)
+    if (first_judged < 0) begin
       fail("the feed never asserts core_rst_n, so no result can be judged");
+      first_judged = cycles;
+    end
     if (first_judged > 0)
       $display("results of lines 0 to %0d come before the first reset and are not judged", first_judged - 1);
 
@@ -185,7 +196,7 @@ module compositor_tile_tb;
       @(negedge core_clk);
       line = cycle - LATENCY;
 
-      // result of the line sampled twelve edges ago
+      // result of the line sampled eleven rising edges ago
       if (line >= first_judged && line < cycles) begin
         expected = result_lines[line];
         bad = result_valid !== expected[57] || result_we !== expected[56]
@@ -196,8 +207,9 @@ module compositor_tile_tb;
           mismatches++;
           if (mismatches <= REPORT_LIMIT) begin
             $display("mismatch at line %0d (cycle %0d): lane %0d, valid %b, lane_en %b, first_pass %b, slot_en %b, rst_n %b",
-                     line, cycle, feed_lines[line][1037:1035], feed_lines[line][1034], feed_lines[line][1033],
-                     feed_lines[line][1032], feed_lines[line][1031:1030], feed_lines[line][1038]);
+                     line, cycle, feed_lines[line][LANE_TOP -: 3], feed_lines[line][VALID_BIT],
+                     feed_lines[line][VALID_BIT - 1], feed_lines[line][VALID_BIT - 2],
+                     feed_lines[line][VALID_BIT - 3 -: N], feed_lines[line][RESET_BIT]);
             $display("  expected valid %b we %b%s", expected[57], expected[56],
                      expected[58] ? {" ", composite_text(expected[55:0])} : string'(""));
             $display("  got      valid %b we %b %s", result_valid, result_we, composite_text(result_comp));

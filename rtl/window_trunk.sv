@@ -1,0 +1,189 @@
+module window_trunk #(
+  parameter int LAYERS_PER_PASS = 2
+) (
+  input  logic                                            core_clk,
+  input  logic                                            stream_rst_n,
+  input  logic                                            scan_en,
+  input  logic                                            issue_valid,
+  input  logic [7:0]                                      issue_lane_en,
+  input  logic                                            issue_first_pass,
+  input  logic [LAYERS_PER_PASS-1:0]                      issue_slot_en,
+  input  logic [LAYERS_PER_PASS-1:0][23:0]                issue_x0,
+  input  logic [LAYERS_PER_PASS-1:0][21:0]                issue_dx,
+  input  logic [LAYERS_PER_PASS-1:0][23:0]                issue_y0,
+  input  logic [LAYERS_PER_PASS-1:0][21:0]                issue_dy,
+  input  logic [LAYERS_PER_PASS-1:0][33:0]                issue_z0,
+  input  logic [LAYERS_PER_PASS-1:0][15:0]                issue_dz,
+  input  logic [LAYERS_PER_PASS-1:0][15:0]                issue_base,
+  input  logic [LAYERS_PER_PASS-1:0][7:0]                 issue_alpha,
+  input  logic [LAYERS_PER_PASS-1:0]                      issue_test,
+  input  logic [LAYERS_PER_PASS-1:0][1:0][11:0][31:0]     window,
+  output logic [7:0]                                      feed_valid,
+  output logic [7:0]                                      feed_lane_en,
+  output logic [7:0]                                      feed_first_pass,
+  output logic [7:0][LAYERS_PER_PASS-1:0]                 feed_slot_en,
+  output logic [7:0][LAYERS_PER_PASS-1:0][23:0]           feed_x0,
+  output logic [7:0][LAYERS_PER_PASS-1:0][21:0]           feed_dx,
+  output logic [7:0][LAYERS_PER_PASS-1:0][23:0]           feed_y0,
+  output logic [7:0][LAYERS_PER_PASS-1:0][21:0]           feed_dy,
+  output logic [7:0][LAYERS_PER_PASS-1:0][33:0]           feed_z0,
+  output logic [7:0][LAYERS_PER_PASS-1:0][15:0]           feed_dz,
+  output logic [7:0][LAYERS_PER_PASS-1:0][15:0]           feed_base,
+  output logic [7:0][LAYERS_PER_PASS-1:0][7:0]            feed_alpha,
+  output logic [7:0][LAYERS_PER_PASS-1:0]                 feed_test,
+  output logic [7:0][LAYERS_PER_PASS-1:0][1:0][4:0][31:0] feed_texel
+);
+
+  localparam int N = LAYERS_PER_PASS;
+
+  typedef struct packed {
+    logic                first_pass;
+    logic [N-1:0]        slot_en;
+    logic [N-1:0][23:0]  x0;
+    logic [N-1:0][21:0]  dx;
+    logic [N-1:0][23:0]  y0;
+    logic [N-1:0][21:0]  dy;
+    logic [N-1:0][33:0]  z0;
+    logic [N-1:0][15:0]  dz;
+    logic [N-1:0][15:0]  base;
+    logic [N-1:0][7:0]   alpha;
+    logic [N-1:0]        test;
+  } span_t;
+
+  span_t                        span_issue;
+  span_t [3:1]                  span_delay;
+  logic [3:1]                   valid_delay;
+  logic [3:1][7:0]              lane_delay;
+  logic [3:1]                   span_clock;
+  logic [1:0]                   launch_clock;
+  logic [1:0]                   launch_valid;
+  logic [1:0][3:0]              launch_lane_en;
+  span_t [1:0]                  launch_span;
+  logic [1:0][N-1:0][1:0][7:0][31:0] launch_texel;
+
+  assign span_issue.first_pass = issue_first_pass;
+  assign span_issue.slot_en = issue_slot_en;
+  assign span_issue.x0 = issue_x0;
+  assign span_issue.dx = issue_dx;
+  assign span_issue.y0 = issue_y0;
+  assign span_issue.dy = issue_dy;
+  assign span_issue.z0 = issue_z0;
+  assign span_issue.dz = issue_dz;
+  assign span_issue.base = issue_base;
+  assign span_issue.alpha = issue_alpha;
+  assign span_issue.test = issue_test;
+
+  // span delay to meet the window, which is ready three cycles after the issue
+  always_ff @(posedge core_clk) begin
+    if (!stream_rst_n) begin
+      valid_delay <= '0;
+      lane_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[2:1], issue_valid};
+      lane_delay <= {lane_delay[2:1], issue_lane_en};
+    end
+  end
+
+  clock_gate u_span_gate_1 (
+    .clock       (core_clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clock (span_clock[1])
+  );
+
+  for (genvar d = 2; d <= 3; d++) begin : g_span_gate
+    clock_gate u_span_gate (
+      .clock       (core_clk),
+      .enable      (valid_delay[d-1]),
+      .test_enable (scan_en),
+      .gated_clock (span_clock[d])
+    );
+  end
+
+  always_ff @(posedge span_clock[1]) begin
+    span_delay[1] <= span_issue;
+  end
+
+  always_ff @(posedge span_clock[2]) begin
+    span_delay[2] <= span_delay[1];
+  end
+
+  always_ff @(posedge span_clock[3]) begin
+    span_delay[3] <= span_delay[2];
+  end
+
+  // launch registers, copy 0 for tiles 0 to 3 and copy 1 for tiles 4 to 7
+  always_ff @(posedge core_clk) begin
+    if (!stream_rst_n) begin
+      launch_lane_en <= '0;
+    end else begin
+      launch_lane_en <= lane_delay[3];
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_copy
+    clock_gate u_launch_gate (
+      .clock       (core_clk),
+      .enable      (valid_delay[3]),
+      .test_enable (scan_en),
+      .gated_clock (launch_clock[h])
+    );
+
+    logic [N-1:0][1:0][7:0][31:0] copy_window;
+
+    for (genvar s = 0; s < N; s++) begin : g_slot
+      for (genvar r = 0; r < 2; r++) begin : g_row
+        assign copy_window[s][r] = window[s][r][4*h +: 8];
+      end
+    end
+
+    // the copies would be merged as equal registers without keep
+    (* keep *) logic                         copy_valid;
+    (* keep *) span_t                        copy_span;
+    (* keep *) logic [N-1:0][1:0][7:0][31:0] copy_texel;
+
+    always_ff @(posedge core_clk) begin
+      if (!stream_rst_n) begin
+        copy_valid <= 1'b0;
+      end else begin
+        copy_valid <= valid_delay[3];
+      end
+    end
+
+    always_ff @(posedge launch_clock[h]) begin
+      copy_span <= span_delay[3];
+      copy_texel <= copy_window;
+    end
+
+    assign launch_valid[h] = copy_valid;
+
+    assign launch_span[h] = copy_span;
+    assign launch_texel[h] = copy_texel;
+  end
+
+  // each tile's slice, texels lane to lane + 4 of each row
+  for (genvar i = 0; i < 8; i++) begin : g_tile
+    localparam int H = i / 4;
+
+    assign feed_valid[i] = launch_valid[H];
+    assign feed_lane_en[i] = launch_lane_en[H][i%4];
+    assign feed_first_pass[i] = launch_span[H].first_pass;
+    assign feed_slot_en[i] = launch_span[H].slot_en;
+    assign feed_x0[i] = launch_span[H].x0;
+    assign feed_dx[i] = launch_span[H].dx;
+    assign feed_y0[i] = launch_span[H].y0;
+    assign feed_dy[i] = launch_span[H].dy;
+    assign feed_z0[i] = launch_span[H].z0;
+    assign feed_dz[i] = launch_span[H].dz;
+    assign feed_base[i] = launch_span[H].base;
+    assign feed_alpha[i] = launch_span[H].alpha;
+    assign feed_test[i] = launch_span[H].test;
+
+    for (genvar s = 0; s < N; s++) begin : g_slot
+      for (genvar r = 0; r < 2; r++) begin : g_row
+        assign feed_texel[i][s][r] = launch_texel[H][s][r][i%4 +: 5];
+      end
+    end
+  end
+
+endmodule
