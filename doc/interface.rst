@@ -205,8 +205,13 @@ is ignored, so with ``N`` = 2 entries 2 and 5 are never used. The band rectangle
 outside it are transparent. The update rectangle (``uy``, ``un``, ``uk``,
 ``um``) lies inside it and lists the texel beats that follow.
 
-Texel beats follow the screen-tile header in entry order, and within an
-entry row by row, each row's segments from ``uk`` upward. Texel ``t`` of
+Texel beats follow the screen-tile header pass by pass. Within a pass the
+rows go in turn across the slots: the first row sent of slot 0, then the
+first row of slot 1, then the second row of each, and so on, a slot being
+skipped once its rows are sent. Each row's segments go from ``uk``
+upward. The turn spreads a pass's bank writes over the banks of all its
+slots, which the write bandwidth needs (see the specification, section
+Throughput and budgets). Texel ``t`` of
 a beat (0 to 15) is ``in_data[32t+31:32t]``, the texel at column
 ``16*seg + t``. The rest of the band rectangle must already be in the
 layer buffer from earlier screen tiles of the same buffer half: a layer

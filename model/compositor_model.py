@@ -406,6 +406,17 @@ def screen_tile_beat(tx, ty, count, last, entries):
     return header_beat(KIND_SCREEN_TILE, payload)
 
 
+def interleave_rows(slot_rows):
+    # row r of every slot in slot order, then row r + 1, so that a pass's
+    # bank writes spread over the banks of all its slots
+    beats = []
+    for index in range(max((len(rows) for rows in slot_rows), default=0)):
+        for rows in slot_rows:
+            if index < len(rows):
+                beats += rows[index]
+    return beats
+
+
 def texel_beat(texels):
     beat = 0
     for t, texel in enumerate(texels):
@@ -507,12 +518,14 @@ class StreamBuilder:
         uk = min(segment for _, segment in missing)
         un = max(row for row, _ in missing) - uy + 1
         um = max(segment for _, segment in missing) - uk + 1
-        beats = []
+        rows = []
         for row in range(uy, uy + un):
+            beats = []
             for segment in range(uk, uk + um):
                 beats.append(texel_beat(segment_texels(layer, segment, row)))
                 self.resident[buffer_cell(half, slot, segment, row)] = (layer.image, layer.width, row, segment)
-        return Band(vy, vn, vk, vm, uy, un, uk, um), beats
+            rows.append(beats)
+        return Band(vy, vn, vk, vm, uy, un, uk, um), rows
 
     def screen_tile(self, tx, ty, order, last=False):
         count = len(order)
@@ -527,16 +540,18 @@ class StreamBuilder:
             self.pass_count += 1
             halves.append(half)
             slots = []
+            slot_rows = []
             for s in range(n):
                 position = p * n + s
                 if position >= count:
                     slots.append(None)
                     continue
                 layer = self.layers[order[position]]
-                band, beats = self.plan_band(layer, tx, ty, half, s)
+                band, rows = self.plan_band(layer, tx, ty, half, s)
                 slots.append(PassSlot(layer, band))
+                slot_rows.append(rows)
                 entries[entry_index(position, n)] = entry_value(layer.index, band)
-                texel_beats += beats
+            texel_beats += interleave_rows(slot_rows)
             passes.append(slots)
         tile = ScreenTile(tx, ty, last, passes, self.frame_pending, halves)
         self.frame_pending = False
@@ -614,11 +629,13 @@ def decode_stream(beats, layers_per_pass=2):
                     slots.append(PassSlot(configuration[index], band))
                 passes.append(slots)
             for p, slots in enumerate(passes):
-                for s, slot in enumerate(slots):
-                    if slot is None or not (slot.band.un and slot.band.um):
-                        continue
-                    band = slot.band
-                    for row in range(band.uy, band.uy + band.un):
+                sent = [slot.band if slot is not None and slot.band.un and slot.band.um else None for slot in slots]
+                rows = max([band.un for band in sent if band is not None], default=0)
+                for index in range(rows):
+                    for s, band in enumerate(sent):
+                        if band is None or index >= band.un:
+                            continue
+                        row = band.uy + index
                         for segment in range(band.uk, band.uk + band.um):
                             if position >= len(beats):
                                 raise StreamError("stream ends inside a screen tile")

@@ -42,7 +42,8 @@ module packet_decoder #(
   typedef enum logic [2:0] {
     DISCARD,
     HEADER,
-    LOAD,
+    PASS,
+    SELECT,
     BEATS,
     END
   } state_t;
@@ -68,14 +69,24 @@ module packet_decoder #(
   logic [3:0][1:0] update_segment_start;
   logic [3:0][2:0] update_segments;
 
+  logic       pass_index;
+  logic [1:0] slot_index;
   logic [1:0] layer_index;
   logic       last_layer;
   logic       last_of_pass;
-  logic       second_pass;
-  logic [6:0] rows_left;
+  logic       last_pass;
+  logic [6:0] row_index;
+  logic [6:0] pass_rows;
+  logic [6:0] widest_rows;
+  logic       has_row;
+  logic       row_done;
+  logic       advance;
+  logic       pass_done;
+  logic [1:0] next_slot;
+  logic [6:0] next_row_index;
+  logic [1:0] next_layer;
+  logic       next_has_row;
   logic [2:0] segments_left;
-  logic [2:0] row_segments;
-  logic [1:0] first_segment;
   logic [5:0] row;
   logic [1:0] segment;
 
@@ -121,14 +132,39 @@ module packet_decoder #(
   assign tile_accept = state == HEADER && head_valid && head_tile && !desc_valid;
 
   // position in the update rectangles
+  assign layer_index = pass_index ? slot_index + 2'(LAYERS_PER_PASS) : slot_index;
   assign last_layer = layer_index == 2'd3 || {1'b0, layer_index} == desc_layers - 3'd1;
-  assign last_of_pass = last_layer || layer_index == LAST_SLOT;
-  assign second_pass = {1'b0, layer_index} >= 3'(LAYERS_PER_PASS);
+  assign last_of_pass = last_layer || slot_index == LAST_SLOT;
+  assign last_pass = pass_index || desc_layers <= 3'(LAYERS_PER_PASS);
+  assign has_row = row_index < update_rows[layer_index] && update_segments[layer_index] != 3'd0;
+  assign row_done = state == BEATS && head_taken && segments_left == 3'd1;
+  assign advance = (state == SELECT && !has_row) || row_done;
+  assign pass_done = last_of_pass && row_index + 7'd1 >= pass_rows;
+
+  // the position after this one, so that back-to-back rows need no select cycle
+  assign next_slot = last_of_pass ? 2'd0 : slot_index + 2'd1;
+  assign next_row_index = last_of_pass ? row_index + 7'd1 : row_index;
+  assign next_layer = pass_index ? next_slot + 2'(LAYERS_PER_PASS) : next_slot;
+  assign next_has_row = next_row_index < update_rows[next_layer] && update_segments[next_layer] != 3'd0 &&
+                        {1'b0, next_layer} < desc_layers;
+
+  // rows of the pass, the most that any of its slots sends
+  always_comb begin
+    widest_rows = 7'd0;
+    for (int slot = 0; slot < LAYERS_PER_PASS; slot++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        if (layer == (pass_index ? LAYERS_PER_PASS + slot : slot) && 3'(layer) < desc_layers &&
+            update_segments[layer] != 3'd0 && update_rows[layer] > widest_rows) begin
+          widest_rows = update_rows[layer];
+        end
+      end
+    end
+  end
 
   // texel beats and pass ends to the band writer
-  assign beat_valid = (state == BEATS && head_valid) || (state == END && last_of_pass);
+  assign beat_valid = (state == BEATS && head_valid) || state == END;
   assign beat_pass_end = state == END;
-  assign beat_slot = second_pass ? layer_index - 2'(LAYERS_PER_PASS) : layer_index;
+  assign beat_slot = slot_index;
   assign beat_row = row;
   assign beat_segment = segment;
   assign beat_data = head_data;
@@ -146,24 +182,31 @@ module packet_decoder #(
         end
         HEADER: begin
           if (tile_accept) begin
-            state <= LOAD;
+            state <= PASS;
           end
         end
-        LOAD: begin
-          if (update_rows[layer_index] == 7'd0 || update_segments[layer_index] == 3'd0) begin
-            state <= END;
-          end else begin
+        PASS: begin
+          state <= SELECT;
+        end
+        SELECT: begin
+          if (has_row) begin
             state <= BEATS;
+          end else if (pass_done) begin
+            state <= END;
           end
         end
         BEATS: begin
-          if (head_taken && segments_left == 3'd1 && rows_left == 7'd1) begin
-            state <= END;
+          if (row_done) begin
+            if (pass_done) begin
+              state <= END;
+            end else if (!next_has_row) begin
+              state <= SELECT;
+            end
           end
         end
         END: begin
-          if (!last_of_pass || beat_ready) begin
-            state <= last_layer ? HEADER : LOAD;
+          if (beat_ready) begin
+            state <= last_pass ? HEADER : PASS;
           end
         end
         default: begin
@@ -173,33 +216,40 @@ module packet_decoder #(
     end
   end
 
+  // rows are sent in turn across the pass's slots, so that the bank writes
+  // of a pass spread over both slots' banks
   always_ff @(posedge core_clk) begin
     if (tile_accept) begin
-      layer_index <= 2'd0;
-    end else if (state == END && !last_layer && (!last_of_pass || beat_ready)) begin
-      layer_index <= layer_index + 2'd1;
+      pass_index <= 1'b0;
+    end else if (state == END && beat_ready) begin
+      pass_index <= 1'b1;
     end
   end
 
-  // rows and segments of the current update rectangle
   always_ff @(posedge core_clk) begin
-    if (state == LOAD) begin
-      rows_left <= update_rows[layer_index];
+    if (state == PASS) begin
+      slot_index <= 2'd0;
+      row_index <= 7'd0;
+      pass_rows <= widest_rows;
+    end else if (advance) begin
+      slot_index <= next_slot;
+      row_index <= next_row_index;
+    end
+  end
+
+  // segments of the current row
+  always_ff @(posedge core_clk) begin
+    if (state == SELECT) begin
       segments_left <= update_segments[layer_index];
-      row_segments <= update_segments[layer_index];
-      first_segment <= update_segment_start[layer_index];
-      row <= update_row_start[layer_index];
+      row <= update_row_start[layer_index] + row_index[5:0];
       segment <= update_segment_start[layer_index];
+    end else if (row_done) begin
+      segments_left <= update_segments[next_layer];
+      row <= update_row_start[next_layer] + next_row_index[5:0];
+      segment <= update_segment_start[next_layer];
     end else if (state == BEATS && head_taken) begin
-      if (segments_left == 3'd1) begin
-        rows_left <= rows_left - 7'd1;
-        segments_left <= row_segments;
-        row <= row + 6'd1;
-        segment <= first_segment;
-      end else begin
-        segments_left <= segments_left - 3'd1;
-        segment <= segment + 2'd1;
-      end
+      segments_left <= segments_left - 3'd1;
+      segment <= segment + 2'd1;
     end
   end
 
