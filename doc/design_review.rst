@@ -33,8 +33,11 @@ the bench run or layout run that covers it. Bench runs are named as
        writes per bank per screen tile found no free cycle.
      - serious
      - Each bank's last word is kept, so a unit-step span reads two of
-       four word columns. Writes wait in a two-entry queue per bank and
-       use the free cycles.
+       four word columns (2.5 on average, with the first span of a row
+       reading all four). Writes wait in a two-entry queue per bank and
+       use the free cycles. The stream sends a pass's rows in turn across
+       its slots, since one slot's 66 beats alone need 42% of its banks'
+       cycles where 37% are free.
      - ``test=workload`` (stall count printed)
    * - 3
      - Band writes were not ordered against reads. A long ``out_ready``
@@ -139,8 +142,8 @@ the bench run or layout run that covers it. Bench runs are named as
        layer's rows ahead of another's in the stream no span could issue.
      - serious
      - Each layer has its own slot, a pass's beats are all written before
-       it issues, and a band is at most 64 rows by 64 texels, so nothing
-       waits on a later beat. A footprint beyond that is cut at the band
+       it issues, its rows go in turn across its slots, and a band is at
+       most 64 rows by 64 texels, so nothing waits on a later beat. A footprint beyond that is cut at the band
        and reads as transparent; the source supplies a mip level with a
        step of at most about 1.5.
      - ``test=edges``
