@@ -234,6 +234,7 @@ module compositor #(
   ) u_span_sequencer (
     .core_clk          (core_clk),
     .stream_rst_n      (stream_rst_n),
+    .scan_en           (scan_en),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc_tx           (desc_tx),

@@ -58,8 +58,15 @@ module pass_loader #(
   input  logic [1:0]                                pass_release
 );
 
+  function automatic int index_width(input int count);
+    index_width = 1;
+    while ((1 << index_width) < count) begin
+      index_width++;
+    end
+  endfunction
+
   localparam int N = LAYERS_PER_PASS;
-  localparam int SLOT_BITS = $clog2(N);
+  localparam int SLOT_BITS = index_width(N);
 
   // control
   logic                 running;
@@ -151,12 +158,15 @@ module pass_loader #(
   logic             first_bit;
   logic [39:0]      partial;
   logic [45:0]      origin;
+  logic             operand_load;
+  logic             operand_clock;
 
   assign homography = layer_hom[layer];
+  assign operand_load = step == 4'd0;
 
   always_ff @(posedge core_clk) begin
-    first_bit <= step == 4'd0;
-    if (step == 4'd0) begin
+    first_bit <= operand_load;
+    if (operand_load) begin
       tx_bits <= desc_tx;
       ty_bits <= desc_ty;
     end else begin
@@ -164,11 +174,6 @@ module pass_loader #(
       ty_bits <= ty_bits << 1;
     end
   end
-
-  logic operand_load;
-  logic operand_clock;
-
-  assign operand_load = step == 4'd0;
 
   clock_gate u_operand_gate (
     .clock       (core_clk),

@@ -37,9 +37,16 @@ module warp_unit #(
   output logic [LAYERS_PER_PASS-1:0]           data_row_valid
 );
 
+  function automatic int index_width(input int count);
+    index_width = 1;
+    while ((1 << index_width) < count) begin
+      index_width++;
+    end
+  endfunction
+
   localparam int N = LAYERS_PER_PASS;
-  localparam int SLOT_BITS = $clog2(N);
-  localparam int POINTER_BITS = $clog2(ROWS);
+  localparam int SLOT_BITS = index_width(N);
+  localparam int POINTER_BITS = index_width(ROWS);
 
   // the numerator side steps when a launch reaches this reciprocal stage, so
   // that its coordinates meet the quotient at the multipliers
