@@ -36,7 +36,7 @@ module band_writer #(
 
   logic [BANKS-1:0]        push;
   logic [BANKS-1:0]        second_valid;
-  logic [BANKS-1:0][1:0]   queued_half;
+  logic [1:0][BANKS-1:0]   queued_half;
 
   // A pass enters the queues while at most one pass before it is unissued.
   // pass_issued is counted a cycle late, so the first word of a pass on that
@@ -117,17 +117,14 @@ module band_writer #(
 
     assign bank_write_address[bank] = head_address;
     assign bank_write_data[bank] = head_data;
-    assign queued_half[bank][0] = (bank_write_valid[bank] && !head_address[7]) || (second_valid[bank] && !second_address[7]);
-    assign queued_half[bank][1] = (bank_write_valid[bank] && head_address[7]) || (second_valid[bank] && second_address[7]);
+    assign queued_half[0][bank] = (bank_write_valid[bank] && !head_address[7]) || (second_valid[bank] && !second_address[7]);
+    assign queued_half[1][bank] = (bank_write_valid[bank] && head_address[7]) || (second_valid[bank] && second_address[7]);
   end
 
   // A pass is written once its end has been accepted and no queue holds a
   // word of its half. No later pass on that half can have entered by then.
   always_comb begin
-    written_now = end_pending[written_half];
-    for (int bank = 0; bank < BANKS; bank++) begin
-      written_now = written_now && !queued_half[bank][written_half];
-    end
+    written_now = end_pending[written_half] && !(|queued_half[written_half]);
   end
 
   // pass order

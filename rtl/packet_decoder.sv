@@ -206,7 +206,7 @@ module packet_decoder #(
         end
         END: begin
           if (beat_ready) begin
-            state <= last_pass ? HEADER : PASS;
+            state <= state_t'(last_pass ? HEADER : PASS);
           end
         end
         default: begin
@@ -305,11 +305,11 @@ module packet_decoder #(
         desc_vm[entry] <= head_data[BASE+32+:3];
       end
     end else begin : g_unused
-      assign desc_layer[entry] = '0;
-      assign desc_vy[entry] = '0;
-      assign desc_vn[entry] = '0;
-      assign desc_vk[entry] = '0;
-      assign desc_vm[entry] = '0;
+      always_comb desc_layer[entry] = '0;
+      always_comb desc_vy[entry] = '0;
+      always_comb desc_vn[entry] = '0;
+      always_comb desc_vk[entry] = '0;
+      always_comb desc_vm[entry] = '0;
     end
   end
 
