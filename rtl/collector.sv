@@ -24,7 +24,7 @@ module collector (
 );
 
   // four cycles from the issue to the tiles' feed, then twelve in the tile
-  localparam int RESULT_DELAY = 16;
+  localparam int RESULT_DELAY = 17;
 
   logic [RESULT_DELAY-1:0]      ending_line;
   logic [RESULT_DELAY-1:0][8:0] issue_line;

@@ -17,7 +17,7 @@ module composite_store (
   logic       issue_read;
   logic       read_enable;
   logic [6:0] read_address;
-  logic [3:1] issue_read_delay;
+  logic [4:1] issue_read_delay;
 
   // drain reads and issue reads never meet, since later passes wait for the drain
   assign issue_read = issue_valid & ~issue_first_pass;
@@ -28,7 +28,7 @@ module composite_store (
       issue_read_delay <= '0;
     end else begin
       read_enable <= issue_read | drain_read;
-      issue_read_delay <= {issue_read_delay[2:1], issue_read};
+      issue_read_delay <= {issue_read_delay[3:1], issue_read};
     end
   end
 
@@ -39,8 +39,10 @@ module composite_store (
   // one macro per lane
   for (genvar i = 0; i < 8; i++) begin : g_lane
     logic        stage_clock;
+    logic        flight_clock;
     logic        feed_clock;
     logic [55:0] stage_word;
+    logic [55:0] flight_word;
     logic [55:0] feed_word;
 
     composite_bank u_bank (
@@ -53,7 +55,7 @@ module composite_store (
       .read_data     (read_data[i])
     );
 
-    // two stages to the tile's feed, three cycles after the issue
+    // three stages to the tile's feed, four cycles after the issue
     clock_gate u_stage_gate (
       .clock       (core_clk),
       .enable      (issue_read_delay[2]),
@@ -61,9 +63,16 @@ module composite_store (
       .gated_clock (stage_clock)
     );
 
-    clock_gate u_feed_gate (
+    clock_gate u_flight_gate (
       .clock       (core_clk),
       .enable      (issue_read_delay[3]),
+      .test_enable (scan_en),
+      .gated_clock (flight_clock)
+    );
+
+    clock_gate u_feed_gate (
+      .clock       (core_clk),
+      .enable      (issue_read_delay[4]),
       .test_enable (scan_en),
       .gated_clock (feed_clock)
     );
@@ -72,8 +81,12 @@ module composite_store (
       stage_word <= read_data[i];
     end
 
+    always_ff @(posedge flight_clock) begin
+      flight_word <= stage_word;
+    end
+
     always_ff @(posedge feed_clock) begin
-      feed_word <= stage_word;
+      feed_word <= flight_word;
     end
 
     assign feed_comp[i] = feed_word;

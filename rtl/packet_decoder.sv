@@ -58,6 +58,14 @@ module packet_decoder #(
   logic         head_taken;
   logic         head_load;
   logic         head_clock;
+  logic         read_take;
+  logic         spare_valid;
+  logic [511:0] spare_data;
+  logic         spare_frame;
+  logic         spare_layer;
+  logic         spare_tile;
+  logic         spare_load;
+  logic         spare_clock;
   logic         tile_clock;
   logic         read_header;
   logic         frame_pending;
@@ -90,19 +98,37 @@ module packet_decoder #(
   logic [5:0] row;
   logic [1:0] segment;
 
-  // stream head
+  // stream head behind a spare entry, so that the FIFO's read enable comes
+  // from a register and not from the band writer's queue check
   assign read_header = read_data[511:480] == MARKER;
-  assign read_ready = !head_valid || head_taken;
+  assign read_ready = !spare_valid;
+  assign read_take = read_valid && read_ready;
+  assign spare_load = read_take && head_valid && !head_taken;
+  assign head_load = spare_valid ? head_taken : read_take && (!head_valid || head_taken);
 
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       head_valid <= 1'b0;
-    end else if (read_ready) begin
-      head_valid <= read_valid;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid <= spare_valid || read_take || (head_valid && !head_taken);
+      spare_valid <= spare_load || (spare_valid && !head_taken);
     end
   end
 
-  assign head_load = read_ready && read_valid;
+  clock_gate u_spare_gate (
+    .clock       (core_clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clock (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= read_data;
+    spare_frame <= read_header && read_data[479:476] == 4'd1;
+    spare_layer <= read_header && read_data[479:476] == 4'd2;
+    spare_tile <= read_header && read_data[479:476] == 4'd3;
+  end
 
   clock_gate u_head_gate (
     .clock       (core_clk),
@@ -112,10 +138,17 @@ module packet_decoder #(
   );
 
   always_ff @(posedge head_clock) begin
-    head_data <= read_data;
-    head_frame <= read_header && read_data[479:476] == 4'd1;
-    head_layer <= read_header && read_data[479:476] == 4'd2;
-    head_tile <= read_header && read_data[479:476] == 4'd3;
+    if (spare_valid) begin
+      head_data <= spare_data;
+      head_frame <= spare_frame;
+      head_layer <= spare_layer;
+      head_tile <= spare_tile;
+    end else begin
+      head_data <= read_data;
+      head_frame <= read_header && read_data[479:476] == 4'd1;
+      head_layer <= read_header && read_data[479:476] == 4'd2;
+      head_tile <= read_header && read_data[479:476] == 4'd3;
+    end
   end
 
   // a layer or screen-tile header waits while a descriptor is offered

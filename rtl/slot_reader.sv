@@ -35,12 +35,14 @@ module slot_reader (
   logic [16:0]               low_gap;
   logic [16:0]               high_gap;
   logic [1:0]                rows_2;
-  logic [3:0]                rotate_2;
+  (* keep *) logic [1:0][3:0] rotate_2;
   logic                      swap_2;
   logic [3:0]                keep_first;
   logic [3:0]                keep_end;
-  logic [1:0][3:0]           shift_3;
-  logic [1:0][3:0]           stay_3;
+  (* keep *) logic [1:0][15:0][1:0] shift_eight;
+  (* keep *) logic [1:0][14:0][1:0] shift_four;
+  (* keep *) logic [1:0][12:0][1:0] shift_two;
+  (* keep *) logic [1:0][11:0][1:0] shift_one;
   logic [1:0][1:0][11:0]     pick_3;
   logic [7:0][127:0]         kept_word;
   logic [1:0][15:0][31:0]    vector;
@@ -88,7 +90,7 @@ module slot_reader (
     high_upper_2 <= high_1[15:8];
     base_upper_2 <= base_1[15:8];
     rows_2 <= rows_1;
-    rotate_2 <= base_1[3:0];
+    rotate_2 <= {2{base_1[3:0]}};
     swap_2 <= swap_1;
   end
 
@@ -99,11 +101,28 @@ module slot_reader (
 
   // selects are separate registers per parity, and the shift and stay
   // selects of a level are not derived from one another, so that every
-  // level maps to a single and-or cell per bit
+  // level maps to a single and-or cell per bit. each texel of each level
+  // has its own pair, so that no select drives more than 32 bits
   for (genvar p = 0; p < 2; p++) begin : g_select
-    always_ff @(posedge core_clk) begin
-      shift_3[p] <= rotate_2;
-      stay_3[p] <= ~rotate_2;
+    for (genvar j = 0; j < 16; j++) begin : g_eight
+      always_ff @(posedge core_clk) begin
+        shift_eight[p][j] <= {rotate_2[p][3], !rotate_2[p][3]};
+      end
+    end
+    for (genvar j = 0; j < 15; j++) begin : g_four
+      always_ff @(posedge core_clk) begin
+        shift_four[p][j] <= {rotate_2[p][2], !rotate_2[p][2]};
+      end
+    end
+    for (genvar j = 0; j < 13; j++) begin : g_two
+      always_ff @(posedge core_clk) begin
+        shift_two[p][j] <= {rotate_2[p][1], !rotate_2[p][1]};
+      end
+    end
+    for (genvar j = 0; j < 12; j++) begin : g_one
+      always_ff @(posedge core_clk) begin
+        shift_one[p][j] <= {rotate_2[p][0], !rotate_2[p][0]};
+      end
     end
 
     for (genvar r = 0; r < 2; r++) begin : g_row
@@ -140,19 +159,19 @@ module slot_reader (
     assign vector[p] = {kept_word[4*p+3], kept_word[4*p+2], kept_word[4*p+1], kept_word[4*p]};
 
     for (genvar j = 0; j < 16; j++) begin : g_eight
-      assign by_eight[p][j] = (vector[p][(j+8)%16] & {32{shift_3[p][3]}}) | (vector[p][j] & {32{stay_3[p][3]}});
+      assign by_eight[p][j] = (vector[p][(j+8)%16] & {32{shift_eight[p][j][1]}}) | (vector[p][j] & {32{shift_eight[p][j][0]}});
     end
 
     for (genvar j = 0; j < 15; j++) begin : g_four
-      assign by_four[p][j] = (by_eight[p][(j+4)%16] & {32{shift_3[p][2]}}) | (by_eight[p][j] & {32{stay_3[p][2]}});
+      assign by_four[p][j] = (by_eight[p][(j+4)%16] & {32{shift_four[p][j][1]}}) | (by_eight[p][j] & {32{shift_four[p][j][0]}});
     end
 
     for (genvar j = 0; j < 13; j++) begin : g_two
-      assign by_two[p][j] = (by_four[p][j+2] & {32{shift_3[p][1]}}) | (by_four[p][j] & {32{stay_3[p][1]}});
+      assign by_two[p][j] = (by_four[p][j+2] & {32{shift_two[p][j][1]}}) | (by_four[p][j] & {32{shift_two[p][j][0]}});
     end
 
     for (genvar j = 0; j < 12; j++) begin : g_one
-      assign by_one[p][j] = (by_two[p][j+1] & {32{shift_3[p][0]}}) | (by_two[p][j] & {32{stay_3[p][0]}});
+      assign by_one[p][j] = (by_two[p][j+1] & {32{shift_one[p][j][1]}}) | (by_two[p][j] & {32{shift_one[p][j][0]}});
     end
   end
 

@@ -51,10 +51,12 @@ module window_trunk #(
   } span_t;
 
   span_t                        span_issue;
-  span_t [3:1]                  span_delay;
-  logic [3:1]                   valid_delay;
-  logic [3:1][7:0]              lane_delay;
-  logic [3:1]                   span_clock;
+  span_t [4:1]                  span_delay;
+  logic [4:1]                   valid_delay;
+  logic [4:1][7:0]              lane_delay;
+  logic [4:1]                   span_clock;
+  logic                         window_clock;
+  logic [N-1:0][1:0][11:0][31:0] window_q;
   logic [1:0]                   launch_clock;
   logic [1:0]                   launch_valid;
   logic [1:0][3:0]              launch_lane_en;
@@ -73,14 +75,14 @@ module window_trunk #(
   assign span_issue.alpha = issue_alpha;
   assign span_issue.test = issue_test;
 
-  // span delay to meet the window, which is ready three cycles after the issue
+  // span delay to meet the window, which is registered four cycles after the issue
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       valid_delay <= '0;
       lane_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[2:1], issue_valid};
-      lane_delay <= {lane_delay[2:1], issue_lane_en};
+      valid_delay <= {valid_delay[3:1], issue_valid};
+      lane_delay <= {lane_delay[3:1], issue_lane_en};
     end
   end
 
@@ -91,7 +93,7 @@ module window_trunk #(
     .gated_clock (span_clock[1])
   );
 
-  for (genvar d = 2; d <= 3; d++) begin : g_span_gate
+  for (genvar d = 2; d <= 4; d++) begin : g_span_gate
     clock_gate u_span_gate (
       .clock       (core_clk),
       .enable      (valid_delay[d-1]),
@@ -112,19 +114,36 @@ module window_trunk #(
     span_delay[3] <= span_delay[2];
   end
 
+  always_ff @(posedge span_clock[4]) begin
+    span_delay[4] <= span_delay[3];
+  end
+
+  // the rotation ends beside the banks, and this register takes the
+  // window before its flight down the column to the launch copies
+  clock_gate u_window_gate (
+    .clock       (core_clk),
+    .enable      (valid_delay[3]),
+    .test_enable (scan_en),
+    .gated_clock (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    window_q <= window;
+  end
+
   // launch registers, copy 0 for tiles 0 to 3 and copy 1 for tiles 4 to 7
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       launch_lane_en <= '0;
     end else begin
-      launch_lane_en <= lane_delay[3];
+      launch_lane_en <= lane_delay[4];
     end
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_copy
     clock_gate u_launch_gate (
       .clock       (core_clk),
-      .enable      (valid_delay[3]),
+      .enable      (valid_delay[4]),
       .test_enable (scan_en),
       .gated_clock (launch_clock[h])
     );
@@ -133,7 +152,7 @@ module window_trunk #(
 
     for (genvar s = 0; s < N; s++) begin : g_slot
       for (genvar r = 0; r < 2; r++) begin : g_row
-        assign copy_window[s][r] = window[s][r][4*h +: 8];
+        assign copy_window[s][r] = window_q[s][r][4*h +: 8];
       end
     end
 
@@ -146,12 +165,12 @@ module window_trunk #(
       if (!stream_rst_n) begin
         copy_valid <= 1'b0;
       end else begin
-        copy_valid <= valid_delay[3];
+        copy_valid <= valid_delay[4];
       end
     end
 
     always_ff @(posedge launch_clock[h]) begin
-      copy_span <= span_delay[3];
+      copy_span <= span_delay[4];
       copy_texel <= copy_window;
     end
 
