@@ -1,0 +1,96 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+NUM_CORES := 8
+CPUS := 0-7
+BUILD := $(CURDIR)/build/flow
+
+# DFFHQx4 and DFFLQx4 have no scan twin; the platform sets this list, so only the command line overrides it
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+orfs = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+tile_flow = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/compositor_tile/config.mk WORK_HOME=$(BUILD)/compositor_tile
+top_flow = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/compositor/config.mk WORK_HOME=$(BUILD)/compositor
+
+tile_results := $(BUILD)/compositor_tile/results/asap7/compositor_tile/base
+tile_logs := $(BUILD)/compositor_tile/logs/asap7/compositor_tile/base
+tile_reports := $(BUILD)/compositor_tile/reports/asap7/compositor_tile/base
+top_results := $(BUILD)/compositor/results/asap7/compositor/base
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-views tile-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: ci-flow check-flow check-floorplan
+
+# compositor_tile
+tile-synth:
+	$(tile_flow) synth
+
+tile-floorplan:
+	$(tile_flow) floorplan
+
+tile-place:
+	$(tile_flow) place
+
+tile-cts:
+	$(tile_flow) cts
+
+tile-route:
+	$(tile_flow) route
+
+tile-final:
+	$(tile_flow) finish
+
+# abstract views, one corner a session, from the stage named by TILE_STAGE
+# the views are removed first, so that a stale view never stands in for a failed session
+TILE_STAGE ?= 3_place
+tile_views := $(foreach corner,slow typical fast,$(tile_results)/compositor_tile_$(corner).lib) $(tile_results)/compositor_tile.lef
+tile-abstract:
+	rm -f $(tile_views)
+	for corner in slow typical fast; do \
+		$(tile_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_STAGE=$(TILE_STAGE) || exit 1; \
+	done
+	$(MAKE) --no-print-directory tile-views
+
+tile-views:
+	@for view in $(tile_views); do test -s $$view || { echo "missing $$view: make tile-abstract"; exit 1; }; done
+
+tile-clean:
+	rm -rf $(BUILD)/compositor_tile
+
+# compositor, on the tile's abstract views
+top-synth: tile-views
+	$(top_flow) synth
+
+top-floorplan: tile-views
+	$(top_flow) floorplan
+
+top-place: tile-views
+	$(top_flow) place
+
+top-cts: tile-views
+	$(top_flow) cts
+
+top-route: tile-views
+	$(top_flow) route
+
+top-final: tile-views
+	$(top_flow) finish
+
+top-clean:
+	rm -rf $(BUILD)/compositor
+
+# checks
+check-flow:
+	tclsh scripts/check_flow.tcl $(tile_logs) $(tile_reports)
+
+check-floorplan:
+	CHECK_DATABASE=$(tile_results)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/compositor_tile/config.mk \
+		$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl
+	if [ -f $(top_results)/3_place.odb ]; then \
+		CHECK_DATABASE=$(top_results)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/compositor/config.mk \
+		$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl; \
+	fi
+
+ci-flow: tile-place
+	$(MAKE) --no-print-directory check-flow check-floorplan

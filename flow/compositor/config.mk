@@ -1,0 +1,70 @@
+repository := $(abspath $(dir $(DESIGN_CONFIG))../..)
+scripts := $(repository)/flow/scripts
+tile_results := $(repository)/build/flow/compositor_tile/results/asap7/compositor_tile/base
+
+export PLATFORM = asap7
+export DESIGN_NAME = compositor
+export DESIGN_NICKNAME = compositor
+
+# synthesis
+# the tile is a macro here, defined by its Liberty view; with its RTL in the list,
+# slang hands the black box the generate index as a parameter and hierarchy stops
+export VERILOG_FILES = $(filter-out $(repository)/rtl/tile_%.sv $(repository)/rtl/compositor_tile.sv, \
+                         $(sort $(wildcard $(repository)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(repository)/constraints/compositor.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+
+# synthesis maps to LVT and RVT only, so that SLVT enters by repair on critical paths and stays under 32% of cells
+do-yosys: override DONT_USE_CELLS += *_ASAP7_75t_SL
+
+# macros
+sram_masters = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
+sram_libs = $(foreach master,$(sram_masters),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export ADDITIONAL_LEFS = $(foreach master,$(sram_masters),$(PLATFORM_DIR)/lef/$(master).lef) \
+                         $(tile_results)/compositor_tile.lef
+export ADDITIONAL_LIBS = $(sram_libs) $(tile_results)/compositor_tile_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# the SRAM views are typical only and serve both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(sram_libs) $(tile_results)/compositor_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(sram_libs) $(tile_results)/compositor_tile_fast.lib
+
+# floorplan
+# strip widths in um, west to east; the column height follows the tile
+export TOP_MARGIN = 4.32
+export TOP_CHANNEL = 8.64
+export TOP_WEST_STRIP = 43.2
+export TOP_BANK_CHANNEL = 34.56
+export TOP_TRUNK_STRIP = 30.24
+export TOP_EAST_STRIP = 43.2
+export PRE_FLOORPLAN_TCL = $(scripts)/top_outline.tcl
+export FOOTPRINT_TCL = $(scripts)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(scripts)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(scripts)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.50
+export POST_RESIZE_TCL = $(scripts)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(scripts)/place_checks.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(scripts)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+# the platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl

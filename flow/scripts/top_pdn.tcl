@@ -1,0 +1,41 @@
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# rails on M1 and M2, straps on M5 to M7 for the top's own cells, and the mesh on M8 and M9, fed from the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the default via arrays break the deck's cut spacing from M6 up, hence the cut pitches
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: their M6 pins join the M7 straps that cross them
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells compositor_tile -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: M5 straps of their own over the M4 pins, since the core's straps miss a macro that is narrower than their pitch
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ne "compositor_tile" && $master ni $sram_masters} {
+    lappend sram_masters $master
+  }
+}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
