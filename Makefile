@@ -90,7 +90,14 @@ check-floorplan:
 	if [ -f $(top_results)/3_place.odb ]; then \
 		CHECK_DATABASE=$(top_results)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/compositor/config.mk \
 		$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl; \
+	else \
+		echo "check_floorplan: the top is not placed in this build, so only the tile was checked"; \
 	fi
 
 ci-flow: tile-place
 	$(MAKE) --no-print-directory check-flow check-floorplan
+
+# the test command: function checks, the model's cases, the tile through placement and the early sign-off of both levels
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -33,7 +33,19 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "compositor_tile"
 lef = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile.lef"
 gds = "build/flow/compositor_tile/results/asap7/compositor_tile/base/6_final.gds"
-lib = { slow = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_slow.lib", fast = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_fast.lib" }
+lib = { slow = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_slow.lib", typical = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_typical.lib", fast = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_fast.lib" }
+
+# scan ports keep the tester's share of the period outside shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "raw resets from outside the block, each synchronized in its own domain"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -22,13 +22,32 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "feed_*"
-modes = ["func"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = "core_rst_n"
+input_pct = [0, 65]
+
+[[timing.port]]
+name = "lane_id*"
 input_pct = [0, 65]
 
 [[timing.port]]
 name = "result_*"
-modes = ["func"]
 output_pct = [0, 60]
+
+# scan ports keep the tester's share of the period in both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+        tail -n 15 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
+cases_current() {
+    python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
+}
+
+tile_place=build/flow/compositor_tile/results/asap7/compositor_tile/base/3_place.odb
+top_synth=build/flow/compositor/results/asap7/compositor/base/1_2_yosys.v
+
+# function checks beside the tile's flow, which takes eight cores
+function_checks() {
+    passed=0
+    failed=0
+    failures=""
+    step tile-function signoff run signoff/compositor_tile.toml --only lock,design,bench,mutants --out "$out/tile-function"
+    step top-function signoff run signoff/compositor.toml --only lock,design,bench,mutants --out "$out/top-function"
+    step four-state scripts/four_state.sh
+    echo "$passed $failed$failures" > "$out/function.counts"
+}
+
+step model python3 model/test_model.py
+step cases cases_current
+
+function_checks > "$out/function.summary" &
+function_job=$!
+
+step tile-flow make --no-print-directory ci-flow
+step tile-abstract make --no-print-directory tile-abstract
+step tile-early signoff run signoff/compositor_tile.toml --early "$tile_place" --out "$out/tile-early"
+step top-synth make --no-print-directory top-synth
+step top-early signoff run signoff/compositor.toml --early "$top_synth" --out "$out/top-early"
+
+wait "$function_job"
+cat "$out/function.summary"
+if [ -s "$out/function.counts" ]; then
+    read -r function_passed function_failed function_failures < "$out/function.counts"
+    passed=$((passed + function_passed))
+    failed=$((failed + function_failed))
+    failures="$failures ${function_failures:-}"
+else
+    failed=$((failed + 1))
+    failures="$failures function-checks"
+fi
+
+[ "$failed" -eq 0 ] || echo "failed:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
