@@ -79,7 +79,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=idle_end",
-      "+test=random_ready +case=layers +seed=2"
+      "+test=short_reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

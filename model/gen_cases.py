@@ -117,6 +117,45 @@ def case_layers():
                             260, 72, image=22))
     builder.screen_tile(10, 2, [1, 2, 0])
     builder.screen_tile(3, 3, [3, 2], last=True)
+
+    # close depths on one screen tile, whose bands stay in the buffer: ties, planes a step or a few apart, and
+    # planes that cross inside the screen tile
+    builder.frame_start()
+    tx, ty = 12, 4
+    px, py = 32 * tx + 7, 32 * ty + 3
+    planes = [
+        ((2000, 1, 0), (2000, 1, 0), [0, 1]),
+        ((2000, 1, 0), (2000, 1, 0), [1, 0]),
+        ((3000, -3, 5), (3010, -3, 5), [0, 1]),
+        ((3000, -3, 5), (3010, -3, 5), [1, 0]),
+        ((4000, 37, -11), (4000, -29, 23), [0, 1]),
+        ((5000, 4099, -1000), (5001, 4099, -1000), [1, 0]),
+        ((6000, -517, 263), (5999, -517, 263), [0, 1]),
+        ((7000, 255, 129), (7000, -255, -129), [1, 0]),
+    ]
+    for first, second, order in planes:
+        for index, (depth, zx, zy), offset, image in ((0, first, (12.37, 7.71), 80), (1, second, (-3.29, 15.43), 81)):
+            builder.set_layer(Layer(index, shifted(offset[0], offset[1], tx, ty), depth_plane(depth, zx, zy, px, py),
+                                    zx, zy, 255 - 40 * index, True, 300, 300, image=image))
+        builder.screen_tile(tx, ty, order)
+
+    builder.set_layer(Layer(2, shifted(12.37, 7.71, tx, ty), depth_plane(2000, 1, 0, px, py), 1, 0, 200, True,
+                            300, 300, image=80))
+    builder.set_layer(Layer(3, shifted(-3.29, 15.43, tx, ty), depth_plane(2001, 1, 0, px, py), 1, 0, 170, True,
+                            300, 300, image=81))
+    builder.screen_tile(tx, ty, [0, 1, 2, 3])
+
+    # passes with nothing to send queue up behind the pass in progress
+    for order in ([0, 1, 2, 3], [0, 1, 2, 3], [0, 1], [0, 1, 2, 3], [0, 1], [0, 1], [0, 1, 2, 3]):
+        builder.screen_tile(tx, ty, order)
+
+    # one source row and nearly one column in consecutive passes, each from new images, so that no kept word may
+    # carry over; a sample point in each word column
+    for number, column in enumerate((49.3, 53.3, 57.3, 61.3, 49.3, 53.3, 57.3, 61.3)):
+        for index in (2, 3):
+            builder.set_layer(Layer(index, warp(0.03, 0.0, column, 20.7, tx, ty), depth_plane(1005 - index), 0, 0,
+                                    200, True, 300, 300, image=82 + 2 * number + index))
+        builder.screen_tile(tx, ty, [2, 3], last=number == 7)
     return builder
 
 
@@ -130,30 +169,60 @@ STEP_WARPS = [
     ("step 1.6", 1.6, 1.6, 0.0),
     ("rotation 20", 1.0, 1.0, 20.0),
     ("mirrored", -1.0, 1.0, 0.0),
+    ("step 1.2 rotated -35", 1.2, 0.9, -35.0),
+    ("step 2.28", 2.28, 1.07, 3.0),
+    ("mirrored 0.5", -0.5, 0.8, 7.0),
+    ("step 0.03", 0.03, 0.04, 0.0),
+    ("step 1.43 rotated 5", 365 / 256, 1.1, 5.0),
+    ("mirrored 1.3", -1.3, 0.95, 11.0),
+    ("step 3.3", 3.3, 0.8, -4.0),
+    ("rows reversed", 0.8, -1.0, 0.0),
 ]
+
+# source start of each warp, mostly off the 1/32 grid
+STEP_STARTS = [(-8.3, 20.6), (100.2, -6.4), (140.45, 90.2), (120.6, 95.8), (-3.7, 30.3), (130.1, 15.9),
+               (150.5, 60.2), (12.4, 40.7), (60.77, 25.13), (20.91, 70.37), (90.29, 33.61), (41.53, 52.87),
+               (75.83, 12.47), (110.19, 80.59), (30.67, 44.23), (55.43, 90.71)]
 
 
 def case_steps():
     builder = StreamBuilder(LAYERS_PER_PASS)
     builder.frame_start()
     ty = 1
-    builder.set_layer(Layer(1, shifted(-40.0, 10.5, 0, 0), depth_plane(800), 0, 0, 255, True, 400, 200, image=31))
-    starts = [(-8.3, 20.6), (100.2, -6.4), (140.45, 90.2), (120.6, 95.8), (-3.7, 30.3), (130.1, 15.9),
-              (150.5, 60.2), (12.4, 40.7)]
-    for t, (_, step_x, step_y, rotation) in enumerate(STEP_WARPS):
+    count = len(STEP_WARPS)
+    # each warp once in either slot, beside another warp
+    for t in range(count):
         tx = 1 + t
-        col0, row0 = starts[t]
-        coefficients = warp(step_x, step_y, col0, row0, tx, ty, rotation)
-        builder.set_layer(Layer(0, coefficients, depth_plane(300, 8, -4, 32 * tx, 32 * ty), 8, -4,
-                                [255, 200, 140][t % 3], True, 160, 120, image=30))
-        builder.screen_tile(tx, ty, [1, 0])
+        for index, warp_number, image, depth in ((0, t, 30, 300), (2, (t + 5) % count, 32, 500)):
+            _, step_x, step_y, rotation = STEP_WARPS[warp_number]
+            col0, row0 = STEP_STARTS[warp_number]
+            coefficients = warp(step_x, step_y, col0 + 0.37 * index, row0 - 0.29 * index, tx, ty, rotation)
+            builder.set_layer(Layer(index, coefficients, depth_plane(depth, 8, -4, 32 * tx, 32 * ty), 8, -4,
+                                    [255, 200, 140][(t + index) % 3], True, 400, 300, image=image + t % 2))
+        builder.screen_tile(tx, ty, [0, 2])
+
+    # w of 123035, whose last reciprocal digit turns on the lowest bit of the remainder before it, and every
+    # row's left x anchor just below a rounding step of the scaled product; a shear of 23550 moves that product
+    # by only -368 in 2^25 per row
+    tx = count + 1
+    w = 123035
+    reciprocal = (1 << 33) // w
+    shear = 23550
+    x0 = 2102 * w
+    while not (1 << 25) - 1000 <= x0 * reciprocal % (1 << 25) < (1 << 25) - 100:
+        x0 += 1
+    coefficients = (w, shear, x0 - w * 32 * tx - shear * 32 * ty, 0, w, round(40.3 * w) - w * 32 * ty, 0, 0, w)
+    builder.set_layer(Layer(0, coefficients, depth_plane(300), 0, 0, 255, True, 4096, 300, image=33))
+    builder.set_layer(Layer(1, shifted(-40.37, 10.61, 0, 0), depth_plane(800), 0, 0, 255, True, 400, 200, image=31))
+    builder.screen_tile(tx, ty, [0, 1])
 
     # perspective with a scaled w near the top of its range
-    tx = 9
+    tx = count + 2
     a = 98304
     i = 98304 - 40 * 32 * tx - 25 * 32 * ty
     coefficients = (a, 0, round(65536 * 60.0) - a * 32 * tx, 0, a, round(65536 * 20.0) - a * 32 * ty, 40, 25, i)
     builder.set_layer(Layer(0, coefficients, depth_plane(300), 0, 0, 255, True, 160, 120, image=30))
+    builder.set_layer(Layer(1, shifted(-40.37, 10.61, 0, 0), depth_plane(800), 0, 0, 255, True, 400, 200, image=31))
     builder.screen_tile(tx, ty, [1, 0], last=True)
     return builder
 
@@ -237,13 +306,17 @@ def case_reset_a():
 
 
 def case_reset_b():
+    # every screen tile is its own frame and sends few beats, so that frame starts are never far apart
     builder = StreamBuilder(LAYERS_PER_PASS)
-    builder.frame_start()
     ty = 0
-    builder.set_layer(Layer(3, shifted(-5.5, 2.25, 10, ty), depth_plane(400), 0, 0, 255, True, 220, 40, image=70))
-    builder.set_layer(Layer(1, shifted(8.875, 0.625, 10, ty), depth_plane(380), 0, 0, 170, True, 200, 50, image=71))
-    for t in range(6):
-        builder.screen_tile(10 + t, ty, [3, 1], last=t == 5)
+    for t in range(12):
+        builder.frame_start()
+        if t == 0:
+            builder.set_layer(Layer(3, warp(0.25, 0.25, -5.5, 2.25, 10, ty), depth_plane(400), 0, 0, 255, True, 220,
+                                    40, image=70))
+            builder.set_layer(Layer(1, warp(0.3, 0.2, 8.875, 0.625, 10, ty), depth_plane(380), 0, 0, 170, True, 200,
+                                    50, image=71))
+        builder.screen_tile(10 + t, ty, [3, 1], last=True)
     return builder
 
 

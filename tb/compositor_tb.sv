@@ -74,6 +74,7 @@ module compositor_tb;
   ready_pattern_t ready_pattern = READY_HIGH;
   gap_pattern_t gap_pattern = GAPS_NONE;
   reset_domain_t reset_domain = RESET_NONE;
+  bit short_reset = 1'b0;
   real core_period_ns = 0.943;
   logic [31:0] seed = 32'd1;
   longint cycle_limit;
@@ -91,6 +92,10 @@ module compositor_tb;
   longint stall_cycles = 0;
   longint offered_cycles = 0;
   real second_words_from = 1.0e30;
+  real reset_start = 0.0;
+  bit short_reset_due = 1'b0;
+  real core_rise = 0.0;
+  real fabric_rise = 0.0;
   longint tile_start_cycle [MAX_TILES];
   int tile_starts = 0;
 
@@ -213,6 +218,14 @@ module compositor_tb;
         second_case = "reset_b";
         reset_domain = RESET_FABRIC;
       end
+      "short_reset": begin
+        first_case = "reset_b";
+        second_case = "layers";
+        reset_domain = RESET_CORE;
+        short_reset = 1'b1;
+        ready_pattern = READY_RANDOM;
+        gap_pattern = GAPS_RANDOM;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if ($value$plusargs("case=%s", case_override))
@@ -261,17 +274,18 @@ module compositor_tb;
     int gap_left;
     int density;
     logic [31:0] random_state;
-    real reset_start;
     int reset_held;
     int count;
+    bit reset_due;
+    bit frame_start_sent;
 
     wait (setup_done);
     ready_seen = 1'b0;
     in_gap = 1'b0;
     gap_left = 0;
     density = 4;
-    reset_start = 0.0;
     reset_held = 0;
+    frame_start_sent = 1'b0;
     random_state = xorshift(seed ^ 32'h5bd1_e995);
     in_ready_low_from = FABRIC_PHASE_NS + OWN_GRACE_CYCLES * FABRIC_PERIOD_NS;
     out_valid_low_from = OWN_GRACE_CYCLES * core_period_ns;
@@ -283,6 +297,7 @@ module compositor_tb;
       // beat at the last rising edge
       if (in_valid && ready_seen) begin
         beats_sent++;
+        frame_start_sent = in_data[511:476] == {32'h00ff_ffff, 4'd1};
         last_progress_cycle = core_cycle;
       end
       else if (in_valid && phase != PHASE_POWER_ON && phase != PHASE_MID_RESET) begin
@@ -290,6 +305,10 @@ module compositor_tb;
       end
       if (in_valid && phase != PHASE_POWER_ON && phase != PHASE_MID_RESET)
         offered_cycles++;
+
+      reset_due = phase == PHASE_FIRST && reset_domain != RESET_NONE
+                  && ((beats_sent >= first_beats / 2 && first_received % WORDS_PER_TILE != 0)
+                      || beats_sent >= first_beats * 3 / 4);
 
       // power-on reset of both domains
       if (phase == PHASE_POWER_ON && fabric_cycle >= RESET_CYCLES && core_cycle >= RESET_CYCLES) begin
@@ -302,9 +321,7 @@ module compositor_tb;
       end
 
       // reset of one domain in mid-traffic
-      else if (phase == PHASE_FIRST && reset_domain != RESET_NONE
-               && ((beats_sent >= first_beats / 2 && first_received % WORDS_PER_TILE != 0)
-                   || beats_sent >= first_beats * 3 / 4)) begin
+      else if (reset_due && !short_reset) begin
         reset_start = $realtime;
         reset_held = 0;
         if (reset_domain == RESET_CORE) begin
@@ -324,6 +341,12 @@ module compositor_tb;
                  reset_domain == RESET_CORE ? string'("core") : string'("fabric"), reset_start, beats_sent,
                  first_beats, first_received, first_words);
         phase = PHASE_MID_RESET;
+      end
+
+      // a core reset of one cycle just after a frame start, which the core side
+      // places; that frame must not survive it
+      else if (reset_due && frame_start_sent) begin
+        short_reset_due = 1'b1;
       end
 
       // release, with a beat of the second case offered at once
@@ -368,9 +391,9 @@ module compositor_tb;
         end
       end
 
-      // next offer
+      // next offer, none from a short reset until its release
       count = phase == PHASE_SECOND ? second_beats : first_beats;
-      if (phase != PHASE_POWER_ON && beats_sent < count && !in_gap) begin
+      if (phase != PHASE_POWER_ON && beats_sent < count && !in_gap && !(short_reset_due && phase != PHASE_SECOND)) begin
         in_valid = 1'b1;
         in_data = phase == PHASE_SECOND ? second_stream[beats_sent] : first_stream[beats_sent];
       end
@@ -387,6 +410,45 @@ module compositor_tb;
         fail($sformatf("in_ready is high at %0.3f ns during a reset", $realtime));
       ready_seen = in_ready;
     end
+  end
+
+  // clock edges, for the short reset
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  always @(posedge fabric_clk)
+    fabric_rise = $realtime;
+
+  // a core reset of one cycle, placed so that no fabric edge falls in the
+  // cycle in which the core raises its request, two cycles after its
+  // synchronizer: a request that is not held until the fabric echoes it is lost
+  initial begin
+    real request_from;
+    real request_until;
+    real fabric_edge;
+
+    wait (setup_done && short_reset_due);
+    forever begin
+      @(negedge core_clk);
+      request_from = core_rise + 3.0 * core_period_ns;
+      request_until = request_from + core_period_ns;
+      fabric_edge = fabric_rise;
+      while (fabric_edge <= request_from)
+        fabric_edge += FABRIC_PERIOD_NS;
+      if (fabric_edge > request_until + 0.02 && fabric_edge - FABRIC_PERIOD_NS < request_from - 0.02)
+        break;
+    end
+    core_rst_n = 1'b0;
+    reset_start = $realtime;
+    in_ready_low_from = 1.0e30;
+    out_valid_low_from = reset_start + OWN_GRACE_CYCLES * core_period_ns;
+    out_valid_low_until = 1.0e30;
+    second_words_from = out_valid_low_from;
+    $display("core reset of one cycle at %0.3f ns after %0d of %0d beats and %0d of %0d words", reset_start,
+             beats_sent, first_beats, first_received, first_words);
+    phase = PHASE_MID_RESET;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
   end
 
   // output side
