@@ -1,0 +1,88 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% derate and 28 ps setup uncertainty; at
+placement they use placement parasitics and an ideal clock. Hold, DRC and
+overflow are given where the run reached the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - tile 1
+     - bb3f93f
+     - tile
+     - placement
+     - 0 (+140.5 ps)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 29,360 cells, 3,969 um2; SLVT 33.0%
+     - tile_place_1.rst
+   * - tile 2
+     - bb3f93f
+     - tile
+     - placement
+     - 0 (+45.7 ps)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 27,812 cells, 3,788 um2, 58.2%
+     - tile_place_1.rst
+   * - CI tile
+     - 67ad6c0
+     - tile
+     - placement
+     - 0 (+41.9 ps)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 27,675 after synthesis, 3,773 um2, 58%
+     - this table
+   * - top 1
+     - 225bc45
+     - top
+     - placement
+     - -329 ps
+     - -478 ns
+     - not run
+     - not run (placement reverted at 0.194)
+     - not run
+     - 102,944 after synthesis, 115,608 placed, 48.9%
+     - top_place_1.rst
+   * - bench 1
+     - 225bc45
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 392.0 cycles per screen tile
+     - bench_throughput.rst
+   * - bench 2
+     - b86ea96
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 312.2 cycles per screen tile
+     - bench_throughput.rst

@@ -1,0 +1,24 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+definition, image, width, height = sys.argv[1], sys.argv[2], int(sys.argv[3]), int(sys.argv[4])
+extra_lefs = sys.argv[5:]
+
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+config = db.LEFDEFReaderConfiguration()
+config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+config.lef_files += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
+config.lef_files += extra_lefs
+config.macro_resolution_mode = 1
+options = db.LoadLayoutOptions()
+options.lefdef_config = config
+
+view = lay.LayoutView()
+view.load_layout(definition, options, True)
+view.set_config("background-color", "#ffffff")
+view.max_hier_levels = 1
+view.zoom_fit()
+view.save_image(image, width, height)
