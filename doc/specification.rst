@@ -187,19 +187,19 @@ The tile is 12 register stages from ``feed_*`` to ``result_*``:
    * - T0
      - input registers at the west edge
    * - T1
-     - lane coordinates ``x0 + lane_id*dx`` and ``y0 + lane_id*dy``, footprint offset, weights, lane depth
+     - lane coordinates ``x0 + lane_id*dx`` and ``y0 + lane_id*dy`` (low bits), footprint offset, weights, ``lane_id*dz``
    * - T2
-     - footprint select, 2x2 of the 2x5 window
+     - footprint select (2x2 of the 2x5 window), lane depth with its clamp
    * - T3
      - horizontal lerp
    * - T4
      - vertical lerp
    * - T5
-     - opacity scale
+     - opacity multiply
    * - T6
-     - depth comparisons of every pair of items
+     - depth comparisons of every pair of items, nearest depth
    * - T7
-     - stack order from the comparisons, items reordered
+     - opacity rounding, stack order from the comparisons, items reordered
    * - T8
      - first over: multiplies
    * - T9
@@ -209,8 +209,13 @@ The tile is 12 register stages from ``feed_*`` to ``result_*``:
    * - T11
      - second over: add and round, into the output registers at the east edge
 
-With three slots the tile has three over steps, and the stages from T1 to
-T11 are split again to keep the latency at 12.
+The tile needs only the low bits of the coordinates, because the issue
+guarantees each lane's footprint offset modulo 4: ten bits of ``x0`` and
+``dx``, eight of ``y0`` and ``dy`` and two of ``base``.
+
+With three slots the tile has three over steps in T6 to T11, and T1 to T5
+hold the coordinates, lerps, opacity and ordering, so the latency stays
+12.
 
 Resets
 ------
