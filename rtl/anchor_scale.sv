@@ -5,39 +5,52 @@ module anchor_scale (
   output logic [20:0] scaled
 );
 
-  localparam int LEVELS = 7;
+  localparam int LEVELS = 6;
 
-  // rows left after a level of three-into-two reduction: 20, 14, 10, 7, 5, 4, 3, 2
+  // rows left after a level of three-into-two reduction: 19, 13, 9, 6, 4, 3, 2
   function automatic int rows_at(input int level);
-    rows_at = 20;
+    rows_at = 19;
     for (int l = 0; l < level; l++) begin
       rows_at = 2 * (rows_at / 3) + rows_at % 3;
     end
   endfunction
 
-  // each row r[k]*Xc is taken as {~b[29], b[28:0]} - 2^29, so no row needs
-  // sign extension, and one constant row adds up the -2^29 terms
-  localparam logic [47:0] SIGN_CORRECTION = 48'(-(64'd1 << 29) * ((64'd1 << 19) - 64'd1));
+  // each stage register has two copies: the coordinate one per half of the
+  // rows, the reciprocal one per half of the coordinate bits; keep on each
+  // copy's block stops synthesis from merging the equal copies
+  logic [1:0][29:0] coordinate_stage;
+  logic [1:0][18:0] reciprocal_stage;
 
-  logic [29:0] coordinate_stage;
-  logic [18:0] reciprocal_stage;
+  for (genvar c = 0; c < 2; c++) begin : g_stage
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      coordinate_stage[c] <= coordinate;
+    end
 
-  always_ff @(posedge core_clk) begin
-    coordinate_stage <= coordinate;
-    reciprocal_stage <= reciprocal;
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      reciprocal_stage[c] <= reciprocal;
+    end
   end
 
-  // partial product rows
-  logic [LEVELS:0][19:0][47:0] tree;
+  // partial product rows. each row r[k]*Xc is taken as {~b[29], b[28:0]} - 2^29,
+  // so no row needs sign extension; the -2^29 terms add up to 2^29 modulo
+  // 2^48, which row 0 takes in its bits 30 and 29
+  logic [LEVELS:0][18:0][47:0] tree;
 
   for (genvar k = 0; k < 19; k++) begin : g_row
     logic [29:0] picked;
 
-    assign picked = reciprocal_stage[k] ? coordinate_stage : 30'd0;
-    assign tree[0][k] = 48'({~picked[29], picked[28:0]}) << k;
-  end
+    for (genvar j = 0; j < 30; j++) begin : g_bit
+      assign picked[j] = reciprocal_stage[j/15][k] && coordinate_stage[k/10][j];
+    end
 
-  assign tree[0][19] = SIGN_CORRECTION;
+    if (k == 0) begin : g_first
+      assign tree[0][k] = 48'({~picked[29], picked[29], picked[28:0]});
+    end else begin : g_other
+      assign tree[0][k] = 48'({~picked[29], picked[28:0]}) << k;
+    end
+  end
 
   // carry-save reduction, three rows into two at each level
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
@@ -60,7 +73,7 @@ module anchor_scale (
       assign tree[level+1][2*GROUPS+r] = tree[level][3*GROUPS+r];
     end
 
-    for (genvar r = rows_at(level + 1); r < 20; r++) begin : g_unused
+    for (genvar r = rows_at(level + 1); r < 19; r++) begin : g_unused
       assign tree[level+1][r] = 48'd0;
     end
   end

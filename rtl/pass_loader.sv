@@ -13,10 +13,13 @@ module pass_loader #(
   input  logic                                      desc_frame_start,
   input  logic                                      desc_frame_end,
   input  logic [5:0][1:0]                           desc_layer,
+  // with two slots a pass reads entries 0, 1, 3 and 4 only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0][12:0]                          desc_vy,
   input  logic [5:0][6:0]                           desc_vn,
   input  logic [5:0][9:0]                           desc_vk,
   input  logic [5:0][2:0]                           desc_vm,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][8:0][31:0]                     layer_hom,
   input  logic [3:0][31:0]                          layer_z0,
   input  logic [3:0][15:0]                          layer_zx,
@@ -68,6 +71,11 @@ module pass_loader #(
   localparam int N = LAYERS_PER_PASS;
   localparam int SLOT_BITS = index_width(N);
 
+  // a value loads its operands at step 0, takes one bit of tx and ty a step
+  // at steps 1 to 7, resolves its sum at step 8 and its origin at step 9, and
+  // is written at step 10
+  localparam logic [3:0] LAST_STEP = 4'd10;
+
   // control
   logic                 running;
   logic                 tile_pass;
@@ -84,20 +92,16 @@ module pass_loader #(
   logic [2:0]           layers;
   logic                 two_passes;
   logic                 slot_enabled;
-  logic [2:0]           entry;
-  logic [1:0]           layer;
 
   // a count of 0 runs one layer and counts above 4 run four, so that every
   // pass has slot 0 and the pipeline never meets an empty row
   assign layers = (desc_layers == 3'd0) ? 3'd1 : (desc_layers > 3'd4) ? 3'd4 : desc_layers;
   assign two_passes = 32'(layers) > N;
   assign slot_enabled = (N * 32'(tile_pass) + 32'(slot)) < 32'(layers);
-  assign entry = 3'(3 * 32'(tile_pass) + 32'(slot));
-  assign layer = desc_layer[entry];
 
   assign room = !setup_denominator_valid && !setup_numerator_valid && !set_loaded[parity];
   assign start = !running && desc_valid && !desc_ready && room;
-  assign value_done = running && (step == 4'd8);
+  assign value_done = running && (step == LAST_STEP);
   assign slot_done = value_done && (value == 2'd3);
   assign pass_done = slot_done && (32'(slot) == N - 1);
 
@@ -148,32 +152,85 @@ module pass_loader #(
     end
   end
 
-  // operands of the value in work
-  logic [8:0][31:0] homography;
-  logic [31:0]      column_coefficient;
-  logic [31:0]      row_coefficient;
-  logic [31:0]      constant;
-  logic [6:0]       tx_bits;
-  logic [6:0]       ty_bits;
-  logic             first_bit;
-  logic [39:0]      partial;
-  logic [45:0]      origin;
-  logic             operand_load;
-  logic             operand_clock;
+  // slot and value of the next cycle, from which the selects are registered
+  logic [SLOT_BITS-1:0] next_slot;
+  logic [1:0]           next_value;
+  logic                 next_enabled;
+  logic [1:0]           next_layer;
 
-  assign homography = layer_hom[layer];
-  assign operand_load = step == 4'd0;
+  assign next_slot = start ? '0 : slot_done ? slot + SLOT_BITS'(1) : slot;
+  assign next_value = start ? 2'd0 : value_done ? value + 2'd1 : value;
+  assign next_enabled = (N * 32'(tile_pass) + 32'(next_slot)) < 32'(layers);
 
-  always_ff @(posedge core_clk) begin
-    first_bit <= operand_load;
-    if (operand_load) begin
-      tx_bits <= desc_tx;
-      ty_bits <= desc_ty;
-    end else begin
-      tx_bits <= tx_bits << 1;
-      ty_bits <= ty_bits << 1;
+  always_comb begin
+    next_layer = 2'd0;
+    for (int t = 0; t < 2; t++) begin
+      for (int s = 0; s < N; s++) begin
+        if ((32'(tile_pass) == t) && (32'(next_slot) == s)) begin
+          next_layer = desc_layer[3*t+s];
+        end
+      end
     end
   end
+
+  // a select per layer, value and operand word, each driving the 32 bits of
+  // one word; keep on each copy's block stops synthesis from merging the
+  // copies. an empty slot selects no depth plane, which clears its issue set
+  logic [3:0][3:0]      operand_pick;
+  logic [3:0][3:0][2:0] operand_select;
+
+  for (genvar l = 0; l < 4; l++) begin : g_operand_layer
+    for (genvar v = 0; v < 4; v++) begin : g_operand_value
+      assign operand_pick[l][v] = (next_layer == 2'(l)) && (next_value == 2'(v)) && ((v != 3) || next_enabled);
+
+      for (genvar w = 0; w < 3; w++) begin : g_word
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+          operand_select[l][v][w] <= operand_pick[l][v];
+        end
+      end
+    end
+  end
+
+  // operands of the value in work
+  logic [31:0] column_word;
+  logic [31:0] row_word;
+  logic [31:0] constant_word;
+  logic [31:0] column_coefficient;
+  logic [31:0] row_coefficient;
+  logic [31:0] constant;
+  logic        operand_load;
+  logic        operand_clock;
+
+  // words under their selects, or-ed together
+  logic [15:0][31:0] column_offer;
+  logic [15:0][31:0] row_offer;
+  logic [15:0][31:0] constant_offer;
+
+  for (genvar l = 0; l < 4; l++) begin : g_offer_layer
+    for (genvar v = 0; v < 3; v++) begin : g_offer_value
+      assign column_offer[4*l+v] = layer_hom[l][3*v] & {32{operand_select[l][v][0]}};
+      assign row_offer[4*l+v] = layer_hom[l][3*v+1] & {32{operand_select[l][v][1]}};
+      assign constant_offer[4*l+v] = layer_hom[l][3*v+2] & {32{operand_select[l][v][2]}};
+    end
+
+    assign column_offer[4*l+3] = 32'(signed'(layer_zx[l])) & {32{operand_select[l][3][0]}};
+    assign row_offer[4*l+3] = 32'(signed'(layer_zy[l])) & {32{operand_select[l][3][1]}};
+    assign constant_offer[4*l+3] = layer_z0[l] & {32{operand_select[l][3][2]}};
+  end
+
+  always_comb begin
+    column_word = '0;
+    row_word = '0;
+    constant_word = '0;
+    for (int k = 0; k < 16; k++) begin
+      column_word = column_word | column_offer[k];
+      row_word = row_word | row_offer[k];
+      constant_word = constant_word | constant_offer[k];
+    end
+  end
+
+  assign operand_load = step == 4'd0;
 
   clock_gate u_operand_gate (
     .clock       (core_clk),
@@ -183,35 +240,206 @@ module pass_loader #(
   );
 
   always_ff @(posedge operand_clock) begin
-    case (value)
-      2'd0: begin
-        column_coefficient <= homography[0];
-        row_coefficient <= homography[1];
-        constant <= homography[2];
-      end
-      2'd1: begin
-        column_coefficient <= homography[3];
-        row_coefficient <= homography[4];
-        constant <= homography[5];
-      end
-      2'd2: begin
-        column_coefficient <= homography[6];
-        row_coefficient <= homography[7];
-        constant <= homography[8];
-      end
-      default: begin
-        column_coefficient <= 32'(signed'(layer_zx[layer]));
-        row_coefficient <= 32'(signed'(layer_zy[layer]));
-        constant <= layer_z0[layer];
-      end
-    endcase
+    column_coefficient <= column_word;
+    row_coefficient <= row_word;
+    constant <= constant_word;
   end
 
-  // c + 32*(a*tx + b*ty), one bit of tx and ty a step from the top
-  assign origin = (46'(signed'(partial)) <<< 5) + 46'(signed'(constant));
+  // the sign of the constant extends over 14 bits of the origin adder, so it
+  // has a copy per five
+  logic [2:0] constant_sign;
+
+  for (genvar c = 0; c < 3; c++) begin : g_sign
+    (* keep *)
+    always_ff @(posedge operand_clock) begin
+      constant_sign[c] <= constant_word[31];
+    end
+  end
+
+  // the top bits of tx and ty and the first-step flag each gate 40 bits, so
+  // each has a copy per 20 bits
+  logic [5:0] tx_bits;
+  logic [5:0] ty_bits;
+  logic       column_next;
+  logic       row_next;
+  logic [1:0] column_take;
+  logic [1:0] row_take;
+  logic [3:0] first_step;
+
+  assign column_next = operand_load ? desc_tx[6] : tx_bits[5];
+  assign row_next = operand_load ? desc_ty[6] : ty_bits[5];
 
   always_ff @(posedge core_clk) begin
-    partial <= (first_bit ? 40'd0 : partial << 1) + (tx_bits[6] ? 40'(signed'(column_coefficient)) : 40'd0) + (ty_bits[6] ? 40'(signed'(row_coefficient)) : 40'd0);
+    if (operand_load) begin
+      tx_bits <= desc_tx[5:0];
+      ty_bits <= desc_ty[5:0];
+    end else begin
+      tx_bits <= tx_bits << 1;
+      ty_bits <= ty_bits << 1;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_take
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      column_take[c] <= column_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      row_take[c] <= row_next;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_first
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      first_step[c] <= operand_load;
+    end
+  end
+
+  // c + 32*(a*tx + b*ty), one bit of tx and ty a step from the top. the sum
+  // is kept as a sum and a carry vector, so that a step is two full-adder
+  // levels; the two adders after it run freely, a step each
+  logic [39:0] partial_sum;
+  logic [39:0] partial_carry;
+  logic [39:0] held_sum;
+  logic [39:0] held_carry;
+  logic [39:0] column_term;
+  logic [39:0] row_term;
+  logic [39:0] level_sum;
+  logic [39:0] level_carry;
+  logic [38:0] level_majority;
+  logic [38:0] step_majority;
+  logic [39:0] total;
+  logic [45:0] origin;
+
+  assign held_sum = {partial_sum[38:0], 1'b0} & ~{{20{first_step[1]}}, {20{first_step[0]}}};
+  assign held_carry = {partial_carry[38:0], 1'b0} & ~{{20{first_step[3]}}, {20{first_step[2]}}};
+  assign column_term = 40'(signed'(column_coefficient)) & {{20{column_take[1]}}, {20{column_take[0]}}};
+  assign row_term = 40'(signed'(row_coefficient)) & {{20{row_take[1]}}, {20{row_take[0]}}};
+  assign level_sum = held_sum ^ held_carry ^ column_term;
+  assign level_majority = (held_sum[38:0] & held_carry[38:0]) | (held_sum[38:0] & column_term[38:0]) | (held_carry[38:0] & column_term[38:0]);
+  assign level_carry = {level_majority, 1'b0};
+  assign step_majority = (level_sum[38:0] & level_carry[38:0]) | (level_sum[38:0] & row_term[38:0]) | (level_carry[38:0] & row_term[38:0]);
+
+  always_ff @(posedge core_clk) begin
+    partial_sum <= level_sum ^ level_carry ^ row_term;
+    partial_carry <= {step_majority, 1'b0};
+    total <= partial_sum + partial_carry;
+    origin <= (46'(signed'(total)) <<< 5) + {{4{constant_sign[2]}}, {5{constant_sign[1]}}, {5{constant_sign[0]}}, constant};
+  end
+
+  // band and layer fields of the slot in work, over two registered stages.
+  // an empty slot selects none, which clears its issue set; each select has
+  // a copy per field group of at most 26 bits
+  logic [1:0][N-1:0]      band_pick;
+  logic [3:0]             layer_pick;
+  logic [1:0][N-1:0][1:0] band_select;
+  logic [3:0][1:0]        layer_select;
+
+  for (genvar t = 0; t < 2; t++) begin : g_band_pass
+    for (genvar b = 0; b < N; b++) begin : g_band_slot
+      assign band_pick[t][b] = (32'(tile_pass) == t) && (32'(next_slot) == b) && next_enabled;
+
+      for (genvar c = 0; c < 2; c++) begin : g_copy
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+          band_select[t][b][c] <= band_pick[t][b];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_layer_select
+    assign layer_pick[l] = next_enabled && (next_layer == 2'(l));
+
+    for (genvar c = 0; c < 2; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        layer_select[l][c] <= layer_pick[l];
+      end
+    end
+  end
+
+  logic [9:0]  vk_word;
+  logic [2:0]  vm_word;
+  logic [12:0] vy_word;
+  logic [6:0]  vn_word;
+  logic [12:0] width_word;
+  logic [12:0] height_word;
+  logic [7:0]  opacity_word;
+  logic        test_word;
+
+  logic [2*N-1:0][9:0]  vk_offer;
+  logic [2*N-1:0][2:0]  vm_offer;
+  logic [2*N-1:0][12:0] vy_offer;
+  logic [2*N-1:0][6:0]  vn_offer;
+  logic [3:0][12:0]     width_offer;
+  logic [3:0][12:0]     height_offer;
+  logic [3:0][7:0]      opacity_offer;
+  logic [3:0]           test_offer;
+
+  for (genvar t = 0; t < 2; t++) begin : g_band_offer_pass
+    for (genvar b = 0; b < N; b++) begin : g_band_offer_slot
+      assign vk_offer[N*t+b] = desc_vk[3*t+b] & {10{band_select[t][b][0]}};
+      assign vm_offer[N*t+b] = desc_vm[3*t+b] & {3{band_select[t][b][0]}};
+      assign vy_offer[N*t+b] = desc_vy[3*t+b] & {13{band_select[t][b][1]}};
+      assign vn_offer[N*t+b] = desc_vn[3*t+b] & {7{band_select[t][b][1]}};
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_layer_offer
+    assign width_offer[l] = layer_width[l] & {13{layer_select[l][0]}};
+    assign height_offer[l] = layer_height[l] & {13{layer_select[l][0]}};
+    assign opacity_offer[l] = layer_opacity[l] & {8{layer_select[l][1]}};
+    assign test_offer[l] = layer_test[l] && layer_select[l][1];
+  end
+
+  always_comb begin
+    vk_word = '0;
+    vm_word = '0;
+    vy_word = '0;
+    vn_word = '0;
+    for (int k = 0; k < 2 * N; k++) begin
+      vk_word = vk_word | vk_offer[k];
+      vm_word = vm_word | vm_offer[k];
+      vy_word = vy_word | vy_offer[k];
+      vn_word = vn_word | vn_offer[k];
+    end
+  end
+
+  always_comb begin
+    width_word = '0;
+    height_word = '0;
+    opacity_word = '0;
+    for (int l = 0; l < 4; l++) begin
+      width_word = width_word | width_offer[l];
+      height_word = height_word | height_offer[l];
+      opacity_word = opacity_word | opacity_offer[l];
+    end
+  end
+
+  assign test_word = |test_offer;
+
+  logic [9:0]  slot_vk;
+  logic [2:0]  slot_vm;
+  logic [12:0] slot_vy;
+  logic [6:0]  slot_vn;
+  logic [12:0] slot_width;
+  logic [12:0] slot_height;
+  logic [7:0]  slot_opacity;
+  logic        slot_test;
+
+  always_ff @(posedge core_clk) begin
+    slot_vk <= vk_word;
+    slot_vm <= vm_word;
+    slot_vy <= vy_word;
+    slot_vn <= vn_word;
+    slot_width <= width_word;
+    slot_height <= height_word;
+    slot_opacity <= opacity_word;
+    slot_test <= test_word;
   end
 
   // band bounds
@@ -223,15 +451,22 @@ module pass_loader #(
   logic [15:0]        column_high;
   logic [12:0]        row_low;
   logic [13:0]        row_high;
+  logic [15:0]        slot_column_high;
+  logic [13:0]        slot_row_high;
 
-  assign band_vk = signed'(desc_vk[entry]);
-  assign band_column_end = 11'(band_vk) + signed'({8'd0, desc_vm[entry]});
-  assign band_vy = signed'(desc_vy[entry]);
-  assign band_row_end = 14'(band_vy) + signed'({7'd0, desc_vn[entry]});
+  assign band_vk = signed'(slot_vk);
+  assign band_column_end = 11'(band_vk) + signed'({8'd0, slot_vm});
+  assign band_vy = signed'(slot_vy);
+  assign band_row_end = 14'(band_vy) + signed'({7'd0, slot_vn});
   assign column_low = band_vk[9] ? 16'd0 : {3'd0, band_vk[8:0], 4'd0};
-  assign column_high = (16'(signed'({band_column_end, 4'd0})) < signed'({3'd0, layer_width[layer]})) ? 16'(signed'({band_column_end, 4'd0})) : {3'd0, layer_width[layer]};
+  assign column_high = (16'(signed'({band_column_end, 4'd0})) < signed'({3'd0, slot_width})) ? 16'(signed'({band_column_end, 4'd0})) : {3'd0, slot_width};
   assign row_low = band_vy[12] ? 13'd0 : 13'(band_vy);
-  assign row_high = (band_row_end < signed'({1'b0, layer_height[layer]})) ? 14'(band_row_end) : {1'b0, layer_height[layer]};
+  assign row_high = (band_row_end < signed'({1'b0, slot_height})) ? 14'(band_row_end) : {1'b0, slot_height};
+
+  always_ff @(posedge core_clk) begin
+    slot_column_high <= column_high;
+    slot_row_high <= row_high;
+  end
 
   // warp setup record, one gate per slot and value
   for (genvar slot_index = 0; slot_index < N; slot_index++) begin : g_record
@@ -360,15 +595,15 @@ module pass_loader #(
 
       always_ff @(posedge set_clock) begin
         slot_en_stored <= slot_enabled;
-        z_stored <= slot_enabled ? origin[33:0] : 34'd0;
-        zx_stored <= slot_enabled ? column_coefficient[15:0] : 16'd0;
-        zy_stored <= slot_enabled ? row_coefficient[15:0] : 16'd0;
-        alpha_stored <= slot_enabled ? layer_opacity[layer] : 8'd0;
-        test_stored <= slot_enabled && layer_test[layer];
-        column_low_stored <= slot_enabled ? column_low : 16'd0;
-        column_high_stored <= slot_enabled ? column_high : 16'd0;
-        row_low_stored <= slot_enabled ? row_low : 13'd0;
-        row_high_stored <= slot_enabled ? row_high : 14'd0;
+        z_stored <= origin[33:0];
+        zx_stored <= column_coefficient[15:0];
+        zy_stored <= row_coefficient[15:0];
+        alpha_stored <= slot_opacity;
+        test_stored <= slot_test;
+        column_low_stored <= column_low;
+        column_high_stored <= slot_column_high;
+        row_low_stored <= row_low;
+        row_high_stored <= slot_row_high;
       end
 
       assign slot_en_set[set_slot] = slot_en_stored;

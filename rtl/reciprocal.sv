@@ -39,16 +39,16 @@ module reciprocal (
     assign digit = minus_one[19] ? 2'd0 : minus_two[19] ? 2'd1 : minus_three[19] ? 2'd2 : 2'd3;
 
     if (k < DIGITS) begin : g_remainder
+      logic [3:0]  pick;
       logic [16:0] remainder_next;
 
-      always_comb begin
-        case (digit)
-          2'd3: remainder_next = minus_three[16:0];
-          2'd2: remainder_next = minus_two[16:0];
-          2'd1: remainder_next = minus_one[16:0];
-          default: remainder_next = shifted[16:0];
-        endcase
-      end
+      // the multiples grow, so the first difference that stays positive from
+      // the top picks the remainder straight from the borrows
+      assign pick[3] = !minus_three[19];
+      assign pick[2] = minus_three[19] && !minus_two[19];
+      assign pick[1] = minus_two[19] && !minus_one[19];
+      assign pick[0] = minus_one[19];
+      assign remainder_next = (minus_three[16:0] & {17{pick[3]}}) | (minus_two[16:0] & {17{pick[2]}}) | (minus_one[16:0] & {17{pick[1]}}) | (shifted[16:0] & {17{pick[0]}});
 
       always_ff @(posedge core_clk) begin
         quotient_stage[k] <= quotient_stage[k-1] | ({17'd0, digit} << (2 * (DIGITS - k)));

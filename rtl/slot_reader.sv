@@ -35,14 +35,14 @@ module slot_reader (
   logic [16:0]               low_gap;
   logic [16:0]               high_gap;
   logic [1:0]                rows_2;
-  (* keep *) logic [1:0][3:0] rotate_2;
+  logic [1:0][3:0]           rotate_2;
   logic                      swap_2;
   logic [3:0]                keep_first;
   logic [3:0]                keep_end;
-  (* keep *) logic [1:0][15:0][1:0] shift_eight;
-  (* keep *) logic [1:0][14:0][1:0] shift_four;
-  (* keep *) logic [1:0][12:0][1:0] shift_two;
-  (* keep *) logic [1:0][11:0][1:0] shift_one;
+  logic [1:0][15:0][1:0]     shift_eight;
+  logic [1:0][14:0][1:0]     shift_four;
+  logic [1:0][12:0][1:0]     shift_two;
+  logic [1:0][11:0][1:0]     shift_one;
   logic [1:0][1:0][11:0]     pick_3;
   logic [7:0][127:0]         kept_word;
   logic [1:0][15:0][31:0]    vector;
@@ -81,6 +81,14 @@ module slot_reader (
     swap_1 <= issue_row[0];
   end
 
+  // one rotation amount per parity, so that each drives its own select copies
+  for (genvar p = 0; p < 2; p++) begin : g_rotate_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      rotate_2[p] <= base_1[3:0];
+    end
+  end
+
   // kept columns as a range of aligned texels, with the subtractions split
   // at bit 8 over two stages so that no stage holds a 17-bit carry
   always_ff @(posedge core_clk) begin
@@ -90,7 +98,6 @@ module slot_reader (
     high_upper_2 <= high_1[15:8];
     base_upper_2 <= base_1[15:8];
     rows_2 <= rows_1;
-    rotate_2 <= {2{base_1[3:0]}};
     swap_2 <= swap_1;
   end
 
@@ -105,21 +112,25 @@ module slot_reader (
   // has its own pair, so that no select drives more than 32 bits
   for (genvar p = 0; p < 2; p++) begin : g_select
     for (genvar j = 0; j < 16; j++) begin : g_eight
+      (* keep *)
       always_ff @(posedge core_clk) begin
         shift_eight[p][j] <= {rotate_2[p][3], !rotate_2[p][3]};
       end
     end
     for (genvar j = 0; j < 15; j++) begin : g_four
+      (* keep *)
       always_ff @(posedge core_clk) begin
         shift_four[p][j] <= {rotate_2[p][2], !rotate_2[p][2]};
       end
     end
     for (genvar j = 0; j < 13; j++) begin : g_two
+      (* keep *)
       always_ff @(posedge core_clk) begin
         shift_two[p][j] <= {rotate_2[p][1], !rotate_2[p][1]};
       end
     end
     for (genvar j = 0; j < 12; j++) begin : g_one
+      (* keep *)
       always_ff @(posedge core_clk) begin
         shift_one[p][j] <= {rotate_2[p][0], !rotate_2[p][0]};
       end

@@ -151,8 +151,8 @@ module span_sequencer #(
   // anchors and row buffer
   logic                     look_valid;
   logic                     look_next;
-  logic [N-1:0][20:0]       look_sx;
-  logic [N-1:0][20:0]       look_sy;
+  logic [N-1:0][7:0]        look_sx;
+  logic [N-1:0][7:0]        look_sy;
   logic [N-1:0][16:0]       look_dx;
   logic [N-1:0][16:0]       look_dy;
   logic [N-1:0]             look_row_valid;
@@ -247,9 +247,10 @@ module span_sequencer #(
   );
 
   // span walk
-  logic [4:0] look_row;
-  logic [1:0] look_span;
-  logic       look_parity;
+  logic [4:0]        look_row;
+  logic [1:0]        look_span;
+  logic              look_parity;
+  logic [N-1:0][1:0] look_span_copy;
 
   assign look_next = s0_load && (look_span == 2'd3);
 
@@ -269,19 +270,32 @@ module span_sequencer #(
     end
   end
 
+  // each slot's span offsets take their own copy of the span; keep on each
+  // copy's block stops synthesis from merging the equal copies
+  for (genvar s = 0; s < N; s++) begin : g_look_span
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!stream_rst_n) begin
+        look_span_copy[s] <= '0;
+      end else if (s0_load) begin
+        look_span_copy[s] <= look_span_copy[s] + 2'd1;
+      end
+    end
+  end
+
   // stage 0: span fractions
-  logic [N-1:0]       look_slot_en;
-  logic [4:0]         s0_row;
-  logic [1:0]         s0_span;
-  logic               s0_parity;
-  logic [N-1:0][7:0]  s0_x_fraction;
-  logic [N-1:0][7:0]  s0_x_step_fraction;
-  logic [N-1:0][3:0]  s0_x_step_whole;
-  logic [N-1:0][7:0]  s0_y_fraction;
-  logic [N-1:0][7:0]  s0_y_step_fraction;
-  logic [N-1:0]       s0_y_step_zero;
-  logic [N-1:0]       s0_y_step_back;
-  logic [N-1:0]       s0_active;
+  logic [N-1:0]            look_slot_en;
+  logic [4:0]              s0_row;
+  logic [1:0]              s0_span;
+  logic                    s0_parity;
+  logic [N-1:0][1:0][7:0]  s0_x_fraction;
+  logic [N-1:0][4:0][7:0]  s0_x_step_fraction;
+  logic [N-1:0][3:0][3:0]  s0_x_step_whole;
+  logic [N-1:0][7:0]       s0_y_fraction;
+  logic [N-1:0][3:0][7:0]  s0_y_step_fraction;
+  logic [N-1:0]            s0_y_step_zero;
+  logic [N-1:0]            s0_y_step_back;
+  logic [N-1:0]            s0_active;
 
   assign look_slot_en = pass_slot_en[look_parity];
 
@@ -301,8 +315,8 @@ module span_sequencer #(
     logic [3:0]        x_whole_clamped;
 
     // 8*span*dx modulo 256 needs only the low five bits of dx
-    assign x_span_offset = (look_span[0] ? look_dx[s][4:0] : 5'd0) + (look_span[1] ? {look_dx[s][3:0], 1'b0} : 5'd0);
-    assign y_span_offset = (look_span[0] ? look_dy[s][4:0] : 5'd0) + (look_span[1] ? {look_dy[s][3:0], 1'b0} : 5'd0);
+    assign x_span_offset = (look_span_copy[s][0] ? look_dx[s][4:0] : 5'd0) + (look_span_copy[s][1] ? {look_dx[s][3:0], 1'b0} : 5'd0);
+    assign y_span_offset = (look_span_copy[s][0] ? look_dy[s][4:0] : 5'd0) + (look_span_copy[s][1] ? {look_dy[s][3:0], 1'b0} : 5'd0);
     assign x_whole = signed'(look_dx[s][16:8]);
     assign y_whole = signed'(look_dy[s][16:8]);
 
@@ -318,14 +332,34 @@ module span_sequencer #(
     end
 
     always_ff @(posedge s0_clock) begin
-      s0_x_fraction[s] <= look_sx[s][7:0] + {x_span_offset, 3'd0};
-      s0_x_step_fraction[s] <= look_dx[s][7:0];
-      s0_x_step_whole[s] <= x_whole_clamped;
-      s0_y_fraction[s] <= look_sy[s][7:0] + {y_span_offset, 3'd0};
-      s0_y_step_fraction[s] <= look_dy[s][7:0];
+      s0_y_fraction[s] <= look_sy[s] + {y_span_offset, 3'd0};
       s0_y_step_zero[s] <= y_whole == 9'sd0;
       s0_y_step_back[s] <= y_whole == -9'sd1;
       s0_active[s] <= look_slot_en[s] && look_row_valid[s];
+    end
+
+    // the fractions and steps feed every lane's carry, so the lanes share
+    // out copies of them (see lane_prefix)
+    for (genvar c = 0; c < 2; c++) begin : g_x_copy
+      (* keep *)
+      always_ff @(posedge s0_clock) begin
+        s0_x_fraction[s][c] <= look_sx[s] + {x_span_offset, 3'd0};
+      end
+    end
+
+    for (genvar c = 0; c < 5; c++) begin : g_x_step_copy
+      (* keep *)
+      always_ff @(posedge s0_clock) begin
+        s0_x_step_fraction[s][c] <= look_dx[s][7:0];
+      end
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_step_copy
+      (* keep *)
+      always_ff @(posedge s0_clock) begin
+        s0_y_step_fraction[s][c] <= look_dy[s][7:0];
+        s0_x_step_whole[s][c] <= x_whole_clamped;
+      end
     end
   end
 
@@ -336,13 +370,13 @@ module span_sequencer #(
   end
 
   // stage 1: lane distances
-  logic [4:0]              s1_row;
-  logic [1:0]              s1_span;
-  logic                    s1_parity;
-  logic [N-1:0][7:1][5:0]  s1_distance;
-  logic [N-1:0][6:0]       s1_same_row;
-  logic [N-1:0]            s1_shrinking;
-  logic [N-1:0]            s1_active;
+  logic [4:0]                  s1_row;
+  logic [1:0]                  s1_span;
+  logic                        s1_parity;
+  logic [N-1:0][1:0][7:1][5:0] s1_distance;
+  logic [N-1:0][6:0]           s1_same_row;
+  logic [N-1:0]                s1_shrinking;
+  logic [N-1:0][1:0]           s1_active;
 
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
@@ -371,10 +405,24 @@ module span_sequencer #(
     );
 
     always_ff @(posedge s1_clock) begin
-      s1_distance[s] <= distance;
       s1_same_row[s] <= same_row;
       s1_shrinking[s] <= shrinking;
-      s1_active[s] <= s0_active[s];
+    end
+
+    // every distance meets the other six lanes' in the issue table, so it has
+    // two copies, and the slot flag one per half of the lane pairs
+    for (genvar c = 0; c < 2; c++) begin : g_distance_copy
+      (* keep *)
+      always_ff @(posedge s1_clock) begin
+        s1_distance[s][c] <= distance;
+      end
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : g_active_copy
+      (* keep *)
+      always_ff @(posedge s1_clock) begin
+        s1_active[s][c] <= s0_active[s];
+      end
     end
   end
 
@@ -388,6 +436,11 @@ module span_sequencer #(
   logic [4:0]                  s2_row;
   logic [1:0]                  s2_span;
   logic                        s2_parity;
+  logic                        s2_pass_start;
+  logic                        s2_first_pass;
+  logic                        s2_last_span;
+  logic                        s2_pass_last;
+  logic                        s2_tile_last;
   logic [7:0][3:0]             s2_next_lane;
   logic [N-1:0][6:0][1:0]      s2_offset;
   logic [7:0][3:0]             table_next_lane;
@@ -412,44 +465,57 @@ module span_sequencer #(
     end
   end
 
+  // the pass marks of a span are registered here, since its set is loaded
+  // before its first anchors and stays until its last issue
   always_ff @(posedge s2_clock) begin
     s2_row <= s1_row;
     s2_span <= s1_span;
     s2_parity <= s1_parity;
+    s2_pass_start <= (s1_row == 5'd0) && (s1_span == 2'd0);
+    s2_first_pass <= pass_first[s1_parity];
+    s2_last_span <= s1_span == 2'd3;
+    s2_pass_last <= (s1_row == 5'd31) && (s1_span == 2'd3);
+    s2_tile_last <= (s1_row == 5'd31) && (s1_span == 2'd3) && pass_last[s1_parity];
     s2_next_lane <= table_next_lane;
     s2_offset <= table_offset;
   end
 
   // issue loop
   logic                    loop_valid;
-  logic [2:0]              loop_lane;
+  logic [N+3:0][2:0]       loop_lane;
   logic [4:0]              loop_row;
   logic [1:0]              loop_span;
   logic                    loop_parity;
-  logic [7:0][3:0]         loop_next_lane;
+  logic                    loop_first_span;
+  logic                    loop_last_span;
+  logic                    loop_pass_last;
+  logic                    loop_tile_last;
+  logic [7:0]              loop_span_ends;
+  logic [7:0][2:0]         loop_next_index;
   logic [N-1:0][6:0][1:0]  loop_offset;
   logic [3:0]              next_lane;
   logic                    span_done;
   logic                    loop_pass_start;
   logic                    loop_pass_end;
   logic                    loop_tile_end;
-  logic                    s2_pass_start;
   logic [1:0]              tiles_issued;
   logic [1:0]              drains_owed;
   logic [1:0]              passes_written;
   logic                    drain_clear;
   logic                    written_clear;
 
-  assign next_lane = loop_next_lane[loop_lane];
+  // copies 0 and 1 of the lane walk the issue table, copy 2 feeds the lane
+  // enables, copy 3 the adders' copies and copy 4 + s the window offsets of
+  // slot s
+  assign next_lane = {loop_span_ends[loop_lane[0]], loop_next_index[loop_lane[1]]};
   assign span_done = loop_valid && next_lane[3];
-  assign loop_pass_start = (loop_row == 5'd0) && (loop_span == 2'd0) && (loop_lane == 3'd0);
-  assign loop_pass_end = (loop_row == 5'd31) && (loop_span == 2'd3) && span_done;
-  assign loop_tile_end = loop_pass_end && pass_last[loop_parity];
-  assign s2_pass_start = (s2_row == 5'd0) && (s2_span == 2'd0);
+  assign loop_pass_start = loop_first_span && (loop_lane[0] == 3'd0);
+  assign loop_pass_end = span_done && loop_pass_last;
+  assign loop_tile_end = span_done && loop_tile_last;
 
   // drain and pass checks
   assign drains_owed = tiles_issued - drain_tiles;
-  assign drain_clear = (drains_owed == 2'd0) || (pass_first[s2_parity] && (drains_owed == 2'd1) && (drain_next > {1'b0, s2_row, s2_span}));
+  assign drain_clear = (drains_owed == 2'd0) || (s2_first_pass && (drains_owed == 2'd1) && (drain_next > {1'b0, s2_row, s2_span}));
   assign written_clear = !s2_pass_start || (passes_written != 2'd0);
 
   // the span after a screen tile's last issue waits one cycle, so that its
@@ -459,22 +525,46 @@ module span_sequencer #(
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       loop_valid <= 1'b0;
-      loop_lane <= '0;
     end else if (take) begin
       loop_valid <= 1'b1;
-      loop_lane <= '0;
     end else if (span_done) begin
       loop_valid <= 1'b0;
-    end else if (loop_valid) begin
-      loop_lane <= next_lane[2:0];
     end
+  end
+
+  for (genvar c = 0; c < N + 4; c++) begin : g_loop_lane
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!stream_rst_n) begin
+        loop_lane[c] <= '0;
+      end else if (take) begin
+        loop_lane[c] <= '0;
+      end else if (loop_valid && !span_done) begin
+        loop_lane[c] <= next_lane[2:0];
+      end
+    end
+  end
+
+  // the table's end flags and next lanes are held apart, so that each walk
+  // copy reads one of them
+  logic [7:0]      s2_span_ends;
+  logic [7:0][2:0] s2_next_index;
+
+  for (genvar j = 0; j < 8; j++) begin : g_split
+    assign s2_span_ends[j] = s2_next_lane[j][3];
+    assign s2_next_index[j] = s2_next_lane[j][2:0];
   end
 
   always_ff @(posedge loop_clock) begin
     loop_row <= s2_row;
     loop_span <= s2_span;
     loop_parity <= s2_parity;
-    loop_next_lane <= s2_next_lane;
+    loop_first_span <= s2_pass_start;
+    loop_last_span <= s2_last_span;
+    loop_pass_last <= s2_pass_last;
+    loop_tile_last <= s2_tile_last;
+    loop_span_ends <= s2_span_ends;
+    loop_next_index <= s2_next_index;
     loop_offset <= s2_offset;
   end
 
@@ -488,39 +578,71 @@ module span_sequencer #(
     end
   end
 
-  assign data_next = span_done && (loop_span == 2'd3);
+  assign data_next = span_done && loop_last_span;
 
-  // issue stage 1: row anchors
-  logic                    d1_valid;
-  logic [7:0]              d1_lane_en;
-  logic [2:0]              d1_lane;
-  logic [4:0]              d1_row;
-  logic [1:0]              d1_span;
-  logic                    d1_parity;
-  logic                    d1_pass_start;
-  logic                    d1_pass_end;
-  logic [N-1:0][1:0]       d1_offset;
-  logic [N-1:0][20:0]      d1_sx;
-  logic [N-1:0][20:0]      d1_sy;
-  logic [N-1:0][16:0]      d1_dx;
-  logic [N-1:0][16:0]      d1_dy;
-  logic [N-1:0]            d1_row_valid;
-  logic [N-1:0][33:0]      d1_z_base;
-  logic [N-1:0][20:0]      d1_z_span;
-  logic [N-1:0][33:0]      z_row;
-  logic [7:0]              lane_en;
-  logic                    row_done;
-  logic [N-1:0][33:0]      loop_z;
-  logic [N-1:0][15:0]      loop_zx;
-  logic [N-1:0][15:0]      loop_zy;
+  // depth selects of the loop, registered with the span: the row base takes
+  // the pass's plane on row 0 and the running row value after it, a copy per
+  // half word; the steps take the plane's zx and zy by parity and span bit
+  logic                      s2_first_row;
+  logic [N-1:0][2:0][1:0]    z_base_select;
+  logic [N-1:0][1:0]         zy_select;
+  logic [N-1:0][1:0][1:0]    zx_select;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      lane_en[i] = (3'(i) >= loop_lane) && (4'(i) < next_lane);
+  assign s2_first_row = s2_row == 5'd0;
+
+  for (genvar s = 0; s < N; s++) begin : g_depth_select
+    for (genvar c = 0; c < 2; c++) begin : g_half
+      (* keep *)
+      always_ff @(posedge loop_clock) begin
+        z_base_select[s][0][c] <= s2_first_row && !s2_parity;
+        z_base_select[s][1][c] <= s2_first_row && s2_parity;
+        z_base_select[s][2][c] <= !s2_first_row;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge loop_clock) begin
+      zy_select[s] <= {s2_parity, !s2_parity};
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      (* keep *)
+      always_ff @(posedge loop_clock) begin
+        zx_select[s][p] <= {s2_span[1] && (s2_parity == 1'(p)), s2_span[0] && (s2_parity == 1'(p))};
+      end
     end
   end
 
-  assign row_done = span_done && (loop_span == 2'd3);
+  // issue stage 1: row anchors
+  logic                        d1_valid;
+  logic [7:0]                  d1_lane_en;
+  logic [2:0]                  d1_lane;
+  logic [4:0]                  d1_row;
+  logic [1:0]                  d1_span;
+  logic                        d1_parity;
+  logic                        d1_pass_start;
+  logic                        d1_pass_end;
+  logic [N-1:0][1:0]           d1_offset;
+  logic [N-1:0][20:0]          d1_sx;
+  logic [N-1:0][20:0]          d1_sy;
+  logic [N-1:0][16:0]          d1_dx;
+  logic [N-1:0][16:0]          d1_dy;
+  logic [N-1:0]                d1_row_valid;
+  logic [N-1:0][33:0]          d1_z_base;
+  logic [N-1:0][20:0]          d1_z_span;
+  logic [N-1:0][1:0][1:0][1:0] d1_span_select;
+  logic [N-1:0][1:0][1:0][2:0] d1_lane_select;
+  logic [N-1:0][33:0]          z_row;
+  logic [7:0]                  lane_en;
+  logic                        row_done;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lane_en[i] = (3'(i) >= loop_lane[2]) && (4'(i) < next_lane);
+    end
+  end
+
+  assign row_done = span_done && loop_last_span;
 
   logic row_clock;
 
@@ -530,10 +652,6 @@ module span_sequencer #(
     .test_enable (scan_en),
     .gated_clock (row_clock)
   );
-
-  assign loop_z = pass_z[loop_parity];
-  assign loop_zx = pass_zx[loop_parity];
-  assign loop_zy = pass_zy[loop_parity];
 
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
@@ -545,7 +663,7 @@ module span_sequencer #(
 
   always_ff @(posedge core_clk) begin
     d1_lane_en <= lane_en;
-    d1_lane <= loop_lane;
+    d1_lane <= loop_lane[3];
     d1_row <= loop_row;
     d1_span <= loop_span;
     d1_parity <= loop_parity;
@@ -559,21 +677,41 @@ module span_sequencer #(
   end
 
   for (genvar s = 0; s < N; s++) begin : g_stage_row
-    logic signed [15:0] zx;
-    logic [33:0]        z_base;
+    logic [33:0]      z_base;
+    logic [15:0]      zy;
+    logic [1:0][15:0] zx_term;
 
-    assign zx = signed'(loop_zx[s]);
-    assign z_base = (loop_row == 5'd0) ? loop_z[s] : z_row[s];
+    for (genvar b = 0; b < 34; b++) begin : g_base
+      assign z_base[b] = (pass_z[0][s][b] && z_base_select[s][0][b / 17]) || (pass_z[1][s][b] && z_base_select[s][1][b / 17]) || (z_row[s][b] && z_base_select[s][2][b / 17]);
+    end
+
+    assign zy = (pass_zy[0][s] & {16{zy_select[s][0]}}) | (pass_zy[1][s] & {16{zy_select[s][1]}});
+
+    for (genvar b = 0; b < 2; b++) begin : g_span_bit
+      assign zx_term[b] = (pass_zx[0][s] & {16{zx_select[s][0][b]}}) | (pass_zx[1][s] & {16{zx_select[s][1][b]}});
+    end
 
     always_ff @(posedge core_clk) begin
-      d1_offset[s] <= (loop_lane == 3'd7) ? 2'd0 : loop_offset[s][loop_lane];
+      d1_offset[s] <= (loop_lane[4+s] == 3'd7) ? 2'd0 : loop_offset[s][loop_lane[4+s]];
       d1_z_base[s] <= z_base;
-      d1_z_span[s] <= (loop_span[0] ? 21'(zx) <<< 3 : 21'd0) + (loop_span[1] ? 21'(zx) <<< 4 : 21'd0);
+      d1_z_span[s] <= (21'(signed'(zx_term[0])) <<< 3) + (21'(signed'(zx_term[1])) <<< 4);
     end
 
     // one zy per row of the pass
     always_ff @(posedge row_clock) begin
-      z_row[s] <= z_base + 34'(signed'(loop_zy[s]));
+      z_row[s] <= z_base + 34'(signed'(zy));
+    end
+
+    // each half of each slot's x and y adders takes its own copy of the
+    // span and lane
+    for (genvar v = 0; v < 2; v++) begin : g_coordinate
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+          d1_span_select[s][v][h] <= loop_span;
+          d1_lane_select[s][v][h] <= loop_lane[3];
+        end
+      end
     end
   end
 
@@ -589,12 +727,26 @@ module span_sequencer #(
   logic [N-1:0][1:0]       d2_offset;
   logic [N-1:0][23:0]      d2_x0;
   logic [N-1:0][23:0]      d2_y0;
-  logic [N-1:0][19:0]      d2_x_lane;
-  logic [N-1:0][19:0]      d2_y_lane;
+  logic [N-1:0][11:0]      d2_x_lane;
+  logic [N-1:0][11:0]      d2_y_lane;
+  logic [N-1:0]            d2_x_carry;
+  logic [N-1:0]            d2_y_carry;
   logic [N-1:0][16:0]      d2_dx;
   logic [N-1:0][16:0]      d2_dy;
   logic [N-1:0]            d2_row_valid;
   logic [N-1:0][33:0]      d2_z;
+
+  // an addend under a select per half word
+  function automatic logic [23:0] gated(input logic [23:0] value, input logic [1:0] pick);
+    gated = value & {{12{pick[1]}}, {12{pick[0]}}};
+  endfunction
+
+  // three addends in carry-save form, then one carry-propagate adder
+  function automatic logic [23:0] sum_of_three(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    sum_of_three = (a ^ b ^ c) + (majority << 1);
+  endfunction
 
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
@@ -619,18 +771,44 @@ module span_sequencer #(
   end
 
   for (genvar s = 0; s < N; s++) begin : g_stage_span
-    logic [23:0] x_step;
-    logic [23:0] y_step;
+    logic [23:0]     x_step;
+    logic [23:0]     y_step;
+    logic [1:0][1:0] x_span;
+    logic [1:0][1:0] y_span;
+    logic [1:0][2:0] x_lane;
+    logic [1:0][2:0] y_lane;
+    logic [23:0]     x0;
+    logic [23:0]     y0;
+    logic [19:0]     x_offset;
+    logic [19:0]     y_offset;
+    logic            x_carry;
+    logic            y_carry;
 
     assign x_step = 24'(signed'(d1_dx[s]));
     assign y_step = 24'(signed'(d1_dy[s]));
+    assign x_span = d1_span_select[s][0];
+    assign y_span = d1_span_select[s][1];
+    assign x_lane = d1_lane_select[s][0];
+    assign y_lane = d1_lane_select[s][1];
 
     // lane 0 of span s is 8*s steps from the left anchor
+    assign x0 = sum_of_three(24'(signed'(d1_sx[s])), gated(x_step << 3, {x_span[1][0], x_span[0][0]}), gated(x_step << 4, {x_span[1][1], x_span[0][1]}));
+    assign y0 = sum_of_three(24'(signed'(d1_sy[s])), gated(y_step << 3, {y_span[1][0], y_span[0][0]}), gated(y_step << 4, {y_span[1][1], y_span[0][1]}));
+    assign x_offset = 20'(sum_of_three(gated(x_step, {x_lane[1][0], x_lane[0][0]}), gated(x_step << 1, {x_lane[1][1], x_lane[0][1]}), gated(x_step << 2, {x_lane[1][2], x_lane[0][2]})));
+    assign y_offset = 20'(sum_of_three(gated(y_step, {y_lane[1][0], y_lane[0][0]}), gated(y_step << 1, {y_lane[1][1], y_lane[0][1]}), gated(y_step << 2, {y_lane[1][2], y_lane[0][2]})));
+
+    // the carry of the low bytes of the lowest lane's coordinate is taken
+    // here, so that the next stage adds only the upper 16 bits
+    assign x_carry = 1'(({1'b0, x0[7:0]} + {1'b0, x_offset[7:0]}) >> 8);
+    assign y_carry = 1'(({1'b0, y0[7:0]} + {1'b0, y_offset[7:0]}) >> 8);
+
     always_ff @(posedge core_clk) begin
-      d2_x0[s] <= 24'(signed'(d1_sx[s])) + (d1_span[0] ? x_step << 3 : 24'd0) + (d1_span[1] ? x_step << 4 : 24'd0);
-      d2_y0[s] <= 24'(signed'(d1_sy[s])) + (d1_span[0] ? y_step << 3 : 24'd0) + (d1_span[1] ? y_step << 4 : 24'd0);
-      d2_x_lane[s] <= (d1_lane[0] ? x_step[19:0] : 20'd0) + (d1_lane[1] ? x_step[19:0] << 1 : 20'd0) + (d1_lane[2] ? x_step[19:0] << 2 : 20'd0);
-      d2_y_lane[s] <= (d1_lane[0] ? y_step[19:0] : 20'd0) + (d1_lane[1] ? y_step[19:0] << 1 : 20'd0) + (d1_lane[2] ? y_step[19:0] << 2 : 20'd0);
+      d2_x0[s] <= x0;
+      d2_y0[s] <= y0;
+      d2_x_lane[s] <= x_offset[19:8];
+      d2_y_lane[s] <= y_offset[19:8];
+      d2_x_carry[s] <= x_carry;
+      d2_y_carry[s] <= y_carry;
       d2_z[s] <= d1_z_base[s] + 34'(signed'(d1_z_span[s]));
     end
   end
@@ -642,6 +820,7 @@ module span_sequencer #(
   logic [4:0]              d3_row;
   logic [1:0]              d3_span;
   logic                    d3_parity;
+  logic [N-1:0][4:0][1:0]  d3_set_select;
   logic                    d3_pass_start;
   logic                    d3_pass_end;
   logic [N-1:0][1:0]       d3_offset;
@@ -667,7 +846,6 @@ module span_sequencer #(
     d3_lane <= d2_lane;
     d3_row <= d2_row;
     d3_span <= d2_span;
-    d3_parity <= d2_parity;
     d3_pass_start <= d2_pass_start;
     d3_pass_end <= d2_pass_end;
     d3_offset <= d2_offset;
@@ -679,29 +857,30 @@ module span_sequencer #(
     d3_z <= d2_z;
   end
 
+  // the control fields keep their own parity register beside the copies
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    d3_parity <= d2_parity;
+  end
+
   for (genvar s = 0; s < N; s++) begin : g_stage_lane
     always_ff @(posedge core_clk) begin
-      d3_column[s] <= 16'((d2_x0[s] + 24'(signed'(d2_x_lane[s]))) >> 8);
-      d3_row_index[s] <= 16'((d2_y0[s] + 24'(signed'(d2_y_lane[s]))) >> 8);
+      d3_column[s] <= d2_x0[s][23:8] + 16'(signed'(d2_x_lane[s])) + 16'(d2_x_carry[s]);
+      d3_row_index[s] <= d2_y0[s][23:8] + 16'(signed'(d2_y_lane[s])) + 16'(d2_y_carry[s]);
+    end
+
+    // the set fields of each slot take the parity from five pairs of
+    // selects: the column bounds, the low and the high row bound, the depth
+    // step, and the opacity with the depth test
+    for (genvar c = 0; c < 5; c++) begin : g_parity_copy
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        d3_set_select[s][c] <= {d2_parity, !d2_parity};
+      end
     end
   end
 
   // issue registers
-  logic [N-1:0][15:0] set_column_low;
-  logic [N-1:0][15:0] set_column_high;
-  logic [N-1:0][12:0] set_row_low;
-  logic [N-1:0][13:0] set_row_high;
-  logic [N-1:0][15:0] set_zx;
-  logic [N-1:0][7:0]  set_alpha;
-  logic [N-1:0]       set_test;
-
-  assign set_column_low = pass_column_low[d3_parity];
-  assign set_column_high = pass_column_high[d3_parity];
-  assign set_row_low = pass_row_low[d3_parity];
-  assign set_row_high = pass_row_high[d3_parity];
-  assign set_zx = pass_zx[d3_parity];
-  assign set_alpha = pass_alpha[d3_parity];
-  assign set_test = pass_test[d3_parity];
   assign pass_release[0] = d3_valid && d3_pass_end && !d3_parity;
   assign pass_release[1] = d3_valid && d3_pass_end && d3_parity;
 
@@ -735,27 +914,42 @@ module span_sequencer #(
     logic signed [16:0] window_next_row;
     logic signed [16:0] row_low;
     logic signed [16:0] row_high;
+    logic [15:0]        column_low;
+    logic [15:0]        column_high;
+    logic [12:0]        set_row_low;
+    logic [13:0]        set_row_high;
+    logic [15:0]        zx;
+    logic [7:0]         alpha;
+    logic               test;
+
+    assign column_low = (pass_column_low[1][s] & {16{d3_set_select[s][0][1]}}) | (pass_column_low[0][s] & {16{d3_set_select[s][0][0]}});
+    assign column_high = (pass_column_high[1][s] & {16{d3_set_select[s][0][1]}}) | (pass_column_high[0][s] & {16{d3_set_select[s][0][0]}});
+    assign set_row_low = (pass_row_low[1][s] & {13{d3_set_select[s][1][1]}}) | (pass_row_low[0][s] & {13{d3_set_select[s][1][0]}});
+    assign set_row_high = (pass_row_high[1][s] & {14{d3_set_select[s][2][1]}}) | (pass_row_high[0][s] & {14{d3_set_select[s][2][0]}});
+    assign zx = (pass_zx[1][s] & {16{d3_set_select[s][3][1]}}) | (pass_zx[0][s] & {16{d3_set_select[s][3][0]}});
+    assign alpha = (pass_alpha[1][s] & {8{d3_set_select[s][4][1]}}) | (pass_alpha[0][s] & {8{d3_set_select[s][4][0]}});
+    assign test = (pass_test[1][s] && d3_set_select[s][4][1]) || (pass_test[0][s] && d3_set_select[s][4][0]);
 
     assign window_row = 17'(signed'(d3_row_index[s]));
     assign window_next_row = window_row + 17'sd1;
-    assign row_low = signed'({4'd0, set_row_low[s]});
-    assign row_high = 17'(signed'(set_row_high[s]));
+    assign row_low = signed'({4'd0, set_row_low});
+    assign row_high = 17'(signed'(set_row_high));
 
     always_ff @(posedge core_clk) begin
       issue_row_ok[s][0] <= d3_valid && d3_row_valid[s] && (window_row >= row_low) && (window_row < row_high);
       issue_row_ok[s][1] <= d3_valid && d3_row_valid[s] && (window_next_row >= row_low) && (window_next_row < row_high);
       issue_row[s] <= d3_row_index[s];
       issue_base[s] <= d3_column[s] - {13'd0, d3_lane} - {14'd0, d3_offset[s]};
-      issue_column_low[s] <= set_column_low[s];
-      issue_column_high[s] <= set_column_high[s];
+      issue_column_low[s] <= column_low;
+      issue_column_high[s] <= column_high;
       issue_x0[s] <= d3_x0[s];
       issue_dx[s] <= {{5{d3_dx[s][16]}}, d3_dx[s]};
       issue_y0[s] <= d3_y0[s];
       issue_dy[s] <= {{5{d3_dy[s][16]}}, d3_dy[s]};
       issue_z0[s] <= d3_z[s];
-      issue_dz[s] <= set_zx[s];
-      issue_alpha[s] <= set_alpha[s];
-      issue_test[s] <= set_test[s];
+      issue_dz[s] <= zx;
+      issue_alpha[s] <= alpha;
+      issue_test[s] <= test;
     end
   end
 

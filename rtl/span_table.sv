@@ -1,20 +1,24 @@
 module span_table #(
   parameter int LAYERS_PER_PASS = 2
 ) (
-  input  logic [LAYERS_PER_PASS-1:0][7:1][5:0] distance,
-  input  logic [LAYERS_PER_PASS-1:0][6:0]      same_row,
-  input  logic [LAYERS_PER_PASS-1:0]           shrinking,
-  input  logic [LAYERS_PER_PASS-1:0]           active,
-  output logic [7:0][3:0]                      next_lane,
-  output logic [LAYERS_PER_PASS-1:0][6:0][1:0] offset
+  input  logic [LAYERS_PER_PASS-1:0][1:0][7:1][5:0] distance,
+  input  logic [LAYERS_PER_PASS-1:0][6:0]           same_row,
+  input  logic [LAYERS_PER_PASS-1:0]                shrinking,
+  input  logic [LAYERS_PER_PASS-1:0][1:0]           active,
+  output logic [7:0][3:0]                           next_lane,
+  output logic [LAYERS_PER_PASS-1:0][6:0][1:0]      offset
 );
 
   localparam int N = LAYERS_PER_PASS;
 
-  logic [N-1:0][7:0][5:0] prefix;
+  // each distance comes in two copies: a lane takes copy 0 against the lanes
+  // below 4 and copy 1 against the others
+  logic [N-1:0][1:0][7:0][5:0] prefix;
 
   for (genvar s = 0; s < N; s++) begin : g_prefix
-    assign prefix[s] = {distance[s], 6'd0};
+    for (genvar c = 0; c < 2; c++) begin : g_copy
+      assign prefix[s][c] = {distance[s][c], 6'd0};
+    end
   end
 
   // fits[j][i]: lane i can share the window of lowest lane j in every slot
@@ -28,8 +32,8 @@ module span_table #(
         for (genvar s = 0; s < N; s++) begin : g_slot
           logic [5:0] gap;
 
-          assign gap = prefix[s][i] - prefix[s][j];
-          assign slot_fits[s] = !active[s] || ((gap < 6'd4) && (&same_row[s][i-1:j]));
+          assign gap = prefix[s][j/4][i] - prefix[s][i/4][j];
+          assign slot_fits[s] = !active[s][i/6] || ((gap < 6'd4) && (&same_row[s][i-1:j]));
         end
 
         assign fits[j][i] = &slot_fits;
@@ -56,7 +60,7 @@ module span_table #(
     for (genvar j = 0; j < 7; j++) begin : g_low
       logic [5:0] gap;
 
-      assign gap = prefix[s][7] - prefix[s][j];
+      assign gap = prefix[s][j/4][7] - prefix[s][1][j];
       assign offset[s][j] = !shrinking[s] ? 2'd0 : (gap > 6'd3) ? 2'd3 : gap[1:0];
     end
   end

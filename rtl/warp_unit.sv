@@ -23,8 +23,8 @@ module warp_unit #(
 
   output logic                                 look_valid,
   input  logic                                 look_next,
-  output logic [LAYERS_PER_PASS-1:0][20:0]     look_sx,
-  output logic [LAYERS_PER_PASS-1:0][20:0]     look_sy,
+  output logic [LAYERS_PER_PASS-1:0][7:0]      look_sx,
+  output logic [LAYERS_PER_PASS-1:0][7:0]      look_sy,
   output logic [LAYERS_PER_PASS-1:0][16:0]     look_dx,
   output logic [LAYERS_PER_PASS-1:0][16:0]     look_dy,
   output logic [LAYERS_PER_PASS-1:0]           look_row_valid,
@@ -68,19 +68,21 @@ module warp_unit #(
   // denominator generator
   logic                       denominator_active;
   logic [SLOT_BITS-1:0]       denominator_last;
-  logic [N-1:0][45:0]         denominator_left;
-  logic [N-1:0][31:0]         denominator_column;
-  logic [N-1:0][31:0]         denominator_row_step;
+  logic [N-1:0][109:0]        denominator_bank;
+  logic [45:0]                denominator_left;
+  logic [31:0]                denominator_column;
+  logic [31:0]                denominator_row_step;
   logic [4:0]                 denominator_row;
   logic [SLOT_BITS-1:0]       denominator_slot;
   logic                       denominator_side;
   logic                       denominator_row_end;
   logic                       denominator_pass_end;
   logic                       denominator_row_start;
-  logic                       denominator_rotate;
   logic                       launch;
   logic                       denominator_load;
+  logic                       denominator_refill;
   logic [POINTER_BITS:0]      rows_reserved;
+  logic                       data_done;
   logic                       row_free;
   logic [45:0]                launch_sum;
 
@@ -89,24 +91,51 @@ module warp_unit #(
   assign launch = denominator_active && (!denominator_row_start || row_free);
   assign denominator_row_end = denominator_side && (denominator_slot == denominator_last);
   assign denominator_pass_end = denominator_row_end && (denominator_row == 5'd31);
-  assign denominator_load = setup_denominator_valid && (!denominator_active || (launch && denominator_pass_end));
-  assign denominator_rotate = launch && denominator_side;
+  assign denominator_refill = !denominator_active || (launch && denominator_pass_end);
+  assign denominator_load = setup_denominator_valid && denominator_refill;
   assign setup_denominator_take = denominator_load;
 
   // every anchor leaves through the adder: the left anchor steps the stored
-  // left edge to its row (nothing on row 0), the right anchor adds 32 columns
-  function automatic logic [45:0] anchor_offset(input logic right, input logic first_row, input logic [31:0] column, input logic [31:0] row_step);
-    if (right) begin
-      anchor_offset = 46'(signed'({column, 5'd0}));
-    end else if (first_row) begin
-      anchor_offset = 46'd0;
-    end else begin
-      anchor_offset = 46'(signed'(row_step));
+  // left edge to its row (nothing on row 0), the right anchor adds 32 columns.
+  // the two offset selects are registers with a copy per 16 bits
+  function automatic logic [45:0] anchor_offset(input logic [2:0] right, input logic [2:0] stepping, input logic [31:0] column, input logic [31:0] row_step);
+    logic [45:0] column_offset;
+    logic [45:0] row_offset;
+    column_offset = 46'(signed'({column, 5'd0}));
+    row_offset = 46'(signed'(row_step));
+    for (int b = 0; b < 46; b++) begin
+      anchor_offset[b] = (column_offset[b] && right[b / 16]) || (row_offset[b] && stepping[b / 16]);
     end
   endfunction
 
-  assign launch_sum = denominator_left[0] + anchor_offset(denominator_side, denominator_row == 5'd0, denominator_column[0], denominator_row_step[0]);
+  logic [4:0] denominator_row_next;
+  logic       denominator_right_next;
+  logic       denominator_stepping_next;
+  logic [2:0] denominator_right;
+  logic [2:0] denominator_stepping;
 
+  assign denominator_row_next = denominator_load ? 5'd0 : (launch && denominator_row_end) ? denominator_row + 5'd1 : denominator_row;
+  assign denominator_right_next = !denominator_load && (launch ? !denominator_side : denominator_side);
+  assign denominator_stepping_next = !denominator_right_next && (denominator_row_next != 5'd0);
+
+  // keep on a block stops synthesis from merging its registers with their
+  // equal copies, so the generators' own blocks carry it as well
+  for (genvar c = 0; c < 3; c++) begin : g_denominator_select
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!stream_rst_n) begin
+        denominator_right[c] <= 1'b0;
+        denominator_stepping[c] <= 1'b0;
+      end else begin
+        denominator_right[c] <= denominator_right_next;
+        denominator_stepping[c] <= denominator_stepping_next;
+      end
+    end
+  end
+
+  assign launch_sum = denominator_left + anchor_offset(denominator_right, denominator_stepping, denominator_column, denominator_row_step);
+
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       denominator_active <= 1'b0;
@@ -136,32 +165,85 @@ module warp_unit #(
     end
   end
 
+  // the coordinate registers of each slot form a bank, {left edge, column
+  // step, row step}, that refills whenever the generator is idle or ends a
+  // pass, since an idle generator reads none of it. its selects are
+  // registers set a cycle ahead from the generator's next state, a set per
+  // 28 bits, so that no register drives more than 28 multiplexer inputs
+  localparam int BANK_GROUP = 28;
+  localparam int DENOMINATOR_GROUPS = (110 + BANK_GROUP - 1) / BANK_GROUP;
+
+  logic                       denominator_active_next;
+  logic [SLOT_BITS-1:0]       denominator_slot_next;
+  logic [SLOT_BITS-1:0]       denominator_last_next;
+  logic [POINTER_BITS:0]      rows_reserved_next;
+  logic                       denominator_refill_next;
+  logic                       denominator_launch_next;
+  logic                       denominator_accumulate_next;
+  logic [109:0]               denominator_accumulated;
+
+  assign denominator_active_next = denominator_load || (launch ? !denominator_pass_end : denominator_active);
+  assign denominator_slot_next = (denominator_load || (launch && denominator_row_end)) ? '0 : (launch && denominator_side) ? denominator_slot + SLOT_BITS'(1) : denominator_slot;
+  assign denominator_last_next = denominator_load ? last_slot(setup_slot_en) : denominator_last;
+  assign rows_reserved_next = rows_reserved + (POINTER_BITS + 1)'(launch && denominator_row_start) - (POINTER_BITS + 1)'(data_done);
+  assign denominator_refill_next = !denominator_active_next || (denominator_right_next && (denominator_slot_next == denominator_last_next) && (denominator_row_next == 5'd31));
+  assign denominator_launch_next = denominator_active_next && (!((denominator_slot_next == '0) && !denominator_right_next) || (rows_reserved_next != (POINTER_BITS + 1)'(ROWS)));
+  assign denominator_accumulate_next = !denominator_refill_next && denominator_launch_next && !denominator_right_next;
+  assign denominator_accumulated = {launch_sum, denominator_bank[0][63:0]};
+
+  // slot 0's fields feed the adder
+  assign denominator_left = denominator_bank[0][109:64];
+  assign denominator_column = denominator_bank[0][63:32];
+  assign denominator_row_step = denominator_bank[0][31:0];
+
   for (genvar s = 0; s < N; s++) begin : g_denominator
-    always_ff @(posedge core_clk) begin
-      if (denominator_load) begin
-        denominator_left[s] <= setup_w[s];
-        denominator_column[s] <= setup_w_column[s];
-        denominator_row_step[s] <= setup_w_row[s];
-      end else if ((s == 0) && launch && !denominator_side) begin
-        denominator_left[s] <= launch_sum;
-      end else if (denominator_rotate && (32'(denominator_last) == s)) begin
-        denominator_left[s] <= denominator_left[0];
-        denominator_column[s] <= denominator_column[0];
-        denominator_row_step[s] <= denominator_row_step[0];
-      end else if (denominator_rotate && (s < N - 1) && (32'(denominator_last) > s)) begin
-        denominator_left[s] <= denominator_left[(s + 1) % N];
-        denominator_column[s] <= denominator_column[(s + 1) % N];
-        denominator_row_step[s] <= denominator_row_step[(s + 1) % N];
+    logic [109:0] setup_word;
+
+    assign setup_word = {setup_w[s], setup_w_column[s], setup_w_row[s]};
+
+    for (genvar g = 0; g < DENOMINATOR_GROUPS; g++) begin : g_group
+      localparam int LOW = BANK_GROUP * g;
+      localparam int SIZE = (g == DENOMINATOR_GROUPS - 1) ? 110 - LOW : BANK_GROUP;
+
+      logic refill;
+      logic accumulate;
+      logic take_first;
+      logic take_next;
+      logic hold;
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (!stream_rst_n) begin
+          refill <= 1'b1;
+          accumulate <= 1'b0;
+          take_first <= 1'b0;
+          take_next <= 1'b0;
+          hold <= 1'b0;
+        end else begin
+          refill <= denominator_refill_next;
+          accumulate <= (s == 0) && denominator_accumulate_next;
+          take_first <= (s != 0) && !denominator_refill_next && denominator_launch_next && denominator_right_next && (32'(denominator_last_next) == s);
+          take_next <= (s < N - 1) && !denominator_refill_next && denominator_launch_next && denominator_right_next && (32'(denominator_last_next) > s);
+          hold <= !denominator_refill_next && !((s == 0) && denominator_accumulate_next) && !((s != 0) && denominator_launch_next && denominator_right_next && (32'(denominator_last_next) == s)) && !((s < N - 1) && denominator_launch_next && denominator_right_next && (32'(denominator_last_next) > s));
+        end
+      end
+
+      // one select of five is high, so each is a plain and term
+      always_ff @(posedge core_clk) begin
+        denominator_bank[s][LOW+:SIZE] <= (setup_word[LOW+:SIZE] & {SIZE{refill}}) | (denominator_accumulated[LOW+:SIZE] & {SIZE{accumulate}}) | (denominator_bank[0][LOW+:SIZE] & {SIZE{take_first}}) | (denominator_bank[(s+1)%N][LOW+:SIZE] & {SIZE{take_next}}) | (denominator_bank[s][LOW+:SIZE] & {SIZE{hold}});
       end
     end
   end
 
-  // row credits
+  // row credits. a row that the issue loop finished returns its credit a
+  // cycle later, so that the launch selects see registers only
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
+      data_done <= 1'b0;
       rows_reserved <= '0;
     end else begin
-      rows_reserved <= rows_reserved + (POINTER_BITS + 1)'(launch && denominator_row_start) - (POINTER_BITS + 1)'(data_next);
+      data_done <= data_next;
+      rows_reserved <= rows_reserved_next;
     end
   end
 
@@ -176,6 +258,7 @@ module warp_unit #(
     w_value <= launch_sum;
   end
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       anchor_live <= '0;
@@ -200,12 +283,13 @@ module warp_unit #(
   logic                       numerator_active;
   logic [N-1:0]               numerator_slot_en;
   logic [SLOT_BITS-1:0]       numerator_last;
-  logic [N-1:0][45:0]         numerator_x_left;
-  logic [N-1:0][45:0]         numerator_y_left;
-  logic [N-1:0][31:0]         numerator_x_column;
-  logic [N-1:0][31:0]         numerator_x_row_step;
-  logic [N-1:0][31:0]         numerator_y_column;
-  logic [N-1:0][31:0]         numerator_y_row_step;
+  logic [N-1:0][219:0]        numerator_bank;
+  logic [45:0]                numerator_x_left;
+  logic [45:0]                numerator_y_left;
+  logic [31:0]                numerator_x_column;
+  logic [31:0]                numerator_x_row_step;
+  logic [31:0]                numerator_y_column;
+  logic [31:0]                numerator_y_row_step;
   logic [4:0]                 numerator_row;
   logic [SLOT_BITS-1:0]       numerator_slot;
   logic                       numerator_side;
@@ -213,20 +297,59 @@ module warp_unit #(
   logic                       numerator_pass_end;
   logic                       numerator_step;
   logic                       numerator_load;
-  logic                       numerator_rotate;
+  logic                       numerator_refill;
   logic [45:0]                x_sum;
   logic [45:0]                y_sum;
 
   assign numerator_step = anchor_live[NUMERATOR_TAP];
   assign numerator_row_end = numerator_side && (numerator_slot == numerator_last);
   assign numerator_pass_end = numerator_row_end && (numerator_row == 5'd31);
-  assign numerator_load = setup_numerator_valid && (!numerator_active || (numerator_step && numerator_pass_end));
-  assign numerator_rotate = numerator_step && numerator_side;
+  assign numerator_refill = !numerator_active || (numerator_step && numerator_pass_end);
+  assign numerator_load = setup_numerator_valid && numerator_refill;
   assign setup_numerator_take = numerator_load;
 
-  assign x_sum = numerator_x_left[0] + anchor_offset(numerator_side, numerator_row == 5'd0, numerator_x_column[0], numerator_x_row_step[0]);
-  assign y_sum = numerator_y_left[0] + anchor_offset(numerator_side, numerator_row == 5'd0, numerator_y_column[0], numerator_y_row_step[0]);
+  logic [4:0]      numerator_row_next;
+  logic            numerator_select_step;
+  logic [1:0][2:0] numerator_right;
+  logic [1:0][2:0] numerator_stepping;
 
+  // the offset selects step on their own copy of the launch tap and turn on
+  // their own state, which keeps them off the generator's registers
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!stream_rst_n) begin
+      numerator_select_step <= 1'b0;
+    end else begin
+      numerator_select_step <= anchor_live[NUMERATOR_TAP-1];
+    end
+  end
+
+  assign numerator_row_next = numerator_load ? 5'd0 : (numerator_select_step && numerator_row_end) ? numerator_row + 5'd1 : numerator_row;
+
+  // three copies for each of x and y
+  for (genvar v = 0; v < 2; v++) begin : g_numerator_select
+    for (genvar c = 0; c < 3; c++) begin : g_copy
+      logic right_next;
+
+      assign right_next = !numerator_load && (numerator_select_step ? !numerator_right[v][c] : numerator_right[v][c]);
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (!stream_rst_n) begin
+          numerator_right[v][c] <= 1'b0;
+          numerator_stepping[v][c] <= 1'b0;
+        end else begin
+          numerator_right[v][c] <= right_next;
+          numerator_stepping[v][c] <= !right_next && (numerator_row_next != 5'd0);
+        end
+      end
+    end
+  end
+
+  assign x_sum = numerator_x_left + anchor_offset(numerator_right[0], numerator_stepping[0], numerator_x_column, numerator_x_row_step);
+  assign y_sum = numerator_y_left + anchor_offset(numerator_right[1], numerator_stepping[1], numerator_y_column, numerator_y_row_step);
+
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       numerator_active <= 1'b0;
@@ -257,32 +380,70 @@ module warp_unit #(
     end
   end
 
+  // the numerator bank is {x left edge, x column step, x row step, y left
+  // edge, y column step, y row step}, with selects as the denominator's
+  localparam int NUMERATOR_GROUPS = (220 + BANK_GROUP - 1) / BANK_GROUP;
+
+  logic                       numerator_active_next;
+  logic                       numerator_side_next;
+  logic [SLOT_BITS-1:0]       numerator_slot_next;
+  logic [SLOT_BITS-1:0]       numerator_last_next;
+  logic                       numerator_step_next;
+  logic                       numerator_refill_next;
+  logic                       numerator_accumulate_next;
+  logic [219:0]               numerator_accumulated;
+
+  assign numerator_step_next = anchor_live[NUMERATOR_TAP-1];
+  assign numerator_active_next = numerator_load || (numerator_step ? !numerator_pass_end : numerator_active);
+  assign numerator_side_next = !numerator_load && (numerator_step ? !numerator_side : numerator_side);
+  assign numerator_slot_next = (numerator_load || (numerator_step && numerator_row_end)) ? '0 : (numerator_step && numerator_side) ? numerator_slot + SLOT_BITS'(1) : numerator_slot;
+  assign numerator_last_next = numerator_load ? last_slot(setup_slot_en) : numerator_last;
+  assign numerator_refill_next = !numerator_active_next || (numerator_step_next && numerator_side_next && (numerator_slot_next == numerator_last_next) && (numerator_row_next == 5'd31));
+  assign numerator_accumulate_next = !numerator_refill_next && numerator_step_next && !numerator_side_next;
+  assign numerator_accumulated = {x_sum, numerator_bank[0][173:110], y_sum, numerator_bank[0][63:0]};
+
+  // slot 0's fields feed the adders
+  assign numerator_x_left = numerator_bank[0][219:174];
+  assign numerator_x_column = numerator_bank[0][173:142];
+  assign numerator_x_row_step = numerator_bank[0][141:110];
+  assign numerator_y_left = numerator_bank[0][109:64];
+  assign numerator_y_column = numerator_bank[0][63:32];
+  assign numerator_y_row_step = numerator_bank[0][31:0];
+
   for (genvar s = 0; s < N; s++) begin : g_numerator
-    always_ff @(posedge core_clk) begin
-      if (numerator_load) begin
-        numerator_x_left[s] <= setup_x[s];
-        numerator_y_left[s] <= setup_y[s];
-        numerator_x_column[s] <= setup_x_column[s];
-        numerator_x_row_step[s] <= setup_x_row[s];
-        numerator_y_column[s] <= setup_y_column[s];
-        numerator_y_row_step[s] <= setup_y_row[s];
-      end else if ((s == 0) && numerator_step && !numerator_side) begin
-        numerator_x_left[s] <= x_sum;
-        numerator_y_left[s] <= y_sum;
-      end else if (numerator_rotate && (32'(numerator_last) == s)) begin
-        numerator_x_left[s] <= numerator_x_left[0];
-        numerator_y_left[s] <= numerator_y_left[0];
-        numerator_x_column[s] <= numerator_x_column[0];
-        numerator_x_row_step[s] <= numerator_x_row_step[0];
-        numerator_y_column[s] <= numerator_y_column[0];
-        numerator_y_row_step[s] <= numerator_y_row_step[0];
-      end else if (numerator_rotate && (s < N - 1) && (32'(numerator_last) > s)) begin
-        numerator_x_left[s] <= numerator_x_left[(s + 1) % N];
-        numerator_y_left[s] <= numerator_y_left[(s + 1) % N];
-        numerator_x_column[s] <= numerator_x_column[(s + 1) % N];
-        numerator_x_row_step[s] <= numerator_x_row_step[(s + 1) % N];
-        numerator_y_column[s] <= numerator_y_column[(s + 1) % N];
-        numerator_y_row_step[s] <= numerator_y_row_step[(s + 1) % N];
+    logic [219:0] setup_word;
+
+    assign setup_word = {setup_x[s], setup_x_column[s], setup_x_row[s], setup_y[s], setup_y_column[s], setup_y_row[s]};
+
+    for (genvar g = 0; g < NUMERATOR_GROUPS; g++) begin : g_group
+      localparam int LOW = BANK_GROUP * g;
+      localparam int SIZE = (g == NUMERATOR_GROUPS - 1) ? 220 - LOW : BANK_GROUP;
+
+      logic refill;
+      logic accumulate;
+      logic take_first;
+      logic take_next;
+      logic hold;
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (!stream_rst_n) begin
+          refill <= 1'b1;
+          accumulate <= 1'b0;
+          take_first <= 1'b0;
+          take_next <= 1'b0;
+          hold <= 1'b0;
+        end else begin
+          refill <= numerator_refill_next;
+          accumulate <= (s == 0) && numerator_accumulate_next;
+          take_first <= (s != 0) && !numerator_refill_next && numerator_step_next && numerator_side_next && (32'(numerator_last_next) == s);
+          take_next <= (s < N - 1) && !numerator_refill_next && numerator_step_next && numerator_side_next && (32'(numerator_last_next) > s);
+          hold <= !numerator_refill_next && !((s == 0) && numerator_accumulate_next) && !((s != 0) && numerator_step_next && numerator_side_next && (32'(numerator_last_next) == s)) && !((s < N - 1) && numerator_step_next && numerator_side_next && (32'(numerator_last_next) > s));
+        end
+      end
+
+      always_ff @(posedge core_clk) begin
+        numerator_bank[s][LOW+:SIZE] <= (setup_word[LOW+:SIZE] & {SIZE{refill}}) | (numerator_accumulated[LOW+:SIZE] & {SIZE{accumulate}}) | (numerator_bank[0][LOW+:SIZE] & {SIZE{take_first}}) | (numerator_bank[(s+1)%N][LOW+:SIZE] & {SIZE{take_next}}) | (numerator_bank[s][LOW+:SIZE] & {SIZE{hold}});
       end
     end
   end
@@ -373,13 +534,22 @@ module warp_unit #(
   assign record = {left_sx, left_sy, step_x, step_y, left_in_range && pair_in_range};
 
   // the left anchor of slot 0 clears the empty slots of the row, so the bus
-  // carries zero on every left anchor
-  assign write_data = tag_right[4] ? record : 77'd0;
+  // carries zero on every left anchor. the side has a copy per 26 bits
+  logic [2:0] write_right;
+
+  for (genvar c = 0; c < 3; c++) begin : g_write_right
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      write_right[c] <= tag_right[3];
+    end
+  end
+
+  for (genvar b = 0; b < 77; b++) begin : g_write_data
+    assign write_data[b] = record[b] && write_right[b / 26];
+  end
 
   // row buffer
   logic [POINTER_BITS-1:0]      write_index;
-  logic [POINTER_BITS-1:0]      look_index;
-  logic [POINTER_BITS-1:0]      data_index;
   logic [POINTER_BITS:0]        rows_ready;
   logic                         row_complete;
   logic [N-1:0]                 slot_write;
@@ -401,32 +571,64 @@ module warp_unit #(
     end
   end
 
+  // look_next comes late from the issue loop, so it only picks between the
+  // two counts
+  logic [POINTER_BITS:0] rows_kept;
+  logic [POINTER_BITS:0] rows_looked;
+
+  assign rows_kept = rows_ready + (POINTER_BITS + 1)'(row_complete);
+  assign rows_looked = rows_kept - (POINTER_BITS + 1)'(1);
+
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       write_index <= '0;
-      look_index <= '0;
-      data_index <= '0;
       rows_ready <= '0;
     end else begin
       if (row_complete) begin
         write_index <= wrap_next(write_index);
       end
-      if (look_next) begin
-        look_index <= wrap_next(look_index);
-      end
-      if (data_next) begin
-        data_index <= wrap_next(data_index);
-      end
-      rows_ready <= rows_ready + (POINTER_BITS + 1)'(row_complete) - (POINTER_BITS + 1)'(look_next);
+      rows_ready <= look_next ? rows_looked : rows_kept;
     end
   end
 
   assign look_valid = rows_ready != '0;
 
+  // read selects: one-hot rings that turn on look_next and data_next, with a
+  // copy per 26 bits of each slot's record, so that no select drives more
+  // than 26 multiplexer inputs
+  localparam int LOOK_BITS = 51;
+  localparam int LOOK_COPIES = 2;
+  localparam int DATA_COPIES = 3;
+
+  logic look_turn;
+  logic data_turn;
+  logic look_clock;
+  logic data_clock;
+
+  assign look_turn = look_next || !stream_rst_n;
+  assign data_turn = data_next || !stream_rst_n;
+
+  clock_gate u_look_gate (
+    .clock       (core_clk),
+    .enable      (look_turn),
+    .test_enable (scan_en),
+    .gated_clock (look_clock)
+  );
+
+  clock_gate u_data_gate (
+    .clock       (core_clk),
+    .enable      (data_turn),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
   for (genvar s = 0; s < N; s++) begin : g_slot
-    logic [ROWS-1:0][76:0] entry;
-    logic [76:0]           look_record;
-    logic [76:0]           data_record;
+    logic [ROWS-1:0][76:0]          entry;
+    logic [ROWS-1:0][LOOK_BITS-1:0] look_field;
+    logic [LOOK_COPIES-1:0][ROWS-1:0] look_select;
+    logic [DATA_COPIES-1:0][ROWS-1:0] data_select;
+    logic [LOOK_BITS-1:0]           look_record;
+    logic [76:0]                    data_record;
 
     for (genvar e = 0; e < ROWS; e++) begin : g_entry
       logic        entry_enable;
@@ -447,12 +649,55 @@ module warp_unit #(
       end
 
       assign entry[e] = stored;
+
+      // the look port takes the fraction bytes of sx and sy, the steps and the flag
+      assign look_field[e] = {stored[63:56], stored[42:35], stored[34:0]};
     end
 
-    assign look_record = entry[look_index];
-    assign data_record = entry[data_index];
-    assign look_sx[s] = look_record[76:56];
-    assign look_sy[s] = look_record[55:35];
+    for (genvar c = 0; c < LOOK_COPIES; c++) begin : g_look_copy
+      (* keep *)
+      always_ff @(posedge look_clock) begin
+        if (!stream_rst_n) begin
+          look_select[c] <= ROWS'(1);
+        end else begin
+          look_select[c] <= {look_select[c][ROWS-2:0], look_select[c][ROWS-1]};
+        end
+      end
+    end
+
+    for (genvar c = 0; c < DATA_COPIES; c++) begin : g_data_copy
+      (* keep *)
+      always_ff @(posedge data_clock) begin
+        if (!stream_rst_n) begin
+          data_select[c] <= ROWS'(1);
+        end else begin
+          data_select[c] <= {data_select[c][ROWS-2:0], data_select[c][ROWS-1]};
+        end
+      end
+    end
+
+    for (genvar b = 0; b < LOOK_BITS; b++) begin : g_look_bit
+      logic [ROWS-1:0] column;
+
+      for (genvar e = 0; e < ROWS; e++) begin : g_entry_bit
+        assign column[e] = look_field[e][b];
+      end
+
+      assign look_record[b] = |(column & look_select[b/26]);
+    end
+
+    for (genvar b = 0; b < 77; b++) begin : g_data_bit
+      logic [ROWS-1:0] column;
+
+      for (genvar e = 0; e < ROWS; e++) begin : g_entry_bit
+        assign column[e] = entry[e][b];
+      end
+
+      assign data_record[b] = |(column & data_select[b/26]);
+    end
+
+    assign look_sx[s] = look_record[50:43];
+    assign look_sy[s] = look_record[42:35];
     assign look_dx[s] = look_record[34:18];
     assign look_dy[s] = look_record[17:1];
     assign look_row_valid[s] = look_record[0];
