@@ -64,6 +64,17 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 102,944 after synthesis, 115,608 placed, 48.9%
      - top_place_1.rst
+   * - top 2
+     - 99f3c99
+     - top
+     - placement
+     - -144.7 ps
+     - -89.6 ns
+     - not run
+     - not run (placement reverted at 0.194)
+     - not run
+     - 104,226 after synthesis, 49%
+     - top_place_2.rst
    * - bench 1
      - 225bc45
      - top

@@ -9,7 +9,7 @@ built on ASAP7 at 1.06 GHz as two levels: `compositor_tile`, a hardened
 partition placed eight times in one column, under `compositor`, which holds
 the stream input, the feeders, the collector and all 32 SRAMs.
 
-![placed tile](runs/compositor_tile_place.png)
+![placed tile](runs/compositor_tile_place.png) ![placed top](runs/compositor_place.png)
 
 The block is **not signed off**. The RTL and both testbenches are complete
 and pass, both levels are placed, and the open items below stand in
@@ -24,7 +24,7 @@ that involves an SRAM rests on its typical-only view.
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | core clock, tile, SS | 943 ps, 28 ps uncertainty, 5% derate | slack +41.9 ps at placement | CI tile flow (67ad6c0) |
-| core clock, top, SS | 943 ps | slack -329 ps at placement | runs/top_place_1.rst (225bc45) |
+| core clock, top, SS | 943 ps | slack -144.7 ps at placement (-329 ps in the first run) | runs/top_place_2.rst (99f3c99) |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
 | tile outline | aspect 1.1, 58% | 78.84 x 86.67 um, 1.099, 58.2% | CI tile flow (67ad6c0) |
@@ -49,9 +49,9 @@ a pass, nearest the 27,000 planned, and about 35,000 at three.
 - The top's own logic is about 103,000 cells against 54,000 allowed. It is
   flop-heavy (about 22,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The placed top misses setup by 329 ps and its global placement did not
-  reach its routability target. RTL fixes for the failing path groups have
-  landed and a second placement is recorded in `runs/`.
+- The placed top misses setup by 144.7 ps (second placement) and its
+  global placement did not reach its routability target. Fixes for the
+  remaining path groups are in the RTL but not yet placed.
 - The tile's stages are not balanced within 20% of the period, and wide
   fanout registers are not yet duplicated.
 - Clock trees, scan stitching, routing, GDS and the full sign-off run are
