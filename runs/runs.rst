@@ -53,6 +53,17 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 27,675 after synthesis, 3,773 um2, 58%
      - this table
+   * - CI
+     - a1875e7
+     - tile, top
+     - tile placement, top synthesis
+     - tile 0 (+41.9 ps)
+     - 0
+     - not run
+     - not run
+     - not run
+     - tile 27,675 and top 99,219 after synthesis; mutants 28 of 30, 17 of 20
+     - this table
    * - top 1
      - 225bc45
      - top

@@ -23,7 +23,7 @@ that involves an SRAM rests on its typical-only view.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, tile, SS | 943 ps, 28 ps uncertainty, 5% derate | slack +41.9 ps at placement | CI tile flow (67ad6c0) |
+| core clock, tile, SS | 943 ps, 28 ps uncertainty, 5% derate | slack +41.9 ps at placement | CI tile flow (a1875e7) |
 | core clock, top, SS | 943 ps | slack -144.7 ps at placement (-329 ps in the first run) | runs/top_place_2.rst (99f3c99) |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
@@ -33,9 +33,9 @@ that involves an SRAM rests on its typical-only view.
 | flop fanout | at most 32 sinks | 62 tile and 142 top registers over | `scripts/check_fanout.tcl` (225bc45) |
 | tile stage balance | spread under 189 ps | 330 ps at placement | `scripts/stage_table.tcl` (bb3f93f) |
 | cells, tile | about 27,000 planned | 27,675 after synthesis | CI tile flow (67ad6c0) |
-| cells, top's own | about 18,000 planned, 54,000 allowed | 102,944 after synthesis | runs/top_place_1.rst (225bc45) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | `signoff --only mutants` (17f0503 with the cases of 2c8ca01) |
-| mutants, tile | 26 of 30 and 14 of 20 | pass | CI (67ad6c0) |
+| cells, top's own | about 18,000 planned, 54,000 allowed | 99,219 after synthesis | CI top synthesis (a1875e7) |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | CI (a1875e7) |
+| mutants, tile | 26 of 30 and 14 of 20 | pass | CI (a1875e7) |
 | hold at FF, IR drop, power, DRC, LVS | per the limits | not run yet | |
 
 `LAYERS_PER_PASS` is 2: the tile synthesizes to 27,675 cells at two layers
@@ -46,7 +46,7 @@ a pass, nearest the 27,000 planned, and about 35,000 at three.
 - The workload needs 312 cycles per screen tile against 306. The input
   stream binds: 265 beats per four-layer screen tile at 900 MHz. This is a
   conflict between the stated stream width, fabric clock and panel rate.
-- The top's own logic is about 103,000 cells against 54,000 allowed. It is
+- The top's own logic is about 99,000 cells against 54,000 allowed. It is
   flop-heavy (about 22,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
 - The placed top misses setup by 144.7 ps (second placement) and its
