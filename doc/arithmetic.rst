@@ -30,7 +30,7 @@ Formats
    * - output pixel
      - RGB10, 30 bits: R in 9:0, G in 19:10, B in 29:20
 
-Helper functions
+Common functions
 ----------------
 
 ``div255(p)``
