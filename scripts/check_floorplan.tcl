@@ -120,6 +120,93 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$plain == 0 && $scan > 0}] "every flop is a scan flop ($scan scan, $plain plain)"
 
+# scan chains
+# each chain is traced from its scan_in port through SI pins, buffers and inverters to its scan_out port
+source [file join [file dirname [info script]] .. flow scripts scan_chains.tcl]
+if {[dict exists $settings SCAN_SYNCHRONIZERS]} {
+  set ::env(SCAN_SYNCHRONIZERS) [dict get $settings SCAN_SYNCHRONIZERS]
+}
+
+proc scan_successors {net depth} {
+  set found {}
+  if {$depth > 16} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_successors [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set on_chains 0
+set chain_faults {}
+set lengths {}
+foreach entry [setting SCAN_CHAINS] {
+  lassign [split $entry :] port clock
+  set bterm [$block findBTerm scan_in\[$port\]]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set last ""
+  set ended 0
+  set clocks {}
+  while {$net ne "NULL"} {
+    set next [scan_successors $net 0]
+    set flops [lsearch -all -inline -index 0 $next flop]
+    set ports [lsearch -all -inline -index 0 $next port]
+    if {[llength $flops] == 0 && [lsearch -exact $ports [list port scan_out\[$port\]]] >= 0} {
+      set ended 1
+      break
+    }
+    if {[llength $flops] != 1} {
+      lappend chain_faults "chain $port breaks after $length flops ([llength $flops] successors)"
+      break
+    }
+    set last [lindex $flops 0 1]
+    dict set clocks [clock_source [$last findITerm CLK]] 1
+    incr length
+    if {$length > 100000} {
+      lappend chain_faults "chain $port loops"
+      break
+    }
+    set net [[$last findITerm QN] getNet]
+  }
+  if {!$ended} {
+    lappend chain_faults "chain $port does not reach scan_out\[$port\]"
+  }
+  if {[dict keys $clocks] ne [list $clock]} {
+    lappend chain_faults "chain $port clocked by [dict keys $clocks], not $clock alone"
+  }
+  if {$last ne "" && [synchronizer_input $last]} {
+    lappend chain_faults "chain $port ends on the synchronizer stage [$last getName]"
+  }
+  dict lappend lengths $clock $length
+  incr on_chains $length
+  puts "info  chain $port on $clock: $length flops"
+}
+judge [expr {[llength $chain_faults] == 0}] "chains run from scan_in to scan_out on one clock each ([llength $chain_faults] faults[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : ""}])"
+judge [expr {$on_chains == $scan}] "every scan flop is on a chain ($on_chains of $scan)"
+dict for {clock counts} $lengths {
+  judge [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 1}] "chains on $clock balanced ($counts)"
+}
+
 if {$design eq "compositor_tile"} {
   # tile outline
   judge [expr {[setting TILE_UTILIZATION] == $utilization_target}] "TILE_UTILIZATION [setting TILE_UTILIZATION], target $utilization_target"

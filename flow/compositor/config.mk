@@ -1,6 +1,7 @@
 repository := $(abspath $(dir $(DESIGN_CONFIG))../..)
 scripts := $(repository)/flow/scripts
-tile_results := $(repository)/build/flow/compositor_tile/results/asap7/compositor_tile/base
+TILE_RESULTS ?= $(repository)/build/flow/compositor_tile/results/asap7/compositor_tile/base
+tile_results := $(TILE_RESULTS)
 
 export PLATFORM = asap7
 export DESIGN_NAME = compositor
@@ -54,12 +55,23 @@ export PDN_TCL = $(scripts)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# parasitic estimates with the clock on M5
+export LAYER_PARASITICS_FILE = $(scripts)/wire_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.50
+# six core_clk chains and two fabric_clk chains of the top's own flops; scan_in[31:0] and
+# scan_out[31:0] belong to the tiles' chains
+export SCAN_CHAINS = 32:core_clk 33:core_clk 34:core_clk 35:core_clk 36:core_clk 37:core_clk 38:fabric_clk 39:fabric_clk
+export SCAN_COLUMN = 6.0
+export SCAN_SYNCHRONIZERS = (gray|raw|request|acknowledge)\W+stage
+export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(scripts)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(scripts)/place_checks.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(scripts)/sram_clocks.tcl
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(scripts)/post_cts.tcl

@@ -39,12 +39,21 @@ export PDN_TCL = $(scripts)/tile_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# parasitic estimates with the clock on M5
+export LAYER_PARASITICS_FILE = $(scripts)/wire_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.66
+# four chains from the scan_in pins on the west edge to the scan_out pins on the east edge
+export SCAN_CHAINS = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
+export SCAN_COLUMN = 3.0
+export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(scripts)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(scripts)/place_checks.tcl
 
 # clock tree
+# levels are balanced so that gated branches meet the free ones
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(scripts)/post_cts.tcl

@@ -1,0 +1,90 @@
+# the clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+      continue
+    }
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
+# first stages of the synchronizers, by the instance names in SCAN_SYNCHRONIZERS
+proc synchronizer_input {inst} {
+  if {![info exists ::env(SCAN_SYNCHRONIZERS)] || $::env(SCAN_SYNCHRONIZERS) eq ""} {
+    return 0
+  }
+  return [regexp -- $::env(SCAN_SYNCHRONIZERS) [$inst getName]]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# the RTL ties scan outputs low, so the tie cell goes once nothing else uses it
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old getBTerms]] == 0} {
+      set loads 0
+      set ties {}
+      foreach iterm [$old getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          lappend ties [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect $net
+}
