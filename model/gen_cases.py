@@ -277,6 +277,31 @@ def case_edges():
                             image=49))
     builder.set_layer(Layer(3, shifted(-30.0, 5.25, 0, 0), depth_plane(1000), 0, 0, 255, True, 600, 300, image=40))
     builder.screen_tile(tx, ty, [3, 0], last=True)
+
+    # steps of 5.5 texels each way with 2.5 rows per pixel give every lane its own issue and read nearly every
+    # bank, so the second pass's words are still queued when the repeat's passes, which send nothing, end
+    builder.frame_start()
+    tx = 8
+    px, py = 32 * tx, 32 * ty
+
+    def steep(step_x, step_y, col0, row0):
+        a = round(65536 * step_x)
+        d = round(65536 * step_y)
+        return (a, 0, round(65536 * col0) - a * px, d, 65536, round(65536 * row0) - d * px - 65536 * py, 0, 0, 65536)
+
+    # depths clamped at 0 and at 65535 over the left half
+    builder.set_layer(Layer(0, steep(-5.5, 2.5, 300.25, 10.5), depth_plane(0, 3000, 0, px + 16, py), 3000, 0, 230,
+                            True, 600, 400, image=53))
+    builder.set_layer(Layer(1, steep(5.5, -2.5, 20.75, 120.25), depth_plane(65535, -2500, 900, px + 16, py + 16),
+                            -2500, 900, 230, True, 600, 400, image=54))
+
+    # planes that leave the 32-bit range of z0 inside the screen tile
+    builder.set_layer(Layer(2, shifted(14.5, 22.25, tx, ty), (1 << 31) - 1 - 20000 * (px + 16), 20000, 0, 200, True,
+                            300, 300, image=55))
+    builder.set_layer(Layer(3, shifted(-7.75, 5.5, tx, ty), -(1 << 31) + 20000 * (px + 16), -20000, 0, 180, True,
+                            300, 300, image=56))
+    builder.screen_tile(tx, ty, [0, 1, 2, 3])
+    builder.screen_tile(tx, ty, [0, 1, 2, 3], last=True)
     return builder
 
 

@@ -36,8 +36,8 @@ function_checks() {
     passed=0
     failed=0
     failures=""
-    step tile-function signoff run signoff/compositor_tile.toml --only lock,design,bench,mutants --out "$out/tile-function"
-    step top-function signoff run signoff/compositor.toml --only lock,design,bench,mutants --out "$out/top-function"
+    step tile-function signoff run signoff/compositor_tile.toml --only lock,design,bench,mutants,coverage --out "$out/tile-function"
+    step top-function signoff run signoff/compositor.toml --only lock,design,bench,mutants,coverage --out "$out/top-function"
     step four-state scripts/four_state.sh
     echo "$passed $failed$failures" > "$out/function.counts"
 }

@@ -36,6 +36,7 @@ that involves an SRAM rests on its typical-only view.
 | cells, top's own | about 18,000 planned, 54,000 allowed | 99,219 after synthesis | CI top synthesis (a1875e7) |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | CI (a1875e7) |
 | mutants, tile | 26 of 30 and 14 of 20 | pass | CI (a1875e7) |
+| coverage | 90% of lines and of branches at each level | tile 100% and 100%, top 100% and 99.7% | `signoff --only coverage` on both levels |
 | hold at FF, IR drop, power, DRC, LVS | per the limits | not run yet | |
 
 `LAYERS_PER_PASS` is 2: the tile synthesizes to 27,675 cells at two layers
@@ -65,7 +66,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, bench and mutants of both levels, four-state simulation, the tile through placement with its floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: model self-checks, case regeneration, bench, mutants and coverage of both levels, four-state simulation, the tile through placement with its floorplan checks, and `signoff --early` on both levels |
 | `make tile-place`, `make top-place` | the flow through placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-final` for the other stages |
 | `make tile-abstract` | the tile's LEF and Liberty views, one corner a session |
 | `python3 model/gen_cases.py` | regenerates every case under `tests/cases` |
