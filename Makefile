@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 NUM_CORES := 8
 CPUS := 0-7
-BUILD := $(CURDIR)/build/flow
+BUILD ?= $(CURDIR)/build/flow
 
 # DFFHQx4 and DFFLQx4 have no scan twin; the platform sets this list, so only the command line overrides it
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -10,7 +10,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 orfs = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 tile_flow = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/compositor_tile/config.mk WORK_HOME=$(BUILD)/compositor_tile
-top_flow = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/compositor/config.mk WORK_HOME=$(BUILD)/compositor
+top_flow = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/compositor/config.mk WORK_HOME=$(BUILD)/compositor TILE_RESULTS=$(tile_results)
 
 tile_results := $(BUILD)/compositor_tile/results/asap7/compositor_tile/base
 tile_logs := $(BUILD)/compositor_tile/logs/asap7/compositor_tile/base
@@ -101,3 +101,21 @@ ci-flow: tile-place
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# every level to GDS, the sign-off command and the project's own checks; takes hours
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
+# flat timing across the hierarchy, on both levels' routed netlists and parasitics
+.PHONY: flat-timing
+flat-timing:
+	scripts/flat_timing.sh
+
+# global route trial on a placed database, for the congestion report
+.PHONY: tile-route-trial top-route-trial
+tile-route-trial:
+	$(tile_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_trial.tcl RUN_LOG_NAME_STEM=3_route_trial
+
+top-route-trial: tile-views
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_trial.tcl RUN_LOG_NAME_STEM=3_route_trial

@@ -20,5 +20,18 @@ view = lay.LayoutView()
 view.load_layout(definition, options, True)
 view.set_config("background-color", "#ffffff")
 view.max_hier_levels = 1
+
+# the power mesh hides the cells unless layers above PICTURE_TOP_LAYER are switched off
+top_layer = os.environ.get("PICTURE_TOP_LAYER")
+if top_layer:
+    highest = int(top_layer.lstrip("M"))
+    properties = view.begin_layers()
+    while not properties.at_end():
+        name = properties.current().source_name or properties.current().name or ""
+        level = name.rstrip("0123456789")
+        number = name[len(level):]
+        if level in ("M", "V") and number and int(number) > highest - (1 if level == "V" else 0):
+            properties.current().visible = False
+        properties.next()
 view.zoom_fit()
 view.save_image(image, width, height)

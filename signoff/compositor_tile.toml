@@ -55,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["feed_x0[10]", "feed_x0[11]", "feed_x0[12]", "feed_x0[13]", "feed_x0[14]", "feed_x0[15]", "feed_x0[16]", "feed_x0[17]", "feed_x0[18]", "feed_x0[19]", "feed_x0[20]", "feed_x0[21]", "feed_x0[22]", "feed_x0[23]", "feed_x0[34]", "feed_x0[35]", "feed_x0[36]", "feed_x0[37]", "feed_x0[38]", "feed_x0[39]", "feed_x0[40]", "feed_x0[41]", "feed_x0[42]", "feed_x0[43]", "feed_x0[44]", "feed_x0[45]", "feed_x0[46]", "feed_x0[47]", "feed_dx[10]", "feed_dx[11]", "feed_dx[12]", "feed_dx[13]", "feed_dx[14]", "feed_dx[15]", "feed_dx[16]", "feed_dx[17]", "feed_dx[18]", "feed_dx[19]", "feed_dx[20]", "feed_dx[21]", "feed_dx[32]", "feed_dx[33]", "feed_dx[34]", "feed_dx[35]", "feed_dx[36]", "feed_dx[37]", "feed_dx[38]", "feed_dx[39]", "feed_dx[40]", "feed_dx[41]", "feed_dx[42]", "feed_dx[43]", "feed_y0[8]", "feed_y0[9]", "feed_y0[10]", "feed_y0[11]", "feed_y0[12]", "feed_y0[13]", "feed_y0[14]", "feed_y0[15]", "feed_y0[16]", "feed_y0[17]", "feed_y0[18]", "feed_y0[19]", "feed_y0[20]", "feed_y0[21]", "feed_y0[22]", "feed_y0[23]", "feed_y0[32]", "feed_y0[33]", "feed_y0[34]", "feed_y0[35]", "feed_y0[36]", "feed_y0[37]", "feed_y0[38]", "feed_y0[39]", "feed_y0[40]", "feed_y0[41]", "feed_y0[42]", "feed_y0[43]", "feed_y0[44]", "feed_y0[45]", "feed_y0[46]", "feed_y0[47]", "feed_dy[8]", "feed_dy[9]", "feed_dy[10]", "feed_dy[11]", "feed_dy[12]", "feed_dy[13]", "feed_dy[14]", "feed_dy[15]", "feed_dy[16]", "feed_dy[17]", "feed_dy[18]", "feed_dy[19]", "feed_dy[20]", "feed_dy[21]", "feed_dy[30]", "feed_dy[31]", "feed_dy[32]", "feed_dy[33]", "feed_dy[34]", "feed_dy[35]", "feed_dy[36]", "feed_dy[37]", "feed_dy[38]", "feed_dy[39]", "feed_dy[40]", "feed_dy[41]", "feed_dy[42]", "feed_dy[43]", "feed_base[2]", "feed_base[3]", "feed_base[4]", "feed_base[5]", "feed_base[6]", "feed_base[7]", "feed_base[8]", "feed_base[9]", "feed_base[10]", "feed_base[11]", "feed_base[12]", "feed_base[13]", "feed_base[14]", "feed_base[15]", "feed_base[18]", "feed_base[19]", "feed_base[20]", "feed_base[21]", "feed_base[22]", "feed_base[23]", "feed_base[24]", "feed_base[25]", "feed_base[26]", "feed_base[27]", "feed_base[28]", "feed_base[29]", "feed_base[30]", "feed_base[31]"]
+reason = "the window and the bank base are narrower than the feed fields, which keep the top's full coordinate width"
+
 # supply from the top: its M7 straps (21.6 um pitch, placed as in the top's floorplan) cross the tile's M6 straps
 # at four places each, so each rail is fed at 64 points and not along every strap
 [power]

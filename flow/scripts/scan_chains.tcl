@@ -44,22 +44,40 @@ proc synchronizer_input {inst} {
   return [regexp -- $::env(SCAN_SYNCHRONIZERS) [$inst getName]]
 }
 
-proc port_net {name} {
+# a port's own net, with a buffer between it and the chain, placed at a chain end
+proc port_buffer {bterm inside location} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_port_buffer_$name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set outside [$bterm getNet]
+  if {$outside eq "NULL"} {
+    set outside [odb::dbNet_create $block $name]
+    $bterm connect $outside
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outside
+    [$buffer findITerm Y] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $outside
+  }
+}
+
+proc scan_input_net {name location} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "scan stitch: no port $name"
   }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
+  set net [odb::dbNet_create $block scan_input_[string map {[ _ ] {}} $name]]
+  port_buffer $bterm $net $location
   return $net
 }
 
 # the RTL ties scan outputs low, so the tie cell goes once nothing else uses it
-proc drive_port {name net} {
+proc drive_port {name net location} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -86,5 +104,5 @@ proc drive_port {name net} {
       }
     }
   }
-  $bterm connect $net
+  port_buffer $bterm $net $location
 }

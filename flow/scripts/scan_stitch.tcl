@@ -46,12 +46,14 @@ dict for {clock ports} $chains {
     set order [lmap entry [lsort -integer -index 2 [lsort -integer -index 1 $band]] {lindex $entry 0}]
 
     # a chain never ends on a synchronizer's first stage
-    if {[synchronizer_input [lindex $order end]]} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [synchronizer_input [lindex $order $last]]} {incr last -1} {}
+    if {$last < 0} {
+      error "scan stitch: chain $chain on $clock holds only synchronizer stages"
     }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set port [lindex $ports $chain]
-    set net [port_net scan_in\[$port\]]
+    set net [scan_input_net scan_in\[$port\] [[lindex $order 0] getLocation]]
     set link 0
     foreach inst $order {
       set scan_input [$inst findITerm SI]
@@ -64,7 +66,7 @@ dict for {clock ports} $chains {
         $output connect $net
       }
     }
-    drive_port scan_out\[$port\] $net
+    drive_port scan_out\[$port\] $net [[lindex $order end] getLocation]
     puts $report "chain $port clock $clock length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
   }
 }
