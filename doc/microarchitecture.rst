@@ -8,6 +8,13 @@ All of them are in the ``core_clk`` domain. Every core unit is reset by
 ``stream_rst_n``, which is low while either domain is in reset (see the
 specification, section Resets). The tiles take the same reset.
 
+``stream_rst_n`` is a bus of equal registers, the last stage of the reset
+logic copied, and each unit takes its own group of bits so that no copy
+drives more than 32 loads. Bit 0 serves the input FIFO, the composite store
+and the tiles. Registers that select wide data paths are copied in the same
+way inside the units, and every copy takes the same next value as the
+register that it copies.
+
 Descriptor and configuration
 ----------------------------
 
@@ -130,8 +137,8 @@ Span issue
      - width
      - function
    * - ``issue_valid``
-     - 1
-     - an issue
+     - 2
+     - an issue, the same in both bits: bit 0 for ``bank_reader``, bit 1 for the other units
    * - ``issue_lane_en``
      - 8
      - lanes served

@@ -2,7 +2,7 @@ module bank_reader #(
   parameter int LAYERS_PER_PASS = 2
 ) (
   input  logic                                        core_clk,
-  input  logic                                        stream_rst_n,
+  input  logic [LAYERS_PER_PASS-1:0]                  stream_rst_n,
   input  logic                                        scan_en,
   input  logic                                        issue_valid,
   input  logic                                        issue_pass_start,
@@ -26,7 +26,7 @@ module bank_reader #(
   for (genvar s = 0; s < LAYERS_PER_PASS; s++) begin : g_slot
     slot_reader u_slot (
       .core_clk           (core_clk),
-      .stream_rst_n       (stream_rst_n),
+      .stream_rst_n       (stream_rst_n[s]),
       .scan_en            (scan_en),
       .issue_valid        (issue_valid),
       .issue_pass_start   (issue_pass_start),

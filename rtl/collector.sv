@@ -1,6 +1,8 @@
 module collector (
   input  logic             core_clk,
-  input  logic             stream_rst_n,
+  // stream reset copies: 0 for the issue line, the credit and the read
+  // delay, 1 for the drain count and the output entries
+  input  logic [1:0]       stream_rst_n,
   input  logic             scan_en,
   input  logic             issue_valid,
   input  logic [6:0]       issue_address,
@@ -40,6 +42,8 @@ module collector (
   logic                         arrive;
   logic [242:0]                 arrive_word;
   logic [2:0]                   entry_valid;
+  logic [2:0]                   entry_valid_next;
+  logic [2:1][15:0]             entry_valid_copy;
   logic [2:0][242:0]            entry_word;
   logic [2:0]                   entry_load;
   logic [1:0]                   count;
@@ -47,7 +51,7 @@ module collector (
 
   // issue fields that travel with the span to its result
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       ending_line <= '0;
     end else begin
       ending_line <= {ending_line[RESULT_DELAY-2:0], issue_valid & issue_tile_end};
@@ -70,7 +74,7 @@ module collector (
   assign drain_address = drain_count;
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[1]) begin
       draining <= 1'b0;
       drain_count <= '0;
       drain_tiles <= '0;
@@ -94,7 +98,7 @@ module collector (
 
   // words read and not yet taken, which the output register and skid buffer can hold
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       credit <= '0;
     end else begin
       credit <= credit + {1'b0, drain_read} - {1'b0, take};
@@ -103,7 +107,7 @@ module collector (
 
   // store read latency
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       read_delay <= '0;
     end else begin
       read_delay <= {read_delay[1], drain_read};
@@ -127,11 +131,20 @@ module collector (
   assign entry_load[1] = take ? (entry_valid[2] | (entry_valid[1] & arrive)) : (entry_valid[0] & ~entry_valid[1] & arrive);
   assign entry_load[2] = arrive & (take ? entry_valid[2] : (entry_valid[1] & ~entry_valid[2]));
 
+  assign entry_valid_next = stream_rst_n[1] ? {count_next >= 3'd3, count_next >= 3'd2, count_next >= 3'd1} : 3'd0;
+
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= {count_next >= 3'd3, count_next >= 3'd2, count_next >= 3'd1};
+    entry_valid <= entry_valid_next;
+  end
+
+  // the valid flags of entries 1 and 2 pick the source of every bit of the
+  // entry below, so each 16 bits take their own copy of them
+  for (genvar c = 0; c < 16; c++) begin : g_valid_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      entry_valid_copy[1][c] <= entry_valid_next[1];
+      entry_valid_copy[2][c] <= entry_valid_next[2];
     end
   end
 
@@ -148,7 +161,9 @@ module collector (
 
     if (e < 2) begin : g_shift
       always_ff @(posedge entry_clock) begin
-        word <= entry_valid[e+1] ? entry_word[e+1] : arrive_word;
+        for (int b = 0; b < 243; b++) begin
+          word[b] <= entry_valid_copy[e+1][b / 16] ? entry_word[e+1][b] : arrive_word[b];
+        end
       end
     end else begin : g_tail
       always_ff @(posedge entry_clock) begin
@@ -163,8 +178,8 @@ module collector (
   assign out_data = {13'd0, entry_word[0]};
 
   // checks
-  drain_start_while_draining: assert property (@(posedge core_clk) disable iff (!stream_rst_n) !(drain_start & draining));
-  skid_overflow: assert property (@(posedge core_clk) disable iff (!stream_rst_n) !(arrive & entry_valid[2] & !take));
-  write_without_result: assert property (@(posedge core_clk) disable iff (!stream_rst_n) (result_we & ~result_valid) == 8'd0);
+  drain_start_while_draining: assert property (@(posedge core_clk) disable iff (!stream_rst_n[0]) !(drain_start & draining));
+  skid_overflow: assert property (@(posedge core_clk) disable iff (!stream_rst_n[0]) !(arrive & entry_valid[2] & !take));
+  write_without_result: assert property (@(posedge core_clk) disable iff (!stream_rst_n[0]) (result_we & ~result_valid) == 8'd0);
 
 endmodule

@@ -20,8 +20,18 @@ module compositor #(
 
   localparam int N = LAYERS_PER_PASS;
 
+  // stream reset copies, copy 0 for the fifo, the store and the tiles, then a
+  // group for each unit
+  localparam int DECODER_RESET = 1;
+  localparam int WRITER_RESET = DECODER_RESET + 14;
+  localparam int SEQUENCER_RESET = WRITER_RESET + N;
+  localparam int READER_RESET = SEQUENCER_RESET + 2 * N + 4;
+  localparam int TRUNK_RESET = READER_RESET + N;
+  localparam int COLLECTOR_RESET = TRUNK_RESET + 3;
+  localparam int STREAM_RESETS = COLLECTOR_RESET + 2;
+
   // resets
-  logic                        stream_rst_n;
+  logic [STREAM_RESETS-1:0]    stream_rst_n;
   logic                        fabric_stream_rst_n;
   logic                        fabric_input_open;
 
@@ -61,8 +71,8 @@ module compositor #(
   logic                        beat_ready;
   logic                        beat_pass_end;
   logic [1:0]                  beat_slot;
-  logic [5:0]                  beat_row;
-  logic [1:0]                  beat_segment;
+  logic [N-1:0][5:0]           beat_row;
+  logic [N-1:0][1:0]           beat_segment;
   logic [511:0]                beat_data;
 
   // pass handshake and bank write queues
@@ -74,7 +84,7 @@ module compositor #(
   logic [8*N-1:0]              bank_write_take;
 
   // span issue
-  logic                        issue_valid;
+  logic [1:0]                  issue_valid;
   logic [7:0]                  issue_lane_en;
   logic                        issue_pass_start;
   logic                        issue_first_pass;
@@ -151,7 +161,9 @@ module compositor #(
     .write_count         (write_count)
   );
 
-  input_fifo u_input_fifo (
+  input_fifo #(
+    .STREAM_RESETS (STREAM_RESETS)
+  ) u_input_fifo (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .fabric_clk          (fabric_clk),
@@ -172,7 +184,7 @@ module compositor #(
     .LAYERS_PER_PASS (N)
   ) u_packet_decoder (
     .core_clk         (core_clk),
-    .stream_rst_n     (stream_rst_n),
+    .stream_rst_n     (stream_rst_n[DECODER_RESET +: 14]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
     .read_data        (read_data),
@@ -211,7 +223,7 @@ module compositor #(
     .LAYERS_PER_PASS (N)
   ) u_band_writer (
     .core_clk           (core_clk),
-    .stream_rst_n       (stream_rst_n),
+    .stream_rst_n       (stream_rst_n[WRITER_RESET +: N]),
     .scan_en            (scan_en),
     .beat_valid         (beat_valid),
     .beat_ready         (beat_ready),
@@ -233,7 +245,7 @@ module compositor #(
     .LAYERS_PER_PASS (N)
   ) u_span_sequencer (
     .core_clk          (core_clk),
-    .stream_rst_n      (stream_rst_n),
+    .stream_rst_n      (stream_rst_n[SEQUENCER_RESET +: 2 * N + 4]),
     .scan_en           (scan_en),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
@@ -290,9 +302,9 @@ module compositor #(
     .LAYERS_PER_PASS (N)
   ) u_bank_reader (
     .core_clk           (core_clk),
-    .stream_rst_n       (stream_rst_n),
+    .stream_rst_n       (stream_rst_n[READER_RESET +: N]),
     .scan_en            (scan_en),
-    .issue_valid        (issue_valid),
+    .issue_valid        (issue_valid[0]),
     .issue_pass_start   (issue_pass_start),
     .issue_half         (issue_half),
     .issue_slot_en      (issue_slot_en),
@@ -312,9 +324,9 @@ module compositor #(
     .LAYERS_PER_PASS (N)
   ) u_window_trunk (
     .core_clk         (core_clk),
-    .stream_rst_n     (stream_rst_n),
+    .stream_rst_n     (stream_rst_n[TRUNK_RESET +: 3]),
     .scan_en          (scan_en),
-    .issue_valid      (issue_valid),
+    .issue_valid      (issue_valid[1]),
     .issue_lane_en    (issue_lane_en),
     .issue_first_pass (issue_first_pass),
     .issue_slot_en    (issue_slot_en),
@@ -347,9 +359,9 @@ module compositor #(
   // partial composites
   composite_store u_composite_store (
     .core_clk         (core_clk),
-    .stream_rst_n     (stream_rst_n),
+    .stream_rst_n     (stream_rst_n[0]),
     .scan_en          (scan_en),
-    .issue_valid      (issue_valid),
+    .issue_valid      (issue_valid[1]),
     .issue_first_pass (issue_first_pass),
     .issue_address    (issue_address),
     .drain_read       (drain_read),
@@ -365,7 +377,7 @@ module compositor #(
   for (genvar k = 0; k < 8; k++) begin : g_tile
     compositor_tile u_tile (
       .core_clk        (core_clk),
-      .core_rst_n      (stream_rst_n),
+      .core_rst_n      (stream_rst_n[0]),
       .lane_id         (3'(k)),
       .feed_valid      (feed_valid[k]),
       .feed_lane_en    (feed_lane_en[k]),
@@ -396,9 +408,9 @@ module compositor #(
   // write back and output
   collector u_collector (
     .core_clk            (core_clk),
-    .stream_rst_n        (stream_rst_n),
+    .stream_rst_n        (stream_rst_n[COLLECTOR_RESET +: 2]),
     .scan_en             (scan_en),
-    .issue_valid         (issue_valid),
+    .issue_valid         (issue_valid[1]),
     .issue_address       (issue_address),
     .issue_tile_end      (issue_tile_end),
     .issue_frame_start   (issue_frame_start),

@@ -33,6 +33,7 @@ module compositor_tile #(
   localparam int N = LAYERS_PER_PASS;
   localparam int ITEMS = N + 1;
   localparam int LATENCY = 12;
+  localparam logic [55:0] CLEAR = {16'hffff, 40'd0};
 
   // a third over step takes two more stages, so with three slots the footprint
   // joins the coordinate stage and the order is settled beside the filter
@@ -45,8 +46,7 @@ module compositor_tile #(
   end
 
   logic                         feed_clock;
-  logic [2:0]                   lane_q;
-  logic                         first_pass_q;
+  logic [2:0]                   first_pass_q;
   logic [55:0]                  comp_q;
   logic [LATENCY-1:0]           valid_q;
   logic [LATENCY-1:0]           write_q;
@@ -76,9 +76,15 @@ module compositor_tile #(
   );
 
   always_ff @(posedge feed_clock) begin
-    lane_q <= lane_id;
-    first_pass_q <= feed_first_pass;
     comp_q <= feed_comp;
+  end
+
+  // the clear select has a copy per 20 bits of the composite
+  for (genvar c = 0; c < 3; c++) begin : g_first_pass_copy
+    (* keep *)
+    always_ff @(posedge feed_clock) begin
+      first_pass_q[c] <= feed_first_pass;
+    end
   end
 
   // valid and write enable
@@ -97,6 +103,7 @@ module compositor_tile #(
 
   // layers
   for (genvar s = 0; s < N; s++) begin : g_slot
+    logic [2:0][2:0]       lane_q;
     logic                  slot_en_q;
     logic [9:0]            x0_q;
     logic [9:0]            dx_q;
@@ -123,6 +130,14 @@ module compositor_tile #(
       texel_q <= feed_texel[s];
     end
 
+    // x, y and the depth step each take their own copy of the lane number
+    for (genvar c = 0; c < 3; c++) begin : g_lane_copy
+      (* keep *)
+      always_ff @(posedge feed_clock) begin
+        lane_q[c] <= lane_id;
+      end
+    end
+
     tile_layer #(
       .MERGED       (EARLY_ORDER),
       .DEPTH_STAGES (DEPTH_RANK)
@@ -147,7 +162,9 @@ module compositor_tile #(
   end
 
   // partial composite, or the clear value on a first pass
-  assign composite = first_pass_q ? {16'hffff, 40'd0} : comp_q;
+  for (genvar b = 0; b < 56; b++) begin : g_composite
+    assign composite[b] = first_pass_q[b / 20] ? CLEAR[b] : comp_q[b];
+  end
 
   tile_delay #(
     .WIDTH  (16),
@@ -212,6 +229,8 @@ module compositor_tile #(
       assign reordered[p] = colour[stack_q[p]];
     end
 
+    // keep holds the opacity bits apart from their copies in g_over
+    (* keep *)
     always_ff @(posedge core_clk) begin
       sorted <= reordered;
       sorted_nearest <= stack_nearest;
@@ -242,6 +261,8 @@ module compositor_tile #(
       assign reordered[p] = colour[stack[p]];
     end
 
+    // keep holds the opacity bits apart from their copies in g_over
+    (* keep *)
     always_ff @(posedge core_clk) begin
       sorted <= reordered;
       sorted_nearest <= swap_nearest;
@@ -251,27 +272,52 @@ module compositor_tile #(
   // over steps from the bottom of the stack
   assign blended[0] = sorted[0];
 
+  // the upper item's opacity reaches every partial product of the four
+  // channel multipliers, so each half of a multiplier takes its own copy
   for (genvar k = 1; k <= N; k++) begin : g_over
-    logic [39:0] upper;
+    logic [39:0]     upper;
+    logic [7:0][7:0] upper_alpha;
 
     if (k > 1) begin : g_upper_delay
+      logic [39:0] line;
+
       tile_delay #(
         .WIDTH  (40),
-        .STAGES (2 * (k - 1))
+        .STAGES (2 * k - 3)
       ) u_upper_delay (
         .clock   (core_clk),
         .data    (sorted[k]),
-        .delayed (upper)
+        .delayed (line)
       );
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        upper <= line;
+      end
+
+      for (genvar c = 0; c < 8; c++) begin : g_alpha_copy
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+          upper_alpha[c] <= line[39:32];
+        end
+      end
     end else begin : g_upper_now
       assign upper = sorted[k];
+
+      for (genvar c = 0; c < 8; c++) begin : g_alpha_copy
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+          upper_alpha[c] <= reordered[k][39:32];
+        end
+      end
     end
 
     tile_over u_over (
-      .clock  (core_clk),
-      .lower  (blended[k-1]),
-      .upper  (upper),
-      .result (blended[k])
+      .clock       (core_clk),
+      .lower       (blended[k-1]),
+      .upper       (upper),
+      .upper_alpha (upper_alpha),
+      .result      (blended[k])
     );
   end
 

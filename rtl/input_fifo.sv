@@ -1,18 +1,20 @@
-module input_fifo (
-  input  logic         core_clk,
-  input  logic         core_rst_n,
-  input  logic         fabric_clk,
-  input  logic         fabric_rst_n,
-  output logic         stream_rst_n,
-  output logic         fabric_stream_rst_n,
-  output logic         fabric_input_open,
-  input  logic         write_valid,
-  input  logic [511:0] write_data,
-  output logic         write_ready,
-  output logic [6:0]   write_count,
-  output logic         read_valid,
-  output logic [511:0] read_data,
-  input  logic         read_ready
+module input_fifo #(
+  parameter int STREAM_RESETS = 1
+) (
+  input  logic                     core_clk,
+  input  logic                     core_rst_n,
+  input  logic                     fabric_clk,
+  input  logic                     fabric_rst_n,
+  output logic [STREAM_RESETS-1:0] stream_rst_n,
+  output logic                     fabric_stream_rst_n,
+  output logic                     fabric_input_open,
+  input  logic                     write_valid,
+  input  logic [511:0]             write_data,
+  output logic                     write_ready,
+  output logic [6:0]               write_count,
+  output logic                     read_valid,
+  output logic [511:0]             read_data,
+  input  logic                     read_ready
 );
 
   logic       write_enable;
@@ -30,7 +32,9 @@ module input_fifo (
   logic [6:0] write_gray_in_core;
 
   // reset handshake
-  reset_control u_reset_control (
+  reset_control #(
+    .STREAM_RESETS (STREAM_RESETS)
+  ) u_reset_control (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .fabric_clk          (fabric_clk),
@@ -99,7 +103,7 @@ module input_fifo (
   assign read_pointer_next = read_pointer + 7'd1;
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       read_pointer <= '0;
       read_gray <= '0;
       read_valid <= 1'b0;

@@ -19,6 +19,9 @@ module input_port (
   logic [511:0] pin_data;
   logic         skid_valid_0;
   logic         skid_valid_1;
+  logic         skid_valid_0_next;
+  logic         skid_valid_1_next;
+  logic [31:0]  skid_valid_1_copy;
   logic [511:0] skid_data_0;
   logic [511:0] skid_data_1;
   logic         skid_load_0;
@@ -46,16 +49,34 @@ module input_port (
   assign write_data = skid_data_0;
   assign write_taken = skid_valid_0 && write_ready;
 
-  always_ff @(posedge fabric_clk) begin
+  always_comb begin
     if (!fabric_stream_rst_n) begin
-      skid_valid_0 <= 1'b0;
-      skid_valid_1 <= 1'b0;
+      skid_valid_0_next = 1'b0;
+      skid_valid_1_next = 1'b0;
     end else if (write_taken) begin
-      skid_valid_0 <= skid_valid_1 || pin_valid;
-      skid_valid_1 <= skid_valid_1 && pin_valid;
+      skid_valid_0_next = skid_valid_1 || pin_valid;
+      skid_valid_1_next = skid_valid_1 && pin_valid;
     end else begin
-      skid_valid_0 <= skid_valid_0 || pin_valid;
-      skid_valid_1 <= skid_valid_1 || (skid_valid_0 && pin_valid);
+      skid_valid_0_next = skid_valid_0 || pin_valid;
+      skid_valid_1_next = skid_valid_1 || (skid_valid_0 && pin_valid);
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    skid_valid_0 <= skid_valid_0_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge fabric_clk) begin
+    skid_valid_1 <= skid_valid_1_next;
+  end
+
+  // skid_valid_1 picks the source of every head bit, so each 16 bits of the
+  // head take their own copy of it
+  for (genvar c = 0; c < 32; c++) begin : g_skid_copy
+    (* keep *)
+    always_ff @(posedge fabric_clk) begin
+      skid_valid_1_copy[c] <= skid_valid_1_next;
     end
   end
 
@@ -77,7 +98,9 @@ module input_port (
   );
 
   always_ff @(posedge skid_clock_0) begin
-    skid_data_0 <= skid_valid_1 ? skid_data_1 : pin_data;
+    for (int b = 0; b < 512; b++) begin
+      skid_data_0[b] <= skid_valid_1_copy[b / 16] ? skid_data_1[b] : pin_data[b];
+    end
   end
 
   always_ff @(posedge skid_clock_1) begin

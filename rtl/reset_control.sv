@@ -1,11 +1,13 @@
-module reset_control (
-  input  logic core_clk,
-  input  logic core_rst_n,
-  input  logic fabric_clk,
-  input  logic fabric_rst_n,
-  output logic stream_rst_n,
-  output logic fabric_stream_rst_n,
-  output logic fabric_input_open
+module reset_control #(
+  parameter int STREAM_RESETS = 1
+) (
+  input  logic                     core_clk,
+  input  logic                     core_rst_n,
+  input  logic                     fabric_clk,
+  input  logic                     fabric_rst_n,
+  output logic [STREAM_RESETS-1:0] stream_rst_n,
+  output logic                     fabric_stream_rst_n,
+  output logic                     fabric_input_open
 );
 
   logic core_local_n;
@@ -69,7 +71,7 @@ module reset_control (
   // core stream state for the input port
   sync_2ff u_core_open (
     .clock    (fabric_clk),
-    .data_in  (stream_rst_n),
+    .data_in  (stream_rst_n[0]),
     .data_out (core_open_in_fabric)
   );
 
@@ -83,11 +85,15 @@ module reset_control (
     fabric_request <= fabric_local || (fabric_request && !fabric_acknowledge);
   end
 
-  // core stream reset
+  // core stream reset. The last stage has a copy for each group of about 30
+  // loads in the units, and every copy takes the same hold term.
   assign core_hold = core_local || core_request || core_acknowledge || fabric_request_in_core;
 
-  always_ff @(posedge core_clk) begin
-    stream_rst_n <= !core_hold;
+  for (genvar c = 0; c < STREAM_RESETS; c++) begin : g_stream_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      stream_rst_n[c] <= !core_hold;
+    end
   end
 
   // fabric stream reset, one cycle behind the input opening because

@@ -35,7 +35,7 @@ module slot_reader (
   logic [16:0]               low_gap;
   logic [16:0]               high_gap;
   logic [1:0]                rows_2;
-  logic [1:0][3:0]           rotate_2;
+  logic [1:0][3:0][3:0]      rotate_2;
   logic                      swap_2;
   logic [3:0]                keep_first;
   logic [3:0]                keep_end;
@@ -81,11 +81,15 @@ module slot_reader (
     swap_1 <= issue_row[0];
   end
 
-  // one rotation amount per parity, so that each drives its own select copies
+  // one rotation amount per parity and per four texels of each level, so
+  // that each drives its own select copies. The scan flops tie SI to D until
+  // the chains are stitched, so each select flop is two loads.
   for (genvar p = 0; p < 2; p++) begin : g_rotate_copy
-    (* keep *)
-    always_ff @(posedge core_clk) begin
-      rotate_2[p] <= base_1[3:0];
+    for (genvar c = 0; c < 4; c++) begin : g_quarter
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        rotate_2[p][c] <= base_1[3:0];
+      end
     end
   end
 
@@ -114,25 +118,25 @@ module slot_reader (
     for (genvar j = 0; j < 16; j++) begin : g_eight
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_eight[p][j] <= {rotate_2[p][3], !rotate_2[p][3]};
+        shift_eight[p][j] <= {rotate_2[p][j/4][3], !rotate_2[p][j/4][3]};
       end
     end
     for (genvar j = 0; j < 15; j++) begin : g_four
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_four[p][j] <= {rotate_2[p][2], !rotate_2[p][2]};
+        shift_four[p][j] <= {rotate_2[p][j/4][2], !rotate_2[p][j/4][2]};
       end
     end
     for (genvar j = 0; j < 13; j++) begin : g_two
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_two[p][j] <= {rotate_2[p][1], !rotate_2[p][1]};
+        shift_two[p][j] <= {rotate_2[p][j/4][1], !rotate_2[p][j/4][1]};
       end
     end
     for (genvar j = 0; j < 12; j++) begin : g_one
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_one[p][j] <= {rotate_2[p][0], !rotate_2[p][0]};
+        shift_one[p][j] <= {rotate_2[p][j/4][0], !rotate_2[p][j/4][0]};
       end
     end
 

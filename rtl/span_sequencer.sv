@@ -2,7 +2,9 @@ module span_sequencer #(
   parameter int LAYERS_PER_PASS = 2
 ) (
   input  logic                                 core_clk,
-  input  logic                                 stream_rst_n,
+  // stream reset copies: 0 for the sequencer, 1 for the pass loader and the
+  // rest for the warp unit
+  input  logic [2*LAYERS_PER_PASS+3:0]         stream_rst_n,
   input  logic                                 scan_en,
 
   input  logic                                 desc_valid,
@@ -29,7 +31,7 @@ module span_sequencer #(
   input  logic                                 pass_written,
   output logic                                 pass_issued,
 
-  output logic                                 issue_valid,
+  output logic [1:0]                           issue_valid,
   output logic [7:0]                           issue_lane_en,
   output logic                                 issue_pass_start,
   output logic                                 issue_first_pass,
@@ -95,7 +97,7 @@ module span_sequencer #(
     .LAYERS_PER_PASS (N)
   ) u_pass_loader (
     .core_clk                (core_clk),
-    .stream_rst_n            (stream_rst_n),
+    .stream_rst_n            (stream_rst_n[1]),
     .scan_en                 (scan_en),
     .desc_valid              (desc_valid),
     .desc_ready              (desc_ready),
@@ -167,7 +169,7 @@ module span_sequencer #(
     .LAYERS_PER_PASS (N)
   ) u_warp_unit (
     .core_clk                (core_clk),
-    .stream_rst_n            (stream_rst_n),
+    .stream_rst_n            (stream_rst_n[2 +: 2*N+2]),
     .scan_en                 (scan_en),
     .setup_slot_en           (setup_slot_en),
     .setup_x                 (setup_x),
@@ -255,7 +257,7 @@ module span_sequencer #(
   assign look_next = s0_load && (look_span == 2'd3);
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       look_row <= '0;
       look_span <= '0;
       look_parity <= 1'b0;
@@ -275,7 +277,7 @@ module span_sequencer #(
   for (genvar s = 0; s < N; s++) begin : g_look_span
     (* keep *)
     always_ff @(posedge core_clk) begin
-      if (!stream_rst_n) begin
+      if (!stream_rst_n[0]) begin
         look_span_copy[s] <= '0;
       end else if (s0_load) begin
         look_span_copy[s] <= look_span_copy[s] + 2'd1;
@@ -290,7 +292,7 @@ module span_sequencer #(
   logic                    s0_parity;
   logic [N-1:0][1:0][7:0]  s0_x_fraction;
   logic [N-1:0][4:0][7:0]  s0_x_step_fraction;
-  logic [N-1:0][3:0][3:0]  s0_x_step_whole;
+  logic [N-1:0][4:0][3:0]  s0_x_step_whole;
   logic [N-1:0][7:0]       s0_y_fraction;
   logic [N-1:0][3:0][7:0]  s0_y_step_fraction;
   logic [N-1:0]            s0_y_step_zero;
@@ -300,7 +302,7 @@ module span_sequencer #(
   assign look_slot_en = pass_slot_en[look_parity];
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       s0_valid <= 1'b0;
     end else if (s0_enable) begin
       s0_valid <= look_valid;
@@ -358,6 +360,12 @@ module span_sequencer #(
       (* keep *)
       always_ff @(posedge s0_clock) begin
         s0_y_step_fraction[s][c] <= look_dy[s][7:0];
+      end
+    end
+
+    for (genvar c = 0; c < 5; c++) begin : g_whole_copy
+      (* keep *)
+      always_ff @(posedge s0_clock) begin
         s0_x_step_whole[s][c] <= x_whole_clamped;
       end
     end
@@ -379,7 +387,7 @@ module span_sequencer #(
   logic [N-1:0][1:0]           s1_active;
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       s1_valid <= 1'b0;
     end else if (s1_enable) begin
       s1_valid <= s0_valid;
@@ -458,7 +466,7 @@ module span_sequencer #(
   );
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       s2_valid <= 1'b0;
     end else if (s2_enable) begin
       s2_valid <= s1_valid;
@@ -523,7 +531,7 @@ module span_sequencer #(
   assign take = s2_valid && drain_clear && written_clear && (!loop_valid || (span_done && !loop_tile_end));
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       loop_valid <= 1'b0;
     end else if (take) begin
       loop_valid <= 1'b1;
@@ -535,7 +543,7 @@ module span_sequencer #(
   for (genvar c = 0; c < N + 4; c++) begin : g_loop_lane
     (* keep *)
     always_ff @(posedge core_clk) begin
-      if (!stream_rst_n) begin
+      if (!stream_rst_n[0]) begin
         loop_lane[c] <= '0;
       end else if (take) begin
         loop_lane[c] <= '0;
@@ -569,7 +577,7 @@ module span_sequencer #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       tiles_issued <= '0;
       passes_written <= '0;
     end else begin
@@ -654,7 +662,7 @@ module span_sequencer #(
   );
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       d1_valid <= 1'b0;
     end else begin
       d1_valid <= loop_valid;
@@ -722,6 +730,7 @@ module span_sequencer #(
   logic [4:0]              d2_row;
   logic [1:0]              d2_span;
   logic                    d2_parity;
+  logic [N-1:0]            d2_parity_copy;
   logic                    d2_pass_start;
   logic                    d2_pass_end;
   logic [N-1:0][1:0]       d2_offset;
@@ -749,7 +758,7 @@ module span_sequencer #(
   endfunction
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       d2_valid <= 1'b0;
     end else begin
       d2_valid <= d1_valid;
@@ -761,13 +770,25 @@ module span_sequencer #(
     d2_lane <= d1_lane;
     d2_row <= d1_row;
     d2_span <= d1_span;
-    d2_parity <= d1_parity;
     d2_pass_start <= d1_pass_start;
     d2_pass_end <= d1_pass_end;
     d2_offset <= d1_offset;
     d2_dx <= d1_dx;
     d2_dy <= d1_dy;
     d2_row_valid <= d1_row_valid;
+  end
+
+  // the parity feeds ten select flops per slot, so each slot takes a copy
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    d2_parity <= d1_parity;
+  end
+
+  for (genvar s = 0; s < N; s++) begin : g_d2_parity_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      d2_parity_copy[s] <= d1_parity;
+    end
   end
 
   for (genvar s = 0; s < N; s++) begin : g_stage_span
@@ -834,7 +855,7 @@ module span_sequencer #(
   logic [N-1:0][33:0]      d3_z;
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       d3_valid <= 1'b0;
     end else begin
       d3_valid <= d2_valid;
@@ -875,7 +896,7 @@ module span_sequencer #(
     for (genvar c = 0; c < 5; c++) begin : g_parity_copy
       (* keep *)
       always_ff @(posedge core_clk) begin
-        d3_set_select[s][c] <= {d2_parity, !d2_parity};
+        d3_set_select[s][c] <= {d2_parity_copy[s], !d2_parity_copy[s]};
       end
     end
   end
@@ -885,12 +906,18 @@ module span_sequencer #(
   assign pass_release[1] = d3_valid && d3_pass_end && d3_parity;
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
-      issue_valid <= 1'b0;
+    if (!stream_rst_n[0]) begin
       pass_issued <= 1'b0;
     end else begin
-      issue_valid <= d3_valid;
       pass_issued <= d3_valid && d3_pass_end;
+    end
+  end
+
+  // one copy of the issue valid for the bank reader and one for the others
+  for (genvar c = 0; c < 2; c++) begin : g_issue_valid
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      issue_valid[c] <= stream_rst_n[0] && d3_valid;
     end
   end
 

@@ -1,6 +1,6 @@
 module tile_depth (
   input  logic signed [33:0] z0,
-  input  logic signed [19:0] step,
+  input  logic signed [34:0] step,
   output logic [15:0]        depth
 );
 
@@ -9,7 +9,7 @@ module tile_depth (
   /* verilator lint_on UNUSEDSIGNAL */
   logic               above;
 
-  assign z = 35'(z0) + 35'(step);
+  assign z = 35'(z0) + step;
 
   // clamp z >>> 8 to the unorm range
   assign above = z[33:24] != 10'd0;

@@ -1,18 +1,24 @@
 module tile_footprint (
-  input  logic [1:0]            offset,
-  input  logic [1:0][4:0][31:0] window,
-  output logic [1:0][1:0][31:0] texel
+  input  logic [1:0][1:0][3:0][1:0] offset,
+  input  logic [1:0][4:0][31:0]     window,
+  output logic [1:0][1:0][31:0]     texel
 );
 
-  logic [2:0] left;
-  logic [2:0] right;
-
-  assign left = {1'b0, offset};
-  assign right = left + 3'd1;
-
+  // each byte of the footprint selects on its own copy of the offset
   for (genvar r = 0; r < 2; r++) begin : g_row
-    assign texel[r][0] = window[r][left];
-    assign texel[r][1] = window[r][right];
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      for (genvar c = 0; c < 4; c++) begin : g_channel
+        logic [2:0]      column;
+        logic [4:0][7:0] channel;
+
+        for (genvar e = 0; e < 5; e++) begin : g_entry
+          assign channel[e] = window[r][e][8*c +: 8];
+        end
+
+        assign column = {1'b0, offset[r][side][c]} + 3'(side);
+        assign texel[r][side][8*c +: 8] = channel[column];
+      end
+    end
   end
 
 endmodule

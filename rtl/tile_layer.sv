@@ -3,7 +3,7 @@ module tile_layer #(
   parameter int DEPTH_STAGES = 2
 ) (
   input  logic                  clock,
-  input  logic [2:0]            lane_id,
+  input  logic [2:0][2:0]       lane_id,
   input  logic                  enable,
   input  logic [9:0]            x0,
   input  logic [9:0]            dx,
@@ -26,7 +26,9 @@ module tile_layer #(
   logic [4:0]            weight_x;
   logic [4:0]            weight_y;
   logic signed [19:0]    step;
-  logic signed [19:0]    step_q;
+  logic [18:0]           step_q;
+  logic [3:0]            step_sign;
+  logic signed [34:0]    step_extended;
   logic signed [33:0]    z0_q;
   logic                  enable_q;
   logic                  test_q;
@@ -35,19 +37,20 @@ module tile_layer #(
   logic                  tested_q;
   logic [1:0][1:0][31:0] footprint;
   logic [1:0][1:0][31:0] footprint_q;
-  logic [4:0]            weight_x_q;
+  logic [7:0][4:0]       weight_x_q;
   logic [4:0]            weight_y_q;
   logic [1:0][3:0][7:0]  row;
   logic [1:0][3:0][7:0]  row_q;
-  logic [4:0]            weight_y_row;
+  logic [3:0][4:0]       weight_y_row;
   logic [3:0][7:0]       filtered;
   logic [3:0][7:0]       filtered_q;
-  logic [7:0]            opacity;
+  logic [7:0]            opacity_line;
+  logic [3:0][7:0]       opacity;
   logic [3:0][15:0]      scaled;
 
   // lane coordinates and depth step
   tile_coordinates u_coordinates (
-    .lane_id  (lane_id),
+    .lane_id  (lane_id[1:0]),
     .x0       (x0),
     .dx       (dx),
     .y0       (y0),
@@ -59,21 +62,31 @@ module tile_layer #(
   );
 
   // lane_id is a strap, so lane_id*dz is three gated rows and no multiplier
-  assign step = (lane_id[0] ? 20'(dz) : 20'sd0)
-              + (lane_id[1] ? 20'(dz) <<< 1 : 20'sd0)
-              + (lane_id[2] ? 20'(dz) <<< 2 : 20'sd0);
+  assign step = (lane_id[2][0] ? 20'(dz) : 20'sd0)
+              + (lane_id[2][1] ? 20'(dz) <<< 1 : 20'sd0)
+              + (lane_id[2][2] ? 20'(dz) <<< 2 : 20'sd0);
 
   always_ff @(posedge clock) begin
-    step_q <= step;
+    step_q <= step[18:0];
     z0_q <= z0;
     enable_q <= enable;
     test_q <= test;
   end
 
+  // the sign extends over 16 adder bits, four bits to a copy
+  for (genvar c = 0; c < 4; c++) begin : g_step_sign
+    (* keep *)
+    always_ff @(posedge clock) begin
+      step_sign[c] <= step[19];
+    end
+  end
+
+  assign step_extended = {{4{step_sign[3]}}, {4{step_sign[2]}}, {4{step_sign[1]}}, {4{step_sign[0]}}, step_q[18:0]};
+
   // lane depth, an empty slot is tested at the far plane
   tile_depth u_depth (
     .z0    (z0_q),
-    .step  (step_q),
+    .step  (step_extended),
     .depth (clamped)
   );
 
@@ -99,37 +112,58 @@ module tile_layer #(
   // an empty slot scales its colour by zero opacity
   tile_delay #(
     .WIDTH  (8),
-    .STAGES (PRODUCT_STAGE - 1)
+    .STAGES (PRODUCT_STAGE - 2)
   ) u_opacity_delay (
     .clock   (clock),
     .data    (enable ? alpha : 8'd0),
-    .delayed (opacity)
+    .delayed (opacity_line)
   );
 
-  // footprint select
+  // each channel's multiplier takes its own copy of the opacity
+  for (genvar c = 0; c < 4; c++) begin : g_opacity_copy
+    (* keep *)
+    always_ff @(posedge clock) begin
+      opacity[c] <= opacity_line;
+    end
+  end
+
+  // footprint select, with a copy of the x weight for each horizontal lerp
   if (MERGED) begin : g_footprint_merged
     tile_footprint u_footprint (
-      .offset (offset),
+      .offset ({16{offset}}),
       .window (window),
       .texel  (footprint)
     );
 
     always_ff @(posedge clock) begin
       footprint_q <= footprint;
-      weight_x_q <= weight_x;
       weight_y_q <= weight_y;
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : g_weight_copy
+      (* keep *)
+      always_ff @(posedge clock) begin
+        weight_x_q[c] <= weight_x;
+      end
     end
   end else begin : g_footprint_stage
     logic [1:0][4:0][31:0] window_q;
-    logic [1:0]            offset_q;
+    logic [15:0][1:0]      offset_q;
     logic [4:0]            weight_x_window;
     logic [4:0]            weight_y_window;
 
     always_ff @(posedge clock) begin
       window_q <= window;
-      offset_q <= offset;
       weight_x_window <= weight_x;
       weight_y_window <= weight_y;
+    end
+
+    // one offset copy per byte of the footprint
+    for (genvar c = 0; c < 16; c++) begin : g_offset_copy
+      (* keep *)
+      always_ff @(posedge clock) begin
+        offset_q[c] <= offset;
+      end
     end
 
     tile_footprint u_footprint (
@@ -140,8 +174,14 @@ module tile_layer #(
 
     always_ff @(posedge clock) begin
       footprint_q <= footprint;
-      weight_x_q <= weight_x_window;
       weight_y_q <= weight_y_window;
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : g_weight_copy
+      (* keep *)
+      always_ff @(posedge clock) begin
+        weight_x_q[c] <= weight_x_window;
+      end
     end
   end
 
@@ -151,7 +191,7 @@ module tile_layer #(
       tile_lerp u_lerp (
         .first  (footprint_q[r][0][8*c +: 8]),
         .second (footprint_q[r][1][8*c +: 8]),
-        .weight (weight_x_q),
+        .weight (weight_x_q[4*r + c]),
         .result (row[r][c])
       );
     end
@@ -159,7 +199,13 @@ module tile_layer #(
 
   always_ff @(posedge clock) begin
     row_q <= row;
-    weight_y_row <= weight_y_q;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_weight_y_copy
+    (* keep *)
+    always_ff @(posedge clock) begin
+      weight_y_row[c] <= weight_y_q;
+    end
   end
 
   // vertical lerp
@@ -167,7 +213,7 @@ module tile_layer #(
     tile_lerp u_lerp (
       .first  (row_q[0][c]),
       .second (row_q[1][c]),
-      .weight (weight_y_row),
+      .weight (weight_y_row[c]),
       .result (filtered[c])
     );
   end
@@ -180,7 +226,7 @@ module tile_layer #(
   for (genvar c = 0; c < 4; c++) begin : g_scale
     tile_scale u_scale (
       .channel (filtered_q[c]),
-      .opacity (opacity),
+      .opacity (opacity[c]),
       .product (scaled[c])
     );
   end

@@ -1,21 +1,26 @@
 module tile_over (
-  input  logic        clock,
-  input  logic [39:0] lower,
-  input  logic [39:0] upper,
-  output logic [39:0] result
+  input  logic             clock,
+  input  logic [39:0]      lower,
+  input  logic [39:0]      upper,
+  input  logic [7:0][7:0]  upper_alpha,
+  output logic [39:0]      result
 );
 
-  logic [7:0]       transparency;
+  logic [7:0][7:0]  transparency;
   logic [3:0][17:0] product;
   logic [3:0][17:0] product_q;
   logic [39:0]      upper_q;
   logic [39:0]      blended;
 
-  // multiplies, with the div255 rounding constant in the tree
-  assign transparency = ~upper[39:32];
+  // multiplies, with the div255 rounding constant in the tree. upper_alpha
+  // holds eight copies of upper[39:32], and each channel multiplies the low
+  // and high halves of its lower value on a copy of its own.
+  assign transparency = ~upper_alpha;
 
   for (genvar c = 0; c < 4; c++) begin : g_multiply
-    assign product[c] = lower[10*c +: 10] * transparency + 18'd128;
+    assign product[c] = lower[10*c +: 5] * transparency[2*c]
+                      + ((lower[10*c+5 +: 5] * transparency[2*c+1]) << 5)
+                      + 18'd128;
   end
 
   always_ff @(posedge clock) begin

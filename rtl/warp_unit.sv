@@ -3,7 +3,9 @@ module warp_unit #(
   parameter int ROWS = 7
 ) (
   input  logic                                 core_clk,
-  input  logic                                 stream_rst_n,
+  // stream reset copies: 0 for the denominator side, 1 for the numerator
+  // side and the row buffer, then the look and the data selects of each slot
+  input  logic [2*LAYERS_PER_PASS+1:0]         stream_rst_n,
   input  logic                                 scan_en,
 
   input  logic [LAYERS_PER_PASS-1:0]           setup_slot_en,
@@ -123,7 +125,7 @@ module warp_unit #(
   for (genvar c = 0; c < 3; c++) begin : g_denominator_select
     (* keep *)
     always_ff @(posedge core_clk) begin
-      if (!stream_rst_n) begin
+      if (!stream_rst_n[0]) begin
         denominator_right[c] <= 1'b0;
         denominator_stepping[c] <= 1'b0;
       end else begin
@@ -137,7 +139,7 @@ module warp_unit #(
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       denominator_active <= 1'b0;
       denominator_row <= '0;
       denominator_slot <= '0;
@@ -213,7 +215,7 @@ module warp_unit #(
 
       (* keep *)
       always_ff @(posedge core_clk) begin
-        if (!stream_rst_n) begin
+        if (!stream_rst_n[0]) begin
           refill <= 1'b1;
           accumulate <= 1'b0;
           take_first <= 1'b0;
@@ -238,7 +240,7 @@ module warp_unit #(
   // row credits. a row that the issue loop finished returns its credit a
   // cycle later, so that the launch selects see registers only
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       data_done <= 1'b0;
       rows_reserved <= '0;
     end else begin
@@ -260,7 +262,7 @@ module warp_unit #(
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       anchor_live <= '0;
     end else begin
       anchor_live <= {anchor_live[SCALE_TAP-1:0], launch};
@@ -317,7 +319,7 @@ module warp_unit #(
   // their own state, which keeps them off the generator's registers
   (* keep *)
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[1]) begin
       numerator_select_step <= 1'b0;
     end else begin
       numerator_select_step <= anchor_live[NUMERATOR_TAP-1];
@@ -335,7 +337,7 @@ module warp_unit #(
 
       (* keep *)
       always_ff @(posedge core_clk) begin
-        if (!stream_rst_n) begin
+        if (!stream_rst_n[1]) begin
           numerator_right[v][c] <= 1'b0;
           numerator_stepping[v][c] <= 1'b0;
         end else begin
@@ -351,7 +353,7 @@ module warp_unit #(
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[1]) begin
       numerator_active <= 1'b0;
       numerator_row <= '0;
       numerator_slot <= '0;
@@ -427,7 +429,7 @@ module warp_unit #(
 
       (* keep *)
       always_ff @(posedge core_clk) begin
-        if (!stream_rst_n) begin
+        if (!stream_rst_n[1]) begin
           refill <= 1'b1;
           accumulate <= 1'b0;
           take_first <= 1'b0;
@@ -580,7 +582,7 @@ module warp_unit #(
   assign rows_looked = rows_kept - (POINTER_BITS + 1)'(1);
 
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[1]) begin
       write_index <= '0;
       rows_ready <= '0;
     end else begin
@@ -605,8 +607,8 @@ module warp_unit #(
   logic look_clock;
   logic data_clock;
 
-  assign look_turn = look_next || !stream_rst_n;
-  assign data_turn = data_next || !stream_rst_n;
+  assign look_turn = look_next || !stream_rst_n[2];
+  assign data_turn = data_next || !stream_rst_n[3];
 
   clock_gate u_look_gate (
     .clock       (core_clk),
@@ -657,7 +659,7 @@ module warp_unit #(
     for (genvar c = 0; c < LOOK_COPIES; c++) begin : g_look_copy
       (* keep *)
       always_ff @(posedge look_clock) begin
-        if (!stream_rst_n) begin
+        if (!stream_rst_n[2 + 2*s]) begin
           look_select[c] <= ROWS'(1);
         end else begin
           look_select[c] <= {look_select[c][ROWS-2:0], look_select[c][ROWS-1]};
@@ -668,7 +670,7 @@ module warp_unit #(
     for (genvar c = 0; c < DATA_COPIES; c++) begin : g_data_copy
       (* keep *)
       always_ff @(posedge data_clock) begin
-        if (!stream_rst_n) begin
+        if (!stream_rst_n[3 + 2*s]) begin
           data_select[c] <= ROWS'(1);
         end else begin
           data_select[c] <= {data_select[c][ROWS-2:0], data_select[c][ROWS-1]};

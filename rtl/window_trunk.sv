@@ -2,7 +2,7 @@ module window_trunk #(
   parameter int LAYERS_PER_PASS = 2
 ) (
   input  logic                                            core_clk,
-  input  logic                                            stream_rst_n,
+  input  logic [2:0]                                      stream_rst_n,
   input  logic                                            scan_en,
   input  logic                                            issue_valid,
   input  logic [7:0]                                      issue_lane_en,
@@ -75,14 +75,29 @@ module window_trunk #(
   assign span_issue.alpha = issue_alpha;
   assign span_issue.test = issue_test;
 
-  // span delay to meet the window, which is registered four cycles after the issue
+  // span delay to meet the window, which is registered four cycles after the
+  // issue. The lane enables clear on reset copies of their own.
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       valid_delay <= '0;
-      lane_delay <= '0;
     end else begin
       valid_delay <= {valid_delay[3:1], issue_valid};
-      lane_delay <= {lane_delay[3:1], issue_lane_en};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stream_rst_n[1]) begin
+      lane_delay[2:1] <= '0;
+    end else begin
+      lane_delay[2:1] <= {lane_delay[1], issue_lane_en};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stream_rst_n[2]) begin
+      lane_delay[4:3] <= '0;
+    end else begin
+      lane_delay[4:3] <= lane_delay[3:2];
     end
   end
 
@@ -133,7 +148,7 @@ module window_trunk #(
 
   // launch registers, copy 0 for tiles 0 to 3 and copy 1 for tiles 4 to 7
   always_ff @(posedge core_clk) begin
-    if (!stream_rst_n) begin
+    if (!stream_rst_n[0]) begin
       launch_lane_en <= '0;
     end else begin
       launch_lane_en <= lane_delay[4];
@@ -162,7 +177,7 @@ module window_trunk #(
     (* keep *) logic [N-1:0][1:0][7:0][31:0] copy_texel;
 
     always_ff @(posedge core_clk) begin
-      if (!stream_rst_n) begin
+      if (!stream_rst_n[0]) begin
         copy_valid <= 1'b0;
       end else begin
         copy_valid <= valid_delay[4];

@@ -44,6 +44,7 @@ function_checks() {
 
 step model python3 model/test_model.py
 step cases cases_current
+step copies scripts/check_copies.sh
 
 function_checks > "$out/function.summary" &
 function_job=$!

@@ -77,19 +77,21 @@ proc named_stage {name} {
 
   set layer {^g_slot\[[0-9]\]\.u_layer/}
   foreach {pattern stage} [list \
-    {^(lane_q|first_pass_q|comp_q|u_feed_gate/u_cell)$} 0 \
-    {^g_slot\[[0-9]\]\.(slot_en_q|x0_q|dx_q|y0_q|dy_q|z0_q|dz_q|base_q|alpha_q|test_q|texel_q)$} 0 \
-    "${layer}(step_q|z0_q|enable_q|test_q)\$" 1 \
+    {^(first_pass_q|comp_q|u_feed_gate/u_cell)$} 0 \
+    {^g_slot\[[0-9]\]\.(lane_q|slot_en_q|x0_q|dx_q|y0_q|dy_q|z0_q|dz_q|base_q|alpha_q|test_q|texel_q)$} 0 \
+    "${layer}(step_q|step_extended|z0_q|enable_q|test_q)\$" 1 \
     "${layer}g_footprint_stage\\.(window_q|offset_q|weight_x_window|weight_y_window)\$" 1 \
     "${layer}(footprint_q|weight_x_q|weight_y_q|depth_q|tested_q)\$" 2 \
-    "${layer}u_opacity_delay/delayed\$" 4 \
+    "${layer}u_opacity_delay/delayed\$" 3 \
+    "${layer}opacity\$" 4 \
     "${layer}(row_q|weight_y_row)\$" 3 \
     "${layer}filtered_q\$" 4 \
     "${layer}(product|g_depth_delay\\.u_depth_delay/delayed)\$" 5 \
     {^u_composite_(depth|colour)/delayed$} 5 \
     {^(swap_q|g_order_late\.(swap_nearest|product_q|composite_q))$} 6 \
-    {^(sorted|sorted_nearest|blended|g_over\[1\]\.upper)$} 7 \
-    {^g_over\[2\]\.g_upper_delay\.u_upper_delay/delayed$} 9 \
+    {^(sorted|sorted_nearest|blended|g_over\[1\]\.(upper|upper_alpha))$} 7 \
+    {^g_over\[2\]\.g_upper_delay\.u_upper_delay/delayed$} 8 \
+    {^g_over\[2\]\.(upper|upper_alpha)$} 9 \
     {^u_nearest_delay/delayed$} 11 \
   ] {
     if {[regexp $pattern $name]} {

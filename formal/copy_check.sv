@@ -1,0 +1,25 @@
+module copy_check #(
+  parameter int WIDTH = 1,
+  parameter int COPIES = 2
+) (
+  input  logic                         clock,
+  input  logic [WIDTH-1:0]             original,
+  input  logic [COPIES-1:0][WIDTH-1:0] copies
+);
+
+  // from any start state, the copies agree once their clock has risen
+  logic clocked = 1'b0;
+
+  always_ff @(posedge clock) begin
+    clocked <= 1'b1;
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    always_comb begin
+      if (clocked) begin
+        copy_agrees: assert (copies[c] == original);
+      end
+    end
+  end
+
+endmodule

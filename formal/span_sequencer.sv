@@ -1,0 +1,29 @@
+module span_sequencer_copies #(
+  parameter int N = 2
+) (
+  input  logic core_clk
+);
+
+  copy_check #(.WIDTH(1), .COPIES(2)) u_issue_valid_copies (
+    .clock    (core_clk),
+    .original (span_sequencer.issue_valid[0]),
+    .copies   (span_sequencer.issue_valid)
+  );
+
+  copy_check #(.WIDTH(1), .COPIES(N)) u_parity_copies (
+    .clock    (core_clk),
+    .original (span_sequencer.d2_parity),
+    .copies   (span_sequencer.d2_parity_copy)
+  );
+
+  for (genvar s = 0; s < N; s++) begin : g_slot
+    copy_check #(.WIDTH(4), .COPIES(5)) u_step_whole_copies (
+      .clock    (span_sequencer.s0_clock),
+      .original (span_sequencer.s0_x_step_whole[s][0]),
+      .copies   (span_sequencer.s0_x_step_whole[s])
+    );
+  end
+
+endmodule
+
+bind span_sequencer span_sequencer_copies #(.N(N)) u_copies (.core_clk (core_clk));

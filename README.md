@@ -62,11 +62,12 @@ a pass, nearest the 27,000 planned, and about 35,000 at three.
 
 The project needs the machine's `signoff` command (the sign-off tool),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD and Python 3.
+`read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, OpenROAD and
+Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, bench, mutants and coverage of both levels, four-state simulation, the tile through placement with its floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: model self-checks, case regeneration, the register copy proofs, bench, mutants and coverage of both levels, four-state simulation, the tile through placement with its floorplan checks, and `signoff --early` on both levels |
 | `make tile-place`, `make top-place` | the flow through placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-final` for the other stages |
 | `make tile-abstract` | the tile's LEF and Liberty views, one corner a session |
 | `python3 model/gen_cases.py` | regenerates every case under `tests/cases` |
@@ -83,6 +84,7 @@ so that a fresh clone starts empty.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and hook scripts |
 | `scripts/` | CI and the project's own checks |
+| `formal/` | the bindings of the register copy proofs (`scripts/check_copies.sh`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, arithmetic, unit interfaces, design review, integration notes |
 | `runs/` | the runs table and the records of runs |
