@@ -108,3 +108,14 @@ overflow are given where the run reached the stage that measures them.
      - 
      - 312.2 cycles per screen tile
      - bench_throughput.rst
+   * - top 3
+     - d83334f
+     - top
+     - placement
+     - +8.3 ps
+     - 0
+     - not run
+     - global route trial stopped; 26% of routing tiles over in placement
+     - not run
+     - 99,219 after synthesis, 48.6%
+     - top_place_3.rst

@@ -24,7 +24,7 @@ that involves an SRAM rests on its typical-only view.
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | core clock, tile, SS | 943 ps, 28 ps uncertainty, 5% derate | slack +41.9 ps at placement | CI tile flow (a1875e7) |
-| core clock, top, SS | 943 ps | slack -144.7 ps at placement (-329 ps in the first run) | runs/top_place_2.rst (99f3c99) |
+| core clock, top, SS | 943 ps | slack +8.3 ps at placement (-144.7 ps and -329 ps in the first runs) | runs/top_place_3.rst (d83334f) |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
 | tile outline | aspect 1.1, 58% | 78.84 x 86.67 um, 1.099, 58.2% | CI tile flow (67ad6c0) |
@@ -50,9 +50,9 @@ a pass, nearest the 27,000 planned, and about 35,000 at three.
 - The top's own logic is about 99,000 cells against 54,000 allowed. It is
   flop-heavy (about 22,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The placed top misses setup by 144.7 ps (second placement) and its
-  global placement did not reach its routability target. Fixes for the
-  remaining path groups are in the RTL but not yet placed.
+- The placed top meets setup (+8.3 ps at placement), but its global
+  placement did not reach its routability target: the window broadcast
+  overflowed the trunk strip, which is now wider (runs/top_place_3.rst).
 - The tile's stages are not balanced within 20% of the period, and wide
   fanout registers are not yet duplicated.
 - Clock trees, scan stitching, routing, GDS and the full sign-off run are
