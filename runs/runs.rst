@@ -119,3 +119,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 99,219 after synthesis, 48.6%
      - top_place_3.rst
+   * - tile 3
+     - d83334f
+     - tile
+     - GDS, full sign-off (FAIL on structure, port buffers, record)
+     - +16.9 ps
+     - 0
+     - +28.1 ps SS, +7.4 ps FF
+     - 0
+     - 0
+     - 30,355 placed cells, 4,042 um2, 62.9%
+     - tile_route_1.rst
