@@ -54,20 +54,37 @@ proc clock_path {iterm} {
 proc attach_sram_clocks {} {
   set block [ord::get_db_block]
 
-  # register leaves by their root net
+  # leaf clock buffers of the register tree, by their root net
   set leaves {}
+  set seen {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
     set clock_pin [$inst findITerm CLK]
-    set leaf [list [$clock_pin getNet] {*}[$inst getLocation]]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
     foreach net_name [clock_path $clock_pin] {
-      dict lappend leaves $net_name $leaf
+      dict lappend leaves $net_name $driver
     }
   }
 
+  # each SRAM gets a clock buffer of its own beside its pin, fed from the net that feeds the
+  # nearest leaf buffer, so that it is clocked with the registers around it
   set report [open $::env(REPORTS_DIR)/4_sram_clocks.rpt w]
+  set count 0
   foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root
     set inst [$block findInst $inst_name]
@@ -79,15 +96,23 @@ proc attach_sram_clocks {} {
     set best ""
     set best_distance 0
     foreach leaf [dict get $leaves $root] {
-      lassign $leaf net leaf_x leaf_y
+      lassign [$leaf getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $leaf
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts $report "$inst_name/$pin_name root $root leaf [$best getName] [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um"
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_[incr count]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block sram_clock_net_$count]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    puts $report "$inst_name/$pin_name root $root beside [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
   }
   close $report
 }
