@@ -97,6 +97,21 @@ check-floorplan:
 ci-flow: tile-place
 	$(MAKE) --no-print-directory check-flow check-floorplan
 
+# scan shift through every chain of the final netlists, against the stitching reports
+.PHONY: scan-shift-tile scan-shift-top
+top_reports := $(BUILD)/compositor/reports/asap7/compositor/base
+scan_expected := $(CURDIR)/build/checks/scan_expected_top.txt
+
+scan-shift-tile:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh -t compositor_tile -e $(tile_reports)/3_scan_chains.rpt $(tile_results)/6_final.v
+
+# the tiles' chains 0 to 3 are the top's chains 4k to 4k+3 of tile k
+scan-shift-top:
+	mkdir -p $(dir $(scan_expected))
+	awk '{ for (k = 0; k < 8; k++) print 4 * k + $$2, $$6 }' $(tile_reports)/3_scan_chains.rpt > $(scan_expected)
+	awk '{ print $$2, $$6 }' $(top_reports)/3_scan_chains.rpt >> $(scan_expected)
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh -t compositor -e $(scan_expected) $(top_results)/6_final.v $(tile_results)/6_final.v
+
 # the test command: function checks, the model's cases, the tile through placement and the early sign-off of both levels
 .PHONY: ci
 ci:
