@@ -286,20 +286,67 @@ channels of at most 10 um between them. Data flows west to east.
 The tile outline is a rectangle 1.1 times as tall as it is wide, at 58%
 utilization, routed on M1 to M6 with pins on M4 and M6 and power pins on
 M6. The outline is derived from the measured cell area after the scan
-flop swap: at 27,000 cells of 0.13 um2 and 8% for scan, 6,540 um2 of core
-gives about 77 x 85 um, and the column is then about 750 um tall. The
-top routes signals on M1 to M7 and carries its power mesh on M8 and M9,
+flop swap: with the register copies the tile has about 30,000 cells and
+4,085 um2 of cells after the swap, so 7,040 um2 of core gives
+82.1 x 90.5 um with its pin keep-out, and the column of eight tiles with
+nine channels of 8.64 um is about 800 um tall. The trunk strip must carry
+at least one feed width (1,035 wires) across every gap between tiles; at
+about 46 usable vertical tracks per micron on M3, M5 and M7 that takes
+23 um, and the strip is 51.84 um wide to leave room for the launch
+registers and the pins' horizontal entries. The top routes signals on M1 to M7 and carries its power mesh on M8 and M9,
 which reaches the tiles' M6 pins and the macros' M4 pins.
 
 Clocking
 --------
 
-``core_clk`` enters at mid-height of the west edge and runs down the trunk
-strip with one tap per tile row. Registers of the top that talk to a tile
-are balanced against that tile's internal insertion delay, which only
-flat timing across both levels shows. The SRAM clock pins hang on the
-register tree, not on a separate macro tree. ``fabric_clk`` has a local
-tree at the west edge.
+``core_clk`` enters at mid-height of the west edge. The plan calls for a
+spine down the trunk strip with one tap per tile row. The tree as built
+is the tool's balanced tree over the whole core instead, with the tiles'
+clock pins on its macro branch: each tile's Liberty view carries its
+internal insertion delay (about 190 ps at SS), and the tree reaches the
+tile pins that much earlier than the top's registers. The SRAM clock pins
+leave the tree while it is built and then each gets a clock buffer of its
+own, fed from the net above the nearest register leaf, so that an SRAM
+is clocked with the registers around it and not on a separate macro
+tree. ``fabric_clk`` has a local tree at the west edge. Only flat timing
+across both levels shows the balance between a tile's registers and the
+top's.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFH``, whose only output is
+inverted, so each stage inverts). Chains are stitched by location after
+global placement, one clock domain each, and no chain ends on a
+synchronizer's first stage. A buffer stands between each chain end and
+its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - domain
+     - order
+   * - four in each tile
+     - tile ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``core_clk``
+     - one quarter of the rows each, south to north, in 3 um columns from west to east
+   * - 32 through the tiles
+     - top ``scan_in[4k+3:4k]`` to tile ``k``
+     - ``core_clk``
+     - the tile's own
+   * - six of the top's own
+     - ``scan_in[37:32]``
+     - ``core_clk``
+     - one sixth of the domain's flops each, in 6 um columns
+   * - two of the top's own
+     - ``scan_in[39:38]``
+     - ``fabric_clk``
+     - one half of the domain's flops each, in 6 um columns
+
+The chains within a domain differ in length by at most one flip-flop.
+Shift mode runs both clocks at 10 ns with ``scan_en`` high.
 
 Power
 -----
@@ -308,3 +355,11 @@ The static IR-drop limit of 3% per rail is shared as 1% inside a tile and
 2% at the top, since the drops add. Drop is measured from feed points at
 a stated bump pitch on M9, not from every strap. The SRAMs are taken at
 8 mW for each ``fakeram_256x128`` and 3 mW for each register file.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e3f9f7, which adds the register copies that
+the fanout check of the first full pass called for. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named
+in its commit.

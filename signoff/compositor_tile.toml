@@ -61,7 +61,7 @@ names = ["feed_x0[10]", "feed_x0[11]", "feed_x0[12]", "feed_x0[13]", "feed_x0[14
 reason = "the window and the bank base are narrower than the feed fields, which keep the top's full coordinate width"
 
 # supply from the top: its M7 straps (21.6 um pitch, placed as in the top's floorplan) cross the tile's M6 straps
-# at four places each, so each rail is fed at 64 points and not along every strap
+# at three places each, so each rail is fed at 51 points and not along every strap
 [power]
-sources.VDD = [["M6", 12.400, 1.977], ["M6", 34.000, 1.977], ["M6", 55.600, 1.977], ["M6", 77.200, 1.977], ["M6", 12.400, 7.377], ["M6", 34.000, 7.377], ["M6", 55.600, 7.377], ["M6", 77.200, 7.377], ["M6", 12.400, 12.777], ["M6", 34.000, 12.777], ["M6", 55.600, 12.777], ["M6", 77.200, 12.777], ["M6", 12.400, 18.177], ["M6", 34.000, 18.177], ["M6", 55.600, 18.177], ["M6", 77.200, 18.177], ["M6", 12.400, 23.577], ["M6", 34.000, 23.577], ["M6", 55.600, 23.577], ["M6", 77.200, 23.577], ["M6", 12.400, 28.977], ["M6", 34.000, 28.977], ["M6", 55.600, 28.977], ["M6", 77.200, 28.977], ["M6", 12.400, 34.377], ["M6", 34.000, 34.377], ["M6", 55.600, 34.377], ["M6", 77.200, 34.377], ["M6", 12.400, 39.777], ["M6", 34.000, 39.777], ["M6", 55.600, 39.777], ["M6", 77.200, 39.777], ["M6", 12.400, 45.177], ["M6", 34.000, 45.177], ["M6", 55.600, 45.177], ["M6", 77.200, 45.177], ["M6", 12.400, 50.577], ["M6", 34.000, 50.577], ["M6", 55.600, 50.577], ["M6", 77.200, 50.577], ["M6", 12.400, 55.977], ["M6", 34.000, 55.977], ["M6", 55.600, 55.977], ["M6", 77.200, 55.977], ["M6", 12.400, 61.377], ["M6", 34.000, 61.377], ["M6", 55.600, 61.377], ["M6", 77.200, 61.377], ["M6", 12.400, 66.777], ["M6", 34.000, 66.777], ["M6", 55.600, 66.777], ["M6", 77.200, 66.777], ["M6", 12.400, 72.177], ["M6", 34.000, 72.177], ["M6", 55.600, 72.177], ["M6", 77.200, 72.177], ["M6", 12.400, 77.577], ["M6", 34.000, 77.577], ["M6", 55.600, 77.577], ["M6", 77.200, 77.577], ["M6", 12.400, 82.977], ["M6", 34.000, 82.977], ["M6", 55.600, 82.977], ["M6", 77.200, 82.977]]
-sources.VSS = [["M6", 11.760, 1.593], ["M6", 33.360, 1.593], ["M6", 54.960, 1.593], ["M6", 76.560, 1.593], ["M6", 11.760, 6.993], ["M6", 33.360, 6.993], ["M6", 54.960, 6.993], ["M6", 76.560, 6.993], ["M6", 11.760, 12.393], ["M6", 33.360, 12.393], ["M6", 54.960, 12.393], ["M6", 76.560, 12.393], ["M6", 11.760, 17.793], ["M6", 33.360, 17.793], ["M6", 54.960, 17.793], ["M6", 76.560, 17.793], ["M6", 11.760, 23.193], ["M6", 33.360, 23.193], ["M6", 54.960, 23.193], ["M6", 76.560, 23.193], ["M6", 11.760, 28.593], ["M6", 33.360, 28.593], ["M6", 54.960, 28.593], ["M6", 76.560, 28.593], ["M6", 11.760, 33.993], ["M6", 33.360, 33.993], ["M6", 54.960, 33.993], ["M6", 76.560, 33.993], ["M6", 11.760, 39.393], ["M6", 33.360, 39.393], ["M6", 54.960, 39.393], ["M6", 76.560, 39.393], ["M6", 11.760, 44.793], ["M6", 33.360, 44.793], ["M6", 54.960, 44.793], ["M6", 76.560, 44.793], ["M6", 11.760, 50.193], ["M6", 33.360, 50.193], ["M6", 54.960, 50.193], ["M6", 76.560, 50.193], ["M6", 11.760, 55.593], ["M6", 33.360, 55.593], ["M6", 54.960, 55.593], ["M6", 76.560, 55.593], ["M6", 11.760, 60.993], ["M6", 33.360, 60.993], ["M6", 54.960, 60.993], ["M6", 76.560, 60.993], ["M6", 11.760, 66.393], ["M6", 33.360, 66.393], ["M6", 54.960, 66.393], ["M6", 76.560, 66.393], ["M6", 11.760, 71.793], ["M6", 33.360, 71.793], ["M6", 54.960, 71.793], ["M6", 76.560, 71.793], ["M6", 11.760, 77.193], ["M6", 33.360, 77.193], ["M6", 54.960, 77.193], ["M6", 76.560, 77.193], ["M6", 11.760, 82.593], ["M6", 33.360, 82.593], ["M6", 54.960, 82.593], ["M6", 76.560, 82.593]]
+sources.VDD = [["M6", 21.040, 1.977], ["M6", 42.640, 1.977], ["M6", 64.240, 1.977], ["M6", 21.040, 7.377], ["M6", 42.640, 7.377], ["M6", 64.240, 7.377], ["M6", 21.040, 12.777], ["M6", 42.640, 12.777], ["M6", 64.240, 12.777], ["M6", 21.040, 18.177], ["M6", 42.640, 18.177], ["M6", 64.240, 18.177], ["M6", 21.040, 23.577], ["M6", 42.640, 23.577], ["M6", 64.240, 23.577], ["M6", 21.040, 28.977], ["M6", 42.640, 28.977], ["M6", 64.240, 28.977], ["M6", 21.040, 34.377], ["M6", 42.640, 34.377], ["M6", 64.240, 34.377], ["M6", 21.040, 39.777], ["M6", 42.640, 39.777], ["M6", 64.240, 39.777], ["M6", 21.040, 45.177], ["M6", 42.640, 45.177], ["M6", 64.240, 45.177], ["M6", 21.040, 50.577], ["M6", 42.640, 50.577], ["M6", 64.240, 50.577], ["M6", 21.040, 55.977], ["M6", 42.640, 55.977], ["M6", 64.240, 55.977], ["M6", 21.040, 61.377], ["M6", 42.640, 61.377], ["M6", 64.240, 61.377], ["M6", 21.040, 66.777], ["M6", 42.640, 66.777], ["M6", 64.240, 66.777], ["M6", 21.040, 72.177], ["M6", 42.640, 72.177], ["M6", 64.240, 72.177], ["M6", 21.040, 77.577], ["M6", 42.640, 77.577], ["M6", 64.240, 77.577], ["M6", 21.040, 82.977], ["M6", 42.640, 82.977], ["M6", 64.240, 82.977], ["M6", 21.040, 88.377], ["M6", 42.640, 88.377], ["M6", 64.240, 88.377]]
+sources.VSS = [["M6", 20.400, 1.593], ["M6", 42.000, 1.593], ["M6", 63.600, 1.593], ["M6", 20.400, 6.993], ["M6", 42.000, 6.993], ["M6", 63.600, 6.993], ["M6", 20.400, 12.393], ["M6", 42.000, 12.393], ["M6", 63.600, 12.393], ["M6", 20.400, 17.793], ["M6", 42.000, 17.793], ["M6", 63.600, 17.793], ["M6", 20.400, 23.193], ["M6", 42.000, 23.193], ["M6", 63.600, 23.193], ["M6", 20.400, 28.593], ["M6", 42.000, 28.593], ["M6", 63.600, 28.593], ["M6", 20.400, 33.993], ["M6", 42.000, 33.993], ["M6", 63.600, 33.993], ["M6", 20.400, 39.393], ["M6", 42.000, 39.393], ["M6", 63.600, 39.393], ["M6", 20.400, 44.793], ["M6", 42.000, 44.793], ["M6", 63.600, 44.793], ["M6", 20.400, 50.193], ["M6", 42.000, 50.193], ["M6", 63.600, 50.193], ["M6", 20.400, 55.593], ["M6", 42.000, 55.593], ["M6", 63.600, 55.593], ["M6", 20.400, 60.993], ["M6", 42.000, 60.993], ["M6", 63.600, 60.993], ["M6", 20.400, 66.393], ["M6", 42.000, 66.393], ["M6", 63.600, 66.393], ["M6", 20.400, 71.793], ["M6", 42.000, 71.793], ["M6", 63.600, 71.793], ["M6", 20.400, 77.193], ["M6", 42.000, 77.193], ["M6", 63.600, 77.193], ["M6", 20.400, 82.593], ["M6", 42.000, 82.593], ["M6", 63.600, 82.593], ["M6", 20.400, 87.993], ["M6", 42.000, 87.993], ["M6", 63.600, 87.993]]

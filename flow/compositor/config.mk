@@ -77,6 +77,11 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(scripts)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# routing
+# the first full pass routes whatever overflow the floorplan leaves, to see every class of fault
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 12
+
 # final report
 # the platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl
