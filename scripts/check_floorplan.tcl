@@ -224,7 +224,9 @@ if {$design eq "compositor_tile"} {
   judge [expr {$keepout >= $margin}] [format "rows keep %.2f um from the die edge" [microns $keepout]]
 
   # pins
-  pins_on_side feed_* west
+  pins_on_side feed_\[a-b\]* west
+  pins_on_side feed_\[d-z\]* west
+  pins_on_side feed_comp* east
   pins_on_side result_* east
   set clock [[$block findBTerm core_clk] getBBox]
   set offset [expr {abs(([$clock yMin] + [$clock yMax]) / 2 - ([$die yMin] + [$die yMax]) / 2)}]

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# flat timing across the hierarchy: the top's and the tile's routed netlists with each one's extracted
-# parasitics, against the top timed on the tile's views; setup at the slow corner, hold at both
 set -u
 cd "$(dirname "$0")/.."
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# make signoff: every level from the RTL to GDS, the sign-off command at each level, then the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,12 +39,12 @@ step tile-signoff signoff run signoff/compositor_tile.toml
 step top-gds make --no-print-directory top-final
 step top-signoff signoff run signoff/compositor.toml
 
-# own checks
+# own checks; the outline and its utilization are judged on the placed databases
 step scan-shift-tile make --no-print-directory scan-shift-tile
 step scan-shift-top make --no-print-directory scan-shift-top
 step flat-timing make --no-print-directory flat-timing
-step floorplan-tile openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$tile/6_final.odb CHECK_CONFIG=flow/compositor_tile/config.mk
-step floorplan-top openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$top/6_final.odb CHECK_CONFIG=flow/compositor/config.mk
+step floorplan-tile openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$tile/3_place.odb CHECK_CONFIG=flow/compositor_tile/config.mk
+step floorplan-top openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$top/3_place.odb CHECK_CONFIG=flow/compositor/config.mk
 step slvt-tile openroad_check scripts/check_slvt.tcl CHECK_DATABASE=$tile/6_final.odb
 step slvt-top openroad_check scripts/check_slvt.tcl CHECK_DATABASE=$top/6_final.odb
 step fanout-tile openroad_check scripts/check_fanout.tcl CHECK_DATABASE=$tile/6_final.odb

@@ -61,7 +61,7 @@ names = ["feed_x0[10]", "feed_x0[11]", "feed_x0[12]", "feed_x0[13]", "feed_x0[14
 reason = "the window and the bank base are narrower than the feed fields, which keep the top's full coordinate width"
 
 # supply from the top: its M7 straps (21.6 um pitch, placed as in the top's floorplan) cross the tile's M6 straps
-# at three places each, so each rail is fed at 51 points and not along every strap
+# at four places each, so each rail is fed at 68 points and not along every strap
 [power]
-sources.VDD = [["M6", 21.040, 1.977], ["M6", 42.640, 1.977], ["M6", 64.240, 1.977], ["M6", 21.040, 7.377], ["M6", 42.640, 7.377], ["M6", 64.240, 7.377], ["M6", 21.040, 12.777], ["M6", 42.640, 12.777], ["M6", 64.240, 12.777], ["M6", 21.040, 18.177], ["M6", 42.640, 18.177], ["M6", 64.240, 18.177], ["M6", 21.040, 23.577], ["M6", 42.640, 23.577], ["M6", 64.240, 23.577], ["M6", 21.040, 28.977], ["M6", 42.640, 28.977], ["M6", 64.240, 28.977], ["M6", 21.040, 34.377], ["M6", 42.640, 34.377], ["M6", 64.240, 34.377], ["M6", 21.040, 39.777], ["M6", 42.640, 39.777], ["M6", 64.240, 39.777], ["M6", 21.040, 45.177], ["M6", 42.640, 45.177], ["M6", 64.240, 45.177], ["M6", 21.040, 50.577], ["M6", 42.640, 50.577], ["M6", 64.240, 50.577], ["M6", 21.040, 55.977], ["M6", 42.640, 55.977], ["M6", 64.240, 55.977], ["M6", 21.040, 61.377], ["M6", 42.640, 61.377], ["M6", 64.240, 61.377], ["M6", 21.040, 66.777], ["M6", 42.640, 66.777], ["M6", 64.240, 66.777], ["M6", 21.040, 72.177], ["M6", 42.640, 72.177], ["M6", 64.240, 72.177], ["M6", 21.040, 77.577], ["M6", 42.640, 77.577], ["M6", 64.240, 77.577], ["M6", 21.040, 82.977], ["M6", 42.640, 82.977], ["M6", 64.240, 82.977], ["M6", 21.040, 88.377], ["M6", 42.640, 88.377], ["M6", 64.240, 88.377]]
-sources.VSS = [["M6", 20.400, 1.593], ["M6", 42.000, 1.593], ["M6", 63.600, 1.593], ["M6", 20.400, 6.993], ["M6", 42.000, 6.993], ["M6", 63.600, 6.993], ["M6", 20.400, 12.393], ["M6", 42.000, 12.393], ["M6", 63.600, 12.393], ["M6", 20.400, 17.793], ["M6", 42.000, 17.793], ["M6", 63.600, 17.793], ["M6", 20.400, 23.193], ["M6", 42.000, 23.193], ["M6", 63.600, 23.193], ["M6", 20.400, 28.593], ["M6", 42.000, 28.593], ["M6", 63.600, 28.593], ["M6", 20.400, 33.993], ["M6", 42.000, 33.993], ["M6", 63.600, 33.993], ["M6", 20.400, 39.393], ["M6", 42.000, 39.393], ["M6", 63.600, 39.393], ["M6", 20.400, 44.793], ["M6", 42.000, 44.793], ["M6", 63.600, 44.793], ["M6", 20.400, 50.193], ["M6", 42.000, 50.193], ["M6", 63.600, 50.193], ["M6", 20.400, 55.593], ["M6", 42.000, 55.593], ["M6", 63.600, 55.593], ["M6", 20.400, 60.993], ["M6", 42.000, 60.993], ["M6", 63.600, 60.993], ["M6", 20.400, 66.393], ["M6", 42.000, 66.393], ["M6", 63.600, 66.393], ["M6", 20.400, 71.793], ["M6", 42.000, 71.793], ["M6", 63.600, 71.793], ["M6", 20.400, 77.193], ["M6", 42.000, 77.193], ["M6", 63.600, 77.193], ["M6", 20.400, 82.593], ["M6", 42.000, 82.593], ["M6", 63.600, 82.593], ["M6", 20.400, 87.993], ["M6", 42.000, 87.993], ["M6", 63.600, 87.993]]
+sources.VDD = [["M6", 8.990, 1.977], ["M6", 30.590, 1.977], ["M6", 52.190, 1.977], ["M6", 73.790, 1.977], ["M6", 8.990, 7.377], ["M6", 30.590, 7.377], ["M6", 52.190, 7.377], ["M6", 73.790, 7.377], ["M6", 8.990, 12.777], ["M6", 30.590, 12.777], ["M6", 52.190, 12.777], ["M6", 73.790, 12.777], ["M6", 8.990, 18.177], ["M6", 30.590, 18.177], ["M6", 52.190, 18.177], ["M6", 73.790, 18.177], ["M6", 8.990, 23.577], ["M6", 30.590, 23.577], ["M6", 52.190, 23.577], ["M6", 73.790, 23.577], ["M6", 8.990, 28.977], ["M6", 30.590, 28.977], ["M6", 52.190, 28.977], ["M6", 73.790, 28.977], ["M6", 8.990, 34.377], ["M6", 30.590, 34.377], ["M6", 52.190, 34.377], ["M6", 73.790, 34.377], ["M6", 8.990, 39.777], ["M6", 30.590, 39.777], ["M6", 52.190, 39.777], ["M6", 73.790, 39.777], ["M6", 8.990, 45.177], ["M6", 30.590, 45.177], ["M6", 52.190, 45.177], ["M6", 73.790, 45.177], ["M6", 8.990, 50.577], ["M6", 30.590, 50.577], ["M6", 52.190, 50.577], ["M6", 73.790, 50.577], ["M6", 8.990, 55.977], ["M6", 30.590, 55.977], ["M6", 52.190, 55.977], ["M6", 73.790, 55.977], ["M6", 8.990, 61.377], ["M6", 30.590, 61.377], ["M6", 52.190, 61.377], ["M6", 73.790, 61.377], ["M6", 8.990, 66.777], ["M6", 30.590, 66.777], ["M6", 52.190, 66.777], ["M6", 73.790, 66.777], ["M6", 8.990, 72.177], ["M6", 30.590, 72.177], ["M6", 52.190, 72.177], ["M6", 73.790, 72.177], ["M6", 8.990, 77.577], ["M6", 30.590, 77.577], ["M6", 52.190, 77.577], ["M6", 73.790, 77.577], ["M6", 8.990, 82.977], ["M6", 30.590, 82.977], ["M6", 52.190, 82.977], ["M6", 73.790, 82.977], ["M6", 8.990, 88.377], ["M6", 30.590, 88.377], ["M6", 52.190, 88.377], ["M6", 73.790, 88.377]]
+sources.VSS = [["M6", 8.350, 1.593], ["M6", 29.950, 1.593], ["M6", 51.550, 1.593], ["M6", 73.150, 1.593], ["M6", 8.350, 6.993], ["M6", 29.950, 6.993], ["M6", 51.550, 6.993], ["M6", 73.150, 6.993], ["M6", 8.350, 12.393], ["M6", 29.950, 12.393], ["M6", 51.550, 12.393], ["M6", 73.150, 12.393], ["M6", 8.350, 17.793], ["M6", 29.950, 17.793], ["M6", 51.550, 17.793], ["M6", 73.150, 17.793], ["M6", 8.350, 23.193], ["M6", 29.950, 23.193], ["M6", 51.550, 23.193], ["M6", 73.150, 23.193], ["M6", 8.350, 28.593], ["M6", 29.950, 28.593], ["M6", 51.550, 28.593], ["M6", 73.150, 28.593], ["M6", 8.350, 33.993], ["M6", 29.950, 33.993], ["M6", 51.550, 33.993], ["M6", 73.150, 33.993], ["M6", 8.350, 39.393], ["M6", 29.950, 39.393], ["M6", 51.550, 39.393], ["M6", 73.150, 39.393], ["M6", 8.350, 44.793], ["M6", 29.950, 44.793], ["M6", 51.550, 44.793], ["M6", 73.150, 44.793], ["M6", 8.350, 50.193], ["M6", 29.950, 50.193], ["M6", 51.550, 50.193], ["M6", 73.150, 50.193], ["M6", 8.350, 55.593], ["M6", 29.950, 55.593], ["M6", 51.550, 55.593], ["M6", 73.150, 55.593], ["M6", 8.350, 60.993], ["M6", 29.950, 60.993], ["M6", 51.550, 60.993], ["M6", 73.150, 60.993], ["M6", 8.350, 66.393], ["M6", 29.950, 66.393], ["M6", 51.550, 66.393], ["M6", 73.150, 66.393], ["M6", 8.350, 71.793], ["M6", 29.950, 71.793], ["M6", 51.550, 71.793], ["M6", 73.150, 71.793], ["M6", 8.350, 77.193], ["M6", 29.950, 77.193], ["M6", 51.550, 77.193], ["M6", 73.150, 77.193], ["M6", 8.350, 82.593], ["M6", 29.950, 82.593], ["M6", 51.550, 82.593], ["M6", 73.150, 82.593], ["M6", 8.350, 87.993], ["M6", 29.950, 87.993], ["M6", 51.550, 87.993], ["M6", 73.150, 87.993]]

@@ -11,7 +11,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
+# the M7 offset puts a strap pair 8.4 um inside each tile's west edge and three more across it,
+# which is where the tile's sign-off takes its feed points
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 11.55
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
