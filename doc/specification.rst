@@ -277,9 +277,9 @@ channels of at most 10 um between them. Data flows west to east.
 - Trunk strip: between the banks and the tile column, carrying the
   aligned windows and the span broadcast down the column on M3, M5 and
   M7. Each tile's slice enters its west edge.
-- Tile column: ``feed_*`` pins on each tile's west edge in one order,
-  ``result_*`` on its east edge, ``core_clk`` at the middle of the west
-  edge.
+- Tile column: the ``feed_*`` pins on each tile's west edge in one
+  order, ``result_*`` and ``feed_comp`` on its east edge, facing the
+  composite store, and ``core_clk`` at the middle of the west edge.
 - East strip: each lane's composite store macro beside its tile, the
   collector, the output register and the ``out_*`` pins at mid-height.
 

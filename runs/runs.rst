@@ -130,3 +130,25 @@ overflow are given where the run reached the stage that measures them.
      - 0
      - 30,355 placed cells, 4,042 um2, 62.9%
      - tile_route_1.rst
+   * - tile 4
+     - 6e3f9f7
+     - tile
+     - GDS, full sign-off (FAIL on IR)
+     - +22.1 ps
+     - 0
+     - +3.8 ps SS, +4.7 ps FF
+     - 0
+     - 0
+     - 32,894 placed cells, 4,378 um2, 62.5%
+     - tile_route_2.rst
+   * - top 4
+     - b27ba0c
+     - top
+     - placement
+     - -1,181.2 ps
+     - -1,064 ns
+     - not run
+     - not run
+     - not run
+     - 100,348 after synthesis, 43%
+     - top_place_4.rst
