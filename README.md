@@ -9,54 +9,72 @@ built on ASAP7 at 1.06 GHz as two levels: `compositor_tile`, a hardened
 partition placed eight times in one column, under `compositor`, which holds
 the stream input, the feeders, the collector and all 32 SRAMs.
 
-![placed tile](runs/compositor_tile_place.png) ![placed top](runs/compositor_place.png)
+![routed tile](runs/compositor_tile_route.png) ![placed top](runs/compositor_place.png) ![wire demand of the placed top](runs/compositor_place_demand.png)
 
-The block is **not signed off**. The RTL and both testbenches are complete
-and pass, both levels are placed, and the open items below stand in
-`signoff/pending`.
+The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
+tile has been routed to GDS and run through the whole sign-off; the top has
+been placed but not yet routed. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures at placement come from the placed database with placement
-parasitics and an ideal clock, so they are estimates, and every figure
+parasitics and an ideal clock, so they are estimates. Sign-off figures are
+at the corner named, with extracted parasitics and 5% derate. Every figure
 that involves an SRAM rests on its typical-only view.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, tile, SS | 943 ps, 28 ps uncertainty, 5% derate | slack +41.9 ps at placement | CI tile flow (a1875e7) |
-| core clock, top, SS | 943 ps | slack +8.3 ps at placement (-144.7 ps and -329 ps in the first runs) | runs/top_place_3.rst (d83334f) |
+| setup, tile | 943 ps at SS, 28 ps uncertainty | +22.1 ps (func, SS), +3,192 ps (shift) | sign-off, runs/tile_route_2.rst (6e3f9f7) |
+| hold, tile | at SS and FF | +3.8 ps SS, +4.7 ps FF | sign-off, runs/tile_route_2.rst (6e3f9f7) |
+| setup, top | 943 ps at SS | +8.3 ps at placement; -1,181 ps on the frozen RTL's first placement | runs/top_place_3.rst (d83334f), runs/top_place_4.rst (b27ba0c) |
+| clock skew and latency, tile | | 26.7 ps, 185 ps at SS | sign-off (6e3f9f7) |
+| IR drop, tile | at most 1% | 1.29% from 51 feed points a rail (0.60% from 64 in the first pass) | sign-off (6e3f9f7, d83334f) |
+| power, tile, workload | | 20.0 mW | sign-off (6e3f9f7) |
+| DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (6e3f9f7) |
+| scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (6e3f9f7) |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
-| tile outline | aspect 1.1, 58% | 78.84 x 86.67 um, 1.099, 58.2% | CI tile flow (67ad6c0) |
+| tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (6e3f9f7) |
 | top channels | at most 10 um | 8.56 to 8.75 um | runs/top_place_1.rst (225bc45) |
-| SLVT share | at most 32% per partition | tile 0%, top 0% | `scripts/check_slvt.tcl` on both placed databases (225bc45) |
-| flop fanout | at most 32 sinks | 62 tile and 142 top registers over | `scripts/check_fanout.tcl` (225bc45) |
-| tile stage balance | spread under 189 ps | 330 ps at placement | `scripts/stage_table.tcl` (bb3f93f) |
-| cells, tile | about 27,000 planned | 27,675 after synthesis | CI tile flow (67ad6c0) |
-| cells, top's own | about 18,000 planned, 54,000 allowed | 99,219 after synthesis | CI top synthesis (a1875e7) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | CI (a1875e7) |
-| mutants, tile | 26 of 30 and 14 of 20 | pass | CI (a1875e7) |
-| coverage | 90% of lines and of branches at each level | tile 100% and 100%, top 100% and 99.7% | `signoff --only coverage` on both levels |
-| hold at FF, IR drop, power, DRC, LVS | per the limits | not run yet | |
+| SLVT share | at most 32% per partition | tile 0.5% routed, top 0% placed | `check_slvt.tcl` (6e3f9f7, 225bc45) |
+| flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link) | `check_fanout.tcl` on the routed tile (6e3f9f7) |
+| tile stage balance | spread under 189 ps | 366.8 ps routed | `stage_table.tcl` (6e3f9f7) |
+| cells, tile | about 27,000 planned, 54,000 allowed | 30,171 after synthesis | tile flow (6e3f9f7) |
+| cells, top's own | about 18,000 planned, 54,000 allowed | 100,348 after synthesis | top flow (6e3f9f7) |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile 30 of 30 and 6 of 6 drawn | sign-off `--only mutants` (6e3f9f7) |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off `--only coverage` (ed8b3de) |
+| register copies | each equals its original | proved for every copy | `scripts/check_copies.sh` (6e3f9f7) |
 
-`LAYERS_PER_PASS` is 2: the tile synthesizes to 27,675 cells at two layers
+`LAYERS_PER_PASS` is 2: the tile synthesized to 27,675 cells at two layers
 a pass, nearest the 27,000 planned, and about 35,000 at three.
+
+## RTL freeze
+
+The RTL is frozen at commit 6e3f9f7, which adds the register copies that
+the first full pass's fanout check asked for. A later change to `rtl/`
+needs a reason from a report, a review or a failing test, named in its
+commit. Two such changes are already called for: one more split of the 36
+tile registers that drive 32 loads and a scan link, and a rebalance of the
+tile's stages.
 
 ## Open items
 
 - The workload needs 312 cycles per screen tile against 306. The input
   stream binds: 265 beats per four-layer screen tile at 900 MHz. This is a
   conflict between the stated stream width, fabric clock and panel rate.
-- The top's own logic is about 99,000 cells against 54,000 allowed. It is
-  flop-heavy (about 22,000 flops, each with an inverter, since the scan
+- The top's own logic is about 100,000 cells against 54,000 allowed. It is
+  flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The placed top meets setup (+8.3 ps at placement), but its global
-  placement did not reach its routability target: the window broadcast
-  overflowed the trunk strip, which is now wider (runs/top_place_3.rst).
-- The tile's stages are not balanced within 20% of the period, and wide
-  fanout registers are not yet duplicated.
-- Clock trees, scan stitching, routing, GDS and the full sign-off run are
-  still to come.
+- The top is not routed. Its fourth placement missed setup by 1,181 ps
+  because `feed_comp` entered each tile on the side away from the
+  composite store; the pin now faces it. No global route of the top has
+  finished yet (runs/top_place_3.rst, runs/top_place_4.rst).
+- The top's clock tree is the tool's balanced tree with the tiles on its
+  macro branch, not the planned spine with a tap per tile row.
+- Flat timing across both levels (`make flat-timing`) and the top's scan
+  shift have not run, since the top has no routed netlist.
+- The tile's stages spread by 366.8 ps against 189 ps, and 36 tile flops
+  drive 33 sinks.
 
 ## Using the repository
 
@@ -69,7 +87,11 @@ Python 3.
 |---|---|
 | `make ci` | the test command: model self-checks, case regeneration, the register copy proofs, bench, mutants and coverage of both levels, four-state simulation, the tile through placement with its floorplan checks, and `signoff --early` on both levels |
 | `make tile-place`, `make top-place` | the flow through placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-final` for the other stages |
-| `make tile-abstract` | the tile's LEF and Liberty views, one corner a session |
+| `make tile-abstract` | the tile's LEF and Liberty views, one corner a session (`TILE_STAGE=6_final` for the routed tile) |
+| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (hours) |
+| `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
+| `make flat-timing` | both levels' routed netlists and parasitics in `sta`, against the top on the tile's views |
+| `make top-route-trial` | a global route of the placed top, for its congestion |
 | `python3 model/gen_cases.py` | regenerates every case under `tests/cases` |
 
 `build/` holds every run. Make it a link to a folder outside the checkout
