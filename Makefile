@@ -18,7 +18,7 @@ tile_reports := $(BUILD)/compositor_tile/reports/asap7/compositor_tile/base
 top_results := $(BUILD)/compositor/results/asap7/compositor/base
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-views tile-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-grt top-final top-clean
 .PHONY: ci-flow check-flow check-floorplan
 
 # compositor_tile
@@ -73,6 +73,10 @@ top-cts: tile-views
 
 top-route: tile-views
 	$(top_flow) route
+
+# global route alone, to judge a clock tree and a floorplan before detailed routing
+top-grt: tile-views
+	$(top_flow) grt
 
 top-final: tile-views
 	$(top_flow) finish

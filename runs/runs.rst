@@ -152,3 +152,25 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 100,348 after synthesis, 43%
      - top_place_4.rst
+   * - top 5
+     - 097ea3c
+     - top
+     - placement
+     - -40.7 ps
+     - -3.8 ns
+     - not run
+     - not run
+     - not run
+     - 100,348 after synthesis, 43%
+     - top_place_5.rst
+   * - tile 5
+     - 8295c70
+     - tile
+     - GDS, full sign-off PASS
+     - +28.9 ps
+     - 0
+     - +4.4 ps SS, +3.0 ps FF
+     - 0
+     - 0
+     - 32,639 placed cells, 4,353 um2, 62.1%
+     - tile_route_3.rst

@@ -12,8 +12,10 @@ the stream input, the feeders, the collector and all 32 SRAMs.
 ![routed tile](runs/compositor_tile_route.png) ![placed top](runs/compositor_place.png) ![wire demand of the placed top](runs/compositor_place_demand.png)
 
 The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
-tile has been routed to GDS and run through the whole sign-off; the top has
-been placed but not yet routed. Every open item stands in `signoff/pending`.
+tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
+8295c70); the project's own fanout and stage-balance checks still fail on
+it. The top is placed but not yet routed. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -24,21 +26,22 @@ that involves an SRAM rests on its typical-only view.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| setup, tile | 943 ps at SS, 28 ps uncertainty | +22.1 ps (func, SS), +3,192 ps (shift) | sign-off, runs/tile_route_2.rst (6e3f9f7) |
-| hold, tile | at SS and FF | +3.8 ps SS, +4.7 ps FF | sign-off, runs/tile_route_2.rst (6e3f9f7) |
-| setup, top | 943 ps at SS | +8.3 ps at placement; -1,181 ps on the frozen RTL's first placement | runs/top_place_3.rst (d83334f), runs/top_place_4.rst (b27ba0c) |
-| clock skew and latency, tile | | 26.7 ps, 185 ps at SS | sign-off (6e3f9f7) |
-| IR drop, tile | at most 1% | 1.29% from 51 feed points a rail (0.60% from 64 in the first pass) | sign-off (6e3f9f7, d83334f) |
-| power, tile, workload | | 20.0 mW | sign-off (6e3f9f7) |
-| DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (6e3f9f7) |
-| scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (6e3f9f7) |
+| sign-off, tile | SIGNOFF PASS | PASS, 26 checks | runs/tile_route_3.rst (8295c70) |
+| setup, tile | 943 ps at SS, 28 ps uncertainty | +28.9 ps (func, SS), +3,199 ps (shift) | sign-off (8295c70) |
+| hold, tile | at SS and FF | +4.4 ps SS, +3.0 ps FF | sign-off (8295c70) |
+| setup, top | 943 ps at SS | -40.7 ps at placement on the frozen RTL (+8.3 ps before the copies) | runs/top_place_5.rst (097ea3c), runs/top_place_3.rst (d83334f) |
+| clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
+| IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
+| power, tile, workload | | 19.9 mW | sign-off (8295c70) |
+| DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
+| scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (8295c70) |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
-| tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (6e3f9f7) |
+| tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (8295c70) |
 | top channels | at most 10 um | 8.56 to 8.75 um | runs/top_place_1.rst (225bc45) |
-| SLVT share | at most 32% per partition | tile 0.5% routed, top 0% placed | `check_slvt.tcl` (6e3f9f7, 225bc45) |
-| flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link) | `check_fanout.tcl` on the routed tile (6e3f9f7) |
-| tile stage balance | spread under 189 ps | 366.8 ps routed | `stage_table.tcl` (6e3f9f7) |
+| SLVT share | at most 32% per partition | tile 0.4% routed, top 0% placed | `check_slvt.tcl` (8295c70, 225bc45) |
+| flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link) | `check_fanout.tcl` on the routed tile (8295c70) |
+| tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
 | cells, tile | about 27,000 planned, 54,000 allowed | 30,171 after synthesis | tile flow (6e3f9f7) |
 | cells, top's own | about 18,000 planned, 54,000 allowed | 100,348 after synthesis | top flow (6e3f9f7) |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile 30 of 30 and 6 of 6 drawn | sign-off `--only mutants` (6e3f9f7) |
@@ -65,15 +68,14 @@ tile's stages.
 - The top's own logic is about 100,000 cells against 54,000 allowed. It is
   flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The top is not routed. Its fourth placement missed setup by 1,181 ps
-  because `feed_comp` entered each tile on the side away from the
-  composite store; the pin now faces it. No global route of the top has
-  finished yet (runs/top_place_3.rst, runs/top_place_4.rst).
+- The top is not routed. Its fifth placement is at -40.7 ps (paths from
+  `scan_en`, which the sign-off modes hold constant). No global route of
+  the top has finished yet (runs/top_place_4.rst, runs/top_place_5.rst).
 - The top's clock tree is the tool's balanced tree with the tiles on its
   macro branch, not the planned spine with a tap per tile row.
 - Flat timing across both levels (`make flat-timing`) and the top's scan
   shift have not run, since the top has no routed netlist.
-- The tile's stages spread by 366.8 ps against 189 ps, and 36 tile flops
+- The tile's stages spread by 390.8 ps against 189 ps, and 36 tile flops
   drive 33 sinks.
 
 ## Using the repository
