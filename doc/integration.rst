@@ -64,7 +64,27 @@ Test
 The block has 40 scan chains: 32 in the tiles and eight of the top's own,
 six on ``core_clk`` and two on ``fabric_clk``. Chains never mix clock
 domains. Shift runs at 10 ns with ``scan_en`` high. Clock gates take
-``scan_en`` as their test enable.
+``scan_en`` as their test enable. Every flip-flop inverts, so a chain of
+odd length returns its pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flip-flops each
+   * - 0 to 31, four in each tile ``k`` as ``4k`` to ``4k+3``
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 978
+   * - 32 to 37, ``core_clk``
+     - ``scan_in[37:32]``, ``scan_out[37:32]``
+     - 4,223
+   * - 38 and 39, ``fabric_clk``
+     - ``scan_in[39:38]``, ``scan_out[39:38]``
+     - 809
+
+The lengths are those of the stitching reports of the tile's signed-off
+run and of the top's fifth placement (commit 097ea3c).
 
 Power
 -----
