@@ -96,12 +96,12 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_reference -max $fabric_scan_delay [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric_reference -min 0 [get_ports scan_en] -add_delay
 
-# scan_en changes only while both clocks run at the 10 ns shift period, where the shift mode
-# times it, and the functional mode holds it at 0; the flow's own file leaves it free for hold
-# repair, so there its paths get ten core periods instead of one
+# the flow's own file leaves scan_en free so that the chains' SI paths are timed, but scan_en
+# changes only while both clocks run at the 10 ns shift period, where the shift mode times it,
+# and the functional mode holds it at 0; here its fabric-relative delay would also fall under
+# the crossing bound below, so the flow does not time paths from it at all
 if {$constraint_mode eq "flow"} {
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # raw resets

@@ -174,3 +174,14 @@ overflow are given where the run reached the stage that measures them.
      - 0
      - 32,639 placed cells, 4,353 um2, 62.1%
      - tile_route_3.rst
+   * - top 6
+     - 7d22cb1
+     - top
+     - clock tree built, repair stopped
+     - -296 ps in repair
+     - -2,912 ns
+     - not run
+     - not run
+     - not run
+     - 24,056 failing endpoints (scan enables, clock-gate enables)
+     - top_cts_1.rst

@@ -81,4 +81,5 @@ gives a spread of 324.0 ps between T10 (+29.8 ps) and T6 (+353.9 ps)
 against 188.6 ps, and ``check_fanout.tcl`` still lists 62 flop outputs
 over 32 loads, since the register copies came after this run.
 
-``compositor_tile_route.png`` is the routed tile.
+The picture of this run is not kept; ``compositor_tile_route.png`` now shows
+the third pass (tile_route_3.rst).

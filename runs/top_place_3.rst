@@ -78,6 +78,5 @@ crosses every gap between two tiles, and the 30.24 um trunk strip offers
 about 1,390 vertical tracks in all. Commit ff30b01 widens the trunk strip
 to 51.84 um and the bank channel to 47.52 um.
 
-``compositor_place_demand.png`` is the vertical demand map: green is
-free, red near the capacity, magenta over it, and the macros are outlined
-in blue.
+The map of this run is not kept; ``compositor_place_demand.png`` now
+shows the fifth placement's (top_place_5.rst).

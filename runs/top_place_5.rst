@@ -43,6 +43,15 @@ the period as its input delay, so that shift paths get hold repair; the
 sign-off modes hold it at 0 or 1, where these paths are not timed at the
 core period. The placed top is within the trial netlist's bound of -47 ps.
 
+The vertical wire demand of this placement (``compositor_place_demand.png``;
+green is free, red near the capacity of about 46 tracks per micron,
+magenta over it, macros outlined in blue) stays under capacity outside
+the 5 um column of pins beside the tiles::
+
+   vertical demand, tracks per um: max 239.5, 99th percentile 134.2, mean 7.5, bins over 46: 1.6%
+
+``compositor_place.png`` is this placement.
+
 The global route of the fourth placement, run as ``make
 top-route-trial`` on three threads, reached 16 of its 50 overflow
 iterations in 50 minutes and was stopped by its time limit, so no

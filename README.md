@@ -9,7 +9,7 @@ built on ASAP7 at 1.06 GHz as two levels: `compositor_tile`, a hardened
 partition placed eight times in one column, under `compositor`, which holds
 the stream input, the feeders, the collector and all 32 SRAMs.
 
-![routed tile](runs/compositor_tile_route.png) ![placed top](runs/compositor_place.png) ![wire demand of the placed top](runs/compositor_place_demand.png)
+![routed tile, signed off (runs/tile_route_3.rst)](runs/compositor_tile_route.png) ![placed top (runs/top_place_5.rst)](runs/compositor_place.png) ![vertical wire demand of the placed top (runs/top_place_5.rst)](runs/compositor_place_demand.png)
 
 The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
 tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
@@ -69,8 +69,11 @@ tile's stages.
   flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
 - The top is not routed. Its fifth placement is at -40.7 ps (paths from
-  `scan_en`, which the sign-off modes hold constant). No global route of
-  the top has finished yet (runs/top_place_4.rst, runs/top_place_5.rst).
+  `scan_en`, which the sign-off modes hold constant). Its first clock tree
+  was stopped in repair at -296 ps: the flow timed `scan_en` at the core
+  period (now untimed in the flow's own constraints), and the clock gates
+  sit on the tree's macro branch, ahead of the registers that drive their
+  enables (runs/top_cts_1.rst). No global route of the top has finished.
 - The top's clock tree is the tool's balanced tree with the tiles on its
   macro branch, not the planned spine with a tap per tile row.
 - Flat timing across both levels (`make flat-timing`) and the top's scan
