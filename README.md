@@ -38,7 +38,7 @@ that involves an SRAM rests on its typical-only view.
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
 | tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (8295c70) |
-| top channels | at most 10 um | 8.56 to 8.75 um | runs/top_place_1.rst (225bc45) |
+| top channels, chains, macros | channels at most 10 um | 8.62 um; 6 x 4,223 and 2 x 809 flops on chains; 32 SRAMs facing their logic | `check_floorplan.tcl` on the fifth placement (097ea3c) |
 | SLVT share | at most 32% per partition | tile 0.4% routed, top 0% placed | `check_slvt.tcl` (8295c70, 225bc45) |
 | flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link) | `check_fanout.tcl` on the routed tile (8295c70) |
 | tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
