@@ -87,13 +87,13 @@ foreach net [$block getNets] {
 judge [expr {$supply_above == 0}] "no supply wire above $supply_layer ($supply_above)"
 
 # pin sides
-proc pins_on_side {pattern side} {
+proc pins_on_side {pattern side {except ""}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set count 0
   set wrong {}
   foreach bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]]} {
+    if {![string match $pattern [$bterm getName]] || ($except ne "" && [string match $except [$bterm getName]])} {
       continue
     }
     incr count
@@ -104,7 +104,7 @@ proc pins_on_side {pattern side} {
     }
   }
   judge [expr {$count > 0 && [llength $wrong] == 0}] \
-    "$pattern on the $side edge ($count pins, [llength $wrong] elsewhere[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
+    "$pattern[expr {$except ne "" ? " but $except" : ""}] on the $side edge ($count pins, [llength $wrong] elsewhere[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
 }
 
 # scan flops
@@ -224,8 +224,7 @@ if {$design eq "compositor_tile"} {
   judge [expr {$keepout >= $margin}] [format "rows keep %.2f um from the die edge" [microns $keepout]]
 
   # pins
-  pins_on_side feed_\[a-b\]* west
-  pins_on_side feed_\[d-z\]* west
+  pins_on_side feed_* west feed_comp*
   pins_on_side feed_comp* east
   pins_on_side result_* east
   set clock [[$block findBTerm core_clk] getBBox]
