@@ -78,6 +78,15 @@ top-route: tile-views
 top-grt: tile-views
 	$(top_flow) grt
 
+# one step of the flow from the saved database before it, with no earlier step remade
+# (make top-do-4_1_cts top-do-4_cts): the flow would otherwise redo every step whose
+# inputs are newer, such as the whole top after the tile's views are written again
+tile-do-%:
+	$(tile_flow) do-$*
+
+top-do-%: tile-views
+	$(top_flow) do-$*
+
 top-final: tile-views
 	$(top_flow) finish
 

@@ -301,16 +301,33 @@ Clocking
 
 ``core_clk`` enters at mid-height of the west edge. The plan calls for a
 spine down the trunk strip with one tap per tile row. The tree as built
-is the tool's balanced tree over the whole core instead, with the tiles'
-clock pins on its macro branch: each tile's Liberty view carries its
-internal insertion delay (about 190 ps at SS), and the tree reaches the
-tile pins that much earlier than the top's registers. The SRAM clock pins
-leave the tree while it is built and then each gets a clock buffer of its
-own, fed from the net above the nearest register leaf, so that an SRAM
-is clocked with the registers around it and not on a separate macro
-tree. ``fabric_clk`` has a local tree at the west edge. Only flat timing
-across both levels shows the balance between a tile's registers and the
-top's.
+is the tool's balanced tree over every flip-flop of the top instead
+(``flow/scripts/clock_sinks.tcl``). Three kinds of sink leave the clock
+while the tree is built and are hung on it afterwards, since the tool
+would put them on a separate macro tree of its own timing:
+
+- Clock gates. The tool takes a gate's clock pin for a macro pin, so the
+  gates would be reached up to 200 ps before the registers that drive
+  their enables, and the registers behind each gate would get a tree of
+  their own. The gated registers join the tree as plain registers;
+  afterwards each gate's registers are split by place into groups of at
+  most 24 within 20 um, and each group gets a copy of the gate beside
+  it, clocked from the net above its leaf buffer. A gate's clock then
+  comes one leaf buffer before its registers launch its enable, and the
+  registers behind it come about one gate delay after the others. The
+  copies share their gate's enable and test-enable nets.
+- SRAM clock pins. Each gets a clock buffer of its own beside the pin,
+  fed from the net above the nearest leaf buffer, so that an SRAM is
+  clocked with the registers around it.
+- Tile clock pins. Each gets a clock buffer beside the pin, fed from the
+  net of the register tree whose arrival comes closest to the registers'
+  median arrival less the tile's insertion delay (the mean of the early
+  and late clock tree paths in its Liberty view, about 170 ps at SS), so
+  that the tile's registers are clocked with the top's.
+
+``fabric_clk`` has a local tree at the west edge, built the same way.
+Only flat timing across both levels shows the balance between a tile's
+registers and the top's.
 
 Scan
 ----

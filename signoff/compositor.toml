@@ -2,10 +2,16 @@ include = "signoff/compositor.limits.toml"
 design = "designs/compositor.json"
 patience = 4
 
+# flow: the flow's build folder; stage: the database judged (-D stage=4_cts for a partial run
+# on an unrouted database while working, never for sign-off)
+[vars]
+flow = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/compositor/results/asap7/compositor/base/1_2_yosys.v"
-odb = "build/flow/compositor/results/asap7/compositor/base/6_final.odb"
-gds = "build/flow/compositor/results/asap7/compositor/base/6_final.gds"
+synth = "$flow/compositor/results/asap7/compositor/base/1_2_yosys.v"
+odb = "$flow/compositor/results/asap7/compositor/base/$stage.odb"
+gds = "$flow/compositor/results/asap7/compositor/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,9 +37,9 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 # the hardened tile, from its own run
 [[macro]]
 name = "compositor_tile"
-lef = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile.lef"
-gds = "build/flow/compositor_tile/results/asap7/compositor_tile/base/6_final.gds"
-lib = { slow = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_slow.lib", typical = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_typical.lib", fast = "build/flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_fast.lib" }
+lef = "$flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile.lef"
+gds = "$flow/compositor_tile/results/asap7/compositor_tile/base/6_final.gds"
+lib = { slow = "$flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_slow.lib", typical = "$flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_typical.lib", fast = "$flow/compositor_tile/results/asap7/compositor_tile/base/compositor_tile_fast.lib" }
 
 # scan ports keep the tester's share of the period outside shift mode
 [[timing.port]]
@@ -46,6 +52,16 @@ output_pct = [0, 20]
 scheme = "synchroniser"
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "raw resets from outside the block, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.read_gray", "u_input_fifo.read_pointer[6]", "u_input_fifo.write_gray", "u_input_fifo.write_pointer[6]"]
+reason = "the input FIFO's Gray-coded pointers, two stages each (sync_2ff); the Gray code's top bit equals the binary pointer's, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.u_reset_control.core_request", "u_input_fifo.u_reset_control.fabric_request", "u_input_fifo.u_reset_control.u_core_request.data_out", "u_input_fifo.u_reset_control.u_fabric_request.data_out", "u_input_fifo.u_reset_control.stream_rst_n[0]"]
+reason = "reset handshake levels between the two domains' reset controls: each request is held until the other domain's echo returns, and the core stream reset tells the fabric side when the input may open"
 
 [[inserted]]
 hold = { scan_en = 0 }

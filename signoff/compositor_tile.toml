@@ -1,10 +1,14 @@
 include = "signoff/compositor_tile.limits.toml"
 design = "designs/compositor_tile.json"
 
+# flow: the flow's build folder
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/compositor_tile/results/asap7/compositor_tile/base/1_2_yosys.v"
-odb = "build/flow/compositor_tile/results/asap7/compositor_tile/base/6_final.odb"
-gds = "build/flow/compositor_tile/results/asap7/compositor_tile/base/6_final.gds"
+synth = "$flow/compositor_tile/results/asap7/compositor_tile/base/1_2_yosys.v"
+odb = "$flow/compositor_tile/results/asap7/compositor_tile/base/6_final.odb"
+gds = "$flow/compositor_tile/results/asap7/compositor_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

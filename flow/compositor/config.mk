@@ -72,8 +72,12 @@ export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(scripts)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(scripts)/place_checks.tcl
 
+# the stock metric reports take about five minutes a stage here and decide nothing:
+# sign-off and the project's own scripts read the results
+export SKIP_REPORT_METRICS = 1
+
 # clock tree
-export PRE_CTS_TCL = $(scripts)/sram_clocks.tcl
+export PRE_CTS_TCL = $(scripts)/clock_sinks.tcl
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)

@@ -2,10 +2,26 @@
 if {[info exists ::sram_clock_pins]} {
   attach_sram_clocks
 }
+if {[info exists ::gated_pins]} {
+  hang_clock_gates
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+if {[info exists ::tile_clock_pins] && [llength $::tile_clock_pins]} {
+  hang_tiles
+}
+
+# the copies of the clock gates share their gate's enable, whose nets now need buffering
+if {[info exists ::gated_pins]} {
+  repair_design_helper
+}
+
+# the worst paths as the tree left them, before any repair
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} \
+  > $::env(REPORTS_DIR)/4_pre_repair.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORTS_DIR)/4_pre_repair.rpt
 
 # hold buffers
 # the platform bars every *xp* master, the delay cells among them

@@ -1,4 +1,6 @@
-# the clock port behind a clock pin, through clock gates, buffers and inverters
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+# the clock port that a clock pin's clock comes from, through buffers, inverters and clock gates
 proc clock_source {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -8,12 +10,7 @@ proc clock_source {iterm} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -22,12 +19,7 @@ proc clock_source {iterm} {
       set iterm [$inst findITerm CLK]
       continue
     }
-    set inputs {}
-    foreach other [$inst getITerms] {
-      if {[$other isInputSignal]} {
-        lappend inputs $other
-      }
-    }
+    set inputs [input_pins $inst]
     if {[llength $inputs] != 1} {
       return ""
     }

@@ -1,0 +1,477 @@
+# Clock sinks that the tree builder misplaces leave the clock before the tree is built,
+# and post_cts.tcl hangs them on the built register tree afterwards.
+#
+# SRAM clock pins: the builder puts them on its macro tree, clocked well ahead of the
+# flops. Each gets a buffer of its own beside its pin, fed from the net that feeds the
+# nearest leaf buffer (attach_sram_clocks).
+#
+# Tiles: on the macro tree the builder set them 200 ps early against the registers once
+# the register tree was built over every flop. Each gets a buffer beside its clock pin,
+# fed from the net on the register tree whose arrival leaves the tile's own insertion
+# delay, from its Liberty view, before the registers' median arrival (hang_tiles).
+#
+# Clock gates: the builder treats a gate's clock pin as a macro pin, so the gates join the
+# macro tree too, up to 200 ps ahead of the registers that drive their enables, and the
+# registers behind a gate get a tree of their own. Here the gated registers go onto the
+# gate's own clock, so that the tree reaches them as plain registers, and the gates leave
+# the clock. Afterwards each gate's registers are split by place into groups of at most
+# 24 within 20 um, and each group gets a copy of the gate beside it, clocked through a
+# buffer of its own from the net above its leaf buffer (hang_clock_gates): the buffer and
+# the copy stand in for the leaf buffer, so the registers behind the copy come about one
+# gate delay after the others, and the copy's clock one buffer before.
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+set block [ord::get_db_block]
+set ::sram_clock_pins {}
+set ::tile_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^([rw]|core_)?clk$} [[$iterm getMTerm] getName]]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        set entry [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        if {[$master getName] eq "compositor_tile"} {
+          lappend ::tile_clock_pins $entry
+        } else {
+          lappend ::sram_clock_pins $entry
+        }
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "clock sinks: [llength $::sram_clock_pins] SRAM and [llength $::tile_clock_pins] tile clock pins taken off the tree"
+
+set ::gated_pins {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set root [$clock_pin getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$root eq "NULL" || $gated eq "NULL"} {
+    error "clock gates: [$inst getName] has no clock or no gated clock"
+  }
+  set pins {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm $pins {
+    set sink [$iterm getInst]
+    if {![string match SDF* [[$sink getMaster] getName]]} {
+      error "clock gates: [$inst getName] drives [$sink getName] ([[$sink getMaster] getName]), only flops are handled"
+    }
+    lappend ::gated_pins [list [$sink getName] [[$iterm getMTerm] getName] [$inst getName]]
+    $iterm disconnect
+    $iterm connect $root
+  }
+  $clock_pin disconnect
+  incr gates
+}
+puts "clock gates: $gates gates taken off the tree, [llength $::gated_pins] gated registers moved onto their clocks"
+
+# ---- after the tree
+
+# nets from a clock pin up through buffers and inverters, leaf first, stopping at clock gates
+proc clock_path {iterm} {
+  set nets {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend nets [$net getName]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inputs [input_pins [$driver getInst]]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return $nets
+}
+
+# leaf buffers of the register tree, listed under every net above them
+proc leaf_buffers {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver [$driver getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    foreach net_name [clock_path $clock_pin] {
+      dict lappend leaves $net_name $driver
+    }
+  }
+  return $leaves
+}
+
+# the leaf buffer under root nearest to (x, y), in database units
+proc nearest_leaf {leaves root x y} {
+  if {![dict exists $leaves $root]} {
+    error "clock sinks: no register leaf under $root"
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $root] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# a buffer beside a sink pin, fed from net feed, driving the pin alone
+proc clock_buffer {name master feed iterm} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block ${name}_net]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  return $buffer
+}
+
+# each SRAM gets a clock buffer of its own beside its pin, fed from the net that feeds the
+# nearest leaf buffer, so that it is clocked with the registers around it
+proc attach_sram_clocks {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set leaves [leaf_buffers]
+  set report [open $::env(REPORTS_DIR)/4_sram_clocks.rpt w]
+  set count 0
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name root
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_leaf $leaves $root $x $y] leaf distance
+    set feed [[$leaf findITerm A] getNet]
+    clock_buffer sram_clock_buffer_[incr count] [$leaf getMaster] $feed $iterm
+    puts $report "$inst_name/$pin_name root $root beside [$leaf getName], [format %.1f [expr {double($distance) / $units}]] um away"
+  }
+  close $report
+}
+
+# a gate's registers split by place into groups of at most limit registers, each at most
+# span database units wide and high, halving along the longer side
+proc split_by_place {items limit span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && max($width, $height) <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_by_place [lrange $sorted $half end] $limit $span]]
+}
+
+proc hang_clock_gates {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set limit 24
+  set span [expr {20 * [$block getDbUnitsPerMicron]}]
+  # the tree's own buffer (CTS_ARGS -buf_list)
+  set leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
+  set by_gate {}
+  foreach entry $::gated_pins {
+    lassign $entry inst_name pin_name gate_name
+    set inst [$block findInst $inst_name]
+    lassign [$inst getLocation] x y
+    dict lappend by_gate $gate_name [list $x $y [$inst findITerm $pin_name]]
+  }
+
+  set report [open $::env(REPORTS_DIR)/4_clock_gates.rpt w]
+  set copies 0
+  set emptied {}
+  foreach gate_name [lsort [dict keys $by_gate]] {
+    set gate [$block findInst $gate_name]
+    set number 0
+    foreach group [split_by_place [dict get $by_gate $gate_name] $limit $span] {
+      set count [llength $group]
+      set master [$db findMaster [expr {$count > 12 ? "ICGx8DC_ASAP7_75t_R" : "ICGx4_ASAP7_75t_R"}]]
+
+      # the leaf net that most of the group's registers are on, and the net above it
+      set votes {}
+      foreach item $group {
+        dict incr votes [[[lindex $item 2] getNet] getName]
+      }
+      set leaf_name ""
+      foreach {name votes_for} $votes {
+        if {$leaf_name eq "" || $votes_for > [dict get $votes $leaf_name]} {
+          set leaf_name $name
+        }
+      }
+      foreach item $group {
+        if {[[[lindex $item 2] getNet] getName] eq $leaf_name} {
+          set path [clock_path [lindex $item 2]]
+          break
+        }
+      }
+      set feed [$block findNet [lindex $path [expr {[llength $path] > 1 ? 1 : 0}]]]
+
+      if {$number == 0} {
+        set copy $gate
+        $copy swapMaster $master
+        set gated [[$copy findITerm GCLK] getNet]
+      } else {
+        set copy [odb::dbInst_create $block $master ${gate_name}_clone$number]
+        foreach iterm [input_pins $gate] {
+          set pin_name [[$iterm getMTerm] getName]
+          if {$pin_name ne "CLK" && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm $pin_name] connect [$iterm getNet]
+          }
+        }
+        set gated [odb::dbNet_create $block ${gate_name}_clone${number}_clk]
+        $gated setSigType CLOCK
+        [$copy findITerm GCLK] connect $gated
+      }
+      incr number
+
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        dict set emptied [[$iterm getNet] getName] 1
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $copy setPlacementStatus PLACED
+      incr copies
+      # a buffer of the leaf's kind beside the copy keeps the feed net's load and the
+      # copy's clock slew as a leaf buffer's would be
+      clock_buffer clock_gate_buffer_$copies $leaf_master $feed [$copy findITerm CLK]
+      puts $report "[$copy getName] [$master getName]: $count registers, clock from [$feed getName]"
+    }
+  }
+
+  # leaf buffers that drove gated registers only are left without loads
+  set removed 0
+  foreach net_name [dict keys $emptied] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts $report "[dict size $by_gate] gates as $copies copies including the gates themselves; $removed leaf buffers left without loads removed"
+  close $report
+  puts "clock gates: [dict size $by_gate] gates as $copies copies, $removed emptied leaf buffers removed"
+}
+
+# the tile's insertion delay at the slow corner, from its Liberty view: the mean of its
+# early and late clock tree paths, since paths into the tile are captured on the early one
+# and paths out of it launched on the late one
+proc tile_insertion {} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[string match *compositor_tile_slow.lib $file]} {
+      set stream [open $file]
+      set text [read $stream]
+      close $stream
+      set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+      set values {}
+      foreach kind {min max} {
+        if {![regexp $kind$pattern $text -> value]} {
+          error "tile clocks: no ${kind}_clock_tree_path in $file"
+        }
+        lappend values $value
+      }
+      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    }
+  }
+  error "tile clocks: no slow Liberty view of the tile in SLOW_LIB_FILES"
+}
+
+proc clock_arrival {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$value eq "" || ![string is double $value]} {
+    error "tile clocks: no arrival at $pin_name"
+  }
+  return $value
+}
+
+# each tile gets a buffer beside its clock pin, fed from a net of the register tree whose
+# arrival plus the buffer's delay comes closest to the registers' median arrival less the
+# tile's insertion delay. The first choice is among the nets above the nearest leaf buffer,
+# with the buffer's delay taken as buffer_delay. A net whose driver stands far from the pin
+# brings a long wire, so each tile that then lands more than 20 ps off its target is fed
+# once more: among the tree nets whose driver stands within reach um of the pin, the delay
+# is taken as buffer_delay plus the wire delay per um that the tile's first choice showed,
+# and the tile moves only if that promises to land it nearer. Needs propagated clocks.
+proc tile_feed_nets {leaf} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach net_name [clock_path [$leaf findITerm A]] {
+    set driver [net_driver [$block findNet $net_name]]
+    if {$driver eq ""} {
+      set arrival 0.0
+    } else {
+      set arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    }
+    lappend candidates [list $net_name $arrival]
+  }
+  return $candidates
+}
+
+# nets that the tree builder's buffers drive within reach of (x, y): name, arrival at the
+# driver and the driver's distance, in database units
+proc tree_nets_near {x y reach} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend candidates [list [[$output getNet] getName] [clock_arrival [$inst getName]/Y] $distance]
+  }
+  return $candidates
+}
+
+proc closest_feed {candidates delay target} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net_name arrival
+    set error [expr {abs($arrival + $delay - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc hang_tiles {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set insertion [tile_insertion]
+  set buffer_delay 35.0
+  set tolerance 20.0
+  set reach 150
+  set leaves [leaf_buffers]
+  set report [open $::env(REPORTS_DIR)/4_tile_clocks.rpt w]
+
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend arrivals [clock_arrival [$inst getName]/CLK]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set target [expr {$median - $insertion}]
+  puts $report "registers: median clock arrival [format %.1f $median] ps over [llength $arrivals]; tile insertion [format %.1f $insertion] ps; target at the tile pins [format %.1f $target] ps"
+
+  set count 0
+  set hung {}
+  foreach entry $::tile_clock_pins {
+    lassign $entry inst_name pin_name root
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set leaf [lindex [nearest_leaf $leaves $root $x $y] 0]
+    lassign [closest_feed [tile_feed_nets $leaf] $buffer_delay $target] net_name arrival
+    set buffer [clock_buffer tile_clock_buffer_[incr count] [$leaf getMaster] [$block findNet $net_name] $iterm]
+    lappend hung [list $inst_name/$pin_name $buffer $x $y $net_name $arrival]
+  }
+  estimate_parasitics -placement
+
+  set lines {}
+  set moved 0
+  foreach item $hung {
+    lassign $item pin_name buffer x y net_name feed_arrival
+    set arrival [clock_arrival $pin_name]
+    set line "$pin_name from $net_name (arrival [format %.1f $feed_arrival] ps): [format %.1f $arrival] ps"
+    set error [expr {abs($arrival - $target)}]
+    if {$error > $tolerance} {
+      # wire delay per database unit of the first choice
+      set per_unit 0.0
+      set driver [net_driver [$block findNet $net_name]]
+      if {$driver ne ""} {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {max(abs($driver_x - $x) + abs($driver_y - $y), $units)}]
+        set per_unit [expr {max(0.0, ($arrival - $feed_arrival - $buffer_delay) / $distance)}]
+      }
+      set best ""
+      foreach candidate [tree_nets_near $x $y [expr {$reach * $units}]] {
+        lassign $candidate candidate_net candidate_arrival candidate_distance
+        set predicted [expr {$candidate_arrival + $buffer_delay + $per_unit * $candidate_distance}]
+        if {abs($predicted - $target) < $error - 5.0 && ($best eq "" || abs($predicted - $target) < $best_error)} {
+          set best $candidate
+          set best_error [expr {abs($predicted - $target)}]
+          set best_predicted $predicted
+        }
+      }
+      if {$best ne ""} {
+        lassign $best net_name feed_arrival
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [$block findNet $net_name]
+        append line "; fed again from $net_name (arrival [format %.1f $feed_arrival] ps, [format %.1f $best_predicted] ps predicted at the pin)"
+        incr moved
+      } else {
+        append line "; no tree net within $reach um promises better"
+      }
+    }
+    lappend lines [list $pin_name $line]
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+  }
+  foreach item $lines {
+    lassign $item pin_name line
+    set arrival [clock_arrival $pin_name]
+    puts $report "$line; now [format %.1f $arrival] ps at the pin, [format %+.1f [expr {$arrival - $target}]] ps from the target"
+  }
+  close $report
+}
