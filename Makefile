@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 OPENROAD ?= openroad
 NUM_CORES := 8
 CPUS := 0-7
