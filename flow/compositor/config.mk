@@ -85,6 +85,10 @@ export POST_CTS_TCL = $(scripts)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# the repair after global routing spent 20 minutes on hold from -161 ps to TNS -30 ns of
+# -37 ns (one buffer at a time on global-route parasitics), so the first full pass routes
+# the tree's repair as it stands and leaves hold to sign-off's list
+export SKIP_INCREMENTAL_REPAIR = 1
 # the first full pass routes whatever overflow the floorplan leaves, to see every class of fault
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 12
