@@ -185,3 +185,25 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 24,056 failing endpoints (scan enables, clock-gate enables)
      - top_cts_1.rst
+   * - top 7
+     - 162fec1
+     - top
+     - placement, clock tree
+     - +75.7 ps placed; +0.1 ps after the tree
+     - 0
+     - -27.7 ps after the tree (TNS -0.42 ns)
+     - not run
+     - not run
+     - 103,518 um2 placed, 43%; 1,612 clock gate copies, 6,317 hold buffers
+     - top_cts_2.rst
+   * - top 8
+     - aabb056
+     - top
+     - global route, no repair after it
+     - -6.2 ps before repair (global-route parasitics; the first try on 162fec1, same route)
+     - not run
+     - -161.4 ps, TNS -36.9 ns before repair (likewise)
+     - 0 on every layer
+     - not run
+     - 2,784,610 um of wire, 122,339 nets
+     - top_cts_2.rst

@@ -14,8 +14,9 @@ the stream input, the feeders, the collector and all 32 SRAMs.
 The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
 tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
 8295c70); the project's own fanout and stage-balance checks still fail on
-it. The top is placed but not yet routed. Every open item stands in
-`signoff/pending`.
+it. The top is placed, its clock tree built and its global route free of
+overflow; its detailed route, GDS and sign-off run are not yet on record.
+Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,7 +30,10 @@ that involves an SRAM rests on its typical-only view.
 | sign-off, tile | SIGNOFF PASS | PASS, 26 checks | runs/tile_route_3.rst (8295c70) |
 | setup, tile | 943 ps at SS, 28 ps uncertainty | +28.9 ps (func, SS), +3,199 ps (shift) | sign-off (8295c70) |
 | hold, tile | at SS and FF | +4.4 ps SS, +3.0 ps FF | sign-off (8295c70) |
-| setup, top | 943 ps at SS | -40.7 ps at placement on the frozen RTL (+8.3 ps before the copies) | runs/top_place_5.rst (097ea3c), runs/top_place_3.rst (d83334f) |
+| setup, top | 943 ps at SS | +75.7 ps at placement, +0.1 ps after the clock tree's repair, -6.2 ps on global-route parasitics | runs/top_cts_2.rst (162fec1) |
+| hold, top | at SS and FF | -27.7 ps after the clock tree's repair (TNS -0.42 ns); -161.4 ps and TNS -36.9 ns on global-route parasitics, left unrepaired | runs/top_cts_2.rst (162fec1, aabb056) |
+| global route, top | no overflow | 0 on every layer, 2.78 m of wire | runs/top_cts_2.rst (aabb056) |
+| clock tree, top | registers and tiles together | registers 504 to 771 ps at SS; six tiles within 34 ps of their target, tiles 0 and 7 174 and 192 ps late | runs/top_cts_2.rst (162fec1) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
@@ -38,7 +42,7 @@ that involves an SRAM rests on its typical-only view.
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
 | tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (8295c70) |
-| top channels, chains, macros | channels at most 10 um | 8.62 um; 6 x 4,223 and 2 x 809 flops on chains; 32 SRAMs facing their logic | `check_floorplan.tcl` on the fifth placement (097ea3c) |
+| top channels, chains, macros | channels at most 10 um | 8.62 um; 6 x 4,223 and 2 x 809 flops on chains; 32 SRAMs facing their logic | `check_floorplan.tcl` on the sixth placement (162fec1) |
 | SLVT share | at most 32% per partition | tile 0.4% routed, top 0% placed | `check_slvt.tcl` (8295c70, 225bc45) |
 | flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link) | `check_fanout.tcl` on the routed tile (8295c70) |
 | tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
@@ -68,14 +72,17 @@ tile's stages.
 - The top's own logic is about 100,000 cells against 54,000 allowed. It is
   flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The top is not routed. Its fifth placement is at -40.7 ps (paths from
-  `scan_en`, which the sign-off modes hold constant). Its first clock tree
-  was stopped in repair at -296 ps: the flow timed `scan_en` at the core
-  period (now untimed in the flow's own constraints), and the clock gates
-  sit on the tree's macro branch, ahead of the registers that drive their
-  enables (runs/top_cts_1.rst). No global route of the top has finished.
-- The top's clock tree is the tool's balanced tree with the tiles on its
-  macro branch, not the planned spine with a tap per tile row.
+- The top has no detailed route, GDS or sign-off run on record yet. Its
+  global route has no overflow; the flow's repair after it was left out,
+  since its hold repair gained 7 of 37 ns in 20 minutes, so the hold
+  misses seen on global-route parasitics (worst -161 ps, at an SRAM data
+  input) go unrepaired into the detailed route (runs/top_cts_2.rst).
+- The top's clock tree is the tool's balanced tree over every flip-flop,
+  with the clock gates (as copies at the leaves), SRAMs and tiles hung on
+  it afterwards, not the planned spine with a tap per tile row. Tiles 0
+  and 7, at the ends of the column, are clocked 174 and 192 ps later than
+  their target, since no early net of the tree comes within 150 um of
+  them; the spine would serve them.
 - Flat timing across both levels (`make flat-timing`) and the top's scan
   shift have not run, since the top has no routed netlist.
 - The tile's stages spread by 390.8 ps against 189 ps, and 36 tile flops
@@ -92,6 +99,7 @@ Python 3.
 |---|---|
 | `make ci` | the test command: model self-checks, case regeneration, the register copy proofs, bench, mutants and coverage of both levels, four-state simulation, the tile through placement with its floorplan checks, and `signoff --early` on both levels |
 | `make tile-place`, `make top-place` | the flow through placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-final` for the other stages |
+| `make top-do-4_1_cts top-do-4_cts` | one flow step (here the clock tree) from the saved database before it, with no earlier step remade; `tile-do-STEP` likewise |
 | `make tile-abstract` | the tile's LEF and Liberty views, one corner a session (`TILE_STAGE=6_final` for the routed tile) |
 | `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (hours) |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
