@@ -207,3 +207,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 2,784,610 um of wire, 122,339 nets
      - top_cts_2.rst
+   * - CI
+     - aabb056
+     - tile, top
+     - tile placement, top synthesis
+     - tile 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11 passed, 0 failed, in a clean clone at seven threads
+     - this table

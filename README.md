@@ -15,7 +15,8 @@ The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
 tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
 8295c70); the project's own fanout and stage-balance checks still fail on
 it. The top is placed, its clock tree built and its global route free of
-overflow; its detailed route, GDS and sign-off run are not yet on record.
+overflow; its detailed route has not finished, so it has no GDS or
+sign-off run yet.
 Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -33,6 +34,7 @@ that involves an SRAM rests on its typical-only view.
 | setup, top | 943 ps at SS | +75.7 ps at placement, +0.1 ps after the clock tree's repair, -6.2 ps on global-route parasitics | runs/top_cts_2.rst (162fec1) |
 | hold, top | at SS and FF | -27.7 ps after the clock tree's repair (TNS -0.42 ns); -161.4 ps and TNS -36.9 ns on global-route parasitics, left unrepaired | runs/top_cts_2.rst (162fec1, aabb056) |
 | global route, top | no overflow | 0 on every layer, 2.78 m of wire | runs/top_cts_2.rst (aabb056) |
+| detailed route, top | 0 violations | 43,787 after the initial route; not finished | runs/top_route_1.rst (aabb056) |
 | clock tree, top | registers and tiles together | registers 504 to 771 ps at SS; six tiles within 34 ps of their target, tiles 0 and 7 174 and 192 ps late | runs/top_cts_2.rst (162fec1) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
@@ -72,8 +74,12 @@ tile's stages.
 - The top's own logic is about 100,000 cells against 54,000 allowed. It is
   flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The top has no detailed route, GDS or sign-off run on record yet. Its
-  global route has no overflow; the flow's repair after it was left out,
+- The top has no routed database, GDS or sign-off run on record yet. Its
+  global route has no overflow, but its detailed route left 43,787
+  violations after the initial route (53 minutes at fourteen threads,
+  mostly on M2 and M3) and about 21,000 part way through the first of its
+  twelve iterations (runs/top_route_1.rst). The flow's repair after the
+  global route was left out,
   since its hold repair gained 7 of 37 ns in 20 minutes, so the hold
   misses seen on global-route parasitics (worst -161 ps, at an SRAM data
   input) go unrepaired into the detailed route (runs/top_cts_2.rst).
