@@ -218,3 +218,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 11 passed, 0 failed, in a clean clone at seven threads
      - this table
+   * - top 9
+     - aabb056
+     - top
+     - detailed route, stopped in its first iteration
+     - not run
+     - not run
+     - not run
+     - 0
+     - 43,787 router violations after the initial route; 13,613 at 70% of the first iteration
+     - 2,483,601 um of wire, 1,487,355 vias
+     - top_route_1.rst

@@ -21,9 +21,9 @@ minutes and 41.6 GB at its peak, and left 43,787 violations over
 
 Most of them lie on M2 and M3, the layers that reach the cells' pins.
 The first optimization iteration had brought the count to 32,363 at 30%
-of its work after about 20 minutes, and to 20,967 at 60% after about 37.
-At that pace the twelve iterations would take several hours at this
-size, well beyond the tile's 28 minutes; a route of the top needs either
-more time than one working session leaves after placement and the tree,
-or a floorplan and global-route setting that leave M2 less crowded
-(judged at global route first).
+of its work after about 20 minutes, to 20,967 at 60% after about 37, and
+to 13,613 at 70% after about 47. At that pace the twelve iterations
+would take several hours at this size, well beyond the tile's 28
+minutes; a route of the top needs either more time than one working
+session leaves after placement and the tree, or a floorplan and global-
+route setting that leave M2 less crowded (judged at global route first).
