@@ -89,8 +89,11 @@ tile's stages.
   and 7, at the ends of the column, are clocked 174 and 192 ps later than
   their target, since no early net of the tree comes within 150 um of
   them; the spine would serve them.
-- Flat timing across both levels (`make flat-timing`) and the top's scan
-  shift have not run, since the top has no routed netlist.
+- Flat timing across both levels (`make flat-timing`) has not run, since
+  the top has no routed netlist. The top's scan shift ran on its netlist
+  after the clock tree and stopped at its 3,000 s limit in Icarus (42,611
+  top cells in the shift cone, chains of up to 4,223 flops), so it has
+  not passed.
 - The tile's stages spread by 390.8 ps against 189 ps, and 36 tile flops
   drive 33 sinks.
 
