@@ -322,8 +322,13 @@ would put them on a separate macro tree of its own timing:
 - Tile clock pins. Each gets a clock buffer beside the pin, fed from the
   net of the register tree whose arrival comes closest to the registers'
   median arrival less the tile's insertion delay (the mean of the early
-  and late clock tree paths in its Liberty view, about 170 ps at SS), so
-  that the tile's registers are clocked with the top's.
+  and late clock tree paths in its Liberty view, about 195 ps at SS), so
+  that the tile's registers are clocked with the top's. A tile that still
+  lands more than 20 ps late, as those at the ends of the column do,
+  where every early net of the tree is far away, is fed through a chain
+  of buffers, one every 100 um, from the tree net whose arrival plus the
+  chain's delay comes closest; the chain is sized once more from the
+  delay it shows.
 
 ``fabric_clk`` has a local tree at the west edge, built the same way.
 Only flat timing across both levels shows the balance between a tile's

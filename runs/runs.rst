@@ -229,3 +229,14 @@ overflow are given where the run reached the stage that measures them.
      - 43,787 router violations after the initial route; 13,613 at 70% of the first iteration
      - 2,483,601 um of wire, 1,487,355 vias
      - top_route_1.rst
+   * - top 10
+     - this record's commit
+     - top
+     - clock tree with chains to the end tiles
+     - -343.9 ps after repair (16 endpoints, end tiles' scan inputs)
+     - -3.9 ns
+     - repair running when recorded
+     - not run
+     - not run
+     - every tile within 31 ps of its clock target
+     - top_cts_3.rst

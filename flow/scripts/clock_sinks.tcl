@@ -8,7 +8,9 @@
 # Tiles: on the macro tree the builder set them 200 ps early against the registers once
 # the register tree was built over every flop. Each gets a buffer beside its clock pin,
 # fed from the net on the register tree whose arrival leaves the tile's own insertion
-# delay, from its Liberty view, before the registers' median arrival (hang_tiles).
+# delay, from its Liberty view, before the registers' median arrival (hang_tiles); a tile
+# far from every early net, as at the ends of the column, is fed through a chain of
+# buffers.
 #
 # Clock gates: the builder treats a gate's clock pin as a macro pin, so the gates join the
 # macro tree too, up to 200 ps ahead of the registers that drive their enables, and the
@@ -340,7 +342,10 @@ proc clock_arrival {pin_name} {
 # brings a long wire, so each tile that then lands more than 20 ps off its target is fed
 # once more: among the tree nets whose driver stands within reach um of the pin, the delay
 # is taken as buffer_delay plus the wire delay per um that the tile's first choice showed,
-# and the tile moves only if that promises to land it nearer. Needs propagated clocks.
+# and the tile moves only if that promises to land it nearer. A tile still more than 20 ps
+# late is then fed through a chain of buffers, one every chain_step um, from the tree net
+# whose arrival plus stage_delay a stage comes closest, and the chain is sized once more
+# from the delay a stage it showed. Needs propagated clocks.
 proc tile_feed_nets {leaf} {
   set block [ord::get_db_block]
   set candidates {}
@@ -392,6 +397,79 @@ proc closest_feed {candidates delay target} {
   return $best
 }
 
+# a chain of buffers from net source to the point (x1, y1), one every step database units
+# along a path that runs in x and then in y from (x0, y0); returns the chain's buffers
+proc repeater_chain {name master source x0 y0 x1 y1 step} {
+  set block [ord::get_db_block]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net $source
+  set buffers {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {double($length) * $index / $count}]
+    set run_x [expr {abs($x1 - $x0)}]
+    if {$along <= $run_x} {
+      set x [expr {int($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {int($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run_x))}]
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+proc remove_chain {buffers} {
+  set nets {}
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# the tree net, by its driver, whose arrival plus a chain to (x, y) at stage_delay per
+# step comes closest to target; returns net, arrival, driver location and stage count
+proc chain_source {x y step stage_delay target} {
+  set block [ord::get_db_block]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set stages [expr {max(1, int(ceil(double(abs($driver_x - $x) + abs($driver_y - $y)) / $step))) + 1}]
+    set arrival [clock_arrival [$inst getName]/Y]
+    set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [list [$output getNet] $arrival $driver_x $driver_y $stages]
+      set best_error $error
+    }
+  }
+  return $best
+}
+
 proc hang_tiles {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -399,6 +477,8 @@ proc hang_tiles {} {
   set buffer_delay 35.0
   set tolerance 20.0
   set reach 150
+  set chain_step 100
+  set stage_delay 50.0
   set leaves [leaf_buffers]
   set report [open $::env(REPORTS_DIR)/4_tile_clocks.rpt w]
 
@@ -468,9 +548,52 @@ proc hang_tiles {} {
   if {$moved} {
     estimate_parasitics -placement
   }
+
+  # a tile still late gets a chain of buffers from an earlier tree net, sized first at
+  # stage_delay per step and then once more at the delay per stage that it showed
+  set step [expr {$chain_step * $units}]
+  set chained {}
+  foreach item $hung entry $lines {
+    lassign $item pin_name buffer x y
+    lassign $entry pin_name line
+    set arrival [clock_arrival $pin_name]
+    if {$arrival - $target > $tolerance} {
+      lassign [chain_source $x $y $step $stage_delay $target] source source_arrival source_x source_y stages
+      set chain [repeater_chain [string map {/ _ \\ {} [ {} ] {}} $pin_name]_chain [$buffer getMaster] $source $source_x $source_y $x $y $step]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [[[lindex $chain end] findITerm Y] getNet]
+      lappend chained [list $pin_name $buffer $x $y $chain $source_arrival $stages]
+    }
+  }
+  if {[llength $chained]} {
+    estimate_parasitics -placement
+    set again {}
+    foreach item $chained {
+      lassign $item pin_name buffer x y chain source_arrival stages
+      set arrival [clock_arrival $pin_name]
+      if {abs($arrival - $target) > $tolerance} {
+        set measured [expr {($arrival - $source_arrival) / $stages}]
+        [$buffer findITerm A] disconnect
+        remove_chain $chain
+        lassign [chain_source $x $y $step $measured $target] source source_arrival source_x source_y stages
+        set chain [repeater_chain [string map {/ _ \\ {} [ {} ] {}} $pin_name]_chain [$buffer getMaster] $source $source_x $source_y $x $y $step]
+        [$buffer findITerm A] connect [[[lindex $chain end] findITerm Y] getNet]
+        lappend again $pin_name
+      }
+    }
+    if {[llength $again]} {
+      estimate_parasitics -placement
+    }
+  }
+  set chained_pins [lmap item $chained {lindex $item 0}]
+
   foreach item $lines {
     lassign $item pin_name line
     set arrival [clock_arrival $pin_name]
+    if {$pin_name in $chained_pins} {
+      append line "; fed through a chain of buffers from an earlier tree net"
+    }
     puts $report "$line; now [format %.1f $arrival] ps at the pin, [format %+.1f [expr {$arrival - $target}]] ps from the target"
   }
   close $report
