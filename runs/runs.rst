@@ -230,7 +230,7 @@ overflow are given where the run reached the stage that measures them.
      - 2,483,601 um of wire, 1,487,355 vias
      - top_route_1.rst
    * - top 10
-     - this record's commit
+     - 332da49
      - top
      - clock tree with chains to the end tiles
      - -343.9 ps after repair (16 endpoints, end tiles' scan inputs)

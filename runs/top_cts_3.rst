@@ -3,7 +3,7 @@ Top, third clock tree: chains of buffers to the column's end tiles
 
 Run: ``make top-do-4_1_cts top-do-4_cts`` at eight threads on the sixth
 placement (runs/top_cts_2.rst), with ``flow/scripts/clock_sinks.tcl`` of
-the commit that adds this record: a tile still more than 20 ps late
+commit 332da49: a tile still more than 20 ps late
 after the first two choices of feed net is fed through a chain of
 buffers, one every 100 um, from the tree net whose arrival plus the
 chain's delay comes closest, and the chain is sized once more from the
