@@ -235,7 +235,7 @@ overflow are given where the run reached the stage that measures them.
      - clock tree with chains to the end tiles
      - -343.9 ps after repair (16 endpoints, end tiles' scan inputs)
      - -3.9 ns
-     - repair running when recorded
+     - -34.1 ps, TNS -0.72 ns, 7,776 hold buffers
      - not run
      - not run
      - every tile within 31 ps of its clock target

@@ -52,3 +52,7 @@ constraints time at the core period with the tester's 20% as input
 delay, had met only because those tiles were clocked 180 ps late. In the
 tile these inputs feed only scan-in pins, which shift at 10 ns; the
 tile's Liberty view times them in every mode.
+
+Hold after the repair: -34.1 ps, TNS -0.72 ns (worst at a scan-in pin,
+``u_collector/g_entry[2].word[31]/SI``), with 7,776 hold buffers, against
+-27.7 ps, -0.42 ns and 6,317 in runs/top_cts_2.rst.
