@@ -240,3 +240,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - every tile within 31 ps of its clock target
      - top_cts_3.rst
+   * - CI
+     - 045b238
+     - tile, top
+     - tile placement, top synthesis
+     - tile 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11 passed, 0 failed, in a clean clone at seven threads with no FLOW_HOME in the environment, about 26 minutes
+     - this table
