@@ -326,7 +326,7 @@ would put them on a separate macro tree of its own timing:
   that the tile's registers are clocked with the top's. A tile that still
   lands more than 20 ps late, as those at the ends of the column do,
   where every early net of the tree is far away, is fed through a chain
-  of buffers, one every 100 um, from the tree net whose arrival plus the
+  of buffers, one every 100 um, from the net of its own clock's tree whose arrival plus the
   chain's delay comes closest; the chain is sized once more from the
   delay it shows.
 

@@ -232,13 +232,24 @@ overflow are given where the run reached the stage that measures them.
    * - top 10
      - 332da49
      - top
+     - clock tree with chains to the end tiles; void
+     - not kept (chains of four tiles started on fabric_clk nets)
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - figures not kept
+     - top_cts_3.rst
+   * - top 11
+     - the commit that names the tile's clock tree in the chain search
+     - top
      - clock tree with chains to the end tiles
-     - -343.9 ps after repair (16 endpoints, end tiles' scan inputs)
-     - -3.9 ns
-     - -34.1 ps, TNS -0.72 ns, 7,776 hold buffers
+     - -3.7 ps after repair (one endpoint, an end tile's scan input)
+     - -3.7 ps
+     - repair running when recorded
      - not run
      - not run
-     - every tile within 31 ps of its clock target
+     - every tile within 47 ps of its clock target
      - top_cts_3.rst
    * - CI
      - 045b238

@@ -361,9 +361,9 @@ proc tile_feed_nets {leaf} {
   return $candidates
 }
 
-# nets that the tree builder's buffers drive within reach of (x, y): name, arrival at the
-# driver and the driver's distance, in database units
-proc tree_nets_near {x y reach} {
+# nets that the tree builder's buffers under root drive within reach of (x, y): name,
+# arrival at the driver, the driver's distance and the driver's place, in database units
+proc tree_nets_near {root x y reach} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -376,10 +376,10 @@ proc tree_nets_near {x y reach} {
       continue
     }
     set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} {
+    if {[$output getNet] eq "NULL" || [lsearch -exact [clock_path [$inst findITerm A]] $root] < 0} {
       continue
     }
-    lappend candidates [list [[$output getNet] getName] [clock_arrival [$inst getName]/Y] $distance]
+    lappend candidates [list [[$output getNet] getName] [clock_arrival [$inst getName]/Y] $distance $driver_x $driver_y]
   }
   return $candidates
 }
@@ -403,11 +403,11 @@ proc repeater_chain {name master source x0 y0 x1 y1 step} {
   set block [ord::get_db_block]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set run_x [expr {abs($x1 - $x0)}]
   set net $source
   set buffers {}
   for {set index 1} {$index <= $count} {incr index} {
     set along [expr {double($length) * $index / $count}]
-    set run_x [expr {abs($x1 - $x0)}]
     if {$along <= $run_x} {
       set x [expr {int($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}]
       set y $y0
@@ -445,25 +445,16 @@ proc remove_chain {buffers} {
   }
 }
 
-# the tree net, by its driver, whose arrival plus a chain to (x, y) at stage_delay per
-# step comes closest to target; returns net, arrival, driver location and stage count
-proc chain_source {x y step stage_delay target} {
-  set block [ord::get_db_block]
+# the net of root's tree whose arrival plus a chain to (x, y) at stage_delay per step
+# comes closest to target; returns net, arrival, driver location and stage count
+proc chain_source {root x y step stage_delay target} {
   set best ""
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] driver_x driver_y
-    set stages [expr {max(1, int(ceil(double(abs($driver_x - $x) + abs($driver_y - $y)) / $step))) + 1}]
-    set arrival [clock_arrival [$inst getName]/Y]
+  foreach candidate [tree_nets_near $root $x $y Inf] {
+    lassign $candidate net_name arrival distance driver_x driver_y
+    set stages [expr {max(1, int(ceil(double($distance) / $step))) + 1}]
     set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
     if {$best eq "" || $error < $best_error} {
-      set best [list [$output getNet] $arrival $driver_x $driver_y $stages]
+      set best [list [[ord::get_db_block] findNet $net_name] $arrival $driver_x $driver_y $stages]
       set best_error $error
     }
   }
@@ -502,14 +493,14 @@ proc hang_tiles {} {
     set leaf [lindex [nearest_leaf $leaves $root $x $y] 0]
     lassign [closest_feed [tile_feed_nets $leaf] $buffer_delay $target] net_name arrival
     set buffer [clock_buffer tile_clock_buffer_[incr count] [$leaf getMaster] [$block findNet $net_name] $iterm]
-    lappend hung [list $inst_name/$pin_name $buffer $x $y $net_name $arrival]
+    lappend hung [list $inst_name/$pin_name $buffer $x $y $net_name $arrival $root]
   }
   estimate_parasitics -placement
 
   set lines {}
   set moved 0
   foreach item $hung {
-    lassign $item pin_name buffer x y net_name feed_arrival
+    lassign $item pin_name buffer x y net_name feed_arrival root
     set arrival [clock_arrival $pin_name]
     set line "$pin_name from $net_name (arrival [format %.1f $feed_arrival] ps): [format %.1f $arrival] ps"
     set error [expr {abs($arrival - $target)}]
@@ -523,7 +514,7 @@ proc hang_tiles {} {
         set per_unit [expr {max(0.0, ($arrival - $feed_arrival - $buffer_delay) / $distance)}]
       }
       set best ""
-      foreach candidate [tree_nets_near $x $y [expr {$reach * $units}]] {
+      foreach candidate [tree_nets_near $root $x $y [expr {$reach * $units}]] {
         lassign $candidate candidate_net candidate_arrival candidate_distance
         set predicted [expr {$candidate_arrival + $buffer_delay + $per_unit * $candidate_distance}]
         if {abs($predicted - $target) < $error - 5.0 && ($best eq "" || abs($predicted - $target) < $best_error)} {
@@ -554,30 +545,31 @@ proc hang_tiles {} {
   set step [expr {$chain_step * $units}]
   set chained {}
   foreach item $hung entry $lines {
-    lassign $item pin_name buffer x y
+    lassign $item pin_name buffer x y net_name feed_arrival root
     lassign $entry pin_name line
     set arrival [clock_arrival $pin_name]
     if {$arrival - $target > $tolerance} {
-      lassign [chain_source $x $y $step $stage_delay $target] source source_arrival source_x source_y stages
-      set chain [repeater_chain [string map {/ _ \\ {} [ {} ] {}} $pin_name]_chain [$buffer getMaster] $source $source_x $source_y $x $y $step]
+      set chain_name [string map {/ _ \\ {} [ {} ] {}} $pin_name]_chain
+      lassign [chain_source $root $x $y $step $stage_delay $target] source source_arrival source_x source_y stages
+      set chain [repeater_chain $chain_name [$buffer getMaster] $source $source_x $source_y $x $y $step]
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [[[lindex $chain end] findITerm Y] getNet]
-      lappend chained [list $pin_name $buffer $x $y $chain $source_arrival $stages]
+      lappend chained [list $pin_name $buffer $x $y $chain $source_arrival $stages $chain_name $root]
     }
   }
   if {[llength $chained]} {
     estimate_parasitics -placement
     set again {}
     foreach item $chained {
-      lassign $item pin_name buffer x y chain source_arrival stages
+      lassign $item pin_name buffer x y chain source_arrival stages chain_name root
       set arrival [clock_arrival $pin_name]
       if {abs($arrival - $target) > $tolerance} {
         set measured [expr {($arrival - $source_arrival) / $stages}]
         [$buffer findITerm A] disconnect
         remove_chain $chain
-        lassign [chain_source $x $y $step $measured $target] source source_arrival source_x source_y stages
-        set chain [repeater_chain [string map {/ _ \\ {} [ {} ] {}} $pin_name]_chain [$buffer getMaster] $source $source_x $source_y $x $y $step]
+        lassign [chain_source $root $x $y $step $measured $target] source source_arrival source_x source_y stages
+        set chain [repeater_chain $chain_name [$buffer getMaster] $source $source_x $source_y $x $y $step]
         [$buffer findITerm A] connect [[[lindex $chain end] findITerm Y] getNet]
         lappend again $pin_name
       }
