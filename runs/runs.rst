@@ -241,7 +241,7 @@ overflow are given where the run reached the stage that measures them.
      - figures not kept
      - top_cts_3.rst
    * - top 11
-     - the commit that names the tile's clock tree in the chain search
+     - c652088
      - top
      - clock tree with chains to the end tiles
      - -3.7 ps after repair (one endpoint, an end tile's scan input)

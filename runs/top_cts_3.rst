@@ -16,7 +16,7 @@ chains of tiles 0, 2, 6 and 7 started on ``fabric_clk`` nets, so those
 tiles were clocked by the wrong clock. Its figures (every tile within
 31 ps, setup -343.9 ps after repair on the end tiles' ``scan_in`` pins)
 came from timing across the two clocks and are not kept. The second run,
-with the commit that mends the search to the tile's own clock tree,
+with commit c652088, which keeps the search to the tile's own clock tree,
 gives these arrivals against the target of 437.1 ps at the tile pin
 (``4_tile_clocks.rpt``):
 
