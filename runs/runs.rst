@@ -246,7 +246,7 @@ overflow are given where the run reached the stage that measures them.
      - clock tree with chains to the end tiles
      - -3.7 ps after repair (one endpoint, an end tile's scan input)
      - -3.7 ps
-     - repair running when recorded
+     - -62.9 ps, TNS -7.5 ns after repair (an SRAM data input)
      - not run
      - not run
      - every tile within 47 ps of its clock target

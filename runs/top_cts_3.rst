@@ -56,3 +56,8 @@ Tiles 1, 3 and 4 drifted by 28 to 30 ps once the chains loaded the nets
 that feed them: the tiles are hung one after another and not measured
 again after the last chain. The repair after the tree brought setup to
 -3.7 ps, one endpoint (``g_tile[0].u_tile/scan_in[1]``).
+Hold went from -123.0 ps (TNS -134.5 ns, 15,535 endpoints) before repair
+to -62.9 ps and TNS -7.5 ns after it, worst at an SRAM data input
+(``u_composite_store/g_lane[0].u_bank/u_regfile/wdata_in[38]``), with
+1.4% of area added; the second tree had reached -27.7 ps and -0.42 ns.
+Why this tree's SRAM inputs fare worse was not analysed.

@@ -35,7 +35,7 @@ that involves an SRAM rests on its typical-only view.
 | hold, top | at SS and FF | -27.7 ps after the clock tree's repair (TNS -0.42 ns); -161.4 ps and TNS -36.9 ns on global-route parasitics, left unrepaired | runs/top_cts_2.rst (162fec1, aabb056) |
 | global route, top | no overflow | 0 on every layer, 2.78 m of wire | runs/top_cts_2.rst (aabb056) |
 | detailed route, top | 0 violations | 43,787 after the initial route; not finished | runs/top_route_1.rst (aabb056) |
-| clock tree, top | registers and tiles together | registers 504 to 771 ps at SS; six tiles within 34 ps of their target, tiles 0 and 7 174 and 192 ps late; with chains to the end tiles every tile within 47 ps and setup -3.7 ps after repair | runs/top_cts_2.rst (162fec1), runs/top_cts_3.rst (c652088; 332da49's run, whose own run fed four tiles from fabric_clk and is void) |
+| clock tree, top | registers and tiles together | registers 504 to 771 ps at SS; six tiles within 34 ps of their target, tiles 0 and 7 174 and 192 ps late; with chains to the end tiles every tile within 47 ps, setup -3.7 ps and hold -62.9 ps (TNS -7.5 ns) after repair | runs/top_cts_2.rst (162fec1), runs/top_cts_3.rst (c652088; 332da49's run, whose own run fed four tiles from fabric_clk and is void) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
@@ -90,8 +90,9 @@ tile's stages.
   column, are clocked 174 and 192 ps later than their target, since no
   early net of the tree comes within 150 um of them. The flow now feeds
   such tiles through a chain of buffers from their own clock's tree,
-  which brings every tile within 47 ps and leaves setup at -3.7 ps after
-  the tree's repair (runs/top_cts_3.rst); the routes on record predate it.
+  which brings every tile within 47 ps and leaves setup at -3.7 ps and
+  hold at -62.9 ps after the tree's repair (runs/top_cts_3.rst); the
+  routes on record predate it.
 - Flat timing across both levels (`make flat-timing`) has not run, since
   the top has no routed netlist. The top's scan shift ran on its netlist
   after the clock tree and stopped at its 3,000 s limit in Icarus (42,611
