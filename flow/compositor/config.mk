@@ -89,9 +89,11 @@ export HOLD_SLACK_MARGIN = 10
 # -37 ns (one buffer at a time on global-route parasitics), so the first full pass routes
 # the tree's repair as it stands and leaves hold to sign-off's list
 export SKIP_INCREMENTAL_REPAIR = 1
-# the first full pass routes whatever overflow the floorplan leaves, to see every class of fault
+export PRE_GLOBAL_ROUTE_TCL = $(scripts)/top_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+# the first full pass stops after seven iterations (0 to 6): at this size each early
+# iteration takes most of an hour, and the count left is listed with the sign-off run
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # final report
 # the platform gives M8 and M9 no resistance, which stops the drop analysis

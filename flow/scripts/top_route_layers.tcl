@@ -1,0 +1,11 @@
+# Global-route capacity per layer at the top (PRE_GLOBAL_ROUTE_TCL).
+# The platform reserves 25% of every layer. The top's first detailed route on that
+# setting left 43,787 violations after its initial route, three quarters of them on
+# M2 and M3, where the cells' pins are reached (runs/top_route_1.rst), while global
+# routing used 13% of M2 and 31% of M3 and under 22% of M4 to M7. Reserving more of
+# M2 and M3 and less above moves the guides' long runs up and leaves the lower
+# layers to pin access. Set here and not in the floorplan, so that the placer's
+# routability estimate is not changed with it.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
