@@ -124,7 +124,7 @@ scan-shift-top:
 	mkdir -p $(dir $(scan_expected))
 	awk '{ for (k = 0; k < 8; k++) print 4 * k + $$2, $$6 }' $(tile_reports)/3_scan_chains.rpt > $(scan_expected)
 	awk '{ print $$2, $$6 }' $(top_reports)/3_scan_chains.rpt >> $(scan_expected)
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh -t compositor -e $(scan_expected) $(top_results)/6_final.v $(tile_results)/6_final.v
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh -t compositor -s verilator -e $(scan_expected) $(top_results)/6_final.v $(tile_results)/6_final.v
 
 # the test command: function checks, the model's cases, the tile through placement and the early sign-off of both levels
 .PHONY: ci

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift.sh [-t TOP] [-c CHAINS] [-e EXPECTED] [-m MAX_LENGTH] [-f] [NETLIST...]
+# usage: scripts/scan_shift.sh [-t TOP] [-c CHAINS] [-e EXPECTED] [-m MAX_LENGTH] [-s icarus|verilator] [-w WORK] [-f] [NETLIST...]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,18 +9,23 @@ expected=${SCAN_EXPECTED:-}
 max_length=${SCAN_MAX_LENGTH:-}
 time_limit=${SCAN_TIME_LIMIT:-14400}
 full=${SCAN_FULL:-0}
+simulator=${SCAN_SIMULATOR:-icarus}
+jobs=${SCAN_JOBS:-2}
+work=${SCAN_WORK:-}
 
 fail() {
   echo "scan_shift: FAIL, $1"
   exit 1
 }
 
-while getopts "t:c:e:m:f" option; do
+while getopts "t:c:e:m:s:w:f" option; do
   case $option in
     t) top=$OPTARG ;;
     c) chains=$OPTARG ;;
     e) expected=$OPTARG ;;
     m) max_length=$OPTARG ;;
+    s) simulator=$OPTARG ;;
+    w) work=$OPTARG ;;
     f) full=1 ;;
     *) fail "unknown option" ;;
   esac
@@ -46,8 +51,16 @@ esac
 for netlist in "${netlists[@]}"; do
   [ -s "$netlist" ] || fail "netlist $netlist is missing or empty"
 done
-command -v iverilog >/dev/null || fail "iverilog is not installed"
-command -v vvp >/dev/null || fail "vvp is not installed"
+case $simulator in
+  icarus)
+    command -v iverilog >/dev/null || fail "iverilog is not installed"
+    command -v vvp >/dev/null || fail "vvp is not installed"
+    ;;
+  verilator)
+    command -v verilator >/dev/null || fail "verilator is not installed"
+    ;;
+  *) fail "unknown simulator $simulator (icarus or verilator)" ;;
+esac
 
 # chain list, as a count or as clock:first-last items
 case $chains in
@@ -133,10 +146,10 @@ if [ -z "$max_length" ]; then
   fi
 fi
 
-echo "scan_shift: $top, ${#chain_clock[@]} chains on ${clocks[*]}, marker search up to $max_length cycles"
+echo "scan_shift: $top, ${#chain_clock[@]} chains on ${clocks[*]}, marker search up to $max_length cycles, $simulator"
 echo "scan_shift: netlists ${netlists[*]}"
 
-work=build/checks/scan_shift/$top
+work=${work:-build/checks}/scan_shift/$top
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -150,17 +163,38 @@ models+=("$platform/verilog/stdcell/empty.v")
 for model in "${models[@]}"; do
   [ -s "$model" ] || fail "cell model $model is missing"
 done
-# flops and latches get 10 ps from clock to output in this copy. With the kit's zero delays, a
-# flop further down a clock tree of buffers and gates would take its neighbour's new value.
-# The gates that only form timing-check conditions are left out, which halves the run time.
+# With the kit's zero delays, a flop further down a clock tree of buffers and gates would take
+# its neighbour's new value. For Icarus, flops and latches get 10 ps from clock to output in
+# this copy. Verilator writes the kit's sequential tables as blocking assignments, which race
+# the same way, and the delay would make its build several times slower. There the tables give
+# way to the modules of tb/scan_shift_primitives.sv, which write nonblocking, and each table
+# instance gets a name.
+case $simulator in
+  icarus)
+    edits=(-e 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/'
+           -e 's/buf (Q, int_fwire_IQ);/buf #0.01 (Q, int_fwire_IQ);/')
+    ;;
+  verilator)
+    edits=(-e '/^\s*primitive\b/,/^\s*endprimitive\b/d'
+           -e 's/^\(\s*\)\(altos_[a-z0-9_]*\) (/\1\2 \2_table (/')
+    ;;
+esac
+
+# the gates that only form timing-check conditions are left out, which halves the run time
 for vt in R L SL; do
-  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
-      -e 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' \
-      -e 's/buf (Q, int_fwire_IQ);/buf #0.01 (Q, int_fwire_IQ);/' \
+  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "${edits[@]}" \
       -e '/\/\/ Additional timing wires/,/^\s*specify/{/^\s*specify/!d}' \
       "${models[@]}" > "$work/cells_$vt.v"
 done
-grep -q 'buf #0.01 (QN' "$work/cells_R.v" || fail "the flop output delay did not apply to the cell models"
+case $simulator in
+  icarus)
+    grep -q 'buf #0.01 (QN' "$work/cells_R.v" || fail "the flop output delay did not apply to the cell models"
+    ;;
+  verilator)
+    grep -q 'altos_dff altos_dff_table (' "$work/cells_R.v" || fail "the flop tables were not renamed in the cell models"
+    ! grep -q '^\s*primitive\b' "$work/cells_R.v" || fail "the cell models still hold tables"
+    ;;
+esac
 [ "$(grep -c '^endmodule' "$work/cells_R.v")" = "$(cat "${models[@]}" | grep -c '^endmodule')" ] ||
   fail "the cell models lost modules in the copy"
 macros=(rtl/models/*.v)
@@ -186,21 +220,50 @@ fi
 } > "$work/scan_shift_dut.svh"
 
 start=$SECONDS
-iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" -I "$work" \
-  -P scan_shift_tb.CHAINS=$width -P scan_shift_tb.CLOCKS=${#clocks[@]} \
-  -P "scan_shift_tb.CHAIN_CLOCK=$((4 * width))'h$select" \
-  "$work"/cells_R.v "$work"/cells_L.v "$work"/cells_SL.v "${macros[@]}" \
-  "${simulated[@]}" tb/scan_shift_tb.sv > "$work/compile.log" 2>&1
-status=$?
-grep -v -e "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | awk '!seen[$0]++' | head -n 40
-[ $status -eq 0 ] || fail "Icarus does not compile the netlists (see $work/compile.log)"
+case $simulator in
+  icarus)
+    iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" -I "$work" \
+      -P scan_shift_tb.CHAINS=$width -P scan_shift_tb.CLOCKS=${#clocks[@]} \
+      -P "scan_shift_tb.CHAIN_CLOCK=$((4 * width))'h$select" \
+      "$work"/cells_R.v "$work"/cells_L.v "$work"/cells_SL.v "${macros[@]}" \
+      "${simulated[@]}" tb/scan_shift_tb.sv > "$work/compile.log" 2>&1
+    status=$?
+    grep -v -e "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | awk '!seen[$0]++' | head -n 40
+    [ $status -eq 0 ] || fail "Icarus does not compile the netlists (see $work/compile.log)"
+    ;;
+  verilator)
+    # the time of the data-flow peephole pass grows much faster than the netlist, and the
+    # model runs for seconds without it
+    verilator --cc --exe --main --timing -fno-dfg-peephole -j "$jobs" \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+      --top-module scan_shift_tb --Mdir "$work/verilator" -I"$work" \
+      -GCHAINS=$width -GCLOCKS=${#clocks[@]} "-GCHAIN_CLOCK=$((4 * width))'h$select" \
+      tb/scan_shift_primitives.sv "$work"/cells_R.v "$work"/cells_L.v "$work"/cells_SL.v \
+      "${macros[@]}" "${simulated[@]}" tb/scan_shift_tb.sv > "$work/compile.log" 2>&1
+    status=$?
+    grep '^%Error' "$work/compile.log" | awk '!seen[$0]++' | head -n 40
+    [ $status -eq 0 ] || { tail -n 20 "$work/compile.log"; fail "Verilator does not read the netlists (see $work/compile.log)"; }
+
+    # The model is built once Verilator has exited, so that the two never hold memory together.
+    # It runs for seconds, so the compiler does not optimize it.
+    make -C "$work/verilator" -f Vscan_shift_tb.mk -j "$jobs" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+      Vscan_shift_tb > "$work/build.log" 2>&1 ||
+      { tail -n 20 "$work/build.log"; fail "the compiler does not build the model (see $work/build.log)"; }
+    ;;
+esac
 compiled=$SECONDS
 
-timeout "$time_limit" vvp -n "$work/scan_shift.vvp" +max_length=$max_length > "$work/run.log" 2>&1
+# Verilator has two states and starts every flop, and every input cut from the cone, at 0.
+# A clock gate that scan_en does not open then stays shut, as it would at x.
+case $simulator in
+  icarus) run=(vvp -n "$work/scan_shift.vvp") ;;
+  verilator) run=("$work/verilator/Vscan_shift_tb" +verilator+rand+reset+0) ;;
+esac
+timeout "$time_limit" "${run[@]}" +max_length=$max_length > "$work/run.log" 2>&1
 status=$?
 finished=$SECONDS
 [ $status -ne 124 ] || fail "the simulation ran past $time_limit s"
-[ $status -eq 0 ] || { tail -n 20 "$work/run.log"; fail "vvp ended with status $status"; }
+[ $status -eq 0 ] || { tail -n 20 "$work/run.log"; fail "$simulator ended with status $status"; }
 
 # one line a chain
 passed=0
