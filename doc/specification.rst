@@ -370,6 +370,27 @@ its port.
 The chains within a domain differ in length by at most one flip-flop.
 Shift mode runs both clocks at 10 ns with ``scan_en`` high.
 
+Routing
+-------
+
+The top's global route reserves 65% of M2, 50% of M3 and 15% of M4 to M7
+(``flow/scripts/top_route_layers.tcl``), where the platform reserves 25%
+of every layer. M2 and M3 are left to pin access, which is where the
+detailed router's violations gather at this size. The setting is made
+just before global routing, so that placement's routability estimate
+does not see it.
+
+Hold is repaired once, by the clock tree step's repair on placement
+parasitics. The flow's repair after global routing inserts one buffer a
+step at this size and is left out. A repair on the routed database, with
+parasitics extracted in a session of their own, stalled at the data
+inputs of the composite store's register files, so the routed top
+carries the tree's repair as it stands. The worst of those inputs is
+written by a tile whose clock pin is reached 387 ps before the register
+file's clock pin at the fast corner, since the register file's clock
+buffer hangs below a leaf of the register tree through a long wire
+(runs/top_route_2.rst).
+
 Power
 -----
 

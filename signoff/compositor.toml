@@ -69,6 +69,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties the top's scan_out bits low"
 
+[[allow]]
+what = "constant_output"
+names = ["out_data[243]", "out_data[244]", "out_data[245]", "out_data[246]", "out_data[247]", "out_data[248]", "out_data[249]", "out_data[250]", "out_data[251]", "out_data[252]", "out_data[253]", "out_data[254]", "out_data[255]"]
+reason = "bits 255 to 243 of an output word are zero (Interface, Output stream)"
+
 [[coverage.exclude]]
 module = "packet_decoder"
 text = ["default: begin"]

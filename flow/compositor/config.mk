@@ -87,16 +87,14 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 # the repair after global routing spent 20 minutes on hold from -161 ps to TNS -30 ns of
-# -37 ns (one buffer at a time on global-route parasitics), so hold is repaired after
-# detailed routing instead, on extracted parasitics (route_eco.tcl, ahead of fill)
+# -37 ns (one buffer at a time on global-route parasitics), so the routes carry the
+# tree's repair as it stands and hold is left to sign-off's list
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/top_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # each early iteration takes most of an hour at this size; the first route of the
 # third tree reached 0 violations in five
 export DETAILED_ROUTE_END_ITERATION = 6
-export PRE_FILLCELL_TCL = $(scripts)/route_eco.tcl
-export ECO_HOLD_MARGIN = 10
 
 # final report
 # the platform gives M8 and M9 no resistance, which stops the drop analysis

@@ -1,0 +1,138 @@
+Top, second detailed route (routed to 0 violations)
+===================================================
+
+Run: the third clock tree (commit c652088, runs/top_cts_3.rst) routed on
+commit e962496, which reserves more of M2 and M3 in the global route
+(``flow/scripts/top_route_layers.tcl``). Global route at fourteen
+threads, detailed route at thirteen.
+
+Global route
+------------
+
+The first detailed route had left three quarters of its violations on
+M2 and M3, where the cells' pins are reached, while global routing had
+used only 13% of M2 and 31% of M3 (runs/top_route_1.rst). The platform
+reserves 25% of every layer. This run reserves 65% of M2, 50% of M3 and
+15% of M4 to M7, set before global routing only, so that the placer's
+estimate is unchanged. The global route needed six extra iterations and
+ended with no overflow on any layer (26 minutes)::
+
+   Layer   Resource   Demand     Usage   Overflow
+   M2      1943694    369187    18.99%   0
+   M3      3908204   1324228    33.88%   0
+   M4      4972989    717827    14.43%   0
+   M5      5175702   1393911    26.93%   0
+   M6      3840600    255447     6.65%   0
+   M7      3871031    347026     8.96%   0
+   Total  23712220   4407626    18.59%   0
+   Total wirelength: 2853179 um
+
+Against the global route of the second tree (aabb056, 25% everywhere),
+demand fell on M2 from 600,344 to 369,187 and on M3 from 1,831,173 to
+1,324,228 and moved to M4 and M5. The two runs differ in their trees as
+well (the third has the tiles' chains and 10,145 hold buffers against
+6,317), so the comparison is not of the setting alone.
+
+Detailed route
+--------------
+
+Pin access took 14 minutes. The detailed route reached 0 violations in
+its fifth iteration, after 2 hours 35 minutes in all, at a peak of
+42.1 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+   * - 0 (initial route)
+     - 32,563
+     - 57.7 min
+   * - 1
+     - 2,687
+     - 60.4 min
+   * - 2
+     - 1,274
+     - 13.5 min
+   * - 3
+     - 17
+     - 5.1 min
+   * - 4
+     - 0
+     - 0.1 min
+
+After the initial route, the counts by kind and layer were::
+
+   Viol/Layer       M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl         0      0      0      0    549      0    764      0    136      0     46      0
+   EOL               0    843      0    153      0    187      0     31      0      7      0      2
+   Metal Spacing   205    519      0    775      0    315      0    108      0     16      0      7
+   Recheck          42   7654      0   4968      0   1588      0    428      0     65      0      5
+   Short             0   1811     50    572     25    475     58   1175      9     65      2      6
+   eolKeepOut        0   7080      0    641      0    891      0    255      0     29      0      6
+
+The first route of the second tree had 43,787 at the same point, and
+12,940 at 80% of its first optimization iteration where this one ended
+that iteration with 2,687. The route has 2,513,430 um of wire (M2
+206,593, M3 768,663, M4 406,671, M5 788,867, M6 144,819, M7 197,815) and
+1,399,652 vias. check_antennas found no violation.
+
+Fill, GDS and scan shift
+------------------------
+
+Fill and the final report ran on commit e962496. The first GDS merge
+stopped on the tile, which had no layout in the merge (ADDITIONAL_GDS was
+unset); with the tile's routed GDS added (5b44a3c) the merge took 38 s.
+The flow's own drop analysis, fed from every top strap, gave a worst
+drop of 140 mV (22.2%) on VDD at 0.31 W and an average of 13.7 mV; it is
+not sign-off's figure, which feeds the grid from the bumps. The layout
+picture is ``compositor_route.png``.
+
+The scan shift on the final netlists (``make scan-shift-top``, Verilator,
+commit f91557b) passed all 40 chains: 32 of 978 flops through the tiles,
+six of 4,223 and two of 809 (fabric_clk), as the stitching reports give.
+It took 477 s to build and 6 s to run.
+
+Hold repair on the routed database (stopped)
+--------------------------------------------
+
+A stage that repairs hold on the routed database ahead of fill was tried
+on a copy of this route (commit 2510e54). Its first version extracted
+parasitics in the same session as the detailed router, and on the tile
+the router then reported 518,498 violations part way through its first
+iteration; on the flow's gcd example the same steps gave 5,699 and broken
+connections on nets that had not been touched. Extraction alone before
+the router gave the breaks, and the router alone on the routed database
+found 4 violations and mended them, so the extraction was moved to a
+session of its own. On gcd that version inserted 19 hold buffers, routed
+38 nets again and ended with 0 violations.
+
+At the top, the extracted parasitics gave a hold miss of 198.8 ps with a
+TNS of 48.1 ns over 4,523 endpoints, the worst at the data inputs of the
+composite store's register files (``u_composite_store/g_lane[2].u_bank/
+u_regfile/wdata_in[38]``). The repair brought the TNS to 15.4 ns in about
+900 iterations and then made no progress for the next 2,500 (20 minutes),
+with the worst miss held at 184.2 ps. It was stopped, and the stage was
+taken out of the flow again, so the routed top carries the tree's repair
+as it stands.
+
+The worst path, read on the routed database with the flow's extracted
+parasitics at the fast corner, shows why::
+
+   launch  g_tile[2].u_tile/core_clk          243.2 ps (chain g_tile2.u_tile_core_clk_chain_1)
+           g_tile[2].u_tile/result_comp[38]   402.8 ps (tile's clock to output 159.5 ps)
+           hold37653 (HB4xp67), wdata_in[38]   463.9 ps
+   capture clkbuf_8_247__f_core_clk           492.9 ps (fifteenth level)
+           sram_clock_buffer_21/Y             628.2 ps (135.3 ps with its input wire)
+           u_regfile/wclk                     630.3 ps
+   required 630.3 + 8.0 uncertainty - 25.6 pessimism + 50.0 hold = 662.7 ps
+   slack   -198.8 ps; setup slack on the same pin at the slow corner +812.1 ps
+
+The register file's clock comes 387 ps after the tile's, and its clock
+buffer is fed through a long wire from below the last level of the tree.
+The data has 812 ps of setup slack to give, so the miss is not one of
+setup against hold; why the repair made no progress on it was not found.
+The fix belongs in the tree: an SRAM's clock buffer fed from a net whose
+arrival suits the registers and tiles that write it, as the tiles' pins
+are.
