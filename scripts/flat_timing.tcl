@@ -25,7 +25,9 @@ foreach file $inputs {
 # cells of the corner, SRAMs, and the tile as a netlist or as its view
 set suffix [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# the flow's releases of each group; the kit also holds a later release of the fast SIMPLE set
 set libraries [lsearch -all -inline -not -regexp [glob -nocomplain $platform/asap7sc7p5t_*VT_${suffix}_nldm_*.lib*] {_SRAM_|FAKE}]
+set libraries [lsearch -all -inline -regexp $libraries {_(AO|OA|SIMPLE)_[A-Z]+_[A-Z]+_nldm_211120|_INVBUF_[A-Z]+_[A-Z]+_nldm_220122|_SEQ_[A-Z]+_[A-Z]+_nldm_220123}]
 if {[llength $libraries] != 15} {
   puts "flat_timing: FAIL, [llength $libraries] $corner libraries found, 15 wanted"
   exit 1

@@ -79,8 +79,808 @@ module = "packet_decoder"
 text = ["default: begin"]
 reason = "the decoder's state register only ever takes its six named codes, so no input reaches the two unused ones"
 
-# supply bumps on a 43.2 um grid for each rail, each bump a 16 um pad on its M9 strap,
-# given as three feed points 6 um apart along the strap
+# supply bumps on a 43.2 um grid for each rail, centred on each M9 strap's length, each bump a
+# 16 um pad given as three feed points 6 um apart along the strap (scripts/bump_sources.tcl)
 [power]
-sources.VDD = [["M9", 10.320, 19.920], ["M9", 10.320, 25.920], ["M9", 10.320, 31.920], ["M9", 53.520, 19.920], ["M9", 53.520, 25.920], ["M9", 53.520, 31.920], ["M9", 96.720, 19.920], ["M9", 96.720, 25.920], ["M9", 96.720, 31.920], ["M9", 139.920, 19.920], ["M9", 139.920, 25.920], ["M9", 139.920, 31.920], ["M9", 183.120, 19.920], ["M9", 183.120, 25.920], ["M9", 183.120, 31.920], ["M9", 226.320, 19.920], ["M9", 226.320, 25.920], ["M9", 226.320, 31.920], ["M9", 269.520, 19.920], ["M9", 269.520, 25.920], ["M9", 269.520, 31.920], ["M9", 10.320, 63.120], ["M9", 10.320, 69.120], ["M9", 10.320, 75.120], ["M9", 53.520, 63.120], ["M9", 53.520, 69.120], ["M9", 53.520, 75.120], ["M9", 96.720, 63.120], ["M9", 96.720, 69.120], ["M9", 96.720, 75.120], ["M9", 139.920, 63.120], ["M9", 139.920, 69.120], ["M9", 139.920, 75.120], ["M9", 183.120, 63.120], ["M9", 183.120, 69.120], ["M9", 183.120, 75.120], ["M9", 226.320, 63.120], ["M9", 226.320, 69.120], ["M9", 226.320, 75.120], ["M9", 269.520, 63.120], ["M9", 269.520, 69.120], ["M9", 269.520, 75.120], ["M9", 10.320, 106.320], ["M9", 10.320, 112.320], ["M9", 10.320, 118.320], ["M9", 53.520, 106.320], ["M9", 53.520, 112.320], ["M9", 53.520, 118.320], ["M9", 96.720, 106.320], ["M9", 96.720, 112.320], ["M9", 96.720, 118.320], ["M9", 139.920, 106.320], ["M9", 139.920, 112.320], ["M9", 139.920, 118.320], ["M9", 183.120, 106.320], ["M9", 183.120, 112.320], ["M9", 183.120, 118.320], ["M9", 226.320, 106.320], ["M9", 226.320, 112.320], ["M9", 226.320, 118.320], ["M9", 269.520, 106.320], ["M9", 269.520, 112.320], ["M9", 269.520, 118.320], ["M9", 10.320, 149.520], ["M9", 10.320, 155.520], ["M9", 10.320, 161.520], ["M9", 53.520, 149.520], ["M9", 53.520, 155.520], ["M9", 53.520, 161.520], ["M9", 96.720, 149.520], ["M9", 96.720, 155.520], ["M9", 96.720, 161.520], ["M9", 139.920, 149.520], ["M9", 139.920, 155.520], ["M9", 139.920, 161.520], ["M9", 183.120, 149.520], ["M9", 183.120, 155.520], ["M9", 183.120, 161.520], ["M9", 226.320, 149.520], ["M9", 226.320, 155.520], ["M9", 226.320, 161.520], ["M9", 269.520, 149.520], ["M9", 269.520, 155.520], ["M9", 269.520, 161.520], ["M9", 10.320, 192.720], ["M9", 10.320, 198.720], ["M9", 10.320, 204.720], ["M9", 53.520, 192.720], ["M9", 53.520, 198.720], ["M9", 53.520, 204.720], ["M9", 96.720, 192.720], ["M9", 96.720, 198.720], ["M9", 96.720, 204.720], ["M9", 139.920, 192.720], ["M9", 139.920, 198.720], ["M9", 139.920, 204.720], ["M9", 183.120, 192.720], ["M9", 183.120, 198.720], ["M9", 183.120, 204.720], ["M9", 226.320, 192.720], ["M9", 226.320, 198.720], ["M9", 226.320, 204.720], ["M9", 269.520, 192.720], ["M9", 269.520, 198.720], ["M9", 269.520, 204.720], ["M9", 10.320, 235.920], ["M9", 10.320, 241.920], ["M9", 10.320, 247.920], ["M9", 53.520, 235.920], ["M9", 53.520, 241.920], ["M9", 53.520, 247.920], ["M9", 96.720, 235.920], ["M9", 96.720, 241.920], ["M9", 96.720, 247.920], ["M9", 139.920, 235.920], ["M9", 139.920, 241.920], ["M9", 139.920, 247.920], ["M9", 183.120, 235.920], ["M9", 183.120, 241.920], ["M9", 183.120, 247.920], ["M9", 226.320, 235.920], ["M9", 226.320, 241.920], ["M9", 226.320, 247.920], ["M9", 269.520, 235.920], ["M9", 269.520, 241.920], ["M9", 269.520, 247.920], ["M9", 10.320, 279.120], ["M9", 10.320, 285.120], ["M9", 10.320, 291.120], ["M9", 53.520, 279.120], ["M9", 53.520, 285.120], ["M9", 53.520, 291.120], ["M9", 96.720, 279.120], ["M9", 96.720, 285.120], ["M9", 96.720, 291.120], ["M9", 139.920, 279.120], ["M9", 139.920, 285.120], ["M9", 139.920, 291.120], ["M9", 183.120, 279.120], ["M9", 183.120, 285.120], ["M9", 183.120, 291.120], ["M9", 226.320, 279.120], ["M9", 226.320, 285.120], ["M9", 226.320, 291.120], ["M9", 269.520, 279.120], ["M9", 269.520, 285.120], ["M9", 269.520, 291.120], ["M9", 10.320, 322.320], ["M9", 10.320, 328.320], ["M9", 10.320, 334.320], ["M9", 53.520, 322.320], ["M9", 53.520, 328.320], ["M9", 53.520, 334.320], ["M9", 96.720, 322.320], ["M9", 96.720, 328.320], ["M9", 96.720, 334.320], ["M9", 139.920, 322.320], ["M9", 139.920, 328.320], ["M9", 139.920, 334.320], ["M9", 183.120, 322.320], ["M9", 183.120, 328.320], ["M9", 183.120, 334.320], ["M9", 226.320, 322.320], ["M9", 226.320, 328.320], ["M9", 226.320, 334.320], ["M9", 269.520, 322.320], ["M9", 269.520, 328.320], ["M9", 269.520, 334.320], ["M9", 10.320, 365.520], ["M9", 10.320, 371.520], ["M9", 10.320, 377.520], ["M9", 53.520, 365.520], ["M9", 53.520, 371.520], ["M9", 53.520, 377.520], ["M9", 96.720, 365.520], ["M9", 96.720, 371.520], ["M9", 96.720, 377.520], ["M9", 139.920, 365.520], ["M9", 139.920, 371.520], ["M9", 139.920, 377.520], ["M9", 183.120, 365.520], ["M9", 183.120, 371.520], ["M9", 183.120, 377.520], ["M9", 226.320, 365.520], ["M9", 226.320, 371.520], ["M9", 226.320, 377.520], ["M9", 269.520, 365.520], ["M9", 269.520, 371.520], ["M9", 269.520, 377.520], ["M9", 10.320, 408.720], ["M9", 10.320, 414.720], ["M9", 10.320, 420.720], ["M9", 53.520, 408.720], ["M9", 53.520, 414.720], ["M9", 53.520, 420.720], ["M9", 96.720, 408.720], ["M9", 96.720, 414.720], ["M9", 96.720, 420.720], ["M9", 139.920, 408.720], ["M9", 139.920, 414.720], ["M9", 139.920, 420.720], ["M9", 183.120, 408.720], ["M9", 183.120, 414.720], ["M9", 183.120, 420.720], ["M9", 226.320, 408.720], ["M9", 226.320, 414.720], ["M9", 226.320, 420.720], ["M9", 269.520, 408.720], ["M9", 269.520, 414.720], ["M9", 269.520, 420.720], ["M9", 10.320, 451.920], ["M9", 10.320, 457.920], ["M9", 10.320, 463.920], ["M9", 53.520, 451.920], ["M9", 53.520, 457.920], ["M9", 53.520, 463.920], ["M9", 96.720, 451.920], ["M9", 96.720, 457.920], ["M9", 96.720, 463.920], ["M9", 139.920, 451.920], ["M9", 139.920, 457.920], ["M9", 139.920, 463.920], ["M9", 183.120, 451.920], ["M9", 183.120, 457.920], ["M9", 183.120, 463.920], ["M9", 226.320, 451.920], ["M9", 226.320, 457.920], ["M9", 226.320, 463.920], ["M9", 269.520, 451.920], ["M9", 269.520, 457.920], ["M9", 269.520, 463.920], ["M9", 10.320, 495.120], ["M9", 10.320, 501.120], ["M9", 10.320, 507.120], ["M9", 53.520, 495.120], ["M9", 53.520, 501.120], ["M9", 53.520, 507.120], ["M9", 96.720, 495.120], ["M9", 96.720, 501.120], ["M9", 96.720, 507.120], ["M9", 139.920, 495.120], ["M9", 139.920, 501.120], ["M9", 139.920, 507.120], ["M9", 183.120, 495.120], ["M9", 183.120, 501.120], ["M9", 183.120, 507.120], ["M9", 226.320, 495.120], ["M9", 226.320, 501.120], ["M9", 226.320, 507.120], ["M9", 269.520, 495.120], ["M9", 269.520, 501.120], ["M9", 269.520, 507.120], ["M9", 10.320, 538.320], ["M9", 10.320, 544.320], ["M9", 10.320, 550.320], ["M9", 53.520, 538.320], ["M9", 53.520, 544.320], ["M9", 53.520, 550.320], ["M9", 96.720, 538.320], ["M9", 96.720, 544.320], ["M9", 96.720, 550.320], ["M9", 139.920, 538.320], ["M9", 139.920, 544.320], ["M9", 139.920, 550.320], ["M9", 183.120, 538.320], ["M9", 183.120, 544.320], ["M9", 183.120, 550.320], ["M9", 226.320, 538.320], ["M9", 226.320, 544.320], ["M9", 226.320, 550.320], ["M9", 269.520, 538.320], ["M9", 269.520, 544.320], ["M9", 269.520, 550.320], ["M9", 10.320, 581.520], ["M9", 10.320, 587.520], ["M9", 10.320, 593.520], ["M9", 53.520, 581.520], ["M9", 53.520, 587.520], ["M9", 53.520, 593.520], ["M9", 96.720, 581.520], ["M9", 96.720, 587.520], ["M9", 96.720, 593.520], ["M9", 139.920, 581.520], ["M9", 139.920, 587.520], ["M9", 139.920, 593.520], ["M9", 183.120, 581.520], ["M9", 183.120, 587.520], ["M9", 183.120, 593.520], ["M9", 226.320, 581.520], ["M9", 226.320, 587.520], ["M9", 226.320, 593.520], ["M9", 269.520, 581.520], ["M9", 269.520, 587.520], ["M9", 269.520, 593.520], ["M9", 10.320, 624.720], ["M9", 10.320, 630.720], ["M9", 10.320, 636.720], ["M9", 53.520, 624.720], ["M9", 53.520, 630.720], ["M9", 53.520, 636.720], ["M9", 96.720, 624.720], ["M9", 96.720, 630.720], ["M9", 96.720, 636.720], ["M9", 139.920, 624.720], ["M9", 139.920, 630.720], ["M9", 139.920, 636.720], ["M9", 183.120, 624.720], ["M9", 183.120, 630.720], ["M9", 183.120, 636.720], ["M9", 226.320, 624.720], ["M9", 226.320, 630.720], ["M9", 226.320, 636.720], ["M9", 269.520, 624.720], ["M9", 269.520, 630.720], ["M9", 269.520, 636.720], ["M9", 10.320, 667.920], ["M9", 10.320, 673.920], ["M9", 10.320, 679.920], ["M9", 53.520, 667.920], ["M9", 53.520, 673.920], ["M9", 53.520, 679.920], ["M9", 96.720, 667.920], ["M9", 96.720, 673.920], ["M9", 96.720, 679.920], ["M9", 139.920, 667.920], ["M9", 139.920, 673.920], ["M9", 139.920, 679.920], ["M9", 183.120, 667.920], ["M9", 183.120, 673.920], ["M9", 183.120, 679.920], ["M9", 226.320, 667.920], ["M9", 226.320, 673.920], ["M9", 226.320, 679.920], ["M9", 269.520, 667.920], ["M9", 269.520, 673.920], ["M9", 269.520, 679.920], ["M9", 10.320, 711.120], ["M9", 10.320, 717.120], ["M9", 10.320, 723.120], ["M9", 53.520, 711.120], ["M9", 53.520, 717.120], ["M9", 53.520, 723.120], ["M9", 96.720, 711.120], ["M9", 96.720, 717.120], ["M9", 96.720, 723.120], ["M9", 139.920, 711.120], ["M9", 139.920, 717.120], ["M9", 139.920, 723.120], ["M9", 183.120, 711.120], ["M9", 183.120, 717.120], ["M9", 183.120, 723.120], ["M9", 226.320, 711.120], ["M9", 226.320, 717.120], ["M9", 226.320, 723.120], ["M9", 269.520, 711.120], ["M9", 269.520, 717.120], ["M9", 269.520, 723.120], ["M9", 10.320, 754.320], ["M9", 10.320, 760.320], ["M9", 10.320, 766.320], ["M9", 53.520, 754.320], ["M9", 53.520, 760.320], ["M9", 53.520, 766.320], ["M9", 96.720, 754.320], ["M9", 96.720, 760.320], ["M9", 96.720, 766.320], ["M9", 139.920, 754.320], ["M9", 139.920, 760.320], ["M9", 139.920, 766.320], ["M9", 183.120, 754.320], ["M9", 183.120, 760.320], ["M9", 183.120, 766.320], ["M9", 226.320, 754.320], ["M9", 226.320, 760.320], ["M9", 226.320, 766.320], ["M9", 269.520, 754.320], ["M9", 269.520, 760.320], ["M9", 269.520, 766.320], ["M9", 10.320, 797.520], ["M9", 10.320, 803.520], ["M9", 10.320, 809.520], ["M9", 53.520, 797.520], ["M9", 53.520, 803.520], ["M9", 53.520, 809.520], ["M9", 96.720, 797.520], ["M9", 96.720, 803.520], ["M9", 96.720, 809.520], ["M9", 139.920, 797.520], ["M9", 139.920, 803.520], ["M9", 139.920, 809.520], ["M9", 183.120, 797.520], ["M9", 183.120, 803.520], ["M9", 183.120, 809.520], ["M9", 226.320, 797.520], ["M9", 226.320, 803.520], ["M9", 226.320, 809.520], ["M9", 269.520, 797.520], ["M9", 269.520, 803.520], ["M9", 269.520, 809.520]]
-sources.VSS = [["M9", 8.320, 19.920], ["M9", 8.320, 25.920], ["M9", 8.320, 31.920], ["M9", 51.520, 19.920], ["M9", 51.520, 25.920], ["M9", 51.520, 31.920], ["M9", 94.720, 19.920], ["M9", 94.720, 25.920], ["M9", 94.720, 31.920], ["M9", 137.920, 19.920], ["M9", 137.920, 25.920], ["M9", 137.920, 31.920], ["M9", 181.120, 19.920], ["M9", 181.120, 25.920], ["M9", 181.120, 31.920], ["M9", 224.320, 19.920], ["M9", 224.320, 25.920], ["M9", 224.320, 31.920], ["M9", 267.520, 19.920], ["M9", 267.520, 25.920], ["M9", 267.520, 31.920], ["M9", 8.320, 63.120], ["M9", 8.320, 69.120], ["M9", 8.320, 75.120], ["M9", 51.520, 63.120], ["M9", 51.520, 69.120], ["M9", 51.520, 75.120], ["M9", 94.720, 63.120], ["M9", 94.720, 69.120], ["M9", 94.720, 75.120], ["M9", 137.920, 63.120], ["M9", 137.920, 69.120], ["M9", 137.920, 75.120], ["M9", 181.120, 63.120], ["M9", 181.120, 69.120], ["M9", 181.120, 75.120], ["M9", 224.320, 63.120], ["M9", 224.320, 69.120], ["M9", 224.320, 75.120], ["M9", 267.520, 63.120], ["M9", 267.520, 69.120], ["M9", 267.520, 75.120], ["M9", 8.320, 106.320], ["M9", 8.320, 112.320], ["M9", 8.320, 118.320], ["M9", 51.520, 106.320], ["M9", 51.520, 112.320], ["M9", 51.520, 118.320], ["M9", 94.720, 106.320], ["M9", 94.720, 112.320], ["M9", 94.720, 118.320], ["M9", 137.920, 106.320], ["M9", 137.920, 112.320], ["M9", 137.920, 118.320], ["M9", 181.120, 106.320], ["M9", 181.120, 112.320], ["M9", 181.120, 118.320], ["M9", 224.320, 106.320], ["M9", 224.320, 112.320], ["M9", 224.320, 118.320], ["M9", 267.520, 106.320], ["M9", 267.520, 112.320], ["M9", 267.520, 118.320], ["M9", 8.320, 149.520], ["M9", 8.320, 155.520], ["M9", 8.320, 161.520], ["M9", 51.520, 149.520], ["M9", 51.520, 155.520], ["M9", 51.520, 161.520], ["M9", 94.720, 149.520], ["M9", 94.720, 155.520], ["M9", 94.720, 161.520], ["M9", 137.920, 149.520], ["M9", 137.920, 155.520], ["M9", 137.920, 161.520], ["M9", 181.120, 149.520], ["M9", 181.120, 155.520], ["M9", 181.120, 161.520], ["M9", 224.320, 149.520], ["M9", 224.320, 155.520], ["M9", 224.320, 161.520], ["M9", 267.520, 149.520], ["M9", 267.520, 155.520], ["M9", 267.520, 161.520], ["M9", 8.320, 192.720], ["M9", 8.320, 198.720], ["M9", 8.320, 204.720], ["M9", 51.520, 192.720], ["M9", 51.520, 198.720], ["M9", 51.520, 204.720], ["M9", 94.720, 192.720], ["M9", 94.720, 198.720], ["M9", 94.720, 204.720], ["M9", 137.920, 192.720], ["M9", 137.920, 198.720], ["M9", 137.920, 204.720], ["M9", 181.120, 192.720], ["M9", 181.120, 198.720], ["M9", 181.120, 204.720], ["M9", 224.320, 192.720], ["M9", 224.320, 198.720], ["M9", 224.320, 204.720], ["M9", 267.520, 192.720], ["M9", 267.520, 198.720], ["M9", 267.520, 204.720], ["M9", 8.320, 235.920], ["M9", 8.320, 241.920], ["M9", 8.320, 247.920], ["M9", 51.520, 235.920], ["M9", 51.520, 241.920], ["M9", 51.520, 247.920], ["M9", 94.720, 235.920], ["M9", 94.720, 241.920], ["M9", 94.720, 247.920], ["M9", 137.920, 235.920], ["M9", 137.920, 241.920], ["M9", 137.920, 247.920], ["M9", 181.120, 235.920], ["M9", 181.120, 241.920], ["M9", 181.120, 247.920], ["M9", 224.320, 235.920], ["M9", 224.320, 241.920], ["M9", 224.320, 247.920], ["M9", 267.520, 235.920], ["M9", 267.520, 241.920], ["M9", 267.520, 247.920], ["M9", 8.320, 279.120], ["M9", 8.320, 285.120], ["M9", 8.320, 291.120], ["M9", 51.520, 279.120], ["M9", 51.520, 285.120], ["M9", 51.520, 291.120], ["M9", 94.720, 279.120], ["M9", 94.720, 285.120], ["M9", 94.720, 291.120], ["M9", 137.920, 279.120], ["M9", 137.920, 285.120], ["M9", 137.920, 291.120], ["M9", 181.120, 279.120], ["M9", 181.120, 285.120], ["M9", 181.120, 291.120], ["M9", 224.320, 279.120], ["M9", 224.320, 285.120], ["M9", 224.320, 291.120], ["M9", 267.520, 279.120], ["M9", 267.520, 285.120], ["M9", 267.520, 291.120], ["M9", 8.320, 322.320], ["M9", 8.320, 328.320], ["M9", 8.320, 334.320], ["M9", 51.520, 322.320], ["M9", 51.520, 328.320], ["M9", 51.520, 334.320], ["M9", 94.720, 322.320], ["M9", 94.720, 328.320], ["M9", 94.720, 334.320], ["M9", 137.920, 322.320], ["M9", 137.920, 328.320], ["M9", 137.920, 334.320], ["M9", 181.120, 322.320], ["M9", 181.120, 328.320], ["M9", 181.120, 334.320], ["M9", 224.320, 322.320], ["M9", 224.320, 328.320], ["M9", 224.320, 334.320], ["M9", 267.520, 322.320], ["M9", 267.520, 328.320], ["M9", 267.520, 334.320], ["M9", 8.320, 365.520], ["M9", 8.320, 371.520], ["M9", 8.320, 377.520], ["M9", 51.520, 365.520], ["M9", 51.520, 371.520], ["M9", 51.520, 377.520], ["M9", 94.720, 365.520], ["M9", 94.720, 371.520], ["M9", 94.720, 377.520], ["M9", 137.920, 365.520], ["M9", 137.920, 371.520], ["M9", 137.920, 377.520], ["M9", 181.120, 365.520], ["M9", 181.120, 371.520], ["M9", 181.120, 377.520], ["M9", 224.320, 365.520], ["M9", 224.320, 371.520], ["M9", 224.320, 377.520], ["M9", 267.520, 365.520], ["M9", 267.520, 371.520], ["M9", 267.520, 377.520], ["M9", 8.320, 408.720], ["M9", 8.320, 414.720], ["M9", 8.320, 420.720], ["M9", 51.520, 408.720], ["M9", 51.520, 414.720], ["M9", 51.520, 420.720], ["M9", 94.720, 408.720], ["M9", 94.720, 414.720], ["M9", 94.720, 420.720], ["M9", 137.920, 408.720], ["M9", 137.920, 414.720], ["M9", 137.920, 420.720], ["M9", 181.120, 408.720], ["M9", 181.120, 414.720], ["M9", 181.120, 420.720], ["M9", 224.320, 408.720], ["M9", 224.320, 414.720], ["M9", 224.320, 420.720], ["M9", 267.520, 408.720], ["M9", 267.520, 414.720], ["M9", 267.520, 420.720], ["M9", 8.320, 451.920], ["M9", 8.320, 457.920], ["M9", 8.320, 463.920], ["M9", 51.520, 451.920], ["M9", 51.520, 457.920], ["M9", 51.520, 463.920], ["M9", 94.720, 451.920], ["M9", 94.720, 457.920], ["M9", 94.720, 463.920], ["M9", 137.920, 451.920], ["M9", 137.920, 457.920], ["M9", 137.920, 463.920], ["M9", 181.120, 451.920], ["M9", 181.120, 457.920], ["M9", 181.120, 463.920], ["M9", 224.320, 451.920], ["M9", 224.320, 457.920], ["M9", 224.320, 463.920], ["M9", 267.520, 451.920], ["M9", 267.520, 457.920], ["M9", 267.520, 463.920], ["M9", 8.320, 495.120], ["M9", 8.320, 501.120], ["M9", 8.320, 507.120], ["M9", 51.520, 495.120], ["M9", 51.520, 501.120], ["M9", 51.520, 507.120], ["M9", 94.720, 495.120], ["M9", 94.720, 501.120], ["M9", 94.720, 507.120], ["M9", 137.920, 495.120], ["M9", 137.920, 501.120], ["M9", 137.920, 507.120], ["M9", 181.120, 495.120], ["M9", 181.120, 501.120], ["M9", 181.120, 507.120], ["M9", 224.320, 495.120], ["M9", 224.320, 501.120], ["M9", 224.320, 507.120], ["M9", 267.520, 495.120], ["M9", 267.520, 501.120], ["M9", 267.520, 507.120], ["M9", 8.320, 538.320], ["M9", 8.320, 544.320], ["M9", 8.320, 550.320], ["M9", 51.520, 538.320], ["M9", 51.520, 544.320], ["M9", 51.520, 550.320], ["M9", 94.720, 538.320], ["M9", 94.720, 544.320], ["M9", 94.720, 550.320], ["M9", 137.920, 538.320], ["M9", 137.920, 544.320], ["M9", 137.920, 550.320], ["M9", 181.120, 538.320], ["M9", 181.120, 544.320], ["M9", 181.120, 550.320], ["M9", 224.320, 538.320], ["M9", 224.320, 544.320], ["M9", 224.320, 550.320], ["M9", 267.520, 538.320], ["M9", 267.520, 544.320], ["M9", 267.520, 550.320], ["M9", 8.320, 581.520], ["M9", 8.320, 587.520], ["M9", 8.320, 593.520], ["M9", 51.520, 581.520], ["M9", 51.520, 587.520], ["M9", 51.520, 593.520], ["M9", 94.720, 581.520], ["M9", 94.720, 587.520], ["M9", 94.720, 593.520], ["M9", 137.920, 581.520], ["M9", 137.920, 587.520], ["M9", 137.920, 593.520], ["M9", 181.120, 581.520], ["M9", 181.120, 587.520], ["M9", 181.120, 593.520], ["M9", 224.320, 581.520], ["M9", 224.320, 587.520], ["M9", 224.320, 593.520], ["M9", 267.520, 581.520], ["M9", 267.520, 587.520], ["M9", 267.520, 593.520], ["M9", 8.320, 624.720], ["M9", 8.320, 630.720], ["M9", 8.320, 636.720], ["M9", 51.520, 624.720], ["M9", 51.520, 630.720], ["M9", 51.520, 636.720], ["M9", 94.720, 624.720], ["M9", 94.720, 630.720], ["M9", 94.720, 636.720], ["M9", 137.920, 624.720], ["M9", 137.920, 630.720], ["M9", 137.920, 636.720], ["M9", 181.120, 624.720], ["M9", 181.120, 630.720], ["M9", 181.120, 636.720], ["M9", 224.320, 624.720], ["M9", 224.320, 630.720], ["M9", 224.320, 636.720], ["M9", 267.520, 624.720], ["M9", 267.520, 630.720], ["M9", 267.520, 636.720], ["M9", 8.320, 667.920], ["M9", 8.320, 673.920], ["M9", 8.320, 679.920], ["M9", 51.520, 667.920], ["M9", 51.520, 673.920], ["M9", 51.520, 679.920], ["M9", 94.720, 667.920], ["M9", 94.720, 673.920], ["M9", 94.720, 679.920], ["M9", 137.920, 667.920], ["M9", 137.920, 673.920], ["M9", 137.920, 679.920], ["M9", 181.120, 667.920], ["M9", 181.120, 673.920], ["M9", 181.120, 679.920], ["M9", 224.320, 667.920], ["M9", 224.320, 673.920], ["M9", 224.320, 679.920], ["M9", 267.520, 667.920], ["M9", 267.520, 673.920], ["M9", 267.520, 679.920], ["M9", 8.320, 711.120], ["M9", 8.320, 717.120], ["M9", 8.320, 723.120], ["M9", 51.520, 711.120], ["M9", 51.520, 717.120], ["M9", 51.520, 723.120], ["M9", 94.720, 711.120], ["M9", 94.720, 717.120], ["M9", 94.720, 723.120], ["M9", 137.920, 711.120], ["M9", 137.920, 717.120], ["M9", 137.920, 723.120], ["M9", 181.120, 711.120], ["M9", 181.120, 717.120], ["M9", 181.120, 723.120], ["M9", 224.320, 711.120], ["M9", 224.320, 717.120], ["M9", 224.320, 723.120], ["M9", 267.520, 711.120], ["M9", 267.520, 717.120], ["M9", 267.520, 723.120], ["M9", 8.320, 754.320], ["M9", 8.320, 760.320], ["M9", 8.320, 766.320], ["M9", 51.520, 754.320], ["M9", 51.520, 760.320], ["M9", 51.520, 766.320], ["M9", 94.720, 754.320], ["M9", 94.720, 760.320], ["M9", 94.720, 766.320], ["M9", 137.920, 754.320], ["M9", 137.920, 760.320], ["M9", 137.920, 766.320], ["M9", 181.120, 754.320], ["M9", 181.120, 760.320], ["M9", 181.120, 766.320], ["M9", 224.320, 754.320], ["M9", 224.320, 760.320], ["M9", 224.320, 766.320], ["M9", 267.520, 754.320], ["M9", 267.520, 760.320], ["M9", 267.520, 766.320], ["M9", 8.320, 797.520], ["M9", 8.320, 803.520], ["M9", 8.320, 809.520], ["M9", 51.520, 797.520], ["M9", 51.520, 803.520], ["M9", 51.520, 809.520], ["M9", 94.720, 797.520], ["M9", 94.720, 803.520], ["M9", 94.720, 809.520], ["M9", 137.920, 797.520], ["M9", 137.920, 803.520], ["M9", 137.920, 809.520], ["M9", 181.120, 797.520], ["M9", 181.120, 803.520], ["M9", 181.120, 809.520], ["M9", 224.320, 797.520], ["M9", 224.320, 803.520], ["M9", 224.320, 809.520], ["M9", 267.520, 797.520], ["M9", 267.520, 803.520], ["M9", 267.520, 809.520]]
+sources.VDD = [
+  ["M9", 10.320, 10.200],
+  ["M9", 10.320, 16.200],
+  ["M9", 10.320, 22.200],
+  ["M9", 10.320, 53.400],
+  ["M9", 10.320, 59.400],
+  ["M9", 10.320, 65.400],
+  ["M9", 10.320, 96.600],
+  ["M9", 10.320, 102.600],
+  ["M9", 10.320, 108.600],
+  ["M9", 10.320, 139.800],
+  ["M9", 10.320, 145.800],
+  ["M9", 10.320, 151.800],
+  ["M9", 10.320, 183.000],
+  ["M9", 10.320, 189.000],
+  ["M9", 10.320, 195.000],
+  ["M9", 10.320, 226.200],
+  ["M9", 10.320, 232.200],
+  ["M9", 10.320, 238.200],
+  ["M9", 10.320, 269.400],
+  ["M9", 10.320, 275.400],
+  ["M9", 10.320, 281.400],
+  ["M9", 10.320, 312.600],
+  ["M9", 10.320, 318.600],
+  ["M9", 10.320, 324.600],
+  ["M9", 10.320, 355.800],
+  ["M9", 10.320, 361.800],
+  ["M9", 10.320, 367.800],
+  ["M9", 10.320, 399.000],
+  ["M9", 10.320, 405.000],
+  ["M9", 10.320, 411.000],
+  ["M9", 10.320, 442.200],
+  ["M9", 10.320, 448.200],
+  ["M9", 10.320, 454.200],
+  ["M9", 10.320, 485.400],
+  ["M9", 10.320, 491.400],
+  ["M9", 10.320, 497.400],
+  ["M9", 10.320, 528.600],
+  ["M9", 10.320, 534.600],
+  ["M9", 10.320, 540.600],
+  ["M9", 10.320, 571.800],
+  ["M9", 10.320, 577.800],
+  ["M9", 10.320, 583.800],
+  ["M9", 10.320, 615.000],
+  ["M9", 10.320, 621.000],
+  ["M9", 10.320, 627.000],
+  ["M9", 10.320, 658.200],
+  ["M9", 10.320, 664.200],
+  ["M9", 10.320, 670.200],
+  ["M9", 10.320, 701.400],
+  ["M9", 10.320, 707.400],
+  ["M9", 10.320, 713.400],
+  ["M9", 10.320, 744.600],
+  ["M9", 10.320, 750.600],
+  ["M9", 10.320, 756.600],
+  ["M9", 10.320, 787.800],
+  ["M9", 10.320, 793.800],
+  ["M9", 10.320, 799.800],
+  ["M9", 53.520, 10.200],
+  ["M9", 53.520, 16.200],
+  ["M9", 53.520, 22.200],
+  ["M9", 53.520, 53.400],
+  ["M9", 53.520, 59.400],
+  ["M9", 53.520, 65.400],
+  ["M9", 53.520, 96.600],
+  ["M9", 53.520, 102.600],
+  ["M9", 53.520, 108.600],
+  ["M9", 53.520, 139.800],
+  ["M9", 53.520, 145.800],
+  ["M9", 53.520, 151.800],
+  ["M9", 53.520, 183.000],
+  ["M9", 53.520, 189.000],
+  ["M9", 53.520, 195.000],
+  ["M9", 53.520, 226.200],
+  ["M9", 53.520, 232.200],
+  ["M9", 53.520, 238.200],
+  ["M9", 53.520, 269.400],
+  ["M9", 53.520, 275.400],
+  ["M9", 53.520, 281.400],
+  ["M9", 53.520, 312.600],
+  ["M9", 53.520, 318.600],
+  ["M9", 53.520, 324.600],
+  ["M9", 53.520, 355.800],
+  ["M9", 53.520, 361.800],
+  ["M9", 53.520, 367.800],
+  ["M9", 53.520, 399.000],
+  ["M9", 53.520, 405.000],
+  ["M9", 53.520, 411.000],
+  ["M9", 53.520, 442.200],
+  ["M9", 53.520, 448.200],
+  ["M9", 53.520, 454.200],
+  ["M9", 53.520, 485.400],
+  ["M9", 53.520, 491.400],
+  ["M9", 53.520, 497.400],
+  ["M9", 53.520, 528.600],
+  ["M9", 53.520, 534.600],
+  ["M9", 53.520, 540.600],
+  ["M9", 53.520, 571.800],
+  ["M9", 53.520, 577.800],
+  ["M9", 53.520, 583.800],
+  ["M9", 53.520, 615.000],
+  ["M9", 53.520, 621.000],
+  ["M9", 53.520, 627.000],
+  ["M9", 53.520, 658.200],
+  ["M9", 53.520, 664.200],
+  ["M9", 53.520, 670.200],
+  ["M9", 53.520, 701.400],
+  ["M9", 53.520, 707.400],
+  ["M9", 53.520, 713.400],
+  ["M9", 53.520, 744.600],
+  ["M9", 53.520, 750.600],
+  ["M9", 53.520, 756.600],
+  ["M9", 53.520, 787.800],
+  ["M9", 53.520, 793.800],
+  ["M9", 53.520, 799.800],
+  ["M9", 96.720, 10.200],
+  ["M9", 96.720, 16.200],
+  ["M9", 96.720, 22.200],
+  ["M9", 96.720, 53.400],
+  ["M9", 96.720, 59.400],
+  ["M9", 96.720, 65.400],
+  ["M9", 96.720, 96.600],
+  ["M9", 96.720, 102.600],
+  ["M9", 96.720, 108.600],
+  ["M9", 96.720, 139.800],
+  ["M9", 96.720, 145.800],
+  ["M9", 96.720, 151.800],
+  ["M9", 96.720, 183.000],
+  ["M9", 96.720, 189.000],
+  ["M9", 96.720, 195.000],
+  ["M9", 96.720, 226.200],
+  ["M9", 96.720, 232.200],
+  ["M9", 96.720, 238.200],
+  ["M9", 96.720, 269.400],
+  ["M9", 96.720, 275.400],
+  ["M9", 96.720, 281.400],
+  ["M9", 96.720, 312.600],
+  ["M9", 96.720, 318.600],
+  ["M9", 96.720, 324.600],
+  ["M9", 96.720, 355.800],
+  ["M9", 96.720, 361.800],
+  ["M9", 96.720, 367.800],
+  ["M9", 96.720, 399.000],
+  ["M9", 96.720, 405.000],
+  ["M9", 96.720, 411.000],
+  ["M9", 96.720, 442.200],
+  ["M9", 96.720, 448.200],
+  ["M9", 96.720, 454.200],
+  ["M9", 96.720, 485.400],
+  ["M9", 96.720, 491.400],
+  ["M9", 96.720, 497.400],
+  ["M9", 96.720, 528.600],
+  ["M9", 96.720, 534.600],
+  ["M9", 96.720, 540.600],
+  ["M9", 96.720, 571.800],
+  ["M9", 96.720, 577.800],
+  ["M9", 96.720, 583.800],
+  ["M9", 96.720, 615.000],
+  ["M9", 96.720, 621.000],
+  ["M9", 96.720, 627.000],
+  ["M9", 96.720, 658.200],
+  ["M9", 96.720, 664.200],
+  ["M9", 96.720, 670.200],
+  ["M9", 96.720, 701.400],
+  ["M9", 96.720, 707.400],
+  ["M9", 96.720, 713.400],
+  ["M9", 96.720, 744.600],
+  ["M9", 96.720, 750.600],
+  ["M9", 96.720, 756.600],
+  ["M9", 96.720, 787.800],
+  ["M9", 96.720, 793.800],
+  ["M9", 96.720, 799.800],
+  ["M9", 139.920, 10.200],
+  ["M9", 139.920, 16.200],
+  ["M9", 139.920, 22.200],
+  ["M9", 139.920, 53.400],
+  ["M9", 139.920, 59.400],
+  ["M9", 139.920, 65.400],
+  ["M9", 139.920, 96.600],
+  ["M9", 139.920, 102.600],
+  ["M9", 139.920, 108.600],
+  ["M9", 139.920, 139.800],
+  ["M9", 139.920, 145.800],
+  ["M9", 139.920, 151.800],
+  ["M9", 139.920, 183.000],
+  ["M9", 139.920, 189.000],
+  ["M9", 139.920, 195.000],
+  ["M9", 139.920, 226.200],
+  ["M9", 139.920, 232.200],
+  ["M9", 139.920, 238.200],
+  ["M9", 139.920, 269.400],
+  ["M9", 139.920, 275.400],
+  ["M9", 139.920, 281.400],
+  ["M9", 139.920, 312.600],
+  ["M9", 139.920, 318.600],
+  ["M9", 139.920, 324.600],
+  ["M9", 139.920, 355.800],
+  ["M9", 139.920, 361.800],
+  ["M9", 139.920, 367.800],
+  ["M9", 139.920, 399.000],
+  ["M9", 139.920, 405.000],
+  ["M9", 139.920, 411.000],
+  ["M9", 139.920, 442.200],
+  ["M9", 139.920, 448.200],
+  ["M9", 139.920, 454.200],
+  ["M9", 139.920, 485.400],
+  ["M9", 139.920, 491.400],
+  ["M9", 139.920, 497.400],
+  ["M9", 139.920, 528.600],
+  ["M9", 139.920, 534.600],
+  ["M9", 139.920, 540.600],
+  ["M9", 139.920, 571.800],
+  ["M9", 139.920, 577.800],
+  ["M9", 139.920, 583.800],
+  ["M9", 139.920, 615.000],
+  ["M9", 139.920, 621.000],
+  ["M9", 139.920, 627.000],
+  ["M9", 139.920, 658.200],
+  ["M9", 139.920, 664.200],
+  ["M9", 139.920, 670.200],
+  ["M9", 139.920, 701.400],
+  ["M9", 139.920, 707.400],
+  ["M9", 139.920, 713.400],
+  ["M9", 139.920, 744.600],
+  ["M9", 139.920, 750.600],
+  ["M9", 139.920, 756.600],
+  ["M9", 139.920, 787.800],
+  ["M9", 139.920, 793.800],
+  ["M9", 139.920, 799.800],
+  ["M9", 183.120, 10.200],
+  ["M9", 183.120, 16.200],
+  ["M9", 183.120, 22.200],
+  ["M9", 183.120, 53.400],
+  ["M9", 183.120, 59.400],
+  ["M9", 183.120, 65.400],
+  ["M9", 183.120, 96.600],
+  ["M9", 183.120, 102.600],
+  ["M9", 183.120, 108.600],
+  ["M9", 183.120, 139.800],
+  ["M9", 183.120, 145.800],
+  ["M9", 183.120, 151.800],
+  ["M9", 183.120, 183.000],
+  ["M9", 183.120, 189.000],
+  ["M9", 183.120, 195.000],
+  ["M9", 183.120, 226.200],
+  ["M9", 183.120, 232.200],
+  ["M9", 183.120, 238.200],
+  ["M9", 183.120, 269.400],
+  ["M9", 183.120, 275.400],
+  ["M9", 183.120, 281.400],
+  ["M9", 183.120, 312.600],
+  ["M9", 183.120, 318.600],
+  ["M9", 183.120, 324.600],
+  ["M9", 183.120, 355.800],
+  ["M9", 183.120, 361.800],
+  ["M9", 183.120, 367.800],
+  ["M9", 183.120, 399.000],
+  ["M9", 183.120, 405.000],
+  ["M9", 183.120, 411.000],
+  ["M9", 183.120, 442.200],
+  ["M9", 183.120, 448.200],
+  ["M9", 183.120, 454.200],
+  ["M9", 183.120, 485.400],
+  ["M9", 183.120, 491.400],
+  ["M9", 183.120, 497.400],
+  ["M9", 183.120, 528.600],
+  ["M9", 183.120, 534.600],
+  ["M9", 183.120, 540.600],
+  ["M9", 183.120, 571.800],
+  ["M9", 183.120, 577.800],
+  ["M9", 183.120, 583.800],
+  ["M9", 183.120, 615.000],
+  ["M9", 183.120, 621.000],
+  ["M9", 183.120, 627.000],
+  ["M9", 183.120, 658.200],
+  ["M9", 183.120, 664.200],
+  ["M9", 183.120, 670.200],
+  ["M9", 183.120, 701.400],
+  ["M9", 183.120, 707.400],
+  ["M9", 183.120, 713.400],
+  ["M9", 183.120, 744.600],
+  ["M9", 183.120, 750.600],
+  ["M9", 183.120, 756.600],
+  ["M9", 183.120, 787.800],
+  ["M9", 183.120, 793.800],
+  ["M9", 183.120, 799.800],
+  ["M9", 226.320, 10.200],
+  ["M9", 226.320, 16.200],
+  ["M9", 226.320, 22.200],
+  ["M9", 226.320, 53.400],
+  ["M9", 226.320, 59.400],
+  ["M9", 226.320, 65.400],
+  ["M9", 226.320, 96.600],
+  ["M9", 226.320, 102.600],
+  ["M9", 226.320, 108.600],
+  ["M9", 226.320, 139.800],
+  ["M9", 226.320, 145.800],
+  ["M9", 226.320, 151.800],
+  ["M9", 226.320, 183.000],
+  ["M9", 226.320, 189.000],
+  ["M9", 226.320, 195.000],
+  ["M9", 226.320, 226.200],
+  ["M9", 226.320, 232.200],
+  ["M9", 226.320, 238.200],
+  ["M9", 226.320, 269.400],
+  ["M9", 226.320, 275.400],
+  ["M9", 226.320, 281.400],
+  ["M9", 226.320, 312.600],
+  ["M9", 226.320, 318.600],
+  ["M9", 226.320, 324.600],
+  ["M9", 226.320, 355.800],
+  ["M9", 226.320, 361.800],
+  ["M9", 226.320, 367.800],
+  ["M9", 226.320, 399.000],
+  ["M9", 226.320, 405.000],
+  ["M9", 226.320, 411.000],
+  ["M9", 226.320, 442.200],
+  ["M9", 226.320, 448.200],
+  ["M9", 226.320, 454.200],
+  ["M9", 226.320, 485.400],
+  ["M9", 226.320, 491.400],
+  ["M9", 226.320, 497.400],
+  ["M9", 226.320, 528.600],
+  ["M9", 226.320, 534.600],
+  ["M9", 226.320, 540.600],
+  ["M9", 226.320, 571.800],
+  ["M9", 226.320, 577.800],
+  ["M9", 226.320, 583.800],
+  ["M9", 226.320, 615.000],
+  ["M9", 226.320, 621.000],
+  ["M9", 226.320, 627.000],
+  ["M9", 226.320, 658.200],
+  ["M9", 226.320, 664.200],
+  ["M9", 226.320, 670.200],
+  ["M9", 226.320, 701.400],
+  ["M9", 226.320, 707.400],
+  ["M9", 226.320, 713.400],
+  ["M9", 226.320, 744.600],
+  ["M9", 226.320, 750.600],
+  ["M9", 226.320, 756.600],
+  ["M9", 226.320, 787.800],
+  ["M9", 226.320, 793.800],
+  ["M9", 226.320, 799.800],
+  ["M9", 269.520, 10.200],
+  ["M9", 269.520, 16.200],
+  ["M9", 269.520, 22.200],
+  ["M9", 269.520, 53.400],
+  ["M9", 269.520, 59.400],
+  ["M9", 269.520, 65.400],
+  ["M9", 269.520, 96.600],
+  ["M9", 269.520, 102.600],
+  ["M9", 269.520, 108.600],
+  ["M9", 269.520, 139.800],
+  ["M9", 269.520, 145.800],
+  ["M9", 269.520, 151.800],
+  ["M9", 269.520, 183.000],
+  ["M9", 269.520, 189.000],
+  ["M9", 269.520, 195.000],
+  ["M9", 269.520, 226.200],
+  ["M9", 269.520, 232.200],
+  ["M9", 269.520, 238.200],
+  ["M9", 269.520, 269.400],
+  ["M9", 269.520, 275.400],
+  ["M9", 269.520, 281.400],
+  ["M9", 269.520, 312.600],
+  ["M9", 269.520, 318.600],
+  ["M9", 269.520, 324.600],
+  ["M9", 269.520, 355.800],
+  ["M9", 269.520, 361.800],
+  ["M9", 269.520, 367.800],
+  ["M9", 269.520, 399.000],
+  ["M9", 269.520, 405.000],
+  ["M9", 269.520, 411.000],
+  ["M9", 269.520, 442.200],
+  ["M9", 269.520, 448.200],
+  ["M9", 269.520, 454.200],
+  ["M9", 269.520, 485.400],
+  ["M9", 269.520, 491.400],
+  ["M9", 269.520, 497.400],
+  ["M9", 269.520, 528.600],
+  ["M9", 269.520, 534.600],
+  ["M9", 269.520, 540.600],
+  ["M9", 269.520, 571.800],
+  ["M9", 269.520, 577.800],
+  ["M9", 269.520, 583.800],
+  ["M9", 269.520, 615.000],
+  ["M9", 269.520, 621.000],
+  ["M9", 269.520, 627.000],
+  ["M9", 269.520, 658.200],
+  ["M9", 269.520, 664.200],
+  ["M9", 269.520, 670.200],
+  ["M9", 269.520, 701.400],
+  ["M9", 269.520, 707.400],
+  ["M9", 269.520, 713.400],
+  ["M9", 269.520, 744.600],
+  ["M9", 269.520, 750.600],
+  ["M9", 269.520, 756.600],
+  ["M9", 269.520, 787.800],
+  ["M9", 269.520, 793.800],
+  ["M9", 269.520, 799.800],
+]
+sources.VSS = [
+  ["M9", 8.320, 10.200],
+  ["M9", 8.320, 16.200],
+  ["M9", 8.320, 22.200],
+  ["M9", 8.320, 53.400],
+  ["M9", 8.320, 59.400],
+  ["M9", 8.320, 65.400],
+  ["M9", 8.320, 96.600],
+  ["M9", 8.320, 102.600],
+  ["M9", 8.320, 108.600],
+  ["M9", 8.320, 139.800],
+  ["M9", 8.320, 145.800],
+  ["M9", 8.320, 151.800],
+  ["M9", 8.320, 183.000],
+  ["M9", 8.320, 189.000],
+  ["M9", 8.320, 195.000],
+  ["M9", 8.320, 226.200],
+  ["M9", 8.320, 232.200],
+  ["M9", 8.320, 238.200],
+  ["M9", 8.320, 269.400],
+  ["M9", 8.320, 275.400],
+  ["M9", 8.320, 281.400],
+  ["M9", 8.320, 312.600],
+  ["M9", 8.320, 318.600],
+  ["M9", 8.320, 324.600],
+  ["M9", 8.320, 355.800],
+  ["M9", 8.320, 361.800],
+  ["M9", 8.320, 367.800],
+  ["M9", 8.320, 399.000],
+  ["M9", 8.320, 405.000],
+  ["M9", 8.320, 411.000],
+  ["M9", 8.320, 442.200],
+  ["M9", 8.320, 448.200],
+  ["M9", 8.320, 454.200],
+  ["M9", 8.320, 485.400],
+  ["M9", 8.320, 491.400],
+  ["M9", 8.320, 497.400],
+  ["M9", 8.320, 528.600],
+  ["M9", 8.320, 534.600],
+  ["M9", 8.320, 540.600],
+  ["M9", 8.320, 571.800],
+  ["M9", 8.320, 577.800],
+  ["M9", 8.320, 583.800],
+  ["M9", 8.320, 615.000],
+  ["M9", 8.320, 621.000],
+  ["M9", 8.320, 627.000],
+  ["M9", 8.320, 658.200],
+  ["M9", 8.320, 664.200],
+  ["M9", 8.320, 670.200],
+  ["M9", 8.320, 701.400],
+  ["M9", 8.320, 707.400],
+  ["M9", 8.320, 713.400],
+  ["M9", 8.320, 744.600],
+  ["M9", 8.320, 750.600],
+  ["M9", 8.320, 756.600],
+  ["M9", 8.320, 787.800],
+  ["M9", 8.320, 793.800],
+  ["M9", 8.320, 799.800],
+  ["M9", 51.520, 10.200],
+  ["M9", 51.520, 16.200],
+  ["M9", 51.520, 22.200],
+  ["M9", 51.520, 53.400],
+  ["M9", 51.520, 59.400],
+  ["M9", 51.520, 65.400],
+  ["M9", 51.520, 96.600],
+  ["M9", 51.520, 102.600],
+  ["M9", 51.520, 108.600],
+  ["M9", 51.520, 139.800],
+  ["M9", 51.520, 145.800],
+  ["M9", 51.520, 151.800],
+  ["M9", 51.520, 183.000],
+  ["M9", 51.520, 189.000],
+  ["M9", 51.520, 195.000],
+  ["M9", 51.520, 226.200],
+  ["M9", 51.520, 232.200],
+  ["M9", 51.520, 238.200],
+  ["M9", 51.520, 269.400],
+  ["M9", 51.520, 275.400],
+  ["M9", 51.520, 281.400],
+  ["M9", 51.520, 312.600],
+  ["M9", 51.520, 318.600],
+  ["M9", 51.520, 324.600],
+  ["M9", 51.520, 355.800],
+  ["M9", 51.520, 361.800],
+  ["M9", 51.520, 367.800],
+  ["M9", 51.520, 399.000],
+  ["M9", 51.520, 405.000],
+  ["M9", 51.520, 411.000],
+  ["M9", 51.520, 442.200],
+  ["M9", 51.520, 448.200],
+  ["M9", 51.520, 454.200],
+  ["M9", 51.520, 485.400],
+  ["M9", 51.520, 491.400],
+  ["M9", 51.520, 497.400],
+  ["M9", 51.520, 528.600],
+  ["M9", 51.520, 534.600],
+  ["M9", 51.520, 540.600],
+  ["M9", 51.520, 571.800],
+  ["M9", 51.520, 577.800],
+  ["M9", 51.520, 583.800],
+  ["M9", 51.520, 615.000],
+  ["M9", 51.520, 621.000],
+  ["M9", 51.520, 627.000],
+  ["M9", 51.520, 658.200],
+  ["M9", 51.520, 664.200],
+  ["M9", 51.520, 670.200],
+  ["M9", 51.520, 701.400],
+  ["M9", 51.520, 707.400],
+  ["M9", 51.520, 713.400],
+  ["M9", 51.520, 744.600],
+  ["M9", 51.520, 750.600],
+  ["M9", 51.520, 756.600],
+  ["M9", 51.520, 787.800],
+  ["M9", 51.520, 793.800],
+  ["M9", 51.520, 799.800],
+  ["M9", 94.720, 10.200],
+  ["M9", 94.720, 16.200],
+  ["M9", 94.720, 22.200],
+  ["M9", 94.720, 53.400],
+  ["M9", 94.720, 59.400],
+  ["M9", 94.720, 65.400],
+  ["M9", 94.720, 96.600],
+  ["M9", 94.720, 102.600],
+  ["M9", 94.720, 108.600],
+  ["M9", 94.720, 139.800],
+  ["M9", 94.720, 145.800],
+  ["M9", 94.720, 151.800],
+  ["M9", 94.720, 183.000],
+  ["M9", 94.720, 189.000],
+  ["M9", 94.720, 195.000],
+  ["M9", 94.720, 226.200],
+  ["M9", 94.720, 232.200],
+  ["M9", 94.720, 238.200],
+  ["M9", 94.720, 269.400],
+  ["M9", 94.720, 275.400],
+  ["M9", 94.720, 281.400],
+  ["M9", 94.720, 312.600],
+  ["M9", 94.720, 318.600],
+  ["M9", 94.720, 324.600],
+  ["M9", 94.720, 355.800],
+  ["M9", 94.720, 361.800],
+  ["M9", 94.720, 367.800],
+  ["M9", 94.720, 399.000],
+  ["M9", 94.720, 405.000],
+  ["M9", 94.720, 411.000],
+  ["M9", 94.720, 442.200],
+  ["M9", 94.720, 448.200],
+  ["M9", 94.720, 454.200],
+  ["M9", 94.720, 485.400],
+  ["M9", 94.720, 491.400],
+  ["M9", 94.720, 497.400],
+  ["M9", 94.720, 528.600],
+  ["M9", 94.720, 534.600],
+  ["M9", 94.720, 540.600],
+  ["M9", 94.720, 571.800],
+  ["M9", 94.720, 577.800],
+  ["M9", 94.720, 583.800],
+  ["M9", 94.720, 615.000],
+  ["M9", 94.720, 621.000],
+  ["M9", 94.720, 627.000],
+  ["M9", 94.720, 658.200],
+  ["M9", 94.720, 664.200],
+  ["M9", 94.720, 670.200],
+  ["M9", 94.720, 701.400],
+  ["M9", 94.720, 707.400],
+  ["M9", 94.720, 713.400],
+  ["M9", 94.720, 744.600],
+  ["M9", 94.720, 750.600],
+  ["M9", 94.720, 756.600],
+  ["M9", 94.720, 787.800],
+  ["M9", 94.720, 793.800],
+  ["M9", 94.720, 799.800],
+  ["M9", 137.920, 10.200],
+  ["M9", 137.920, 16.200],
+  ["M9", 137.920, 22.200],
+  ["M9", 137.920, 53.400],
+  ["M9", 137.920, 59.400],
+  ["M9", 137.920, 65.400],
+  ["M9", 137.920, 96.600],
+  ["M9", 137.920, 102.600],
+  ["M9", 137.920, 108.600],
+  ["M9", 137.920, 139.800],
+  ["M9", 137.920, 145.800],
+  ["M9", 137.920, 151.800],
+  ["M9", 137.920, 183.000],
+  ["M9", 137.920, 189.000],
+  ["M9", 137.920, 195.000],
+  ["M9", 137.920, 226.200],
+  ["M9", 137.920, 232.200],
+  ["M9", 137.920, 238.200],
+  ["M9", 137.920, 269.400],
+  ["M9", 137.920, 275.400],
+  ["M9", 137.920, 281.400],
+  ["M9", 137.920, 312.600],
+  ["M9", 137.920, 318.600],
+  ["M9", 137.920, 324.600],
+  ["M9", 137.920, 355.800],
+  ["M9", 137.920, 361.800],
+  ["M9", 137.920, 367.800],
+  ["M9", 137.920, 399.000],
+  ["M9", 137.920, 405.000],
+  ["M9", 137.920, 411.000],
+  ["M9", 137.920, 442.200],
+  ["M9", 137.920, 448.200],
+  ["M9", 137.920, 454.200],
+  ["M9", 137.920, 485.400],
+  ["M9", 137.920, 491.400],
+  ["M9", 137.920, 497.400],
+  ["M9", 137.920, 528.600],
+  ["M9", 137.920, 534.600],
+  ["M9", 137.920, 540.600],
+  ["M9", 137.920, 571.800],
+  ["M9", 137.920, 577.800],
+  ["M9", 137.920, 583.800],
+  ["M9", 137.920, 615.000],
+  ["M9", 137.920, 621.000],
+  ["M9", 137.920, 627.000],
+  ["M9", 137.920, 658.200],
+  ["M9", 137.920, 664.200],
+  ["M9", 137.920, 670.200],
+  ["M9", 137.920, 701.400],
+  ["M9", 137.920, 707.400],
+  ["M9", 137.920, 713.400],
+  ["M9", 137.920, 744.600],
+  ["M9", 137.920, 750.600],
+  ["M9", 137.920, 756.600],
+  ["M9", 137.920, 787.800],
+  ["M9", 137.920, 793.800],
+  ["M9", 137.920, 799.800],
+  ["M9", 181.120, 10.200],
+  ["M9", 181.120, 16.200],
+  ["M9", 181.120, 22.200],
+  ["M9", 181.120, 53.400],
+  ["M9", 181.120, 59.400],
+  ["M9", 181.120, 65.400],
+  ["M9", 181.120, 96.600],
+  ["M9", 181.120, 102.600],
+  ["M9", 181.120, 108.600],
+  ["M9", 181.120, 139.800],
+  ["M9", 181.120, 145.800],
+  ["M9", 181.120, 151.800],
+  ["M9", 181.120, 183.000],
+  ["M9", 181.120, 189.000],
+  ["M9", 181.120, 195.000],
+  ["M9", 181.120, 226.200],
+  ["M9", 181.120, 232.200],
+  ["M9", 181.120, 238.200],
+  ["M9", 181.120, 269.400],
+  ["M9", 181.120, 275.400],
+  ["M9", 181.120, 281.400],
+  ["M9", 181.120, 312.600],
+  ["M9", 181.120, 318.600],
+  ["M9", 181.120, 324.600],
+  ["M9", 181.120, 355.800],
+  ["M9", 181.120, 361.800],
+  ["M9", 181.120, 367.800],
+  ["M9", 181.120, 399.000],
+  ["M9", 181.120, 405.000],
+  ["M9", 181.120, 411.000],
+  ["M9", 181.120, 442.200],
+  ["M9", 181.120, 448.200],
+  ["M9", 181.120, 454.200],
+  ["M9", 181.120, 485.400],
+  ["M9", 181.120, 491.400],
+  ["M9", 181.120, 497.400],
+  ["M9", 181.120, 528.600],
+  ["M9", 181.120, 534.600],
+  ["M9", 181.120, 540.600],
+  ["M9", 181.120, 571.800],
+  ["M9", 181.120, 577.800],
+  ["M9", 181.120, 583.800],
+  ["M9", 181.120, 615.000],
+  ["M9", 181.120, 621.000],
+  ["M9", 181.120, 627.000],
+  ["M9", 181.120, 658.200],
+  ["M9", 181.120, 664.200],
+  ["M9", 181.120, 670.200],
+  ["M9", 181.120, 701.400],
+  ["M9", 181.120, 707.400],
+  ["M9", 181.120, 713.400],
+  ["M9", 181.120, 744.600],
+  ["M9", 181.120, 750.600],
+  ["M9", 181.120, 756.600],
+  ["M9", 181.120, 787.800],
+  ["M9", 181.120, 793.800],
+  ["M9", 181.120, 799.800],
+  ["M9", 224.320, 10.200],
+  ["M9", 224.320, 16.200],
+  ["M9", 224.320, 22.200],
+  ["M9", 224.320, 53.400],
+  ["M9", 224.320, 59.400],
+  ["M9", 224.320, 65.400],
+  ["M9", 224.320, 96.600],
+  ["M9", 224.320, 102.600],
+  ["M9", 224.320, 108.600],
+  ["M9", 224.320, 139.800],
+  ["M9", 224.320, 145.800],
+  ["M9", 224.320, 151.800],
+  ["M9", 224.320, 183.000],
+  ["M9", 224.320, 189.000],
+  ["M9", 224.320, 195.000],
+  ["M9", 224.320, 226.200],
+  ["M9", 224.320, 232.200],
+  ["M9", 224.320, 238.200],
+  ["M9", 224.320, 269.400],
+  ["M9", 224.320, 275.400],
+  ["M9", 224.320, 281.400],
+  ["M9", 224.320, 312.600],
+  ["M9", 224.320, 318.600],
+  ["M9", 224.320, 324.600],
+  ["M9", 224.320, 355.800],
+  ["M9", 224.320, 361.800],
+  ["M9", 224.320, 367.800],
+  ["M9", 224.320, 399.000],
+  ["M9", 224.320, 405.000],
+  ["M9", 224.320, 411.000],
+  ["M9", 224.320, 442.200],
+  ["M9", 224.320, 448.200],
+  ["M9", 224.320, 454.200],
+  ["M9", 224.320, 485.400],
+  ["M9", 224.320, 491.400],
+  ["M9", 224.320, 497.400],
+  ["M9", 224.320, 528.600],
+  ["M9", 224.320, 534.600],
+  ["M9", 224.320, 540.600],
+  ["M9", 224.320, 571.800],
+  ["M9", 224.320, 577.800],
+  ["M9", 224.320, 583.800],
+  ["M9", 224.320, 615.000],
+  ["M9", 224.320, 621.000],
+  ["M9", 224.320, 627.000],
+  ["M9", 224.320, 658.200],
+  ["M9", 224.320, 664.200],
+  ["M9", 224.320, 670.200],
+  ["M9", 224.320, 701.400],
+  ["M9", 224.320, 707.400],
+  ["M9", 224.320, 713.400],
+  ["M9", 224.320, 744.600],
+  ["M9", 224.320, 750.600],
+  ["M9", 224.320, 756.600],
+  ["M9", 224.320, 787.800],
+  ["M9", 224.320, 793.800],
+  ["M9", 224.320, 799.800],
+  ["M9", 267.520, 10.200],
+  ["M9", 267.520, 16.200],
+  ["M9", 267.520, 22.200],
+  ["M9", 267.520, 53.400],
+  ["M9", 267.520, 59.400],
+  ["M9", 267.520, 65.400],
+  ["M9", 267.520, 96.600],
+  ["M9", 267.520, 102.600],
+  ["M9", 267.520, 108.600],
+  ["M9", 267.520, 139.800],
+  ["M9", 267.520, 145.800],
+  ["M9", 267.520, 151.800],
+  ["M9", 267.520, 183.000],
+  ["M9", 267.520, 189.000],
+  ["M9", 267.520, 195.000],
+  ["M9", 267.520, 226.200],
+  ["M9", 267.520, 232.200],
+  ["M9", 267.520, 238.200],
+  ["M9", 267.520, 269.400],
+  ["M9", 267.520, 275.400],
+  ["M9", 267.520, 281.400],
+  ["M9", 267.520, 312.600],
+  ["M9", 267.520, 318.600],
+  ["M9", 267.520, 324.600],
+  ["M9", 267.520, 355.800],
+  ["M9", 267.520, 361.800],
+  ["M9", 267.520, 367.800],
+  ["M9", 267.520, 399.000],
+  ["M9", 267.520, 405.000],
+  ["M9", 267.520, 411.000],
+  ["M9", 267.520, 442.200],
+  ["M9", 267.520, 448.200],
+  ["M9", 267.520, 454.200],
+  ["M9", 267.520, 485.400],
+  ["M9", 267.520, 491.400],
+  ["M9", 267.520, 497.400],
+  ["M9", 267.520, 528.600],
+  ["M9", 267.520, 534.600],
+  ["M9", 267.520, 540.600],
+  ["M9", 267.520, 571.800],
+  ["M9", 267.520, 577.800],
+  ["M9", 267.520, 583.800],
+  ["M9", 267.520, 615.000],
+  ["M9", 267.520, 621.000],
+  ["M9", 267.520, 627.000],
+  ["M9", 267.520, 658.200],
+  ["M9", 267.520, 664.200],
+  ["M9", 267.520, 670.200],
+  ["M9", 267.520, 701.400],
+  ["M9", 267.520, 707.400],
+  ["M9", 267.520, 713.400],
+  ["M9", 267.520, 744.600],
+  ["M9", 267.520, 750.600],
+  ["M9", 267.520, 756.600],
+  ["M9", 267.520, 787.800],
+  ["M9", 267.520, 793.800],
+  ["M9", 267.520, 799.800],
+]
