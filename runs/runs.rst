@@ -262,3 +262,58 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 11 passed, 0 failed, in a clean clone at seven threads with no FLOW_HOME in the environment, about 26 minutes
      - this table
+   * - top 12
+     - e962496
+     - top
+     - global route of the third tree, M2 and M3 reserved
+     - not measured
+     - not measured
+     - not measured
+     - 0 on every layer
+     - not run
+     - 2,853,179 um of wire; M2 demand 369,187, M3 1,324,228
+     - top_route_2.rst
+   * - top 13
+     - e962496
+     - top
+     - detailed route, fill, final report, GDS (merge on 5b44a3c)
+     - -116.1 ps func SS (sign-off)
+     - -3.41 ns
+     - -198.8 ps FF, TNS -48.6 ns (sign-off)
+     - 0
+     - 0 router violations after five iterations (2 h 35 min, 42.1 GB)
+     - 2,513,430 um of wire, 1,399,652 vias; scan shift 40 of 40 chains
+     - top_route_2.rst
+   * - top 14
+     - 2510e54
+     - top
+     - hold repair on the routed database; stopped
+     - not measured
+     - not measured
+     - -198.8 ps, TNS -48.1 ns before; -184.2 ps, TNS -15.4 ns when it stalled
+     - not run
+     - not run
+     - stage withdrawn from the flow
+     - top_route_2.rst
+   * - flat 1
+     - 08a3208
+     - tile and top
+     - flat timing on both routed netlists
+     - -260.4 ps func SS flat, against -116.1 ps on the tile's views
+     - -45.75 ns flat
+     - -203.7 ps FF flat, against -198.8 ps
+     - not run
+     - not run
+     - one sta session a corner and mode
+     - top_route_2.rst
+   * - CI
+     - 72adca0
+     - tile, top
+     - tile placement, top synthesis
+     - tile 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11 passed, 0 failed, in a clean clone at eight threads
+     - this table

@@ -136,3 +136,72 @@ setup against hold; why the repair made no progress on it was not found.
 The fix belongs in the tree: an SRAM's clock buffer fed from a net whose
 arrival suits the registers and tiles that write it, as the tiles' pins
 are.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the routed netlists of both levels, each tile by
+``read_spef -path`` with the tile's own extracted parasitics, against the
+top on the tile's Liberty views (commit 08a3208; its first run stopped at
+the fast corner, where the kit holds a later release of one library set
+beside the one the flow reads)::
+
+   corner mode  view       setup_ps     tns_ps   hold_ps  setup_diff  hold_diff
+   slow   func  flat         -260.4   -45751.8    -153.4
+   slow   func  abstract     -116.1    -3413.7    -143.8      -144.3       -9.6
+   slow   shift flat         7439.0        0.0    -153.4
+   slow   shift abstract     7339.6        0.0    -143.8        99.4       -9.6
+   fast   func  flat          127.2        0.0    -203.7
+   fast   func  abstract      269.8        0.0    -198.8      -142.6       -4.9
+   fast   shift flat         7619.4        0.0    -203.7
+   fast   shift abstract     7537.7        0.0    -198.8        81.7       -4.9
+
+Flat, setup is 144 ps worse than on the views. The worst flat path runs
+from a window trunk register behind a clock-gate copy, clocked at 790 ps,
+to ``g_tile[0]``, the end tile, whose chained clock reaches its register
+at 682 ps in the next cycle, with 977 ps of logic and wire between them.
+Hold is 5 to 10 ps worse flat, as expected from a block's views.
+
+Sign-off (not finished)
+-----------------------
+
+``signoff run signoff/compositor.toml -j 8`` on this build, with the
+configuration of commit 5b44a3c, was started after the GDS merge and had
+not finished when the session closed; it gave no verdict and no
+report.json. The checks that finished::
+
+   PASS  lock, design, bench, placement, coverage, crossings, equiv, grid,
+         gatesim (24 of 24), mutants, rtl, parasitics, corners, macros, power
+   OPEN  size         87318 cells (at most 54000), buffers and ties aside
+   FAIL  structure    13 constant outputs not listed: out_data[243] to [255]
+   FAIL  electrical   slew/func/SS: 2718 pins over; worst u_band_writer/g_queue[6].u_second_gate.u_cell/SE 0.9514 ns (at most 0.32)
+                      capacitance/func/SS: 121 pins over; worst u_window_trunk/_07656_/Y 130.7 fF (at most 92.16)
+                      fanout/func/SS: 6 pins over; worst clkbuf_8_102__f_core_clk/Y 62 (at most 32)
+   FAIL  slack        setup/func/SS: -0.11614 ns, 106 of 66114 endpoints miss, by 3.414 ns in all
+                      hold/func/SS: -0.14384 ns, 217 endpoints miss, by 9.324 ns in all
+                      hold/func/TT: -0.1798 ns, 807 endpoints miss, by 21.01 ns in all
+                      hold/func/FF: -0.19881 ns, 2192 endpoints miss, by 48.57 ns in all
+                      (shift mode the same for hold; setup in shift passes)
+   ERROR ir           power.sources: ['M9', 10.32, 809.52] lies on no wire of VDD
+
+The zero bits of the output word are now listed under ``[[allow]]``
+(a run of ``--only structure`` then passes, 7 of 7), and the feed points
+come from the database (``scripts/bump_sources.tcl``, commit 08a3208):
+the earlier list had been made for an outline 4 um taller, so its top row
+lay beyond the straps.
+
+The DRC check splits the GDS into 519 windows. An hour into the run, and
+35 minutes into the check, 94 had finished, at about three a minute, so
+the check would have needed more than two hours more; routing, LVS, the timing audits (clocks, sdc,
+constrained, exceptions), levels, goals, faults and record had not
+reported either. The finished windows' marker files, read as they stood
+and not as a sign-off result, already hold 67,618 markers, most of them
+on the V*.AUX.2 via rules and on M4 and M5 spacing::
+
+   V5.M6.AUX.2  23874     LIG.S.4-5   7579     V2.M3.AUX.2  3892
+   V4.M5.AUX.2   7802     M4.S.5      5630     V6.M7.AUX.2  3244
+   V7.M8.AUX.2   4072     V1.S.4      1645     M5.S.5        670
+
+The detailed router's count of 0 covers only the rules it checks. Where
+each kind lies, and whether any comes from the windows' edges, was not
+looked at.

@@ -14,9 +14,14 @@ the stream input, the feeders, the collector and all 32 SRAMs.
 The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
 tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
 8295c70); the project's own fanout and stage-balance checks still fail on
-it. The top is placed, its clock tree built and its global route free of
-overflow; its detailed route has not finished, so it has no GDS or
-sign-off run yet.
+it. The top is routed to GDS with no router violation (commit e962496). Its
+sign-off run was started on that build and did not finish in the session:
+the checks that finished pass, but for slack (hold misses of up to 198.8 ps
+at the composite store's register files, setup -116.1 ps), electrical limits
+and the drop check, whose feed points lay off the straps; its DRC, LVS,
+routing and timing audits, levels, goals, faults and record did not finish,
+so the top's DRC count is not known (the finished DRC windows already
+hold tens of thousands of markers).
 Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -31,11 +36,13 @@ that involves an SRAM rests on its typical-only view.
 | sign-off, tile | SIGNOFF PASS | PASS, 26 checks | runs/tile_route_3.rst (8295c70) |
 | setup, tile | 943 ps at SS, 28 ps uncertainty | +28.9 ps (func, SS), +3,199 ps (shift) | sign-off (8295c70) |
 | hold, tile | at SS and FF | +4.4 ps SS, +3.0 ps FF | sign-off (8295c70) |
-| setup, top | 943 ps at SS | +75.7 ps at placement, +0.1 ps after the clock tree's repair, -6.2 ps on global-route parasitics | runs/top_cts_2.rst (162fec1) |
-| hold, top | at SS and FF | -27.7 ps after the clock tree's repair (TNS -0.42 ns); -161.4 ps and TNS -36.9 ns on global-route parasitics, left unrepaired | runs/top_cts_2.rst (162fec1, aabb056) |
-| global route, top | no overflow | 0 on every layer, 2.78 m of wire | runs/top_cts_2.rst (aabb056) |
-| detailed route, top | 0 violations | 43,787 after the initial route; not finished | runs/top_route_1.rst (aabb056) |
-| clock tree, top | registers and tiles together | registers 504 to 771 ps at SS; six tiles within 34 ps of their target, tiles 0 and 7 174 and 192 ps late; with chains to the end tiles every tile within 47 ps, setup -3.7 ps and hold -62.9 ps (TNS -7.5 ns) after repair | runs/top_cts_2.rst (162fec1), runs/top_cts_3.rst (c652088; 332da49's run, whose own run fed four tiles from fabric_clk and is void) |
+| setup, top | 943 ps at SS | -116.1 ps func SS (106 endpoints, TNS -3.41 ns); flat across both levels -260.4 ps; +7,439 ps in shift flat | sign-off and `make flat-timing`, runs/top_route_2.rst (e962496, 08a3208) |
+| hold, top | at SS and FF | -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, TNS -48.6 ns), worst at a register file input written by a tile; flat -203.7 ps FF | sign-off, runs/top_route_2.rst (e962496) |
+| global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50% | runs/top_route_2.rst (e962496) |
+| detailed route, top | 0 violations | 0 after five iterations (2 h 35 min at thirteen threads, 42.1 GB); 2.51 m of wire, 1.40 M vias | runs/top_route_2.rst (e962496) |
+| sign-off, top | SIGNOFF PASS | not finished; of the checks that finished, 15 pass, size is open, and slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), structure (the output word's zero bits, since listed) and the drop check (feed points off the straps, since moved) fail | runs/top_route_2.rst (e962496, 5b44a3c) |
+| scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
+| clock tree, top | registers and tiles together | with chains to the end tiles every tile within 47 ps of its target after the tree; routed, the register files of the composite store are clocked up to 387 ps after the tiles that write them (FF) | runs/top_cts_3.rst (c652088), runs/top_route_2.rst (e962496) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
@@ -45,11 +52,11 @@ that involves an SRAM rests on its typical-only view.
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
 | tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (8295c70) |
 | top channels, chains, macros | channels at most 10 um | 8.62 um; 6 x 4,223 and 2 x 809 flops on chains; 32 SRAMs facing their logic | `check_floorplan.tcl` on the sixth placement (162fec1) |
-| SLVT share | at most 32% per partition | tile 0.4% routed, top 0% placed | `check_slvt.tcl` (8295c70, 225bc45) |
-| flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link) | `check_fanout.tcl` on the routed tile (8295c70) |
+| SLVT share | at most 32% per partition | tile 0.4%, top 0.7%, both routed | `check_slvt.tcl` (8295c70, e962496) |
+| flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link); top: 816 over, 811 of them at 33, the worst at 130 | `check_fanout.tcl` on the routed levels (8295c70, e962496) |
 | tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
 | cells, tile | about 27,000 planned, 54,000 allowed | 30,171 after synthesis | tile flow (6e3f9f7) |
-| cells, top's own | about 18,000 planned, 54,000 allowed | 100,348 after synthesis | top flow (6e3f9f7) |
+| cells, top's own | about 18,000 planned, 54,000 allowed | 100,348 after synthesis; 87,318 routed, buffers and ties aside | top flow (6e3f9f7), sign-off size (e962496) |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile 30 of 30 and 6 of 6 drawn | sign-off `--only mutants` (6e3f9f7) |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off `--only coverage` (ed8b3de) |
 | register copies | each equals its original | proved for every copy | `scripts/check_copies.sh` (6e3f9f7) |
@@ -74,30 +81,31 @@ tile's stages.
 - The top's own logic is about 100,000 cells against 54,000 allowed. It is
   flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The top has no routed database, GDS or sign-off run on record yet. Its
-  global route has no overflow, but its detailed route left 43,787
-  violations after the initial route (53 minutes at fourteen threads,
-  mostly on M2 and M3) and about 21,000 part way through the first of its
-  twelve iterations (runs/top_route_1.rst). The flow's repair after the
-  global route was left out,
-  since its hold repair gained 7 of 37 ns in 20 minutes, so the hold
-  misses seen on global-route parasitics (worst -161 ps, at an SRAM data
-  input) go unrepaired into the detailed route (runs/top_cts_2.rst).
+- The top's sign-off run on its routed build did not finish: its DRC
+  check splits the GDS into 519 windows and had done 94 in 35 minutes, so
+  the top's DRC and LVS results are not known, nor its clock, SDC and
+  exception audits, levels, goals, faults or record. The finished windows
+  already held 67,618 markers, most on via rules (V5.M6.AUX.2 and others)
+  and M4 and M5 spacing. It fails slack
+  (hold up to 198.8 ps at FF over 2,192 endpoints, setup -116.1 ps over
+  106) and the electrical limits (clock-gate test-enable slew of 951 ps,
+  121 capacitance misses, six clock buffers over 32 loads), and its drop
+  check stopped on feed points that lay off the straps; the points now
+  come from the database (`scripts/bump_sources.tcl`) and the check is
+  being run again (runs/top_route_2.rst).
+- The worst hold misses are at the composite store's register files,
+  whose clock buffers hang below the leaves of the register tree and come
+  up to 387 ps after the tiles that write them. A hold repair on the
+  routed database stalled and was taken out of the flow. The SRAM clocks
+  need feeding from a net whose arrival suits their writers, and then a
+  new tree, route and sign-off run.
 - The top's clock tree is the tool's balanced tree over every flip-flop,
   with the clock gates (as copies at the leaves), SRAMs and tiles hung on
-  it afterwards, not the planned spine with a tap per tile row. In the
-  tree that the routes on record use, tiles 0 and 7, at the ends of the
-  column, are clocked 174 and 192 ps later than their target, since no
-  early net of the tree comes within 150 um of them. The flow now feeds
-  such tiles through a chain of buffers from their own clock's tree,
-  which brings every tile within 47 ps and leaves setup at -3.7 ps and
-  hold at -62.9 ps after the tree's repair (runs/top_cts_3.rst); the
-  routes on record predate it.
-- Flat timing across both levels (`make flat-timing`) has not run, since
-  the top has no routed netlist. The top's scan shift ran on its netlist
-  after the clock tree and stopped at its 3,000 s limit in Icarus (42,611
-  top cells in the shift cone, chains of up to 4,223 flops), so it has
-  not passed.
+  it afterwards, not the planned spine with a tap per tile row; chains of
+  buffers feed the end tiles.
+- Flat timing across both levels (`make flat-timing`) fails: setup
+  -260.4 ps flat against -116.1 ps on the tile's views, at the end tile
+  fed by the window trunk, and hold -203.7 ps at FF.
 - The tile's stages spread by 390.8 ps against 189 ps, and 36 tile flops
   drive 33 sinks.
 
