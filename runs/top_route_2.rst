@@ -111,9 +111,10 @@ session of its own. On gcd that version inserted 19 hold buffers, routed
 At the top, the extracted parasitics gave a hold miss of 198.8 ps with a
 TNS of 48.1 ns over 4,523 endpoints, the worst at the data inputs of the
 composite store's register files (``u_composite_store/g_lane[2].u_bank/
-u_regfile/wdata_in[38]``). The repair brought the TNS to 15.4 ns in about
-900 iterations and then made no progress for the next 2,500 (20 minutes),
-with the worst miss held at 184.2 ps. It was stopped, and the stage was
+u_regfile/wdata_in[38]``). The repair brought the TNS to 23.4 ns in 880
+iterations and to 15.4 ns in about 2,900 (20 minutes), and then stopped
+improving; the worst miss stayed at 184.2 ps from its 40th iteration on.
+It was stopped after 3,450 iterations, and the stage was
 taken out of the flow again, so the routed top carries the tree's repair
 as it stands.
 
@@ -123,7 +124,7 @@ parasitics at the fast corner, shows why::
    launch  g_tile[2].u_tile/core_clk          243.2 ps (chain g_tile2.u_tile_core_clk_chain_1)
            g_tile[2].u_tile/result_comp[38]   402.8 ps (tile's clock to output 159.5 ps)
            hold37653 (HB4xp67), wdata_in[38]   463.9 ps
-   capture clkbuf_8_247__f_core_clk           492.9 ps (fifteenth level)
+   capture clkbuf_8_247__f_core_clk           492.9 ps (last level of the tree)
            sram_clock_buffer_21/Y             628.2 ps (135.3 ps with its input wire)
            u_regfile/wclk                     630.3 ps
    required 630.3 + 8.0 uncertainty - 25.6 pessimism + 50.0 hold = 662.7 ps
@@ -166,9 +167,8 @@ Sign-off (not finished)
 -----------------------
 
 ``signoff run signoff/compositor.toml -j 8`` on this build, with the
-configuration of commit 5b44a3c, was started after the GDS merge and had
-not finished when the session closed; it gave no verdict and no
-report.json. The checks that finished::
+configuration of commit 5b44a3c, was started after the GDS merge and was
+stopped before it finished; it gave no verdict and no report.json. The checks that finished::
 
    PASS  lock, design, bench, placement, coverage, crossings, equiv, grid,
          gatesim (24 of 24), mutants, rtl, parasitics, corners, macros, power
@@ -202,6 +202,14 @@ on the V*.AUX.2 via rules and on M4 and M5 spacing::
    V4.M5.AUX.2   7802     M4.S.5      5630     V6.M7.AUX.2  3244
    V7.M8.AUX.2   4072     V1.S.4      1645     M5.S.5        670
 
-The detailed router's count of 0 covers only the rules it checks. Where
-each kind lies, and whether any comes from the windows' edges, was not
-looked at.
+The detailed router's count of 0 covers only the rules it checks. The
+first three markers of each of five leading kinds in the first window
+(V5.M6.AUX.2, V4.M5.AUX.2, LIG.S.4-5, M4.S.5, V2.M3.AUX.2) lie among the
+top's own cells just west of the tile column (x 166 to 175 um, y 340 to
+350 um, beside ``g_tile[4]``, whose west edge is at 180.3 um); they
+include local-interconnect spacing (LIG.S.4-5) inside the layers of
+``SDFHx1_ASAP7_75t_L`` scan flops, the flop that the tile uses 3,912
+times and whose run passed DRC. Why, and whether any marker comes from a
+window's edge, was not looked at. One cause to test first: the merge now
+reads the tile's GDS, which carries its own copies of the kit's cells
+under the same names, beside the kit's GDS files.

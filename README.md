@@ -15,7 +15,7 @@ The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
 tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
 8295c70); the project's own fanout and stage-balance checks still fail on
 it. The top is routed to GDS with no router violation (commit e962496). Its
-sign-off run was started on that build and did not finish in the session:
+sign-off run was started on that build and stopped before it finished:
 the checks that finished pass, but for slack (hold misses of up to 198.8 ps
 at the composite store's register files, setup -116.1 ps), electrical limits
 and the drop check, whose feed points lay off the straps; its DRC, LVS,
