@@ -56,6 +56,14 @@ tile-abstract:
 tile-views:
 	@for view in $(tile_views); do test -s $$view || { echo "missing $$view: make tile-abstract"; exit 1; }; done
 
+# the tile's GDS for the top's merge, its cells renamed so that they do not add to the kit's
+tile_macro_gds := $(tile_results)/compositor_tile_macro.gds
+$(tile_macro_gds): $(tile_results)/6_final.gds flow/scripts/tile_gds_cells.py
+	$${PYTHON_EXE:-python3} flow/scripts/tile_gds_cells.py $< $@ compositor_tile
+
+.PHONY: tile-macro-gds
+tile-macro-gds: $(tile_macro_gds)
+
 tile-clean:
 	rm -rf $(BUILD)/compositor_tile
 
@@ -88,8 +96,11 @@ tile-do-%:
 top-do-%: tile-views
 	$(top_flow) do-$*
 
-top-final: tile-views
+top-final: tile-views $(tile_macro_gds)
 	$(top_flow) finish
+
+top-do-gds: tile-views $(tile_macro_gds)
+	$(top_flow) do-gds
 
 top-clean:
 	rm -rf $(BUILD)/compositor

@@ -210,6 +210,12 @@ top's own cells just west of the tile column (x 166 to 175 um, y 340 to
 include local-interconnect spacing (LIG.S.4-5) inside the layers of
 ``SDFHx1_ASAP7_75t_L`` scan flops, the flop that the tile uses 3,912
 times and whose run passed DRC. Why, and whether any marker comes from a
-window's edge, was not looked at. One cause to test first: the merge now
-reads the tile's GDS, which carries its own copies of the kit's cells
-under the same names, beside the kit's GDS files.
+window's edge, was not looked at. The merged GDS shows one cause: the merge
+reads the kit's GDS files and then the tile's, which carries its own
+copies of the kit's cells under the same names, and KLayout adds a
+second cell of the same name to the first, so every kit cell of the top
+held each shape twice (``SDFHx1_ASAP7_75t_L`` 598 shapes against the
+kit's 299, ``INVx1_ASAP7_75t_R`` 102 against 51). The tile's GDS now
+enters the merge with every cell below the tile renamed
+(``flow/scripts/tile_gds_cells.py``, ``make tile-macro-gds``); sign-off's
+DRC has not yet run on a GDS merged that way.

@@ -30,7 +30,8 @@ sram_libs = $(foreach master,$(sram_masters),$(PLATFORM_DIR)/lib/NLDM/$(master).
 export ADDITIONAL_LEFS = $(foreach master,$(sram_masters),$(PLATFORM_DIR)/lef/$(master).lef) \
                          $(tile_results)/compositor_tile.lef
 export ADDITIONAL_LIBS = $(sram_libs) $(tile_results)/compositor_tile_slow.lib
-export ADDITIONAL_GDS = $(tile_results)/6_final.gds
+# the tile's routed GDS with its own copies of the kit's cells renamed (make tile-macro-gds)
+export ADDITIONAL_GDS = $(tile_results)/compositor_tile_macro.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners

@@ -86,7 +86,10 @@ tile's stages.
   the top's DRC and LVS results are not known, nor its clock, SDC and
   exception audits, levels, goals, faults or record. The finished windows
   already held 67,618 markers, most on via rules (V5.M6.AUX.2 and others)
-  and M4 and M5 spacing. It fails slack
+  and M4 and M5 spacing. That GDS held every kit cell's shapes twice,
+  since the merge added the tile's own copies of the kit's cells to the
+  kit's; the tile's cells now enter the merge renamed, and sign-off's DRC
+  has not yet run on the GDS merged that way. It fails slack
   (hold up to 198.8 ps at FF over 2,192 endpoints, setup -116.1 ps over
   106) and the electrical limits (clock-gate test-enable slew of 951 ps,
   121 capacitance misses, six clock buffers over 32 loads), and its drop
