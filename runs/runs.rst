@@ -317,3 +317,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 11 passed, 0 failed, in a clean clone at eight threads
      - this table
+   * - top 15
+     - e962496 (configuration 5b44a3c)
+     - top
+     - sign-off run, stopped before its DRC finished
+     - -116.1 ps func SS, 106 endpoints
+     - -3.41 ns
+     - -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, -48.6 ns)
+     - 0
+     - not finished; 67,618 markers in 94 of 519 windows, on a GDS with every kit cell doubled
+     - 15 checks pass; slack, electrical, structure and drop check fail; size open
+     - top_route_2.rst
