@@ -183,18 +183,23 @@ stopped before it finished; it gave no verdict and no report.json. The checks th
                       hold/func/FF: -0.19881 ns, 2192 endpoints miss, by 48.57 ns in all
                       (shift mode the same for hold; setup in shift passes)
    ERROR ir           power.sources: ['M9', 10.32, 809.52] lies on no wire of VDD
+   PASS  exceptions, constrained, sdc (after 88 minutes)
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.15522 ns (at most 0.04715),
+                      u_composite_store/g_lane[0].feed_word[27]$_DFF_P_/CLK at 0.8063, mean 0.6511;
+                      246 of 302 port registers over (TT and FF alike)
 
 The zero bits of the output word are now listed under ``[[allow]]``
 (a run of ``--only structure`` then passes, 7 of 7), and the feed points
 come from the database (``scripts/bump_sources.tcl``, commit 08a3208):
-the earlier list had been made for an outline 4 um taller, so its top row
-lay beyond the straps.
+the top feed point of each strap in the earlier list lay 3.8 um beyond
+the strap's end.
 
 The DRC check splits the GDS into 519 windows. An hour into the run, and
 35 minutes into the check, 94 had finished, at about three a minute, so
-the check would have needed more than two hours more; routing, LVS, the timing audits (clocks, sdc,
-constrained, exceptions), levels, goals, faults and record had not
-reported either. The finished windows' marker files, read as they stood
+the check would have needed more than two hours more. The run was stopped
+after about an hour and a half, once the timing audits had reported and the GDS under
+the DRC had been found faulty (below); routing, LVS, drc, levels, goals,
+faults and record gave no result. The finished windows' marker files, read as they stood
 and not as a sign-off result, already hold 67,618 markers, most of them
 on the V*.AUX.2 via rules and on M4 and M5 spacing::
 

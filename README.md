@@ -17,11 +17,12 @@ tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
 it. The top is routed to GDS with no router violation (commit e962496). Its
 sign-off run was started on that build and stopped before it finished:
 the checks that finished pass, but for slack (hold misses of up to 198.8 ps
-at the composite store's register files, setup -116.1 ps), electrical limits
-and the drop check, whose feed points lay off the straps; its DRC, LVS,
-routing and timing audits, levels, goals, faults and record did not finish,
+at the composite store's register files, setup -116.1 ps), electrical
+limits, the clocks' port skew and the drop check, whose feed points lay off the
+straps; its DRC, LVS, routing, levels, goals, faults and record did not finish,
 so the top's DRC count is not known (the finished DRC windows already
-hold tens of thousands of markers).
+hold tens of thousands of markers, on a GDS whose merge had doubled every
+kit cell, since mended).
 Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -40,7 +41,7 @@ that involves an SRAM rests on its typical-only view.
 | hold, top | at SS and FF | -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, TNS -48.6 ns), worst at a register file input written by a tile; flat -203.7 ps FF | sign-off, runs/top_route_2.rst (e962496) |
 | global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50% | runs/top_route_2.rst (e962496) |
 | detailed route, top | 0 violations | 0 after five iterations (2 h 35 min at thirteen threads, 42.1 GB); 2.51 m of wire, 1.40 M vias | runs/top_route_2.rst (e962496) |
-| sign-off, top | SIGNOFF PASS | not finished; of the checks that finished, 15 pass, size is open, and slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), structure (the output word's zero bits, since listed) and the drop check (feed points off the straps, since moved) fail | runs/top_route_2.rst (e962496, 5b44a3c) |
+| sign-off, top | SIGNOFF PASS | not finished; of the checks that finished, 18 pass, size is open, and slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), structure (the output word's zero bits, since listed) and the drop check (feed points off the straps, since moved) fail | runs/top_route_2.rst (e962496, 5b44a3c) |
 | scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
 | clock tree, top | registers and tiles together | with chains to the end tiles every tile within 47 ps of its target after the tree; routed, the register files of the composite store are clocked up to 387 ps after the tiles that write them (FF) | runs/top_cts_3.rst (c652088), runs/top_route_2.rst (e962496) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
@@ -83,8 +84,9 @@ tile's stages.
   flop has only an inverted output).
 - The top's sign-off run on its routed build did not finish: its DRC
   check splits the GDS into 519 windows and had done 94 in 35 minutes, so
-  the top's DRC and LVS results are not known, nor its clock, SDC and
-  exception audits, levels, goals, faults or record. The finished windows
+  the top's DRC and LVS results are not known, nor its levels, goals,
+  faults or record. Its clocks check fails on the skew among the
+  registers at the ports (155 ps against 47 ps at SS). The finished windows
   already held 67,618 markers, most on via rules (V5.M6.AUX.2 and others)
   and M4 and M5 spacing. That GDS held every kit cell's shapes twice,
   since the merge added the tile's own copies of the kit's cells to the
