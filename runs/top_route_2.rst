@@ -224,3 +224,15 @@ kit's 299, ``INVx1_ASAP7_75t_R`` 102 against 51). The tile's GDS now
 enters the merge with every cell below the tile renamed
 (``flow/scripts/tile_gds_cells.py``, ``make tile-macro-gds``); sign-off's
 DRC has not yet run on a GDS merged that way.
+
+The drop check was run again on its own with the new feed points
+(``--only ir,structure``, configuration of commit 08a3208), on the same
+build::
+
+   PASS  structure    7 of 7 items passed
+   FAIL  ir           drop/VDD: 18.349 % (at most 2), 128 mV at u_input_fifo.g_bank[4].u_bank/u_regfile (8.5, 418.944)
+                      drop/VSS: 28.862 % (at most 2), 202 mV at u_input_fifo.g_bank[4].u_bank/u_regfile (8.5, 418.944)
+
+The worst point is an input FIFO register file on the west edge. How the
+SRAMs' M4 pins join the grid through their own M5 straps was not looked
+at.

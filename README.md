@@ -16,13 +16,13 @@ tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
 8295c70); the project's own fanout and stage-balance checks still fail on
 it. The top is routed to GDS with no router violation (commit e962496). Its
 sign-off run was started on that build and stopped before it finished:
-the checks that finished pass, but for slack (hold misses of up to 198.8 ps
-at the composite store's register files, setup -116.1 ps), electrical
-limits, the clocks' port skew and the drop check, whose feed points lay off the
-straps; its DRC, LVS, routing, levels, goals, faults and record did not finish,
-so the top's DRC count is not known (the finished DRC windows already
-hold tens of thousands of markers, on a GDS whose merge had doubled every
-kit cell, since mended).
+the checks that finished pass, but for slack (hold misses of up to
+198.8 ps at the composite store's register files, setup -116.1 ps),
+electrical limits, the clocks' port skew and the static drop (28.9%
+against 2%). Its DRC, LVS, routing, levels, goals, faults and record did
+not finish, so the top's DRC count is not known (the finished DRC windows
+already held tens of thousands of markers, on a GDS whose merge had
+doubled every kit cell, since mended).
 Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -41,11 +41,12 @@ that involves an SRAM rests on its typical-only view.
 | hold, top | at SS and FF | -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, TNS -48.6 ns), worst at a register file input written by a tile; flat -203.7 ps FF | sign-off, runs/top_route_2.rst (e962496) |
 | global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50% | runs/top_route_2.rst (e962496) |
 | detailed route, top | 0 violations | 0 after five iterations (2 h 35 min at thirteen threads, 42.1 GB); 2.51 m of wire, 1.40 M vias | runs/top_route_2.rst (e962496) |
-| sign-off, top | SIGNOFF PASS | not finished; of the checks that finished, 18 pass, size is open, and slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), structure (the output word's zero bits, since listed) and the drop check (feed points off the straps, since moved) fail | runs/top_route_2.rst (e962496, 5b44a3c) |
+| sign-off, top | SIGNOFF PASS | not finished; of the checks that finished, 18 pass, size is open, and slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), structure (the output word's zero bits, since listed) and the drop check (feed points off the straps; 28.9% once moved) fail | runs/top_route_2.rst (e962496, 5b44a3c) |
 | scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
 | clock tree, top | registers and tiles together | with chains to the end tiles every tile within 47 ps of its target after the tree; routed, the register files of the composite store are clocked up to 387 ps after the tiles that write them (FF) | runs/top_cts_3.rst (c652088), runs/top_route_2.rst (e962496) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
+| IR drop, top | at most 2% | 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge | sign-off `--only ir` (e962496, feed points 08a3208) |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
 | DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
 | scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (8295c70) |
@@ -95,9 +96,10 @@ tile's stages.
   (hold up to 198.8 ps at FF over 2,192 endpoints, setup -116.1 ps over
   106) and the electrical limits (clock-gate test-enable slew of 951 ps,
   121 capacitance misses, six clock buffers over 32 loads), and its drop
-  check stopped on feed points that lay off the straps; the points now
-  come from the database (`scripts/bump_sources.tcl`) and the check is
-  being run again (runs/top_route_2.rst).
+  check stopped on feed points that lay off the straps. With the points
+  written from the database (`scripts/bump_sources.tcl`) the drop is 18.3%
+  on VDD and 28.9% on VSS against 2%, worst at an input FIFO register
+  file on the west edge (runs/top_route_2.rst).
 - The worst hold misses are at the composite store's register files,
   whose clock buffers hang below the leaves of the register tree and come
   up to 387 ps after the tiles that write them. A hold repair on the
