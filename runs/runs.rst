@@ -328,3 +328,14 @@ overflow are given where the run reached the stage that measures them.
      - not finished; 67,618 markers in 94 of 519 windows, on a GDS with every kit cell doubled
      - 15 checks pass; slack, electrical, structure and drop check fail; size open
      - top_route_2.rst
+   * - top 16
+     - e962496 (configuration 08a3208)
+     - top
+     - sign-off ``--only ir,structure`` with the feed points on the straps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - static drop 18.3% VDD, 28.9% VSS (at most 2%); structure passes
+     - top_route_2.rst
