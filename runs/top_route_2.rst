@@ -76,7 +76,8 @@ The first route of the second tree had 43,787 at the same point, and
 12,940 at 80% of its first optimization iteration where this one ended
 that iteration with 2,687. The route has 2,513,430 um of wire (M2
 206,593, M3 768,663, M4 406,671, M5 788,867, M6 144,819, M7 197,815) and
-1,399,652 vias. check_antennas found no violation.
+1,399,652 vias. check_antennas reported none, as the kit has no antenna
+rules.
 
 Fill, GDS and scan shift
 ------------------------
