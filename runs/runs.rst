@@ -339,3 +339,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - static drop 18.3% VDD, 28.9% VSS (at most 2%); structure passes
      - top_route_2.rst
+   * - CI
+     - 535cbfa
+     - tile, top
+     - tile placement, top synthesis
+     - tile 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11 passed, 0 failed, in a clean clone at eight threads (later commits change records only)
+     - this table
