@@ -99,8 +99,8 @@ top-do-%: tile-views
 top-final: tile-views $(tile_macro_gds)
 	$(top_flow) finish
 
-top-do-gds: tile-views $(tile_macro_gds)
-	$(top_flow) do-gds
+# the merge reads the renamed tile GDS; the recipe is top-do-%'s
+top-do-gds: $(tile_macro_gds)
 
 top-clean:
 	rm -rf $(BUILD)/compositor
