@@ -10,13 +10,23 @@ proc net_driver {net} {
   return ""
 }
 
-# the input signal pins of an instance
-proc input_pins {inst} {
+# the input signal pins among iterms
+proc input_iterms {iterms} {
   set pins {}
-  foreach iterm [$inst getITerms] {
+  foreach iterm $iterms {
     if {[$iterm isInputSignal]} {
       lappend pins $iterm
     }
   }
   return $pins
+}
+
+# the input signal pins of an instance
+proc input_pins {inst} {
+  return [input_iterms [$inst getITerms]]
+}
+
+# the input signal pins on a net, its loads
+proc net_loads {net} {
+  return [input_iterms [$net getITerms]]
 }

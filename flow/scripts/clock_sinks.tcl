@@ -2,8 +2,11 @@
 # and post_cts.tcl hangs them on the built register tree afterwards.
 #
 # SRAM clock pins: the builder puts them on its macro tree, clocked well ahead of the
-# flops. Each gets a buffer of its own beside its pin, fed from the net that feeds the
-# nearest leaf buffer (attach_sram_clocks).
+# flops. Each gets a buffer of its own beside its pin, fed from the register tree net whose
+# arrival comes closest to the median arrival of its clock's registers (hang_srams). Fed
+# instead from the net above the nearest leaf buffer, whatever its arrival, the composite
+# store's register files were clocked about 180 ps after the median at the slow corner,
+# behind a last-level wire of 90 um that the clock gates' buffers had loaded as well.
 #
 # Tiles: on the macro tree the builder set them 200 ps early against the registers once
 # the register tree was built over every flop. Each gets a buffer beside its clock pin,
@@ -20,7 +23,12 @@
 # 24 within 20 um, and each group gets a copy of the gate beside it, clocked through a
 # buffer of its own from the net above its leaf buffer (hang_clock_gates): the buffer and
 # the copy stand in for the leaf buffer, so the registers behind the copy come about one
-# gate delay after the others, and the copy's clock one buffer before.
+# gate delay after the others, and the copy's clock one buffer before. A copy whose
+# registers then come more than 25 ps off their clock's median arrival is fed again from a
+# nearby tree net (refeed_clock_gates).
+#
+# Last, a clock buffer left with more than 32 loads gets copies beside it
+# (split_wide_clock_nets).
 source [file join [file dirname [info script]] clock_nets.tcl]
 
 set block [ord::get_db_block]
@@ -165,26 +173,6 @@ proc clock_buffer {name master feed iterm} {
   [$buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
   return $buffer
-}
-
-# each SRAM gets a clock buffer of its own beside its pin, fed from the net that feeds the
-# nearest leaf buffer, so that it is clocked with the registers around it
-proc attach_sram_clocks {} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set leaves [leaf_buffers]
-  set report [open $::env(REPORTS_DIR)/4_sram_clocks.rpt w]
-  set count 0
-  foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name root
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$iterm getAvgXY] found x y
-    lassign [nearest_leaf $leaves $root $x $y] leaf distance
-    set feed [[$leaf findITerm A] getNet]
-    clock_buffer sram_clock_buffer_[incr count] [$leaf getMaster] $feed $iterm
-    puts $report "$inst_name/$pin_name root $root beside [$leaf getName], [format %.1f [expr {double($distance) / $units}]] um away"
-  }
-  close $report
 }
 
 # a gate's registers split by place into groups of at most limit registers, each at most
@@ -335,17 +323,33 @@ proc clock_arrival {pin_name} {
   return $value
 }
 
-# each tile gets a buffer beside its clock pin, fed from a net of the register tree whose
-# arrival plus the buffer's delay comes closest to the registers' median arrival less the
-# tile's insertion delay. The first choice is among the nets above the nearest leaf buffer,
-# with the buffer's delay taken as buffer_delay. A net whose driver stands far from the pin
-# brings a long wire, so each tile that then lands more than 20 ps off its target is fed
-# once more: among the tree nets whose driver stands within reach um of the pin, the delay
-# is taken as buffer_delay plus the wire delay per um that the tile's first choice showed,
-# and the tile moves only if that promises to land it nearer. A tile still more than 20 ps
-# late is then fed through a chain of buffers, one every chain_step um, from the tree net
-# whose arrival plus stage_delay a stage comes closest, and the chain is sized once more
-# from the delay a stage it showed. Needs propagated clocks.
+# the median clock arrival of root's scan flops, and their count
+proc register_median {root} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $root] -edge_triggered -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [clock_arrival [get_full_name $pin]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock sinks: no registers on $root"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] [llength $arrivals]]
+}
+
+# each sink pin (a tile's or an SRAM's clock pin) gets a buffer beside it, fed from a net
+# of its clock's register tree whose arrival plus the buffer's delay comes closest to the
+# target: the median arrival of that clock's registers less the insertion delay behind the
+# pin. The first choice is among the nets above the nearest leaf buffer, with the buffer's
+# delay taken as buffer_delay. A net whose driver stands far from the pin brings a long
+# wire, so each sink that then lands more than 20 ps off its target is fed once more:
+# among the tree nets whose driver stands within reach um of the pin, the delay is taken
+# as buffer_delay plus the wire delay per um that the sink's first choice showed, and the
+# sink moves only if that promises to land it nearer. A sink still more than 20 ps late is
+# then fed through a chain of buffers, one every chain_step um, from the tree net whose
+# arrival plus stage_delay a stage comes closest, and the chain is sized once more from
+# the delay a stage it showed. Needs propagated clocks.
 proc tile_feed_nets {leaf} {
   set block [ord::get_db_block]
   set candidates {}
@@ -461,46 +465,47 @@ proc chain_source {root x y step stage_delay target} {
   return $best
 }
 
-proc hang_tiles {} {
+proc hang_macro_clocks {entries insertion prefix report_name} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set insertion [tile_insertion]
   set buffer_delay 35.0
   set tolerance 20.0
   set reach 150
   set chain_step 100
   set stage_delay 50.0
   set leaves [leaf_buffers]
-  set report [open $::env(REPORTS_DIR)/4_tile_clocks.rpt w]
+  set report [open $::env(REPORTS_DIR)/$report_name w]
 
-  set arrivals {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend arrivals [clock_arrival [$inst getName]/CLK]
+  # one target a clock: its registers' median arrival less the sink's own insertion
+  set targets {}
+  foreach entry $entries {
+    set root [lindex $entry 2]
+    if {![dict exists $targets $root]} {
+      lassign [register_median $root] median count
+      dict set targets $root [expr {$median - $insertion}]
+      puts $report "$root registers: median clock arrival [format %.1f $median] ps over $count; insertion behind the pin [format %.1f $insertion] ps; target at the pins [format %.1f [dict get $targets $root]] ps"
     }
   }
-  set arrivals [lsort -real $arrivals]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set target [expr {$median - $insertion}]
-  puts $report "registers: median clock arrival [format %.1f $median] ps over [llength $arrivals]; tile insertion [format %.1f $insertion] ps; target at the tile pins [format %.1f $target] ps"
 
   set count 0
   set hung {}
-  foreach entry $::tile_clock_pins {
+  foreach entry $entries {
     lassign $entry inst_name pin_name root
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$iterm getAvgXY] found x y
+    set target [dict get $targets $root]
     set leaf [lindex [nearest_leaf $leaves $root $x $y] 0]
     lassign [closest_feed [tile_feed_nets $leaf] $buffer_delay $target] net_name arrival
-    set buffer [clock_buffer tile_clock_buffer_[incr count] [$leaf getMaster] [$block findNet $net_name] $iterm]
+    set buffer [clock_buffer ${prefix}_[incr count] [$leaf getMaster] [$block findNet $net_name] $iterm]
     lappend hung [list $inst_name/$pin_name $buffer $x $y $net_name $arrival $root]
   }
   estimate_parasitics -placement
 
   set lines {}
-  set moved 0
+  set moved {}
   foreach item $hung {
     lassign $item pin_name buffer x y net_name feed_arrival root
+    set target [dict get $targets $root]
     set arrival [clock_arrival $pin_name]
     set line "$pin_name from $net_name (arrival [format %.1f $feed_arrival] ps): [format %.1f $arrival] ps"
     set error [expr {abs($arrival - $target)}]
@@ -529,24 +534,46 @@ proc hang_tiles {} {
         $input disconnect
         $input connect [$block findNet $net_name]
         append line "; fed again from $net_name (arrival [format %.1f $feed_arrival] ps, [format %.1f $best_predicted] ps predicted at the pin)"
-        incr moved
+        lappend moved [list $pin_name $buffer [lindex $item 4] $error]
       } else {
         append line "; no tree net within $reach um promises better"
       }
     }
-    lappend lines [list $pin_name $line]
+    lappend lines [list $pin_name $line $root]
   }
-  if {$moved} {
+  # the prediction reads the wire delay of another net, and can miss by more than it gains
+  # (an SRAM was moved from 16 ps late to 104 ps early): a sink that lands further off its
+  # target than before goes back to its first choice
+  if {[llength $moved]} {
     estimate_parasitics -placement
+    set reverted 0
+    foreach item $moved {
+      lassign $item pin_name buffer first_net first_error
+      set root [lindex [lsearch -exact -inline -index 0 $hung $pin_name] 6]
+      set error [expr {abs([clock_arrival $pin_name] - [dict get $targets $root])}]
+      if {$error > $first_error} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [$block findNet $first_net]
+        set index [lsearch -exact -index 0 $lines $pin_name]
+        set entry [lindex $lines $index]
+        lset lines $index 1 "[lindex $entry 1]; [format %.1f $error] ps off there, so fed from $first_net again"
+        incr reverted
+      }
+    }
+    if {$reverted} {
+      estimate_parasitics -placement
+    }
   }
 
-  # a tile still late gets a chain of buffers from an earlier tree net, sized first at
+  # a sink still late gets a chain of buffers from an earlier tree net, sized first at
   # stage_delay per step and then once more at the delay per stage that it showed
   set step [expr {$chain_step * $units}]
   set chained {}
   foreach item $hung entry $lines {
     lassign $item pin_name buffer x y net_name feed_arrival root
     lassign $entry pin_name line
+    set target [dict get $targets $root]
     set arrival [clock_arrival $pin_name]
     if {$arrival - $target > $tolerance} {
       set chain_name [string map {/ _ \\ {} [ {} ] {}} $pin_name]_chain
@@ -563,6 +590,7 @@ proc hang_tiles {} {
     set again {}
     foreach item $chained {
       lassign $item pin_name buffer x y chain source_arrival stages chain_name root
+      set target [dict get $targets $root]
       set arrival [clock_arrival $pin_name]
       if {abs($arrival - $target) > $tolerance} {
         set measured [expr {($arrival - $source_arrival) / $stages}]
@@ -581,7 +609,8 @@ proc hang_tiles {} {
   set chained_pins [lmap item $chained {lindex $item 0}]
 
   foreach item $lines {
-    lassign $item pin_name line
+    lassign $item pin_name line root
+    set target [dict get $targets $root]
     set arrival [clock_arrival $pin_name]
     if {$pin_name in $chained_pins} {
       append line "; fed through a chain of buffers from an earlier tree net"
@@ -590,3 +619,185 @@ proc hang_tiles {} {
   }
   close $report
 }
+
+proc hang_tiles {} {
+  hang_macro_clocks $::tile_clock_pins [tile_insertion] tile_clock_buffer 4_tile_clocks.rpt
+}
+
+# an SRAM is clocked with the registers around it: no insertion behind its pin
+proc hang_srams {} {
+  hang_macro_clocks $::sram_clock_pins 0.0 sram_clock_buffer 4_sram_clocks.rpt
+}
+
+# Sign-off allows no pin more than 32 loads, and the hung sinks and the gate copies' buffers
+# land on the tree's nets after it is built (one last-level net drove 62 on the routed top).
+# A clock buffer with more loads than limit gets copies beside it on the same input, each
+# taking a group of its loads split by place.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength [net_loads $net]] > $limit} {
+      lappend wide $net
+    }
+  }
+  set copies 0
+  foreach net $wide {
+    set buffer [[net_driver $net] getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set items {}
+    foreach iterm [net_loads $net] {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $x $y $iterm]
+    }
+    set groups [split_by_place $items $limit [expr {1 << 40}]]
+    lassign [$buffer getLocation] x y
+    set number 0
+    foreach group [lrange $groups 1 end] {
+      set name [$buffer getName]_split[incr number]
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
+  }
+  puts "clock nets: [llength $wide] nets over $limit loads split with $copies copies of their buffers"
+}
+
+# Each gate copy's buffer hangs on the net above its leaf buffer, wherever that net's driver
+# stands. On the routed top one such net ran 90 um from its driver to its loads, and the
+# registers behind the copies on it came up to 150 ps after the median; on the tree before
+# this step a scan link into one such register missed hold by 36 ps at the fast corner,
+# its capture clock 115 ps after its launch clock. A copy whose registers come more
+# than tolerance ps off their clock's median arrival is fed again from the tree net, among
+# those whose driver stands within reach um of the copy's buffer, whose arrival plus the
+# copy's own delay from its buffer's input (as measured) and the input wire (at the delay
+# per um that its first feed showed) comes closest to the median. A net takes at most
+# per_net such moves, and a copy that then lands further off than before goes back.
+proc refeed_clock_gates {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tolerance 25.0
+  set reach [expr {40 * $units}]
+  set per_net 4
+
+  # the tree builder's buffers: output net, arrival there and place
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend buffers [list [$output getName] [clock_arrival [$inst getName]/Y] $x $y]
+  }
+
+  set medians {}
+  set moves {}
+  set added {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_gate_buffer_* [$inst getName]]} {
+      continue
+    }
+    set feed [[$inst findITerm A] getNet]
+    set gated [[[lindex [net_loads [[$inst findITerm Y] getNet]] 0] getInst] findITerm GCLK]
+    set register [lindex [net_loads [$gated getNet]] 0]
+    if {$register eq ""} {
+      continue
+    }
+    set root [lindex [clock_path [$inst findITerm A]] end]
+    if {![dict exists $medians $root]} {
+      dict set medians $root [lindex [register_median $root] 0]
+    }
+    set median [dict get $medians $root]
+    set register_pin [[$register getInst] getName]/[[$register getMTerm] getName]
+    set arrival [clock_arrival $register_pin]
+    incr checked
+    set error [expr {$arrival - $median}]
+    if {abs($error) <= $tolerance} {
+      continue
+    }
+    set driver [net_driver $feed]
+    if {$driver eq ""} {
+      continue
+    }
+    set feed_arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set input_arrival [clock_arrival [$inst getName]/A]
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {max(abs($driver_x - $x) + abs($driver_y - $y), $units)}]
+    set per_unit [expr {max(0.0, ($input_arrival - $feed_arrival) / $distance)}]
+    set own [expr {$arrival - $input_arrival}]
+    set best ""
+    foreach candidate $buffers {
+      lassign $candidate net_name candidate_arrival candidate_x candidate_y
+      set candidate_distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+      if {$candidate_distance > $reach || $net_name eq [$feed getName]} {
+        continue
+      }
+      if {[dict exists $added $net_name] && [dict get $added $net_name] >= $per_net} {
+        continue
+      }
+      # the tree's net names end with their clock's
+      if {![string match *_$root $net_name]} {
+        continue
+      }
+      set predicted [expr {$candidate_arrival + $per_unit * $candidate_distance + $own - $median}]
+      if {abs($predicted) < abs($error) - 5.0 && ($best eq "" || abs($predicted) < abs($best_predicted))} {
+        set best $net_name
+        set best_predicted $predicted
+      }
+    }
+    if {$best ne ""} {
+      dict incr added $best
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect [$block findNet $best]
+      lappend moves [list [$inst getName] [$feed getName] $register_pin $root $error $best $best_predicted]
+    }
+  }
+  estimate_parasitics -placement
+
+  set report [open $::env(REPORTS_DIR)/4_clock_gates.rpt a]
+  set reverted 0
+  foreach move $moves {
+    lassign $move name first register_pin root error best predicted
+    set now [expr {[clock_arrival $register_pin] - [dict get $medians $root]}]
+    if {abs($now) > abs($error)} {
+      set input [[$block findInst $name] findITerm A]
+      $input disconnect
+      $input connect [$block findNet $first]
+      incr reverted
+      puts $report "$name: [format %+.1f $error] ps from the median on $first; on $best [format %+.1f $now] ps ([format %+.1f $predicted] predicted), so back on $first"
+    } else {
+      puts $report "$name: [format %+.1f $error] ps from the median on $first; on $best [format %+.1f $now] ps ([format %+.1f $predicted] predicted)"
+    }
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
+  }
+  puts $report "gate copies: $checked checked against their clock's median, [llength $moves] fed again, $reverted of them back on their first feed"
+  close $report
+  puts "clock gates: [llength $moves] of $checked copies fed again, $reverted back on their first feed"
+}
+

@@ -1,7 +1,4 @@
 # port budgets count from the built tree, so the constraints are read again before repair
-if {[info exists ::sram_clock_pins]} {
-  attach_sram_clocks
-}
 if {[info exists ::gated_pins]} {
   hang_clock_gates
 }
@@ -9,9 +6,17 @@ if {[info exists ::gated_pins]} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+if {[info exists ::gated_pins]} {
+  refeed_clock_gates
+}
 if {[info exists ::tile_clock_pins] && [llength $::tile_clock_pins]} {
   hang_tiles
 }
+if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
+  hang_srams
+}
+split_wide_clock_nets 32
+estimate_parasitics -placement
 
 # the copies of the clock gates share their gate's enable, whose nets now need buffering
 if {[info exists ::gated_pins]} {
