@@ -27,8 +27,11 @@
 # registers then come more than 25 ps off their clock's median arrival is fed again from a
 # nearby tree net (refeed_clock_gates).
 #
-# Last, a clock buffer left with more than 32 loads gets copies beside it
-# (split_wide_clock_nets).
+# Before the copies are fed again, each clock net whose loads lie across the tile column
+# from its driver gets a buffer at each mouth of a channel between two tiles
+# (bridge_column_crossings), and the tiles, SRAMs and their chains are fed from their own
+# side of the column. Last, a clock buffer left with more than 32 loads gets copies
+# beside it (split_wide_clock_nets).
 source [file join [file dirname [info script]] clock_nets.tcl]
 
 set block [ord::get_db_block]
@@ -162,16 +165,22 @@ proc nearest_leaf {leaves root x y} {
 
 # a buffer beside a sink pin, fed from net feed, driving the pin alone
 proc clock_buffer {name master feed iterm} {
-  set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found x y
+  set buffer [clock_repeater $name $master $feed $x $y]
+  $iterm connect [[$buffer findITerm Y] getNet]
+  return $buffer
+}
+
+# a clock buffer placed at (x, y), fed from net input, driving a new clock net name_net
+proc clock_repeater {name master input x y} {
+  set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $block ${name}_net]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $clock_net
-  $iterm connect $clock_net
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
   return $buffer
 }
 
@@ -365,18 +374,21 @@ proc tile_feed_nets {leaf} {
   return $candidates
 }
 
-# nets that the tree builder's buffers under root drive within reach of (x, y): name,
+# nets that the tree builder's buffers (and the column bridges' far buffers) under root
+# drive within reach of (x, y), on the same side of the tile column: name,
 # arrival at the driver, the driver's distance and the driver's place, in database units
-proc tree_nets_near {root x y reach} {
+proc tree_nets_near {root x y reach {span {}}} {
   set block [ord::get_db_block]
   set candidates {}
+  set side [column_side $span $x]
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    # the tree builder's buffers, and the far buffers of the column's bridges
+    if {![string match clkbuf_* [$inst getName]] && ![string match column_bridge_*_far [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance > $reach} {
+    if {$distance > $reach || [column_side $span $driver_x] ne $side} {
       continue
     }
     set output [$inst findITerm Y]
@@ -419,13 +431,8 @@ proc repeater_chain {name master source x0 y0 x1 y1 step} {
       set x $x1
       set y [expr {int($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run_x))}]
     }
-    set buffer [odb::dbInst_create $block $master ${name}_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_${index}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set buffer [clock_repeater ${name}_$index $master $net $x $y]
+    set net [[$buffer findITerm Y] getNet]
     lappend buffers $buffer
   }
   return $buffers
@@ -451,9 +458,9 @@ proc remove_chain {buffers} {
 
 # the net of root's tree whose arrival plus a chain to (x, y) at stage_delay per step
 # comes closest to target; returns net, arrival, driver location and stage count
-proc chain_source {root x y step stage_delay target} {
+proc chain_source {root x y step stage_delay target {span {}}} {
   set best ""
-  foreach candidate [tree_nets_near $root $x $y Inf] {
+  foreach candidate [tree_nets_near $root $x $y Inf $span] {
     lassign $candidate net_name arrival distance driver_x driver_y
     set stages [expr {max(1, int(ceil(double($distance) / $step))) + 1}]
     set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
@@ -474,6 +481,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
   set chain_step 100
   set stage_delay 50.0
   set leaves [leaf_buffers]
+  set span [column_span]
   set report [open $::env(REPORTS_DIR)/$report_name w]
 
   # one target a clock: its registers' median arrival less the sink's own insertion
@@ -495,7 +503,12 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
     lassign [$iterm getAvgXY] found x y
     set target [dict get $targets $root]
     set leaf [lindex [nearest_leaf $leaves $root $x $y] 0]
-    lassign [closest_feed [tile_feed_nets $leaf] $buffer_delay $target] net_name arrival
+    # a feed from across the tile column would bring a wire round through a channel
+    set candidates [nets_on_side [tile_feed_nets $leaf] $span [column_side $span $x]]
+    if {![llength $candidates]} {
+      set candidates [tile_feed_nets $leaf]
+    }
+    lassign [closest_feed $candidates $buffer_delay $target] net_name arrival
     set buffer [clock_buffer ${prefix}_[incr count] [$leaf getMaster] [$block findNet $net_name] $iterm]
     lappend hung [list $inst_name/$pin_name $buffer $x $y $net_name $arrival $root]
   }
@@ -519,7 +532,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
         set per_unit [expr {max(0.0, ($arrival - $feed_arrival - $buffer_delay) / $distance)}]
       }
       set best ""
-      foreach candidate [tree_nets_near $root $x $y [expr {$reach * $units}]] {
+      foreach candidate [tree_nets_near $root $x $y [expr {$reach * $units}] $span] {
         lassign $candidate candidate_net candidate_arrival candidate_distance
         set predicted [expr {$candidate_arrival + $buffer_delay + $per_unit * $candidate_distance}]
         if {abs($predicted - $target) < $error - 5.0 && ($best eq "" || abs($predicted - $target) < $best_error)} {
@@ -577,7 +590,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
     set arrival [clock_arrival $pin_name]
     if {$arrival - $target > $tolerance} {
       set chain_name [string map {/ _ \\ {} [ {} ] {}} $pin_name]_chain
-      lassign [chain_source $root $x $y $step $stage_delay $target] source source_arrival source_x source_y stages
+      lassign [chain_source $root $x $y $step $stage_delay $target $span] source source_arrival source_x source_y stages
       set chain [repeater_chain $chain_name [$buffer getMaster] $source $source_x $source_y $x $y $step]
       set input [$buffer findITerm A]
       $input disconnect
@@ -596,7 +609,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
         set measured [expr {($arrival - $source_arrival) / $stages}]
         [$buffer findITerm A] disconnect
         remove_chain $chain
-        lassign [chain_source $root $x $y $step $measured $target] source source_arrival source_x source_y stages
+        lassign [chain_source $root $x $y $step $measured $target $span] source source_arrival source_x source_y stages
         set chain [repeater_chain $chain_name [$buffer getMaster] $source $source_x $source_y $x $y $step]
         [$buffer findITerm A] connect [[[lindex $chain end] findITerm Y] getNet]
         lappend again $pin_name
@@ -661,14 +674,8 @@ proc split_wide_clock_nets {limit} {
     lassign [$buffer getLocation] x y
     set number 0
     foreach group [lrange $groups 1 end] {
-      set name [$buffer getName]_split[incr number]
-      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      [$copy findITerm A] connect $input_net
-      set copy_net [odb::dbNet_create $block ${name}_net]
-      $copy_net setSigType CLOCK
-      [$copy findITerm Y] connect $copy_net
+      set copy [clock_repeater [$buffer getName]_split[incr number] [$buffer getMaster] $input_net $x $y]
+      set copy_net [[$copy findITerm Y] getNet]
       foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect
@@ -801,3 +808,196 @@ proc refeed_clock_gates {} {
   puts "clock gates: [llength $moves] of $checked copies fed again, $reverted back on their first feed"
 }
 
+
+# ---- the tile column
+#
+# The tiles block M1 to M6 over the whole column, and the top routes no higher than M7,
+# whose tracks run along the column, so a wire across the column has to go round through
+# a channel between two tiles. The tree builder and the placement estimate take such a
+# wire as straight: on the global route of the tree before this step, a last-level net
+# driven from west of the column with its loads east of it ran 432 um through a channel
+# for 90 um of distance, and its gate copies were clocked 289 ps after its driver at the
+# fast corner. Each clock net whose loads lie across the column from its driver gets a
+# pair of buffers at the two mouths of the channel nearest its path, so that the crossing
+# is a straight wire that the estimate sees; the far buffer drives the far loads.
+
+# the column's x extent and the channels across it, as {xmin xmax {{ylow yhigh} ...}}
+# in database units, or {} with no tile
+proc column_span {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "compositor_tile"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![llength $boxes]} {
+    return {}
+  }
+  set core [$block getCoreArea]
+  set xmin [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set xmax [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set channels {}
+  set low [$core yMin]
+  foreach box [lsort -integer -index 1 $boxes] {
+    if {[lindex $box 1] - $low > [$block getDbUnitsPerMicron]} {
+      lappend channels [list $low [lindex $box 1]]
+    }
+    set low [lindex $box 3]
+  }
+  if {[$core yMax] - $low > [$block getDbUnitsPerMicron]} {
+    lappend channels [list $low [$core yMax]]
+  }
+  return [list $xmin $xmax $channels]
+}
+
+# west or east of the column's middle line; a tile's own pins count by the same line
+proc column_side {span x} {
+  if {![llength $span]} {
+    return west
+  }
+  lassign $span xmin xmax
+  return [expr {2 * $x < $xmin + $xmax ? "west" : "east"}]
+}
+
+# the candidates {net_name arrival ...} whose net's driver stands on the given side
+proc nets_on_side {candidates span side} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach candidate $candidates {
+    set driver [net_driver [$block findNet [lindex $candidate 0]]]
+    if {$driver ne "" && [column_side $span [lindex [$driver getAvgXY] 1]] eq $side} {
+      lappend kept $candidate
+    }
+  }
+  return $kept
+}
+
+proc bridge_column_crossings {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set span [column_span]
+  if {![llength $span]} {
+    return
+  }
+  lassign $span xmin xmax channels
+  if {![llength $channels]} {
+    error "column crossings: no channel across the tile column"
+  }
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set report [open $::env(REPORTS_DIR)/4_column_crossings.rpt w]
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set side [column_side $span $driver_x]
+    set far {}
+    foreach iterm [net_loads $net] {
+      lassign [$iterm getAvgXY] found x y
+      if {[column_side $span $x] ne $side} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    if {[llength $far]} {
+      lappend crossing [list $net $driver $driver_x $driver_y $side $far]
+    }
+  }
+
+  set count 0
+  set bridges {}
+  set lines {}
+  foreach item $crossing {
+    lassign $item net driver driver_x driver_y side far
+    set far_y [expr {round(double([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]]) / [llength $far])}]
+    # the arrival that the tree gave the far loads, before the bridge
+    set before [lmap load $far {clock_arrival [pin_name [lindex $load 2]]}]
+    set best ""
+    foreach channel $channels {
+      set center [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+      set cost [expr {abs($driver_y - $center) + abs($center - $far_y)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $center
+        set best_cost $cost
+      }
+    }
+    set near_x [expr {$side eq "west" ? $xmin - 3 * $units : $xmax + $units}]
+    set far_x [expr {$side eq "west" ? $xmax + $units : $xmin - 3 * $units}]
+    set name column_bridge_[incr count]
+    set first [clock_repeater ${name}_near $master $net $near_x $best]
+    set last [clock_repeater ${name}_far $master [[$first findITerm Y] getNet] $far_x $best]
+    set far_net [[$last findITerm Y] getNet]
+    foreach load $far {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    lappend bridges [list $name $first $far $before [$net getName]]
+    puts $report "[$net getName]: driver [[$driver getInst] getName] on the $side side, [llength $far] loads across, through the channel at y [format %.1f [expr {double($best) / $units}]] um"
+  }
+  estimate_parasitics -placement
+
+  # the bridge's first buffer is fed from the net, or from one above it on the same side,
+  # whose arrival brings the far loads back nearest their arrival before the bridge; a
+  # move that lands them further off goes back
+  set moves {}
+  foreach bridge $bridges {
+    lassign $bridge name first far before net_name
+    set input [$first findITerm A]
+    set mean_before [expr {[tcl::mathop::+ {*}$before] / double([llength $before])}]
+    set mean_now [far_arrival $far]
+    set feed_arrival [clock_arrival [pin_name [net_driver [$input getNet]]]]
+    set own [expr {$mean_now - $feed_arrival}]
+    set side [column_side $span [lindex [$first getLocation] 0]]
+    set candidates [nets_on_side [tile_feed_nets $first] $span $side]
+    lassign [closest_feed $candidates $own $mean_before] best_net best_arrival
+    set line "$name: far loads at [format %.1f $mean_before] ps before the bridge, [format %.1f $mean_now] ps after it"
+    if {$best_net ne "" && $best_net ne $net_name} {
+      $input disconnect
+      $input connect [$block findNet $best_net]
+      append line "; fed from $best_net instead ([format %.1f [expr {$best_arrival + $own}]] ps predicted)"
+      lappend moves [list $name $first $far $net_name $mean_before $mean_now]
+    }
+    lappend lines $line
+  }
+  set reverted 0
+  if {[llength $moves]} {
+    estimate_parasitics -placement
+    foreach move $moves {
+      lassign $move name first far net_name mean_before mean_now
+      set moved_to [far_arrival $far]
+      if {abs($moved_to - $mean_before) > abs($mean_now - $mean_before)} {
+        set input [$first findITerm A]
+        $input disconnect
+        $input connect [$block findNet $net_name]
+        lappend lines "$name: [format %.1f $moved_to] ps on the earlier net, so fed from $net_name again"
+        incr reverted
+      }
+    }
+    if {$reverted} {
+      estimate_parasitics -placement
+    }
+  }
+  foreach line $lines {
+    puts $report $line
+  }
+  puts $report "[llength $bridges] clock nets bridged across the column, [llength $moves] fed from an earlier net, $reverted of them back"
+  close $report
+  puts "column crossings: [llength $bridges] clock nets bridged, [llength $moves] fed from an earlier net, $reverted back"
+}
+
+# the mean clock arrival at a list of {x y iterm} loads
+proc far_arrival {loads} {
+  set arrivals [lmap load $loads {clock_arrival [pin_name [lindex $load 2]]}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}

@@ -6,6 +6,9 @@ if {[info exists ::gated_pins]} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+if {[info commands bridge_column_crossings] ne ""} {
+  bridge_column_crossings
+}
 if {[info exists ::gated_pins]} {
   refeed_clock_gates
 }
@@ -15,8 +18,10 @@ if {[info exists ::tile_clock_pins] && [llength $::tile_clock_pins]} {
 if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
   hang_srams
 }
-split_wide_clock_nets 32
-estimate_parasitics -placement
+if {[info commands split_wide_clock_nets] ne ""} {
+  split_wide_clock_nets 32
+  estimate_parasitics -placement
+}
 
 # the copies of the clock gates share their gate's enable, whose nets now need buffering
 if {[info exists ::gated_pins]} {
