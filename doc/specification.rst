@@ -315,10 +315,14 @@ would put them on a separate macro tree of its own timing:
   it, clocked from the net above its leaf buffer. A gate's clock then
   comes one leaf buffer before its registers launch its enable, and the
   registers behind it come about one gate delay after the others. The
-  copies share their gate's enable and test-enable nets.
+  copies share their gate's enable and test-enable nets. A copy whose
+  registers then come more than 25 ps off the median arrival of their
+  clock's registers is fed again from a tree net within 40 um, and goes
+  back if that lands it further off.
 - SRAM clock pins. Each gets a clock buffer of its own beside the pin,
-  fed from the net above the nearest leaf buffer, so that an SRAM is
-  clocked with the registers around it.
+  fed the way a tile's is (below) with no insertion delay behind the pin,
+  so that an SRAM is clocked at the median arrival of its clock's
+  registers (``fabric_clk``'s own for the input FIFO's write clocks).
 - Tile clock pins. Each gets a clock buffer beside the pin, fed from the
   net of the register tree whose arrival comes closest to the registers'
   median arrival less the tile's insertion delay (the mean of the early
@@ -328,7 +332,18 @@ would put them on a separate macro tree of its own timing:
   where every early net of the tree is far away, is fed through a chain
   of buffers, one every 100 um, from the net of its own clock's tree whose arrival plus the
   chain's delay comes closest; the chain is sized once more from the
-  delay it shows.
+  delay it shows. A re-feed that lands further from the target than the
+  first choice goes back to it.
+
+The tile column blocks M1 to M6, and the top routes no higher than M7,
+so a clock wire across the column goes round through a channel between
+two tiles, which neither the tree builder nor the placement estimate
+sees. Each clock net whose loads lie across the column from its driver
+gets a buffer at each mouth of the nearest channel, the near one fed
+from the net (or one above it on its side) that keeps the far loads'
+arrival, and the tiles, SRAMs and their chains take feeds from their own
+side only. Last, a clock buffer with more than 32 loads gets copies
+beside it on the same input.
 
 ``fabric_clk`` has a local tree at the west edge, built the same way.
 Only flat timing across both levels shows the balance between a tile's
@@ -389,7 +404,9 @@ carries the tree's repair as it stands. The worst of those inputs is
 written by a tile whose clock pin is reached 387 ps before the register
 file's clock pin at the fast corner, since the register file's clock
 buffer hangs below a leaf of the register tree through a long wire
-(runs/top_route_2.rst).
+(runs/top_route_2.rst). That tree predates the SRAM feeds by arrival and
+the column's bridges above, which at global route bring the worst hold
+miss to 68.1 ps; they have not been routed (runs/top_route_3.rst).
 
 Power
 -----

@@ -350,3 +350,58 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 11 passed, 0 failed, in a clean clone at eight threads (later commits change records only)
      - this table
+   * - top 17
+     - e962496 (configuration a6e06cb)
+     - top
+     - whole sign-off run, 2 h 39 min
+     - -116.1 ps func SS, 106 endpoints
+     - -3.41 ns
+     - -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, -48.6 ns)
+     - 0
+     - 0 violations (174,589 markers in rules that stock blocks break, not judged); LVS and routing pass
+     - SIGNOFF FAIL: 22 pass; levels fails on a tile report without its GDS; size, slack, electrical, clocks, ir, goals open
+     - top_route_2.rst
+   * - tile 5
+     - 8295c70 (configuration a6e06cb)
+     - tile
+     - sign-off run again on the same build, for the top's levels check
+     - +28.9 ps
+     - 0
+     - +3.0 ps FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks; its report lists the GDS, and the top's ``--only levels`` then passes
+     - this table
+   * - top 18
+     - 89996e9
+     - top
+     - fourth tree (three runs: SRAM clocks by arrival, re-feeds reverted, gate copies fed again)
+     - +0.1 ps after repair (placement parasitics)
+     - 0
+     - -35.4 ps, TNS -1.08 ns after repair
+     - not run
+     - not run
+     - 2,948 hold buffers; SRAM clocks -31 to +44 ps from their target
+     - top_cts_4.rst
+   * - top 19
+     - 89996e9
+     - top
+     - global route of the fourth tree
+     - -86.0 ps (global-route parasitics)
+     - -3.99 ns
+     - -213.5 ps, TNS -39.0 ns
+     - 0 on every layer
+     - not run
+     - 2,856,976 um of wire; composite store's gate copies 289 ps behind a net that goes round the tile column
+     - top_route_3.rst
+   * - top 20
+     - 7f97669
+     - top
+     - fourth tree with the column's 31 clock crossings bridged, and its global route
+     - -79.6 ps (global-route parasitics); +2.3 ps at the tree step
+     - -3.31 ns
+     - -68.1 ps, TNS -31.1 ns; -33.3 ps at the tree step
+     - 0 on every layer
+     - not run
+     - 2,856,285 um of wire; not routed in detail, timing not nearly met
+     - top_route_3.rst

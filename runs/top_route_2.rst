@@ -237,3 +237,67 @@ build::
 The worst point is an input FIFO register file on the west edge. How the
 SRAMs' M4 pins join the grid through their own M5 straps was not looked
 at.
+
+Sign-off, whole run
+-------------------
+
+``signoff run -j 11 --record signoff/compositor.toml`` on the same build,
+with the GDS merged from the renamed tile cells (commit 76ea075), the
+configuration of commit a6e06cb, took 2 hours 39 minutes (9,517 s to the
+routing check, which ran last). Verdict ``SIGNOFF FAIL``::
+
+   PASS  lock, design, bench, structure, coverage, crossings, placement,
+         equiv, gatesim (24 of 24), mutants, grid, rtl, power, parasitics,
+         corners, drc (3 of 3), exceptions, constrained, sdc, macros,
+         lvs (7 of 7), routing (6 of 6)                       22 checks
+   OPEN  size         87,318 cells (at most 54,000)
+   OPEN  slack        setup -116.1 ps func SS (106 endpoints, TNS -3.41 ns);
+                      hold -143.8 ps SS, -179.8 ps TT, -198.8 ps FF
+                      (2,192 endpoints, TNS -48.6 ns), shift the same for hold
+   OPEN  electrical   slew: 2,718 pins over 320 ps at SS (491 at TT, 186 at FF),
+                      worst 951 ps on u_band_writer/g_queue[6].u_second_gate.u_cell/SE
+                      and u_head_gate.u_cell/SE; capacitance: 121 pins at SS,
+                      worst 130.7 fF against 92.16 fF; fanout: 6 clock buffers,
+                      worst clkbuf_8_102__f_core_clk at 62
+   OPEN  clocks       port_skew 155.2 ps SS, 136.7 ps TT, 128.7 ps FF (at most 47.15)
+   OPEN  ir           18.349% VDD, 28.862% VSS (at most 2)
+   OPEN  goals        312.2 cycles a screen tile (at most 306)
+   FAIL  levels       compositor_tile: no run of its own has judged this GDS
+   N/A   frozen, antenna, rebuilt, faults (none listed), record (14 figures
+         written to runs/signoff.csv)
+
+DRC passes on the renamed merge: 0 violations, the GDS holding every
+wire, via, pin and cell of the database. The deck ran 258 rules on 519
+of the die's 2,592 windows of 10 um (sign-off's sample at this size);
+174,589 markers lie in 22 rules that stock blocks break too, which
+sign-off counts apart and does not judge (the kit has no sign-off deck).
+The stopped run's markers were read from its windows' files, not from a
+verdict, so how many of them came with the doubled kit cells is not
+known.
+LVS traces the GDS's metal and vias to every cell pin and passes; the
+tile is traced to its pins and not checked inside, the SRAMs are black
+boxes.
+
+The levels check looks for the tile's own sign-off report on the same
+GDS file, by its digest among the report's inputs. The tile's report of
+its PASS (build of commit 8295c70) lists only its source files among its
+inputs, so the check finds no run; the tile's GDS is unchanged since that
+run. A new run of the tile's sign-off on the same build (configuration
+of a6e06cb) gives SIGNOFF PASS, 27 checks, and lists the GDS among its
+inputs; ``signoff run --only levels`` at the top then passes. The whole
+top run was not repeated.
+
+Drop check, read further
+------------------------
+
+The drop check's voltage files of the ``--only ir,structure`` run
+(instance pins on M1) show the drop spread over the whole west half of
+the die rather than at one spot: along y = 400 um, VSS rises from 33 mV
+at the tile column (x = 216 um) to 125 mV at the west edge, and VDD falls
+from 4 mV to 46 mV. Next to a feed point (x = 8.6 um, y = 20 um) VSS is
+already 34 mV up while VDD is 3 mV down. Read from the database, the two
+nets' grids match: the same number of straps on M5 to M9 (7 on M9, 19 on
+M8, 14 on M7 a net) and of vias between each pair of layers (133 from M8
+to M9, 266 from M7 to M8, 1,330 arrays from M6 to M7), and the feed
+points lie on each net's own M9 straps. Why VSS drops so much more was
+not found.

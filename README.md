@@ -14,15 +14,17 @@ the stream input, the feeders, the collector and all 32 SRAMs.
 The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
 tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
 8295c70); the project's own fanout and stage-balance checks still fail on
-it. The top is routed to GDS with no router violation (commit e962496). Its
-sign-off run was started on that build and stopped before it finished:
-the checks that finished pass, but for slack (hold misses of up to
+it. The top is routed to GDS with no router violation (commit e962496),
+and its whole sign-off run gives SIGNOFF FAIL: 22 checks pass, DRC (0
+violations), LVS and routing among them; slack (hold misses of up to
 198.8 ps at the composite store's register files, setup -116.1 ps),
-electrical limits, the clocks' port skew and the static drop (28.9%
-against 2%). Its DRC, LVS, routing, levels, goals, faults and record did
-not finish, so the top's DRC count is not known (the finished DRC windows
-already held tens of thousands of markers, on a GDS whose merge had
-doubled every kit cell, since mended).
+electrical limits, the clocks' port skew, the static drop (28.9% against
+2%), size and the workload goal are open; and levels failed on a tile
+report that named no GDS, which a new tile run mends (`--only levels`
+then passes). A fourth clock tree, with the SRAM clocks and clock-gate
+copies fed by arrival and the clock nets that cross the tile column
+bridged through a channel, cuts the worst hold miss at global route from
+234.4 ps to 68.1 ps; it is not routed yet (runs/top_route_3.rst).
 Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -41,9 +43,10 @@ that involves an SRAM rests on its typical-only view.
 | hold, top | at SS and FF | -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, TNS -48.6 ns), worst at a register file input written by a tile; flat -203.7 ps FF | sign-off, runs/top_route_2.rst (e962496) |
 | global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50% | runs/top_route_2.rst (e962496) |
 | detailed route, top | 0 violations | 0 after five iterations (2 h 35 min at thirteen threads, 42.1 GB); 2.51 m of wire, 1.40 M vias | runs/top_route_2.rst (e962496) |
-| sign-off, top | SIGNOFF PASS | not finished; of the checks that finished, 18 pass, size is open, and slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), structure (the output word's zero bits, since listed) and the drop check (feed points off the straps; 28.9% once moved) fail | runs/top_route_2.rst (e962496, 5b44a3c) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), ir and goals open; levels failed on a tile report without its GDS, and passes with the tile's new report | whole run, runs/top_route_2.rst (build of e962496, configuration a6e06cb) |
+| DRC, LVS, routing, top | clean | DRC 0 violations (258 rules on 519 of 2,592 windows; 174,589 markers in 22 rules that stock blocks break too, not judged), LVS pass, routing pass | whole sign-off run (build of e962496) |
 | scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
-| clock tree, top | registers and tiles together | with chains to the end tiles every tile within 47 ps of its target after the tree; routed, the register files of the composite store are clocked up to 387 ps after the tiles that write them (FF) | runs/top_cts_3.rst (c652088), runs/top_route_2.rst (e962496) |
+| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fourth tree with bridges at global route: worst hold -68.1 ps (TNS -31.1 ns) against -234.4 ps (TNS -59.6 ns) on the third, setup -79.6 ps against -144.0 ps (global-route parasitics, not routed) | runs/top_cts_3.rst (c652088), runs/top_route_2.rst (e962496), runs/top_cts_4.rst and runs/top_route_3.rst (89996e9, 7f97669) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
 | IR drop, top | at most 2% | 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge | sign-off `--only ir` (e962496, feed points 08a3208) |
@@ -83,29 +86,31 @@ tile's stages.
 - The top's own logic is about 100,000 cells against 54,000 allowed. It is
   flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The top's sign-off run on its routed build did not finish: its DRC
-  check splits the GDS into 519 windows and had done 94 in 35 minutes, so
-  the top's DRC and LVS results are not known, nor its levels, goals,
-  faults or record. Its clocks check fails on the skew among the
-  registers at the ports (155 ps against 47 ps at SS). The finished windows
-  already held 67,618 markers, most on via rules (V5.M6.AUX.2 and others)
-  and M4 and M5 spacing. That GDS held every kit cell's shapes twice,
-  since the merge added the tile's own copies of the kit's cells to the
-  kit's; the tile's cells now enter the merge renamed, and sign-off's DRC
-  has not yet run on the GDS merged that way. It fails slack
-  (hold up to 198.8 ps at FF over 2,192 endpoints, setup -116.1 ps over
-  106) and the electrical limits (clock-gate test-enable slew of 951 ps,
-  121 capacitance misses, six clock buffers over 32 loads), and its drop
-  check stopped on feed points that lay off the straps. With the points
-  written from the database (`scripts/bump_sources.tcl`) the drop is 18.3%
-  on VDD and 28.9% on VSS against 2%, worst at an input FIFO register
-  file on the west edge (runs/top_route_2.rst).
-- The worst hold misses are at the composite store's register files,
-  whose clock buffers hang below the leaves of the register tree and come
-  up to 387 ps after the tiles that write them. A hold repair on the
-  routed database stalled and was taken out of the flow. The SRAM clocks
-  need feeding from a net whose arrival suits their writers, and then a
-  new tree, route and sign-off run.
+- The top's whole sign-off run (build of e962496) fails slack (hold up to
+  198.8 ps at FF over 2,192 endpoints, setup -116.1 ps over 106), the
+  electrical limits (2,718 slew misses at SS, the worst 951 ps on a
+  300 um scan-enable net that the clock-gate copies joined after
+  placement's repair; 121 capacitance misses; six clock buffers over 32
+  loads), the clocks' port skew (155 ps against 47 ps at SS) and the drop
+  check (18.3% on VDD and 28.9% on VSS against 2%, spread over the west
+  half; why VSS drops so much more than VDD on matching grids was not
+  found) (runs/top_route_2.rst). Its levels check failed on the tile's
+  older report, which named no GDS; with the tile's new report it passes,
+  but the whole top run was not repeated.
+- The worst hold misses of the routed top are at the composite store's
+  register files, clocked up to 387 ps after the tiles that write them.
+  Two causes were found: the SRAM clock buffers hung on whatever net fed
+  their nearest leaf, and the tree's last-level nets that run from west of
+  the tile column to the composite store east of it go round through a
+  channel (432 um of route for 90 um of distance; 289 ps at FF at global
+  route). The fourth tree feeds the SRAM clocks and late clock-gate copies
+  by arrival, splits clock nets over 32 loads, and bridges the 31 clock
+  nets that cross the column with a buffer at each mouth of a channel
+  (`flow/scripts/clock_sinks.tcl`). At global route its worst hold miss
+  is 68.1 ps (TNS -31.1 ns) and setup -79.6 ps, against 234.4 ps and
+  -144.0 ps for the routed tree (runs/top_route_3.rst); it has not been
+  routed, and the global route step does no repair (a repair there had
+  been too slow at the top).
 - The top's clock tree is the tool's balanced tree over every flip-flop,
   with the clock gates (as copies at the leaves), SRAMs and tiles hung on
   it afterwards, not the planned spine with a tap per tile row; chains of
@@ -115,6 +120,10 @@ tile's stages.
   fed by the window trunk, and hold -203.7 ps at FF.
 - The tile's stages spread by 390.8 ps against 189 ps, and 36 tile flops
   drive 33 sinks.
+- `make signoff` has not run end to end from a clean checkout; each of its
+  steps has run on its own. At the top alone the detailed route took
+  2 h 35 min and the whole sign-off run 2 h 39 min, about nine hours with
+  the rest.
 
 ## Using the repository
 
