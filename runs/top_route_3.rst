@@ -112,3 +112,29 @@ trunk. The scan-enable net that sign-off names on the routed top,
 ``net37107``, is one BUFx3 driving 28 loads with 59 fF of wire, over
 302 um. So the electrical misses are there before routing; why the
 repair leaves them was not found.
+
+The flow's repair after global routing, tried on the last tree
+--------------------------------------------------------------
+
+``make top-do-5_1_grt SKIP_INCREMENTAL_REPAIR=0`` at seven threads, in a
+scratch build folder, on the tree of commit 7f97669 (the configuration
+keeps the repair off; this run overrode it on the command line). Pin
+access took 19 minutes and the global route 6, again with no overflow.
+The repair then met setup (+0.9 ps, from 97 endpoints) and went on to
+hold: from -68.1 ps and TNS -30.6 ns over 3,464 endpoints to TNS
+-16.1 ns after 620 iterations (about 28 minutes), inserting one or two
+buffers an iteration, with the worst endpoint stuck at -46.3 ps from its
+120th iteration on. It was still running when this record was written,
+and no result of it is kept.
+
+That endpoint, ``u_window_trunk/feed_texel[530]``, is fed from
+``g_copy[0].copy_window[818]`` through one inverter. Read on the global
+route without the repair (fast corner), its launch clock reaches the
+register at 434.8 ps through the branch under ``clkbuf_4_14_0_core_clk``,
+and its capture clock at 579.5 ps through the one under
+``clkbuf_4_15_0_core_clk``, whose nets below are loaded with the sinks
+hung after the tree: ``clkbuf_5_30_0_core_clk`` drives 48 fF where its
+neighbours drive 10 to 12 fF (three bridges were fed from its net), and
+``clkbuf_8_244__f_core_clk`` takes 69 ps. Every sink hung on a net above
+the leaves slows the whole subtree below it, which the tree builder had
+balanced without it.
