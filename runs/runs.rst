@@ -405,3 +405,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 2,856,285 um of wire; not routed in detail, timing not nearly met
      - top_route_3.rst
+   * - top 21
+     - 7f97669 (repair after global routing switched on)
+     - top
+     - global route with the flow's repair; stopped
+     - +0.9 ps after the repair (global-route parasitics)
+     - 0
+     - -68.1 ps, TNS -30.6 ns before; -46.3 ps, TNS -16.1 ns when stopped after 620 iterations
+     - 0 on every layer
+     - not run
+     - the worst endpoint stuck from the 120th iteration; its capture branch slowed by sinks hung above the leaves
+     - top_route_3.rst
