@@ -555,7 +555,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
     lappend lines [list $pin_name $line $root]
   }
   # the prediction reads the wire delay of another net, and can miss by more than it gains
-  # (an SRAM was moved from 16 ps late to 104 ps early): a sink that lands further off its
+  # (an SRAM was moved from 24 ps early to 104 ps early): a sink that lands further off its
   # target than before goes back to its first choice
   if {[llength $moved]} {
     estimate_parasitics -placement
