@@ -30,3 +30,8 @@ proc input_pins {inst} {
 proc net_loads {net} {
   return [input_iterms [$net getITerms]]
 }
+
+# an instance pin's full name, as the timer takes it
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}

@@ -367,7 +367,7 @@ proc tile_feed_nets {leaf} {
     if {$driver eq ""} {
       set arrival 0.0
     } else {
-      set arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      set arrival [clock_arrival [pin_name $driver]]
     }
     lappend candidates [list $net_name $arrival]
   }
@@ -547,7 +547,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
         $input disconnect
         $input connect [$block findNet $net_name]
         append line "; fed again from $net_name (arrival [format %.1f $feed_arrival] ps, [format %.1f $best_predicted] ps predicted at the pin)"
-        lappend moved [list $pin_name $buffer [lindex $item 4] $error]
+        lappend moved [list $pin_name $buffer [lindex $item 4] $error $root]
       } else {
         append line "; no tree net within $reach um promises better"
       }
@@ -561,8 +561,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
     estimate_parasitics -placement
     set reverted 0
     foreach item $moved {
-      lassign $item pin_name buffer first_net first_error
-      set root [lindex [lsearch -exact -inline -index 0 $hung $pin_name] 6]
+      lassign $item pin_name buffer first_net first_error root
       set error [expr {abs([clock_arrival $pin_name] - [dict get $targets $root])}]
       if {$error > $first_error} {
         set input [$buffer findITerm A]
@@ -737,7 +736,7 @@ proc refeed_clock_gates {} {
       dict set medians $root [lindex [register_median $root] 0]
     }
     set median [dict get $medians $root]
-    set register_pin [[$register getInst] getName]/[[$register getMTerm] getName]
+    set register_pin [pin_name $register]
     set arrival [clock_arrival $register_pin]
     incr checked
     set error [expr {$arrival - $median}]
@@ -748,7 +747,7 @@ proc refeed_clock_gates {} {
     if {$driver eq ""} {
       continue
     }
-    set feed_arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set feed_arrival [clock_arrival [pin_name $driver]]
     set input_arrival [clock_arrival [$inst getName]/A]
     lassign [$inst getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -916,8 +915,8 @@ proc bridge_column_crossings {} {
   foreach item $crossing {
     lassign $item net driver driver_x driver_y side far
     set far_y [expr {round(double([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]]) / [llength $far])}]
-    # the arrival that the tree gave the far loads, before the bridge
-    set before [lmap load $far {clock_arrival [pin_name [lindex $load 2]]}]
+    # the far loads' mean arrival as the tree gave it, before the bridge
+    set mean_before [far_arrival $far]
     set best ""
     foreach channel $channels {
       set center [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
@@ -938,7 +937,7 @@ proc bridge_column_crossings {} {
       $iterm disconnect
       $iterm connect $far_net
     }
-    lappend bridges [list $name $first $far $before [$net getName]]
+    lappend bridges [list $name $first $far $mean_before [$net getName]]
     puts $report "[$net getName]: driver [[$driver getInst] getName] on the $side side, [llength $far] loads across, through the channel at y [format %.1f [expr {double($best) / $units}]] um"
   }
   estimate_parasitics -placement
@@ -948,9 +947,8 @@ proc bridge_column_crossings {} {
   # move that lands them further off goes back
   set moves {}
   foreach bridge $bridges {
-    lassign $bridge name first far before net_name
+    lassign $bridge name first far mean_before net_name
     set input [$first findITerm A]
-    set mean_before [expr {[tcl::mathop::+ {*}$before] / double([llength $before])}]
     set mean_now [far_arrival $far]
     set feed_arrival [clock_arrival [pin_name [net_driver [$input getNet]]]]
     set own [expr {$mean_now - $feed_arrival}]
@@ -996,8 +994,4 @@ proc bridge_column_crossings {} {
 proc far_arrival {loads} {
   set arrivals [lmap load $loads {clock_arrival [pin_name [lindex $load 2]]}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-}
-
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
