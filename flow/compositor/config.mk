@@ -87,10 +87,9 @@ export POST_CTS_TCL = $(scripts)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# the repair after global routing spent 20 minutes on hold from -161 ps to TNS -30 ns of
-# -37 ns (one buffer at a time on global-route parasitics), so the routes carry the
-# tree's repair as it stands and hold is left to sign-off's list
-export SKIP_INCREMENTAL_REPAIR = 1
+# the repair after global routing inserts hold buffers one or two a step here and takes
+# most of an hour, but the tree step's estimate misses hold by up to 52 ps on global routes
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/top_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # each early iteration takes most of an hour at this size; the first route of the

@@ -2,14 +2,14 @@
 # and post_cts.tcl hangs them on the built register tree afterwards.
 #
 # SRAM clock pins: the builder puts them on its macro tree, clocked well ahead of the
-# flops. Each gets a buffer of its own beside its pin, fed from the register tree net whose
+# flops. Each gets a buffer of its own, fed from the register tree net whose
 # arrival comes closest to the median arrival of its clock's registers (hang_srams). Fed
 # instead from the net above the nearest leaf buffer, whatever its arrival, the composite
 # store's register files were clocked about 180 ps after the median at the slow corner,
 # behind a last-level wire of 90 um that the clock gates' buffers had loaded as well.
 #
 # Tiles: on the macro tree the builder set them 200 ps early against the registers once
-# the register tree was built over every flop. Each gets a buffer beside its clock pin,
+# the register tree was built over every flop. Each gets a buffer of its own,
 # fed from the net on the register tree whose arrival leaves the tile's own insertion
 # delay, from its Liberty view, before the registers' median arrival (hang_tiles); a tile
 # far from every early net, as at the ends of the column, is fed through a chain of
@@ -28,10 +28,11 @@
 # nearby tree net (refeed_clock_gates).
 #
 # Before the copies are fed again, each clock net whose loads lie across the tile column
-# from its driver gets a buffer at each mouth of a channel between two tiles
-# (bridge_column_crossings), and the tiles, SRAMs and their chains are fed from their own
-# side of the column. Last, a clock buffer left with more than 32 loads gets copies
-# beside it (split_wide_clock_nets).
+# from its driver gets a buffer beside its driver and one at the far mouth of a channel
+# between two tiles (bridge_column_crossings), and the tiles, SRAMs and their chains are
+# fed from their own side of the column. Each such buffer stands beside the driver of the
+# net it hangs on, so that net takes a pin and not a wire (driver_place). Last, a clock
+# buffer left with more than 32 loads gets copies beside it (split_wide_clock_nets).
 source [file join [file dirname [info script]] clock_nets.tcl]
 
 set block [ord::get_db_block]
@@ -90,6 +91,53 @@ foreach inst [$block getInsts] {
   incr gates
 }
 puts "clock gates: $gates gates taken off the tree, [llength $::gated_pins] gated registers moved onto their clocks"
+
+# Registers on port paths must be clocked within 5% of the period of their mean at sign-off,
+# and on the tree over every flop the latest came 155 ps after it. They leave the tree here, and each
+# group of them by place gets a buffer of its own, fed like an SRAM (hang_port_registers).
+# Gated registers stay with their gate's copies, and the scan ports are left out, since
+# scan_en is held in the functional mode.
+set gated_registers {}
+foreach entry $::gated_pins {
+  dict set gated_registers [lindex $entry 0] 1
+}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^scan_(en|in)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers [concat \
+  [get_fanout -from $data_inputs -flat -endpoints_only -only_cells] \
+  [get_fanin -to $data_outputs -flat -startpoints_only -only_cells]]
+set ::port_register_pins {}
+set skipped 0
+set seen {}
+foreach cell $port_registers {
+  # a port that reaches another port directly stands for the top instance, which has no master
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} {
+    continue
+  }
+  dict set seen [$inst getName] 1
+  if {[dict exists $gated_registers [$inst getName]]} {
+    incr skipped
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    lappend ::port_register_pins [list [$inst getName] CLK [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "port registers: [llength $::port_register_pins] taken off the tree, $skipped gated ones left with their gates"
 
 # ---- after the tree
 
@@ -163,12 +211,42 @@ proc nearest_leaf {leaves root x y} {
   return [list $best $best_distance]
 }
 
-# a buffer beside a sink pin, fed from net feed, driving the pin alone
+# A sink hung on an upper net of the built tree loads it with its wire, which slows every
+# branch below that net and unbalances the subtrees that the builder balanced (three bridges
+# on one net put 48 fF on it, and a register under it missed hold by 46 ps after repair at
+# global route). The buffer that feeds a sink at (x, y) therefore stands beside its feed
+# net's driver and drives the wire itself, so the feed net takes one more input pin. A feed
+# from across the tile column keeps its buffer at the sink, since a wire across the column
+# is left to the column's bridges.
+proc driver_place {net x y} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return [list $x $y]
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {![info exists ::column_span]} {
+    set ::column_span [column_span]
+  }
+  if {[column_side $::column_span $driver_x] ne [column_side $::column_span $x]} {
+    return [list $x $y]
+  }
+  return [list $driver_x $driver_y]
+}
+
+# a buffer fed from net feed, driving the sink pin alone
 proc clock_buffer {name master feed iterm} {
   lassign [$iterm getAvgXY] found x y
-  set buffer [clock_repeater $name $master $feed $x $y]
+  set buffer [clock_repeater $name $master $feed {*}[driver_place $feed $x $y]]
   $iterm connect [[$buffer findITerm Y] getNet]
   return $buffer
+}
+
+# a hung buffer for a sink at (x, y) moved onto another feed net
+proc feed_from {buffer net x y} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[driver_place $net $x $y]
 }
 
 # a clock buffer placed at (x, y), fed from net input, driving a new clock net name_net
@@ -347,7 +425,7 @@ proc register_median {root} {
   return [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] [llength $arrivals]]
 }
 
-# each sink pin (a tile's or an SRAM's clock pin) gets a buffer beside it, fed from a net
+# each sink pin (a tile's or an SRAM's clock pin) gets a buffer of its own, fed from a net
 # of its clock's register tree whose arrival plus the buffer's delay comes closest to the
 # target: the median arrival of that clock's registers less the insertion delay behind the
 # pin. The first choice is among the nets above the nearest leaf buffer, with the buffer's
@@ -413,8 +491,9 @@ proc closest_feed {candidates delay target} {
   return $best
 }
 
-# a chain of buffers from net source to the point (x1, y1), one every step database units
-# along a path that runs in x and then in y from (x0, y0); returns the chain's buffers
+# a chain of buffers from net source towards the point (x1, y1), one every step database
+# units along a path that runs in x and then in y from the source's driver at (x0, y0), the
+# first beside that driver and the last one step short of (x1, y1); returns the chain's buffers
 proc repeater_chain {name master source x0 y0 x1 y1 step} {
   set block [ord::get_db_block]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -423,7 +502,7 @@ proc repeater_chain {name master source x0 y0 x1 y1 step} {
   set net $source
   set buffers {}
   for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {double($length) * $index / $count}]
+    set along [expr {double($length) * ($index - 1) / $count}]
     if {$along <= $run_x} {
       set x [expr {int($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}]
       set y $y0
@@ -498,7 +577,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
   set count 0
   set hung {}
   foreach entry $entries {
-    lassign $entry inst_name pin_name root
+    lassign $entry inst_name pin_name root others
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$iterm getAvgXY] found x y
     set target [dict get $targets $root]
@@ -510,6 +589,9 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
     }
     lassign [closest_feed $candidates $buffer_delay $target] net_name arrival
     set buffer [clock_buffer ${prefix}_[incr count] [$leaf getMaster] [$block findNet $net_name] $iterm]
+    foreach other $others {
+      [[$block findInst $other] findITerm $pin_name] connect [[$buffer findITerm Y] getNet]
+    }
     lappend hung [list $inst_name/$pin_name $buffer $x $y $net_name $arrival $root]
   }
   estimate_parasitics -placement
@@ -543,11 +625,9 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
       }
       if {$best ne ""} {
         lassign $best net_name feed_arrival
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [$block findNet $net_name]
+        feed_from $buffer [$block findNet $net_name] $x $y
         append line "; fed again from $net_name (arrival [format %.1f $feed_arrival] ps, [format %.1f $best_predicted] ps predicted at the pin)"
-        lappend moved [list $pin_name $buffer [lindex $item 4] $error $root]
+        lappend moved [list $pin_name $buffer [lindex $item 4] $error $root $x $y]
       } else {
         append line "; no tree net within $reach um promises better"
       }
@@ -561,12 +641,10 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
     estimate_parasitics -placement
     set reverted 0
     foreach item $moved {
-      lassign $item pin_name buffer first_net first_error root
+      lassign $item pin_name buffer first_net first_error root x y
       set error [expr {abs([clock_arrival $pin_name] - [dict get $targets $root])}]
       if {$error > $first_error} {
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [$block findNet $first_net]
+        feed_from $buffer [$block findNet $first_net] $x $y
         set index [lsearch -exact -index 0 $lines $pin_name]
         set entry [lindex $lines $index]
         lset lines $index 1 "[lindex $entry 1]; [format %.1f $error] ps off there, so fed from $first_net again"
@@ -594,6 +672,7 @@ proc hang_macro_clocks {entries insertion prefix report_name} {
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [[[lindex $chain end] findITerm Y] getNet]
+      $buffer setLocation $x $y
       lappend chained [list $pin_name $buffer $x $y $chain $source_arrival $stages $chain_name $root]
     }
   }
@@ -639,6 +718,31 @@ proc hang_tiles {} {
 # an SRAM is clocked with the registers around it: no insertion behind its pin
 proc hang_srams {} {
   hang_macro_clocks $::sram_clock_pins 0.0 sram_clock_buffer 4_sram_clocks.rpt
+}
+
+# port registers by clock in groups of at most 24 within 20 um, each group on one buffer and
+# judged at the member nearest its centre
+proc hang_port_registers {} {
+  set block [ord::get_db_block]
+  set span [expr {20 * [$block getDbUnitsPerMicron]}]
+  set by_root {}
+  foreach entry $::port_register_pins {
+    lassign $entry inst_name pin_name root
+    lassign [[$block findInst $inst_name] getLocation] x y
+    dict lappend by_root $root [list $x $y $inst_name]
+  }
+  set entries {}
+  dict for {root items} $by_root {
+    foreach group [split_by_place $items 24 $span] {
+      set center_x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set names [lmap item [lsort -integer -index 3 [lmap item $group {
+        list {*}$item [expr {abs([lindex $item 0] - $center_x) + abs([lindex $item 1] - $center_y)}]
+      }]] {lindex $item 2}]
+      lappend entries [list [lindex $names 0] CLK $root [lrange $names 1 end]]
+    }
+  }
+  hang_macro_clocks $entries 0.0 port_clock_buffer 4_port_clocks.rpt
 }
 
 # Sign-off allows no pin more than 32 loads, and the hung sinks and the gate copies' buffers
@@ -692,9 +796,9 @@ proc split_wide_clock_nets {limit} {
 # this step a scan link into one such register missed hold by 36 ps at the fast corner,
 # its capture clock 115 ps after its launch clock. A copy whose registers come more
 # than tolerance ps off their clock's median arrival is fed again from the tree net, among
-# those whose driver stands within reach um of the copy's buffer, whose arrival plus the
-# copy's own delay from its buffer's input (as measured) and the input wire (at the delay
-# per um that its first feed showed) comes closest to the median. A net takes at most
+# those whose driver stands within reach um of the copy, whose arrival plus the delay of
+# the copy's buffer and the copy (as measured) and the wire to the copy (at the delay per
+# um that its first feed showed) comes closest to the median. A net takes at most
 # per_net such moves, and a copy that then lands further off than before goes back.
 proc refeed_clock_gates {} {
   set block [ord::get_db_block]
@@ -726,8 +830,11 @@ proc refeed_clock_gates {} {
       continue
     }
     set feed [[$inst findITerm A] getNet]
-    set gated [[[lindex [net_loads [[$inst findITerm Y] getNet]] 0] getInst] findITerm GCLK]
-    set register [lindex [net_loads [$gated getNet]] 0]
+    set copy [[lindex [net_loads [[$inst findITerm Y] getNet]] 0] getInst]
+    if {[$copy findITerm GCLK] eq "NULL"} {
+      error "clock gates: [$inst getName] drives [$copy getName], not a gate copy"
+    }
+    set register [lindex [net_loads [[$copy findITerm GCLK] getNet]] 0]
     if {$register eq ""} {
       continue
     }
@@ -747,13 +854,13 @@ proc refeed_clock_gates {} {
     if {$driver eq ""} {
       continue
     }
-    set feed_arrival [clock_arrival [pin_name $driver]]
-    set input_arrival [clock_arrival [$inst getName]/A]
-    lassign [$inst getLocation] x y
+    # the wire from the copy's buffer, beside the feed's driver, to the copy
+    lassign [$copy getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {max(abs($driver_x - $x) + abs($driver_y - $y), $units)}]
-    set per_unit [expr {max(0.0, ($input_arrival - $feed_arrival) / $distance)}]
-    set own [expr {$arrival - $input_arrival}]
+    set wire [expr {[clock_arrival [$copy getName]/CLK] - [clock_arrival [$inst getName]/Y]}]
+    set per_unit [expr {max(0.0, $wire / $distance)}]
+    set own [expr {$arrival - [clock_arrival [$inst getName]/A] - $wire}]
     set best ""
     foreach candidate $buffers {
       lassign $candidate net_name candidate_arrival candidate_x candidate_y
@@ -776,10 +883,8 @@ proc refeed_clock_gates {} {
     }
     if {$best ne ""} {
       dict incr added $best
-      set input [$inst findITerm A]
-      $input disconnect
-      $input connect [$block findNet $best]
-      lappend moves [list [$inst getName] [$feed getName] $register_pin $root $error $best $best_predicted]
+      feed_from $inst [$block findNet $best] $x $y
+      lappend moves [list [$inst getName] [$feed getName] $register_pin $root $error $best $best_predicted $x $y]
     }
   }
   estimate_parasitics -placement
@@ -787,12 +892,10 @@ proc refeed_clock_gates {} {
   set report [open $::env(REPORTS_DIR)/4_clock_gates.rpt a]
   set reverted 0
   foreach move $moves {
-    lassign $move name first register_pin root error best predicted
+    lassign $move name first register_pin root error best predicted x y
     set now [expr {[clock_arrival $register_pin] - [dict get $medians $root]}]
     if {abs($now) > abs($error)} {
-      set input [[$block findInst $name] findITerm A]
-      $input disconnect
-      $input connect [$block findNet $first]
+      feed_from [$block findInst $name] [$block findNet $first] $x $y
       incr reverted
       puts $report "$name: [format %+.1f $error] ps from the median on $first; on $best [format %+.1f $now] ps ([format %+.1f $predicted] predicted), so back on $first"
     } else {
@@ -817,8 +920,9 @@ proc refeed_clock_gates {} {
 # driven from west of the column with its loads east of it ran 432 um through a channel
 # for 90 um of distance, and its gate copies were clocked 289 ps after its driver at the
 # fast corner. Each clock net whose loads lie across the column from its driver gets a
-# pair of buffers at the two mouths of the channel nearest its path, so that the crossing
-# is a straight wire that the estimate sees; the far buffer drives the far loads.
+# buffer beside its driver and one at the far mouth of the channel nearest its path, so
+# that the crossing is a wire of the length that the estimate sees. The far buffer drives
+# the far loads.
 
 # the column's x extent and the channels across it, as {xmin xmax {{ylow yhigh} ...}}
 # in database units, or {} with no tile
@@ -929,7 +1033,7 @@ proc bridge_column_crossings {} {
     set near_x [expr {$side eq "west" ? $xmin - 3 * $units : $xmax + $units}]
     set far_x [expr {$side eq "west" ? $xmax + $units : $xmin - 3 * $units}]
     set name column_bridge_[incr count]
-    set first [clock_repeater ${name}_near $master $net $near_x $best]
+    set first [clock_repeater ${name}_near $master $net {*}[driver_place $net $near_x $best]]
     set last [clock_repeater ${name}_far $master [[$first findITerm Y] getNet] $far_x $best]
     set far_net [[$last findITerm Y] getNet]
     foreach load $far {
@@ -937,7 +1041,7 @@ proc bridge_column_crossings {} {
       $iterm disconnect
       $iterm connect $far_net
     }
-    lappend bridges [list $name $first $far $mean_before [$net getName]]
+    lappend bridges [list $name $first $far $mean_before [$net getName] $near_x $best]
     puts $report "[$net getName]: driver [[$driver getInst] getName] on the $side side, [llength $far] loads across, through the channel at y [format %.1f [expr {double($best) / $units}]] um"
   }
   estimate_parasitics -placement
@@ -947,7 +1051,7 @@ proc bridge_column_crossings {} {
   # move that lands them further off goes back
   set moves {}
   foreach bridge $bridges {
-    lassign $bridge name first far mean_before net_name
+    lassign $bridge name first far mean_before net_name near_x near_y
     set input [$first findITerm A]
     set mean_now [far_arrival $far]
     set feed_arrival [clock_arrival [pin_name [net_driver [$input getNet]]]]
@@ -957,10 +1061,9 @@ proc bridge_column_crossings {} {
     lassign [closest_feed $candidates $own $mean_before] best_net best_arrival
     set line "$name: far loads at [format %.1f $mean_before] ps before the bridge, [format %.1f $mean_now] ps after it"
     if {$best_net ne "" && $best_net ne $net_name} {
-      $input disconnect
-      $input connect [$block findNet $best_net]
+      feed_from $first [$block findNet $best_net] $near_x $near_y
       append line "; fed from $best_net instead ([format %.1f [expr {$best_arrival + $own}]] ps predicted)"
-      lappend moves [list $name $first $far $net_name $mean_before $mean_now]
+      lappend moves [list $name $first $far $net_name $mean_before $mean_now $near_x $near_y]
     }
     lappend lines $line
   }
@@ -968,12 +1071,10 @@ proc bridge_column_crossings {} {
   if {[llength $moves]} {
     estimate_parasitics -placement
     foreach move $moves {
-      lassign $move name first far net_name mean_before mean_now
+      lassign $move name first far net_name mean_before mean_now near_x near_y
       set moved_to [far_arrival $far]
       if {abs($moved_to - $mean_before) > abs($mean_now - $mean_before)} {
-        set input [$first findITerm A]
-        $input disconnect
-        $input connect [$block findNet $net_name]
+        feed_from $first [$block findNet $net_name] $near_x $near_y
         lappend lines "$name: [format %.1f $moved_to] ps on the earlier net, so fed from $net_name again"
         incr reverted
       }

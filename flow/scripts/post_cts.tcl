@@ -18,14 +18,21 @@ if {[info exists ::tile_clock_pins] && [llength $::tile_clock_pins]} {
 if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
   hang_srams
 }
+if {[info exists ::port_register_pins] && [llength $::port_register_pins]} {
+  hang_port_registers
+}
 if {[info commands split_wide_clock_nets] ne ""} {
   split_wide_clock_nets 32
   estimate_parasitics -placement
 }
 
 # the copies of the clock gates share their gate's enable, whose nets now need buffering
+# one pass left 753 slew misses on the top's tree, 316 of them on the copies' enable pins
+# behind the buffers that the pass had just added, and 437 at inverters of the window trunk
+# up to 360 ps. A second pass with a 20% margin cleared every one of them, for 2 ps of hold.
 if {[info exists ::gated_pins]} {
   repair_design_helper
+  repair_design -slew_margin 20
 }
 
 # the worst paths as the tree left them, before any repair
