@@ -142,10 +142,14 @@ scan-shift-top:
 ci:
 	scripts/ci.sh
 
-# every level to GDS, the sign-off command and the project's own checks; takes hours
-.PHONY: signoff
+# every level to GDS, the sign-off command and the project's own checks; takes hours, and a run
+# keeps every step whose stamp in the build folder still matches its inputs
+.PHONY: signoff signoff-plan
 signoff:
 	scripts/signoff.sh
+
+signoff-plan:
+	scripts/signoff.sh --plan
 
 # flat timing across the hierarchy, on both levels' routed netlists and parasitics
 .PHONY: flat-timing

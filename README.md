@@ -21,10 +21,15 @@ violations), LVS and routing among them; slack (hold misses of up to
 electrical limits, the clocks' port skew, the static drop (28.9% against
 2%), size and the workload goal are open; and levels failed on a tile
 report that named no GDS, which a new tile run mends (`--only levels`
-then passes). A fourth clock tree, with the SRAM clocks and clock-gate
-copies fed by arrival and the clock nets that cross the tile column
-bridged through a channel, cuts the worst hold miss at global route from
-234.4 ps to 68.1 ps; it is not routed yet (runs/top_route_3.rst).
+then passes). Since then the clock tree has been rebuilt twice and the
+drop check's feed points mended, none of it routed yet: the fifth tree
+(runs/top_cts_5.rst) hangs each late sink from a buffer beside its feed
+net's driver and the port registers in groups by arrival, which puts
+every `core_clk` port register within 37 ps of the others at the tree
+step, and the tree step's second slew repair clears its 753 slew misses;
+the VSS drop came from feed points that missed the rail's vias
+(runs/top_ir_1.rst), and with them mended both rails drop about 17.5%
+in OpenROAD's analysis, at the SRAM column on the west edge.
 Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -138,14 +143,20 @@ Python 3.
 | `make tile-place`, `make top-place` | the flow through placement; `-synth`, `-floorplan`, `-cts`, `-route`, `-final` for the other stages |
 | `make top-do-4_1_cts top-do-4_cts` | one flow step (here the clock tree) from the saved database before it, with no earlier step remade; `tile-do-STEP` likewise |
 | `make tile-abstract` | the tile's LEF and Liberty views, one corner a session (`TILE_STAGE=6_final` for the routed tile) |
-| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (hours) |
+| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (hours), resuming where the last run stopped; `make signoff-plan` lists what it would run and keep |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
 | `make flat-timing` | both levels' routed netlists and parasitics in `sta`, against the top on the tile's views |
 | `make top-route-trial` | a global route of the placed top, for its congestion |
 | `python3 model/gen_cases.py` | regenerates every case under `tests/cases` |
 
-`build/` holds every run. Make it a link to a folder outside the checkout
-so that a fresh clone starts empty.
+`build/` holds every run. Make it a link to a folder outside the checkout,
+so that a fresh clone starts empty, or keep it between clones to resume
+`make signoff`. Each stage of the flow and each `signoff run` writes a
+stamp beside its results, a digest of the files it reads, the flow's
+version and the stamp of the step before it. A run keeps every step whose
+stamp still matches and whose results exist, and says so. From the first
+step that does not match, it runs everything again. File dates play no
+part, and the project's own checks run every time.
 
 | folder | contents |
 |---|---|
