@@ -302,9 +302,10 @@ Clocking
 ``core_clk`` enters at mid-height of the west edge. The plan calls for a
 spine down the trunk strip with one tap per tile row. The tree as built
 is the tool's balanced tree over every flip-flop of the top instead
-(``flow/scripts/clock_sinks.tcl``). Three kinds of sink leave the clock
-while the tree is built and are hung on it afterwards, since the tool
-would put them on a separate macro tree of its own timing:
+(``flow/scripts/clock_sinks.tcl``). Four kinds of sink leave the clock
+while the tree is built and are hung on it afterwards. The tool would put
+the first three on a separate macro tree of its own timing, and the
+fourth must be clocked closer together than the tree places registers:
 
 - Clock gates. The tool takes a gate's clock pin for a macro pin, so the
   gates would be reached up to 200 ps before the registers that drive
@@ -312,18 +313,19 @@ would put them on a separate macro tree of its own timing:
   their own. The gated registers join the tree as plain registers;
   afterwards each gate's registers are split by place into groups of at
   most 24 within 20 um, and each group gets a copy of the gate beside
-  it, clocked from the net above its leaf buffer. A gate's clock then
+  it, clocked through a buffer from the net above its leaf buffer. A
+  gate's clock then
   comes one leaf buffer before its registers launch its enable, and the
   registers behind it come about one gate delay after the others. The
   copies share their gate's enable and test-enable nets. A copy whose
   registers then come more than 25 ps off the median arrival of their
   clock's registers is fed again from a tree net within 40 um, and goes
   back if that lands it further off.
-- SRAM clock pins. Each gets a clock buffer of its own beside the pin,
-  fed the way a tile's is (below) with no insertion delay behind the pin,
+- SRAM clock pins. Each gets a clock buffer of its own, fed the way a
+  tile's is (below) with no insertion delay behind the pin,
   so that an SRAM is clocked at the median arrival of its clock's
   registers (``fabric_clk``'s own for the input FIFO's write clocks).
-- Tile clock pins. Each gets a clock buffer beside the pin, fed from the
+- Tile clock pins. Each gets a clock buffer of its own, fed from the
   net of the register tree whose arrival comes closest to the registers'
   median arrival less the tile's insertion delay (the mean of the early
   and late clock tree paths in its Liberty view, about 195 ps at SS), so
@@ -334,16 +336,34 @@ would put them on a separate macro tree of its own timing:
   chain's delay comes closest; the chain is sized once more from the
   delay it shows. A re-feed that lands further from the target than the
   first choice goes back to it.
+- Registers on port paths, which sign-off holds within 5% of the period
+  of their mean arrival at every corner (on the tree over every flop the
+  latest came 155 ps after it). The registers that an input reaches or
+  that reach an output, scan ports aside, are split by place into groups
+  of at most 24 within 20 um, and each group is fed the way an SRAM is,
+  judged at the register nearest the group's centre. Gated registers
+  stay with their gate's copies.
+
+Each of these buffers stands beside the driver of the net it hangs on
+and drives the wire to its sink itself, so the net above takes one more
+input pin and not a wire. A sink's wire on a net above the leaves slows
+every branch below that net, which the tree builder had balanced
+without it.
 
 The tile column blocks M1 to M6, and the top routes no higher than M7,
 so a clock wire across the column goes round through a channel between
 two tiles, which neither the tree builder nor the placement estimate
 sees. Each clock net whose loads lie across the column from its driver
-gets a buffer at each mouth of the nearest channel, the near one fed
-from the net (or one above it on its side) that keeps the far loads'
-arrival, and the tiles, SRAMs and their chains take feeds from their own
-side only. Last, a clock buffer with more than 32 loads gets copies
-beside it on the same input.
+gets a buffer beside its driver and one at the far mouth of the nearest
+channel, the first fed from the net (or one above it on its side) that
+keeps the far loads' arrival, and the tiles, SRAMs, port registers and
+their chains take feeds from their own side only. A buffer whose sink
+lies across the column from its feed stays beside the sink. Last, a
+clock buffer with more than 32 loads gets copies beside it on the same
+input. The gate copies share their gate's enable and test-enable nets,
+which then run over hundreds of microns, so the tree step repairs slew
+twice, the second time with a 20% margin: one pass leaves the nets that
+its own buffers drive over the limit.
 
 ``fabric_clk`` has a local tree at the west edge, built the same way.
 Only flat timing across both levels shows the balance between a tile's
@@ -395,25 +415,26 @@ detailed router's violations gather at this size. The setting is made
 just before global routing, so that placement's routability estimate
 does not see it.
 
-Hold is repaired once, by the clock tree step's repair on placement
-parasitics. The flow's repair after global routing inserts one buffer a
-step at this size and is left out. A repair on the routed database, with
-parasitics extracted in a session of their own, stalled at the data
-inputs of the composite store's register files, so the routed top
-carries the tree's repair as it stands. The worst of those inputs is
-written by a tile whose clock pin is reached 387 ps before the register
-file's clock pin at the fast corner, since the register file's clock
-buffer hangs below a leaf of the register tree through a long wire
-(runs/top_route_2.rst). That tree predates the SRAM feeds by arrival and
-the column's bridges above, which at global route bring the worst hold
-miss to 68.1 ps; they have not been routed (runs/top_route_3.rst).
+Hold is repaired twice: by the clock tree step's repair on placement
+parasitics, and by the flow's repair after global routing on
+global-route parasitics, which inserts one or two buffers a step at
+this size and takes most of an hour. The tree step's estimate misses
+hold at global route by up to 52 ps on the fifth tree
+(runs/top_cts_5.rst). The routed top on record (runs/top_route_2.rst)
+predates that repair, the feeds by arrival and the column's bridges: its
+worst hold misses were at the composite store's register files, whose
+clock pin came 387 ps after the writing tile's at the fast corner.
 
 Power
 -----
 
 The static IR-drop limit of 3% per rail is shared as 1% inside a tile and
 2% at the top, since the drops add. Drop is measured from feed points at
-a stated bump pitch on M9, not from every strap. The SRAMs are taken at
+a stated bump pitch on M9, not from every strap: one bump of each rail
+on every crossing of that rail's M9 and M8 straps, a 43.2 um grid for
+each rail (``scripts/bump_sources.tcl``). The drop analysis meshes a
+strap only between its vias, so a feed point on bare strap joins
+nothing, and each bump is fed at its crossing's via array. The SRAMs are taken at
 8 mW for each ``fakeram_256x128`` and 3 mW for each register file.
 
 RTL freeze

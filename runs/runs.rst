@@ -416,3 +416,36 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - the worst endpoint stuck from the 120th iteration; its capture branch slowed by sinks hung above the leaves
      - top_route_3.rst
+   * - top 22
+     - f67b96e, built again on a new machine
+     - top
+     - placement, and the fourth tree at six threads
+     - +2.3 ps at the tree step
+     - 0
+     - -33.3 ps, TNS -1.11 ns at the tree step (4,872 hold buffers)
+     - not run
+     - not run
+     - placed database byte for byte the sixth placement's; the tree's figures equal run top 20's
+     - top_cts_5.rst
+   * - top 23
+     - df394af less the second slew repair
+     - top
+     - fifth tree, and global route with the flow's repair
+     - +0.8 ps at the tree step; +0.2 ps after the repair at global route
+     - 0
+     - -30.5 ps, TNS -0.29 ns at the tree step (1,521 hold buffers); -51.9 ps, TNS -18.9 ns before the repair at global route
+     - see top_cts_5.rst
+     - not run
+     - core_clk port registers within 627.7 to 664.9 ps at the tree step
+     - top_cts_5.rst
+   * - top 24
+     - df394af
+     - top
+     - fifth tree with the second slew repair
+     - +0.3 ps at the tree step
+     - 0
+     - -30.5 ps, TNS -0.29 ns at the tree step (1,495 hold buffers)
+     - see top_cts_5.rst
+     - not run
+     - no slew, capacitance or fanout miss at the tree step
+     - top_cts_5.rst

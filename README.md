@@ -51,10 +51,12 @@ that involves an SRAM rests on its typical-only view.
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), ir and goals open; levels failed on a tile report without its GDS, and passes with the tile's new report | whole run, runs/top_route_2.rst (build of e962496, configuration a6e06cb) |
 | DRC, LVS, routing, top | clean | DRC 0 violations (258 rules on 519 of 2,592 windows; 174,589 markers in 22 rules that stock blocks break too, not judged), LVS pass, routing pass | whole sign-off run (build of e962496) |
 | scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
-| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fourth tree with bridges at global route: worst hold -68.1 ps (TNS -31.1 ns) against -234.4 ps (TNS -59.6 ns) on the third, setup -79.6 ps against -144.0 ps (global-route parasitics, not routed) | runs/top_cts_3.rst (c652088), runs/top_route_2.rst (e962496), runs/top_cts_4.rst and runs/top_route_3.rst (89996e9, 7f97669) |
+| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fifth tree (hung buffers beside their feed's driver, port registers hung by group): 1,521 hold buffers at the tree step against 4,872 on the fourth, hold -51.9 ps (TNS -18.9 ns) before the repair at global route against -68.1 ps (TNS -30.6 ns); not routed | runs/top_route_2.rst (e962496), runs/top_cts_5.rst (df394af) |
+| port register skew, top | within 47.15 ps of the mean at every corner | sign-off: 155.2 ps at SS, 246 of 302 over (routed third tree); fifth tree's tree step: 294 core_clk port registers within 627.7 to 664.9 ps, none over (placement parasitics, latest arrival) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
+| slew, top | 320 ps at SS | sign-off: 2,718 pins over on the routed top; tree step of the fourth tree: 753 over after one repair pass, 0 after two (second with a 20% margin) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
-| IR drop, top | at most 2% | 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge | sign-off `--only ir` (e962496, feed points 08a3208) |
+| IR drop, top | at most 2% | sign-off: 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge; OpenROAD's analysis of the placed top with one feed point on each crossing of a rail's M9 and M8 straps: 17.8% VDD, 17.5% VSS (estimate, not sign-off) | sign-off `--only ir` (e962496, feed points 08a3208); runs/top_ir_1.rst (feed points 0364794) |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
 | DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
 | scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (8295c70) |
@@ -93,33 +95,31 @@ tile's stages.
   flop has only an inverted output).
 - The top's whole sign-off run (build of e962496) fails slack (hold up to
   198.8 ps at FF over 2,192 endpoints, setup -116.1 ps over 106), the
-  electrical limits (2,718 slew misses at SS, the worst 951 ps on a
-  300 um scan-enable net that the clock-gate copies joined after
-  placement's repair; 121 capacitance misses; six clock buffers over 32
-  loads), the clocks' port skew (155 ps against 47 ps at SS) and the drop
-  check (18.3% on VDD and 28.9% on VSS against 2%, spread over the west
-  half; why VSS drops so much more than VDD on matching grids was not
-  found) (runs/top_route_2.rst). Its levels check failed on the tile's
-  older report, which named no GDS; with the tile's new report it passes,
-  but the whole top run was not repeated.
-- The worst hold misses of the routed top are at the composite store's
-  register files, clocked up to 387 ps after the tiles that write them.
-  Two causes were found: the SRAM clock buffers hung on whatever net fed
-  their nearest leaf, and the tree's last-level nets that run from west of
-  the tile column to the composite store east of it go round through a
-  channel (432 um of route for 90 um of distance; 289 ps at FF at global
-  route). The fourth tree feeds the SRAM clocks and late clock-gate copies
-  by arrival, splits clock nets over 32 loads, and bridges the 31 clock
-  nets that cross the column with a buffer at each mouth of a channel
-  (`flow/scripts/clock_sinks.tcl`). At global route its worst hold miss
-  is 68.1 ps (TNS -31.1 ns) and setup -79.6 ps, against 234.4 ps and
-  -144.0 ps for the routed tree (runs/top_route_3.rst); it has not been
-  routed, and the global route step does no repair (a repair there had
-  been too slow at the top).
+  electrical limits (2,718 slew misses at SS; 121 capacitance misses; six
+  clock buffers over 32 loads), the clocks' port skew (155 ps against
+  47 ps at SS) and the drop check (18.3% on VDD and 28.9% on VSS against
+  2%) (runs/top_route_2.rst). Its levels check failed on the tile's older
+  report, which named no GDS; with the tile's new report it passes, but
+  the whole top run was not repeated.
+- None of the following is routed yet. The fifth clock tree hangs each
+  late sink (gate copies, SRAMs, tiles, port registers in groups) from a
+  buffer beside its feed net's driver, bridges the tile column's clock
+  crossings through a channel, and feeds each sink by arrival
+  (`flow/scripts/clock_sinks.tcl`); the flow's repair after global
+  routing runs again. Hold before that repair is -51.9 ps (TNS -18.9 ns),
+  worst at a window trunk register under a 42 ps split between two
+  sibling branches of the tool's own tree, and the repair inserts one or
+  two buffers a step (runs/top_cts_5.rst). The tree step repairs slew
+  twice, which clears the 753 misses that one pass left (most on the
+  clock-gate copies' scan-enable nets). The VSS excess came from feed
+  points on bare M9 between vias (runs/top_ir_1.rst); with a feed point on
+  each strap crossing both rails drop about 17.5% in OpenROAD's analysis,
+  at the input FIFO's register files on the west edge, which the grid
+  reaches only sideways over M6 and M8.
 - The top's clock tree is the tool's balanced tree over every flip-flop,
-  with the clock gates (as copies at the leaves), SRAMs and tiles hung on
-  it afterwards, not the planned spine with a tap per tile row; chains of
-  buffers feed the end tiles.
+  with the clock gates (as copies at the leaves), SRAMs, tiles and port
+  registers hung on it afterwards, not the planned spine with a tap per
+  tile row; chains of buffers feed the end tiles.
 - Flat timing across both levels (`make flat-timing`) fails: setup
   -260.4 ps flat against -116.1 ps on the tile's views, at the end tile
   fed by the window trunk, and hold -203.7 ps at FF.
@@ -127,8 +127,9 @@ tile's stages.
   drive 33 sinks.
 - `make signoff` has not run end to end from a clean checkout; each of its
   steps has run on its own. At the top alone the detailed route took
-  2 h 35 min and the whole sign-off run 2 h 39 min, about nine hours with
-  the rest.
+  2 h 35 min and the whole sign-off run 2 h 39 min, and with the rest the
+  run is longer than one working session of this machine. It keeps each
+  stage whose inputs have not changed, so a stopped run resumes.
 
 ## Using the repository
 
