@@ -434,7 +434,15 @@ a stated bump pitch on M9, not from every strap: one bump of each rail
 on every crossing of that rail's M9 and M8 straps, a 43.2 um grid for
 each rail (``scripts/bump_sources.tcl``). The drop analysis meshes a
 strap only between its vias, so a feed point on bare strap joins
-nothing, and each bump is fed at its crossing's via array. The SRAMs are taken at
+nothing, and each bump is fed at its crossing's via array.
+
+The grid has rails on M1 and M2, straps on M5 to M7 at 10.8, 10.8 and
+21.6 um pitches, and the mesh on M8 and M9 at 43.2 um
+(``flow/scripts/top_pdn.tcl``). The M7 pairs stand where the tiles'
+sign-off takes its feed points, so two more pairs cover the input FIFO's
+register files on the west edge, and an M5 pair stands beside each side
+of every SRAM column, where the core's M5 straps stop at the halo. The
+SRAMs get M5 straps of their own over their M4 pins. The SRAMs are taken at
 8 mW for each ``fakeram_256x128`` and 3 mW for each register file.
 
 RTL freeze

@@ -14,6 +14,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # the M7 offset puts a strap pair 8.4 um inside each tile's west edge and three more across it,
 # which is where the tile's sign-off takes its feed points
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 11.55
+# two more pairs on the west edge, over the input FIFO's register files and under the M9 straps:
+# the SRAM grid stops at M5, and the first regular pair is 3 to 11 um east of them across thin M6
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.6 -number_of_straps 2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -41,3 +44,22 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters -h
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# M5 pairs beside the SRAM columns
+# the core's M5 straps stop at the halo, so the rows beside a column can run 9 um past the last
+# one and be fed from that end only; a pair goes just inside the rows' ends on either side
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    set box [$inst getBBox]
+    lappend edges [expr {[$box xMin] / double($dbu) - 1.56}] [expr {[$box xMax] / double($dbu) + 1.4}]
+  }
+}
+foreach x [lsort -unique -real $edges] {
+  if {$x > $core_x + 0.5} {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset [expr {$x - $core_x}] -number_of_straps 1
+  }
+}

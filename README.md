@@ -56,7 +56,7 @@ that involves an SRAM rests on its typical-only view.
 | slew, top | 320 ps at SS | sign-off: 2,718 pins over on the routed top; tree step of the fourth tree: 753 over after one repair pass, 0 after two (second with a 20% margin) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
-| IR drop, top | at most 2% | sign-off: 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge; OpenROAD's analysis of the placed top with one feed point on each crossing of a rail's M9 and M8 straps: 17.8% VDD, 17.5% VSS (estimate, not sign-off) | sign-off `--only ir` (e962496, feed points 08a3208); runs/top_ir_1.rst (feed points 0364794) |
+| IR drop, top | at most 2% | sign-off: 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge; OpenROAD's analysis of the placed top with one feed point on each crossing of a rail's M9 and M8 straps: 17.8% VDD, 17.5% VSS, and with two more M7 pairs on the west edge and M5 pairs beside the SRAMs 11.3% VDD, 10.6% VSS (estimates, not sign-off) | sign-off `--only ir` (e962496, feed points 08a3208); runs/top_ir_1.rst (feed points 0364794) |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
 | DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
 | scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (8295c70) |
@@ -115,7 +115,10 @@ tile's stages.
   points on bare M9 between vias (runs/top_ir_1.rst); with a feed point on
   each strap crossing both rails drop about 17.5% in OpenROAD's analysis,
   at the input FIFO's register files on the west edge, which the grid
-  reaches only sideways over M6 and M8.
+  reached only sideways over M6 and M8. Two more M7 pairs over the west
+  edge and M5 pairs beside the SRAM columns bring that to 10.6% on VSS
+  and 11.3% on VDD, now worst in dense logic beside the east fakeram
+  column along the M1 and M2 rails; still far over 2%.
 - The top's clock tree is the tool's balanced tree over every flip-flop,
   with the clock gates (as copies at the leaves), SRAMs, tiles and port
   registers hung on it afterwards, not the planned spine with a tap per
