@@ -418,7 +418,7 @@ does not see it.
 Hold is repaired twice: by the clock tree step's repair on placement
 parasitics, and by the flow's repair after global routing on
 global-route parasitics, which inserts one or two buffers a step at
-this size and takes most of an hour. The tree step's estimate misses
+this size and ran over an hour without finishing. The tree step's estimate misses
 hold at global route by up to 52 ps on the fifth tree
 (runs/top_cts_5.rst). The routed top on record (runs/top_route_2.rst)
 predates that repair, the feeds by arrival and the column's bridges: its

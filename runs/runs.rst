@@ -433,19 +433,19 @@ overflow are given where the run reached the stage that measures them.
      - fifth tree, and global route with the flow's repair
      - +0.8 ps at the tree step; +0.2 ps after the repair at global route
      - 0
-     - -30.5 ps, TNS -0.29 ns at the tree step (1,521 hold buffers); -51.9 ps, TNS -18.9 ns before the repair at global route
-     - see top_cts_5.rst
+     - -30.5 ps, TNS -0.29 ns at the tree step (1,521 hold buffers); -51.9 ps, TNS -18.9 ns before the repair at global route, -30.0 ps, TNS -3.53 ns when stopped
+     - 0 on every layer
      - not run
      - core_clk port registers within 627.7 to 664.9 ps at the tree step
      - top_cts_5.rst
    * - top 24
      - df394af
      - top
-     - fifth tree with the second slew repair
-     - +0.3 ps at the tree step
+     - fifth tree with the second slew repair, and global route with the flow's repair (stopped)
+     - +0.3 ps at the tree step; +1.5 ps after the repair at global route
      - 0
-     - -30.5 ps, TNS -0.29 ns at the tree step (1,495 hold buffers)
-     - see top_cts_5.rst
+     - -30.5 ps, TNS -0.29 ns at the tree step (1,495 hold buffers); -48.8 ps, TNS -20.7 ns before the repair at global route, -29.2 ps, TNS -15.9 ns when stopped
+     - 0 on every layer
      - not run
      - no slew, capacitance or fanout miss at the tree step
      - top_cts_5.rst

@@ -122,7 +122,25 @@ Global route, with the flow's repair
    * - fifth, items 1 and 2
      - +0.2 ps
      - -51.9 ps, TNS -18.9 ns, 3,022 endpoints
-     - see below
+     - stopped: -30.0 ps, TNS -3.53 ns after 1,420 iterations and 1,284
+       buffers (about 80 minutes), the worst endpoint unchanged from the
+       150th iteration on
+   * - fifth, items 1 to 3 (df394af)
+     - +1.5 ps
+     - -48.8 ps, TNS -20.7 ns, 3,432 endpoints
+     - stopped: -29.2 ps, TNS -15.9 ns after 210 iterations
+
+Both global routes of the fifth tree ended with no overflow on any layer
+(2,889,434 and 2,888,878 um of wire). On df394af the repair's own slew
+pass found 1,185 misses on global-route parasitics and mended them
+(472 cells resized, 50 buffers). Its worst hold check before the repair
+is a clock-gating check, the ``ENA`` pin of a gate copy in the
+collector, and after 210 iterations a composite store register file
+input written by a tile. Both runs were stopped to end the session's
+runs, so neither reached the end of the repair: at its late pace (about
+one picosecond of TNS an iteration) the flow's repair alone would not
+clear hold in the time a run allows, and the endpoints it stops on
+need a delay cell of their own, which the repair does not place.
 
 The worst endpoint is the same window trunk register on both trees,
 ``u_window_trunk/feed_texel[530]``, fed through one inverter from a copy

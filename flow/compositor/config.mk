@@ -87,8 +87,9 @@ export POST_CTS_TCL = $(scripts)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# the repair after global routing inserts hold buffers one or two a step here and takes
-# most of an hour, but the tree step's estimate misses hold by up to 52 ps on global routes
+# the tree step's estimate misses hold by up to 52 ps on global routes, so the repair after
+# global routing runs, although it inserts one or two buffers a step here and took over an
+# hour without finishing
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/top_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
