@@ -314,8 +314,8 @@ fourth must be clocked closer together than the tree places registers:
   afterwards each gate's registers are split by place into groups of at
   most 24 within 20 um, and each group gets a copy of the gate beside
   it, clocked through a buffer from the net above its leaf buffer. A
-  gate's clock then
-  comes one leaf buffer before its registers launch its enable, and the
+  gate's clock then comes one leaf buffer before its registers launch
+  its enable, and the
   registers behind it come about one gate delay after the others. The
   copies share their gate's enable and test-enable nets. A copy whose
   registers then come more than 25 ps off the median arrival of their
@@ -418,8 +418,8 @@ does not see it.
 Hold is repaired twice: by the clock tree step's repair on placement
 parasitics, and by the flow's repair after global routing on
 global-route parasitics, which inserts one or two buffers a step at
-this size and ran over an hour without finishing. The tree step's estimate misses
-hold at global route by up to 52 ps on the fifth tree
+this size and ran over an hour without finishing. The tree step's
+estimate misses hold at global route by up to 52 ps on the fifth tree
 (runs/top_cts_5.rst). The routed top on record (runs/top_route_2.rst)
 predates that repair, the feeds by arrival and the column's bridges: its
 worst hold misses were at the composite store's register files, whose
@@ -430,11 +430,13 @@ Power
 
 The static IR-drop limit of 3% per rail is shared as 1% inside a tile and
 2% at the top, since the drops add. Drop is measured from feed points at
-a stated bump pitch on M9, not from every strap: one bump of each rail
-on every crossing of that rail's M9 and M8 straps, a 43.2 um grid for
-each rail (``scripts/bump_sources.tcl``). The drop analysis meshes a
-strap only between its vias, so a feed point on bare strap joins
-nothing, and each bump is fed at its crossing's via array.
+a stated bump pitch on M9, not from every strap. The SRAMs are taken at
+8 mW for each ``fakeram_256x128`` and 3 mW for each register file. There
+is one bump of each rail on every crossing of that rail's M9 and M8
+straps, a 43.2 um grid for each rail (``scripts/bump_sources.tcl``). The
+drop analysis meshes a strap only between its vias, so a feed point on
+bare strap joins nothing, and each bump is fed at its crossing's via
+array.
 
 The grid has rails on M1 and M2, straps on M5 to M7 at 10.8, 10.8 and
 21.6 um pitches, and the mesh on M8 and M9 at 43.2 um
@@ -442,8 +444,7 @@ The grid has rails on M1 and M2, straps on M5 to M7 at 10.8, 10.8 and
 sign-off takes its feed points, so two more pairs cover the input FIFO's
 register files on the west edge, and an M5 pair stands beside each side
 of every SRAM column, where the core's M5 straps stop at the halo. The
-SRAMs get M5 straps of their own over their M4 pins. The SRAMs are taken at
-8 mW for each ``fakeram_256x128`` and 3 mW for each register file.
+SRAMs get M5 straps of their own over their M4 pins.
 
 RTL freeze
 ----------
