@@ -29,7 +29,7 @@ if {[info commands split_wide_clock_nets] ne ""} {
 # the copies of the clock gates share their gate's enable, whose nets now need buffering
 # one pass left 753 slew misses on the top's tree, 316 of them on the copies' enable pins
 # behind the buffers that the pass had just added, and 437 at inverters of the window trunk
-# up to 360 ps. A second pass with a 20% margin cleared every one of them, for 2 ps of hold.
+# up to 360 ps. A second pass with a 20% margin cleared every one of them, for 1 ps of hold.
 if {[info exists ::gated_pins]} {
   repair_design_helper
   repair_design -slew_margin 20
