@@ -42,6 +42,8 @@ macro=$tile/compositor_tile_macro.gds
 # the top's detailed route (42 GB at thirteen threads) never runs beside the top's sign-off (21 GB),
 # and the tile's lane keeps off the cores of the top's flow. CPUS puts every step on one list.
 flow_cpus=${CPUS:-0-12}
+# the tile's recorded results came from eight threads, and the router's result follows the count
+tile_flow_cpus=${CPUS:-0-7}
 top_cpus=${CPUS:-0-10}
 tile_cpus=${CPUS:-11-14}
 check_cpus=${CPUS:-13-14}
@@ -329,7 +331,7 @@ four_state() {
 
 # a plan is read in order, one step after another
 if [ "$plan" -eq 1 ]; then
-    echo "cores: flows $flow_cpus, the top to global route $top_cpus, the tile's lane $tile_cpus, checks $check_cpus"
+    echo "cores: the tile's flow $tile_flow_cpus, the top's route and sign-off $flow_cpus, the top to global route $top_cpus, the tile's lane $tile_cpus, checks $check_cpus"
     lane() {
         echo "lane  $1 (in the background from here)"
         shift
@@ -342,9 +344,9 @@ fi
 
 # the tile to its views, beside the four-state simulation
 lane four-state four_state
-level_stages compositor_tile "$flow_cpus" synth final "$tile_inputs"
+level_stages compositor_tile "$tile_flow_cpus" synth final "$tile_inputs"
 stage tile-views "${views[*]}" tile-final "$(stamp_lines tile-final; echo "$tile_inputs")" \
-    flow_make "$flow_cpus" tile-abstract TILE_STAGE=6_final
+    flow_make "$tile_flow_cpus" tile-abstract TILE_STAGE=6_final
 
 # the top's flow to global route on the tile's views, beside the tile's GDS, sign-off and checks
 lane tile tile_lane
