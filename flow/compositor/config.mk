@@ -87,10 +87,11 @@ export POST_CTS_TCL = $(scripts)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# the tree step's estimate misses hold by up to 52 ps on global routes, so the repair after
-# global routing runs, although it inserts one or two buffers a step here and took over an
-# hour without finishing
-export SKIP_INCREMENTAL_REPAIR = 0
+# the flow's repair after global routing re-routes each net it changes, one or two hold buffers
+# a step, and ran over an hour on the top without finishing; the hook repairs on the global
+# routes' parasitics read back as SPEF instead
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(scripts)/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/top_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # each early iteration takes most of an hour at this size; the first route of the

@@ -9,3 +9,9 @@
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.50
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# The tree step estimates the clock's wires on M5. On global routes with the clock free to take
+# any layer, the register clocks arrived 56 ps later on average at the slow corner (up to 200
+# ps) and hold TNS was -23.2 ns; with the clock held to M5 and above, 30 ps (up to 139 ps) and
+# -11.0 ns. A leaf's last connections still come down to the pins.
+set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
