@@ -415,15 +415,29 @@ detailed router's violations gather at this size. The setting is made
 just before global routing, so that placement's routability estimate
 does not see it.
 
+The clock tree step estimates the clock's wires on M5. Left free to take
+any layer, the global route put the clock's registers 56 ps later on
+average at the slow corner (up to 200 ps on some branches) than that
+estimate; the global route therefore holds clock nets to M5 and above
+(30 ps on average, up to 139 ps), and a leaf's last connections still
+come down to the pins.
+
 Hold is repaired twice: by the clock tree step's repair on placement
-parasitics, and by the flow's repair after global routing on
-global-route parasitics, which inserts one or two buffers a step at
-this size and ran over an hour without finishing. The tree step's
-estimate misses hold at global route by up to 52 ps on the fifth tree
-(runs/top_cts_5.rst). The routed top on record (runs/top_route_2.rst)
-predates that repair, the feeds by arrival and the column's bridges: its
-worst hold misses were at the composite store's register files, whose
-clock pin came 387 ps after the writing tile's at the fast corner.
+parasitics, and after global routing (``flow/scripts/grt_repair.tcl``)
+on the global routes' own parasitics, which are written as SPEF and read
+back over the placement estimate, so that only the nets that the repair
+makes or changes are estimated from placement. Each round is followed by
+legalization and an incremental global route of what changed, and a
+second round sees the first one's nets on their global routes. The
+flow's own repair at this stage, which estimates each changed net by an
+incremental global route, took 80 minutes to move hold from -51.9 to
+-30.0 ps on the fifth tree and was stopped; one round of the hook took
+the fast corner's hold from -46.1 ps (TNS -12.1 ns) to -0.9 ps on
+global routes in 11.5 minutes (runs/top_grt_1.rst). The routed top on
+record (runs/top_route_2.rst) predates both, the feeds by arrival and
+the column's bridges: its worst hold misses were at the composite
+store's register files, whose clock pin came 387 ps after the writing
+tile's at the fast corner.
 
 Power
 -----

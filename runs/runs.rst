@@ -449,3 +449,25 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - no slew, capacitance or fanout miss at the tree step
      - top_cts_5.rst
+   * - top 25
+     - e064fad, on run top 24's tree
+     - top
+     - global route with the clock on M5 and above, one round of the repair on read-back parasitics
+     - -71.0 ps before the repair, -35.9 ps after it (global routes)
+     - not read
+     - -46.1 ps, TNS -12.1 ns before the repair, -0.9 ps, TNS -0.9 ps after it (global routes)
+     - 0 on every layer
+     - not run
+     - 154,294 instances, 2,634 more than the tree step left
+     - top_grt_1.rst
+   * - top 26
+     - e064fad, on run top 25's result
+     - top
+     - global route from scratch and a second round of the repair
+     - -57.5 ps before the round, -20.5 ps after it (global routes)
+     - not read
+     - -21.2 ps before the round, +10.0 ps after it (global routes)
+     - not read
+     - not run
+     - not read
+     - top_grt_1.rst

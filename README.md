@@ -46,12 +46,12 @@ that involves an SRAM rests on its typical-only view.
 | hold, tile | at SS and FF | +4.4 ps SS, +3.0 ps FF | sign-off (8295c70) |
 | setup, top | 943 ps at SS | -116.1 ps func SS (106 endpoints, TNS -3.41 ns); flat across both levels -260.4 ps; +7,439 ps in shift flat | sign-off and `make flat-timing`, runs/top_route_2.rst (e962496, 08a3208) |
 | hold, top | at SS and FF | -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, TNS -48.6 ns), worst at a register file input written by a tile; flat -203.7 ps FF | sign-off, runs/top_route_2.rst (e962496) |
-| global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50% | runs/top_route_2.rst (e962496) |
+| global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50%; fifth tree with the clock held to M5 and above: 0, 2.892 m | runs/top_route_2.rst (e962496), runs/top_grt_1.rst (e064fad) |
 | detailed route, top | 0 violations | 0 after five iterations (2 h 35 min at thirteen threads, 42.1 GB); 2.51 m of wire, 1.40 M vias | runs/top_route_2.rst (e962496) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), ir and goals open; levels failed on a tile report without its GDS, and passes with the tile's new report | whole run, runs/top_route_2.rst (build of e962496, configuration a6e06cb) |
 | DRC, LVS, routing, top | clean | DRC 0 violations (258 rules on 519 of 2,592 windows; 174,589 markers in 22 rules that stock blocks break too, not judged), LVS pass, routing pass | whole sign-off run (build of e962496) |
 | scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
-| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fifth tree (hung buffers beside their feed's driver, port registers hung by group): 1,521 hold buffers at the tree step against 4,872 on the fourth, hold -51.9 ps (TNS -18.9 ns) before the repair at global route against -68.1 ps (TNS -30.6 ns); not routed | runs/top_route_2.rst (e962496), runs/top_cts_5.rst (df394af) |
+| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fifth tree (hung buffers beside their feed's driver, port registers hung by group): 1,521 hold buffers at the tree step against 4,872 on the fourth, hold -51.9 ps (TNS -18.9 ns) before the repair at global route against -68.1 ps (TNS -30.6 ns); with the clock held to M5 and above and one round of the repair on read-back parasitics, hold -0.9 ps (TNS -0.9 ps) and setup -35.9 ps on global routes; not routed | runs/top_route_2.rst (e962496), runs/top_cts_5.rst (df394af), runs/top_grt_1.rst (e064fad) |
 | port register skew, top | within 47.15 ps of the mean at every corner | sign-off: 155.2 ps at SS, 246 of 302 over (routed third tree); fifth tree's tree step: 294 core_clk port registers within 627.7 to 664.9 ps, none over (placement parasitics, latest arrival) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
 | slew, top | 320 ps at SS | sign-off: 2,718 pins over on the routed top; tree step of the fourth tree: 753 over after one repair pass, 0 after two (second with a 20% margin) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
@@ -105,11 +105,15 @@ tile's stages.
   late sink (gate copies, SRAMs, tiles, port registers in groups) from a
   buffer beside its feed net's driver, bridges the tile column's clock
   crossings through a channel, and feeds each sink by arrival
-  (`flow/scripts/clock_sinks.tcl`); the flow's repair after global
-  routing runs again. Hold before that repair is -51.9 ps (TNS -18.9 ns),
-  worst at a window trunk register under a 42 ps split between two
-  sibling branches of the tool's own tree, and the repair inserts one or
-  two buffers a step (runs/top_cts_5.rst). The tree step repairs slew
+  (`flow/scripts/clock_sinks.tcl`). On global routes its register clocks
+  came 56 ps later on average than the tree step's estimate, up to 200 ps
+  on some branches, and hold failed at about 2,500 endpoints; the flow's
+  repair there inserted one or two buffers a step and did not finish
+  (runs/top_cts_5.rst). The global route now holds the clock on M5 and
+  above, and the repair after it reads the global routes' parasitics back
+  as SPEF (`flow/scripts/grt_repair.tcl`): one round took hold to -0.9 ps
+  on global routes in 11.5 minutes, setup -35.9 ps, and a second round
+  follows (runs/top_grt_1.rst). The tree step repairs slew
   twice, which clears the 753 misses that one pass left (most on the
   clock-gate copies' scan-enable nets). The VSS excess came from feed
   points on bare M9 between vias (runs/top_ir_1.rst); with a feed point on
