@@ -123,6 +123,11 @@ tile's stages.
   edge and M5 pairs beside the SRAM columns bring that to 10.6% on VSS
   and 11.3% on VDD, now worst in dense logic beside the east fakeram
   column along the M1 and M2 rails; still far over 2%.
+- `flow/scripts/hold_eco.tcl` repairs hold on a routed database with
+  extracted parasitics and reroutes what it changed. It is run by hand and
+  is not part of the flow: on its one trial, on the routed tile at a
+  12 ps margin, legalizing the 267 new cells moved them up to 14 um and
+  setup fell from +32.0 to -42.7 ps, so it stopped on its own check.
 - The top's clock tree is the tool's balanced tree over every flip-flop,
   with the clock gates (as copies at the leaves), SRAMs, tiles and port
   registers hung on it afterwards, not the planned spine with a tap per
