@@ -381,7 +381,7 @@ overflow are given where the run reached the stage that measures them.
      - -35.4 ps, TNS -1.08 ns after repair
      - not run
      - not run
-     - 2,948 hold buffers; SRAM clocks -31 to +44 ps from their target
+     - 2,948 hold buffers in the repair's last pass (the total was not read); SRAM clocks -31 to +44 ps from their target
      - top_cts_4.rst
    * - top 19
      - 89996e9
@@ -422,7 +422,7 @@ overflow are given where the run reached the stage that measures them.
      - placement, and the fourth tree at six threads
      - +2.3 ps at the tree step
      - 0
-     - -33.3 ps, TNS -1.11 ns at the tree step (4,872 hold buffers)
+     - -33.3 ps, TNS -1.11 ns at the tree step (9,988 hold buffers in all; 4,872 in the repair's last pass)
      - not run
      - not run
      - placed database byte for byte the sixth placement's; the tree's figures equal run top 20's
@@ -433,7 +433,7 @@ overflow are given where the run reached the stage that measures them.
      - fifth tree, and global route with the flow's repair
      - +0.8 ps at the tree step; +0.2 ps after the repair at global route
      - 0
-     - -30.5 ps, TNS -0.29 ns at the tree step (1,521 hold buffers); -51.9 ps, TNS -18.9 ns before the repair at global route, -30.0 ps, TNS -3.53 ns when stopped
+     - -30.5 ps, TNS -0.29 ns at the tree step (10,325 hold buffers in all; 1,521 in the repair's last pass); -51.9 ps, TNS -18.9 ns before the repair at global route, -30.0 ps, TNS -3.53 ns when stopped
      - 0 on every layer
      - not run
      - core_clk port registers within 627.7 to 664.9 ps at the tree step
@@ -444,7 +444,7 @@ overflow are given where the run reached the stage that measures them.
      - fifth tree with the second slew repair, and global route with the flow's repair (stopped)
      - +0.3 ps at the tree step; +1.5 ps after the repair at global route
      - 0
-     - -30.5 ps, TNS -0.29 ns at the tree step (1,495 hold buffers); -48.8 ps, TNS -20.7 ns before the repair at global route, -29.2 ps, TNS -15.9 ns when stopped
+     - -30.5 ps, TNS -0.29 ns at the tree step (10,270 hold buffers in all; 1,495 in the repair's last pass); -48.8 ps, TNS -20.7 ns before the repair at global route, -29.2 ps, TNS -15.9 ns when stopped
      - 0 on every layer
      - not run
      - no slew, capacitance or fanout miss at the tree step

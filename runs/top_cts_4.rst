@@ -54,7 +54,7 @@ Runs
      - setup after repair
      - hold before repair
      - hold after repair
-     - hold buffers added
+     - hold buffers in the repair's last pass
    * - routed top's tree (c652088, runs/top_cts_3.rst)
      - none
      - -3.7 ps, 1 endpoint
@@ -79,6 +79,11 @@ Runs
      - -122.1 ps, TNS -112.1 ns
      - -35.4 ps, TNS -1.08 ns, at a scan input
      - 2,948
+
+The last column is the count that the repair's last pass reports
+(RSZ-0032), not the step's total, which was not read for these runs.
+The later fourth tree with the column's bridges (runs/top_route_3.rst)
+had 4,872 in that pass and 9,988 in all (runs/top_cts_5.rst).
 
 In run 3 the SRAM clocks land -31 to +44 ps from their targets (663.4 ps
 for ``core_clk``, 211.5 ps for ``fabric_clk``) and the tiles -17 to

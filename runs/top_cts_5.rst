@@ -61,27 +61,32 @@ Tree step
    * - fourth (f67b96e)
      - +2.3 ps
      - -33.3 ps, TNS -1.11 ns
-     - 4,872
+     - 9,988
      - 375.0 to 784.5 ps
      - 610.3 to 707.9 ps, 13 over 47.15 ps from the mean
      - 169.3 to 207.7 ps, none over
    * - fifth, items 1 and 2
      - +0.8 ps
      - -30.5 ps, TNS -0.29 ns
-     - 1,521
+     - 10,325
      - 367.6 to 745.5 ps
      - 627.7 to 664.9 ps, none over
      - 183.9 to 214.1 ps, none over
    * - fifth, items 1 to 3
      - +0.3 ps
      - -30.5 ps, TNS -0.29 ns
-     - 1,495
+     - 10,270
      - 367.6 to 745.5 ps
      - not read
      - not read
 
-The fourth tree's figures are those of runs/top_cts_4.rst to the last
-digit. Port register arrivals are the latest arrival at each register's
+The fourth tree's setup and hold figures are those of
+runs/top_route_3.rst (commit 7f97669) to the last digit. Hold buffers are the tree step's total (cells named ``hold*`` in
+``4_cts.odb``, none of which the placed database has). An earlier
+version of this table gave 4,872, 1,521 and 1,495, which are only the
+count that the repair's last pass reports (RSZ-0032), and so read the
+fifth tree as needing a third of the fourth's buffers where it needs
+3% more. Port register arrivals are the latest arrival at each register's
 clock pin (``arrival_max_rise``, every corner loaded) for the registers
 that ``hang_port_registers`` selects, gated ones included; sign-off's
 own count on the routed top was 302, so its set is close to but not

@@ -72,11 +72,11 @@ predicted them within 20 ps of before (``4_column_crossings.rpt``).
      - -86.0 ps, TNS -3.99 ns
      - -213.5 ps, TNS -39.0 ns
    * - fourth with bridges (7f97669 less the last change below)
-     - +2.3 ps; -59.2 ps, TNS -6.04 ns (1,083 hold buffers)
+     - +2.3 ps; -59.2 ps, TNS -6.04 ns (1,083 hold buffers in the repair's last pass; the total was not read)
      - -81.7 ps, TNS -4.93 ns
      - -81.2 ps, TNS -47.0 ns
    * - fourth with bridges, bridge buffers as chain sources (7f97669)
-     - +2.3 ps; -33.3 ps, TNS -1.11 ns (4,872 hold buffers)
+     - +2.3 ps; -33.3 ps, TNS -1.11 ns (9,988 hold buffers in all, 4,872 in the repair's last pass)
      - -79.6 ps, TNS -3.31 ns
      - -68.1 ps, TNS -31.1 ns
 

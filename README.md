@@ -51,7 +51,7 @@ that involves an SRAM rests on its typical-only view.
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), ir and goals open; levels failed on a tile report without its GDS, and passes with the tile's new report | whole run, runs/top_route_2.rst (build of e962496, configuration a6e06cb) |
 | DRC, LVS, routing, top | clean | DRC 0 violations (258 rules on 519 of 2,592 windows; 174,589 markers in 22 rules that stock blocks break too, not judged), LVS pass, routing pass | whole sign-off run (build of e962496) |
 | scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
-| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fifth tree (hung buffers beside their feed's driver, port registers hung by group): 1,521 hold buffers at the tree step against 4,872 on the fourth, hold -51.9 ps (TNS -18.9 ns) before the repair at global route against -68.1 ps (TNS -30.6 ns); with the clock held to M5 and above and one round of the repair on read-back parasitics, hold -0.9 ps (TNS -0.9 ps) and setup -35.9 ps on global routes; not routed | runs/top_route_2.rst (e962496), runs/top_cts_5.rst (df394af), runs/top_grt_1.rst (e064fad) |
+| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fifth tree (hung buffers beside their feed's driver, port registers hung by group): 10,325 hold buffers at the tree step against 9,988 on the fourth, hold -51.9 ps (TNS -18.9 ns) before the repair at global route against -68.1 ps (TNS -30.6 ns); with the clock held to M5 and above and one round of the repair on read-back parasitics, hold -0.9 ps (TNS -0.9 ps) and setup -35.9 ps on global routes; not routed | runs/top_route_2.rst (e962496), runs/top_cts_5.rst (df394af), runs/top_grt_1.rst (e064fad) |
 | port register skew, top | within 47.15 ps of the mean at every corner | sign-off: 155.2 ps at SS, 246 of 302 over (routed third tree); fifth tree's tree step: 294 core_clk port registers within 627.7 to 664.9 ps, none over (placement parasitics, latest arrival) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
 | slew, top | 320 ps at SS | sign-off: 2,718 pins over on the routed top; tree step of the fourth tree: 753 over after one repair pass, 0 after two (second with a 20% margin) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
