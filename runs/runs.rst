@@ -471,3 +471,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - not read
      - top_grt_1.rst
+   * - top 27
+     - e064fad, make signoff from a clean clone
+     - tile and top
+     - the tile to sign-off (PASS); the top to global route with two rounds of the repair on read-back parasitics
+     - tile +28.9 ps (sign-off); top +0.3 ps at the tree step, -73.9 ps before the repair at global route, -21.2 ps after it
+     - not read
+     - tile +4.4 ps SS, +3.0 ps FF (sign-off); top -30.5 ps at the tree step (10,270 hold buffers), -38.3 ps (TNS -7.08 ns) before the repair at global route, -7.6 ps (TNS -44.8 ps) after it
+     - 0 on every layer, 2.892 m
+     - tile 0 (sign-off); top not run
+     - tile as recorded, byte for byte
+     - signoff_run_1.rst

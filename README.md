@@ -41,7 +41,7 @@ that involves an SRAM rests on its typical-only view.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 26 checks | runs/tile_route_3.rst (8295c70) |
+| sign-off, tile | SIGNOFF PASS | PASS, 26 checks; PASS again in `make signoff` from a clean clone, the same figures | runs/tile_route_3.rst (8295c70), runs/signoff_run_1.rst (e064fad) |
 | setup, tile | 943 ps at SS, 28 ps uncertainty | +28.9 ps (func, SS), +3,199 ps (shift) | sign-off (8295c70) |
 | hold, tile | at SS and FF | +4.4 ps SS, +3.0 ps FF | sign-off (8295c70) |
 | setup, top | 943 ps at SS | -116.1 ps func SS (106 endpoints, TNS -3.41 ns); flat across both levels -260.4 ps; +7,439 ps in shift flat | sign-off and `make flat-timing`, runs/top_route_2.rst (e962496, 08a3208) |
@@ -137,11 +137,14 @@ tile's stages.
   fed by the window trunk, and hold -203.7 ps at FF.
 - The tile's stages spread by 390.8 ps against 189 ps, and 36 tile flops
   drive 33 sinks.
-- `make signoff` has not run end to end from a clean checkout; each of its
-  steps has run on its own. At the top alone the detailed route took
-  2 h 35 min and the whole sign-off run 2 h 39 min, and with the rest the
-  run is longer than one working session of this machine. It keeps each
-  stage whose inputs have not changed, so a stopped run resumes.
+- `make signoff` has not run end to end from a clean checkout. From a
+  fresh clone of e064fad it ran as far as the top's global route in
+  2 h 40 min: the tile to SIGNOFF PASS, byte for byte its recorded build,
+  and the top through the repair after global routing, with setup
+  -21.2 ps and hold -7.6 ps on global routes (runs/signoff_run_1.rst).
+  The top's detailed route, sign-off and checks (about six hours) remain;
+  the run keeps each stage whose inputs have not changed, so it resumes
+  there.
 
 ## Using the repository
 
