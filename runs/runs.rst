@@ -482,3 +482,14 @@ overflow are given where the run reached the stage that measures them.
      - tile 0 (sign-off); top not run
      - tile as recorded, byte for byte
      - signoff_run_1.rst
+   * - top 28
+     - e064fad's placement, power grid variants in a scratch copy
+     - top
+     - static drop analysis and one global route for each of three finer grids
+     - -51.9 ps committed grid; -88.6, -79.6 and -515.4 ps with the finer grids (global routes, no repair)
+     - not read
+     - not read
+     - 0 on every layer for all four grids
+     - not run
+     - drop 11.3% VDD with the committed grid; 6.4%, 4.9% and 3.9% with the finer ones (estimates)
+     - top_ir_2.rst

@@ -114,7 +114,10 @@ The first round found 2,487 hold endpoints, 71 setup endpoints and
 nothing: on the global routes read back as SPEF, setup reads 10 to 11 ps
 better than on the same routes estimated directly (-63.8 against -73.9,
 -5.9 against -17.1), so the repair stops that much short, and the few
-hold misses left are ones it cannot mend. The worst setup paths are in
+hold misses left are ones it cannot mend. On a fresh global route of the
+run's result the same comparison read -52.7 against -46.4 ps, and
+``read_spef -reduce`` read the same as without; the cause of the
+difference was not found. The worst setup paths are in
 the warp unit's reciprocal (``u_reciprocal/g_digit[3].shifted[15]``,
 -21.2 ps); the three worst hold misses all start at the input
 ``out_ready``, whose budget counts from a window trunk register's clock:

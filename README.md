@@ -56,7 +56,7 @@ that involves an SRAM rests on its typical-only view.
 | slew, top | 320 ps at SS | sign-off: 2,718 pins over on the routed top; tree step of the fourth tree: 753 over after one repair pass, 0 after two (second with a 20% margin) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
-| IR drop, top | at most 2% | sign-off: 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge; OpenROAD's analysis of the placed top with one feed point on each crossing of a rail's M9 and M8 straps: 17.8% VDD, 17.5% VSS, and with two more M7 pairs on the west edge and M5 pairs beside the SRAMs 11.3% VDD, 10.6% VSS (estimates, not sign-off) | sign-off `--only ir` (e962496, feed points 08a3208); runs/top_ir_1.rst (feed points 0364794) |
+| IR drop, top | at most 2% | sign-off: 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge; OpenROAD's analysis of the placed top with one feed point on each crossing of a rail's M9 and M8 straps: 17.8% VDD, 17.5% VSS, and with two more M7 pairs on the west edge and M5 pairs beside the SRAMs 11.3% VDD, 10.6% VSS; with M5 and M6 straps at half the pitch 6.4% and 6.6%, and M7 too 3.9% and 4.3% (estimates, not sign-off; the finer grids not committed) | sign-off `--only ir` (e962496, feed points 08a3208); runs/top_ir_1.rst (feed points 0364794); runs/top_ir_2.rst (placement of e064fad) |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
 | DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
 | scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (8295c70) |
@@ -122,7 +122,12 @@ tile's stages.
   reached only sideways over M6 and M8. Two more M7 pairs over the west
   edge and M5 pairs beside the SRAM columns bring that to 10.6% on VSS
   and 11.3% on VDD, now worst in dense logic beside the east fakeram
-  column along the M1 and M2 rails; still far over 2%.
+  column; still far over 2%. Halving the pitch of the M5 and M6
+  straps brings it to 6.5% in the same analysis, and of M7 as well to 3.9
+  to 4.3%; the first leaves no overflow at global route, the second
+  wrecks timing there (-515 ps of setup); M5 and M6 at half pitch with
+  M7 at 10.8 um give 5% (runs/top_ir_2.rst). None is committed, since each
+  changes the top from its floorplan on.
 - `flow/scripts/hold_eco.tcl` repairs hold on a routed database with
   extracted parasitics and reroutes what it changed. It is run by hand and
   is not part of the flow: on its one trial, on the routed tile at a
