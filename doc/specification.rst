@@ -428,7 +428,9 @@ on the global routes' own parasitics, which are written as SPEF and read
 back over the placement estimate, so that only the nets that the repair
 makes or changes are estimated from placement. Each round is followed by
 legalization and an incremental global route of what changed, and a
-second round sees the first one's nets on their global routes. The
+second round sees the first one's nets on their global routes (on the
+top built from a clean checkout it gained nothing: setup -21.2 ps and
+hold -7.6 ps on global routes, runs/signoff_run_1.rst). The
 flow's own repair at this stage, which estimates each changed net by an
 incremental global route, took 80 minutes to move hold from -51.9 to
 -30.0 ps on the fifth tree and was stopped; one round of the hook took

@@ -56,7 +56,10 @@ proc grt_repair_round {round} {
 
 # The repair estimates the nets that it makes or changes from placement, and on the fifth tree's
 # placement setup then read +1.2 ps where the rerouted nets gave -35.9 ps (hold -2.4 and -0.9 ps).
-# A second round sees those nets on their global routes.
+# A second round sees those nets on their global routes. On the top built from a clean checkout it
+# gained nothing (setup -17.1 ps after the first round, -21.2 after the second, hold -7.6 ps after
+# both), since setup on the read-back parasitics reads 6 to 11 ps better than on the same global
+# routes estimated directly, for a reason not found.
 proc grt_repair {} {
   set started [clock seconds]
   set rounds 2

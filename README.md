@@ -112,8 +112,10 @@ tile's stages.
   (runs/top_cts_5.rst). The global route now holds the clock on M5 and
   above, and the repair after it reads the global routes' parasitics back
   as SPEF (`flow/scripts/grt_repair.tcl`): one round took hold to -0.9 ps
-  on global routes in 11.5 minutes, setup -35.9 ps, and a second round
-  follows (runs/top_grt_1.rst). The tree step repairs slew
+  on global routes in 11.5 minutes, setup -35.9 ps (runs/top_grt_1.rst).
+  On the top built from a clean checkout two rounds left setup -21.2 ps
+  and hold -7.6 ps on global routes, the second round gaining nothing
+  (runs/signoff_run_1.rst). The tree step repairs slew
   twice, which clears the 753 misses that one pass left (most on the
   clock-gate copies' scan-enable nets). The VSS excess came from feed
   points on bare M9 between vias (runs/top_ir_1.rst); with a feed point on
