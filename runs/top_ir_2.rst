@@ -109,8 +109,14 @@ setup differences (up to 36.7 ps) are not known to come from the grids;
 the wire grows by 0.8% and 1.5% with them, which some of it may. With
 M7 at half pitch too, timing on global routes collapses (-515.4 ps of
 setup, -124.6 ps of hold): far beyond that spread, so that grid breaks
-something, most likely the clock, which the global route now holds to
-M5 and above and which then has 16% less M7. Its paths were not read.
+something. A second run of the same global route (eight threads)
+gave the same figures, and its worst setup path, from a bank reader
+register to a window trunk copy register, shows both kinds of damage:
+the clock buffers' stage delays doubled (40 to 64 ps at the slow corner
+against about 20), and signal nets along the path carry up to 66 fF
+(a 526 ps stage at the end). The global route had to take 16% of M7
+away from the long crossings, and the clock, held to M5 and above, with
+it.
 
 Reading
 -------
