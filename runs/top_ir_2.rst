@@ -112,9 +112,10 @@ setup, -124.6 ps of hold): far beyond that spread, so that grid breaks
 something. A second run of the same global route (eight threads)
 gave the same figures, and its worst setup path, from a bank reader
 register to a window trunk copy register, shows both kinds of damage:
-the clock buffers' stage delays doubled (40 to 64 ps at the slow corner
-against about 20), and signal nets along the path carry up to 66 fF
-(a 526 ps stage at the end). The global route had to take 16% of M7
+the clock buffers' stages take 40 to 64 ps at the slow corner, against
+34 to 45 ps on the committed grid's routes (the launch clock reaches its
+last buffer at 673 ps, against about 600), and signal nets along the
+path carry up to 66 fF (a 526 ps stage at the end). The global route had to take 16% of M7
 away from the long crossings, and the clock, held to M5 and above, with
 it.
 
