@@ -145,7 +145,8 @@ tile's stages.
 - The tile's stages spread by 390.8 ps against 189 ps, and 36 tile flops
   drive 33 sinks.
 - `make signoff` has not run end to end from a clean checkout. From a
-  fresh clone of e064fad it ran as far as the top's global route in
+  fresh clone (77abb2d for the tile, pulled to e064fad for the top, which
+  changes only the top's flow) it ran as far as the top's global route in
   2 h 40 min: the tile to SIGNOFF PASS, byte for byte its recorded build,
   and the top through the repair after global routing, with setup
   -21.2 ps and hold -7.6 ps on global routes (runs/signoff_run_1.rst).
