@@ -435,11 +435,18 @@ flow's own repair at this stage, which estimates each changed net by an
 incremental global route, took 80 minutes to move hold from -51.9 to
 -30.0 ps on the fifth tree and was stopped; one round of the hook took
 the fast corner's hold from -46.1 ps (TNS -12.1 ns) to -0.9 ps on
-global routes in 11.5 minutes (runs/top_grt_1.rst). The routed top on
-record (runs/top_route_2.rst) predates both, the feeds by arrival and
-the column's bridges: its worst hold misses were at the composite
-store's register files, whose clock pin came 387 ps after the writing
-tile's at the fast corner.
+global routes in 11.5 minutes (runs/top_grt_1.rst). Routed and signed
+off in ``make signoff`` (commit e064fad, runs/signoff_run_2.rst), the top
+then has setup -27.5 ps at SS and hold -6.1 ps at FF, against -116.1 and
+-198.8 ps on the earlier routed top, whose tree predates the feeds by
+arrival and the column's bridges (runs/top_route_2.rst).
+
+The routed top's remaining slew misses lie on the window trunk's feed
+nets, which run along the tile column's west edge to the tiles' pins.
+``flow/scripts/route_eco.tcl`` repairs slew at a 30% margin, then setup
+and hold at 10 ps, on the routed database's extracted parasitics, and
+reroutes the changed nets (runs/top_eco_1.rst); it is run by hand and is
+not yet part of the flow.
 
 Power
 -----

@@ -493,3 +493,25 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - drop 11.3% VDD with the committed grid; 6.4%, 4.9% and 3.9% with the finer ones (estimates)
      - top_ir_2.rst
+   * - top 29
+     - e064fad, make signoff from a clean clone, continued
+     - top
+     - detailed route, fill, final report, GDS, sign-off and the top's checks, on run top 27's global route
+     - -27.5 ps func SS (sign-off); flat -195.1 ps
+     - -97.4 ps (14 endpoints)
+     - -6.1 ps FF, TNS -93.4 ps (44 endpoints); +6.3 ps SS; flat -15.8 ps FF
+     - 0 at global route (run top 27)
+     - 0 router violations; sign-off DRC 0
+     - 122,927 placed cells, 20,355 um2, 44.4%; 1,267 slew misses at SS; drop 6.9%; 579.8 mW
+     - signoff_run_2.rst
+   * - top 30
+     - e064fad's routed top (run top 29), in memory only
+     - top
+     - repair_design at a 30% slew margin, setup and hold repair on sign-off's parasitics, not legalized or rerouted
+     - +4.0 ps (from -27.5)
+     - 0
+     - +1.9 ps FF (from -6.6)
+     - not run
+     - not run
+     - 2,166 resized, 603 buffers and 215 hold buffers; slew misses 1,267 to 25 with repair_design alone
+     - top_eco_1.rst

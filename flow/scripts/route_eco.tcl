@@ -1,15 +1,25 @@
-# Hold repair on the routed database, timed on parasitics extracted from its routes. A stage run
-# by hand, not part of the flow or of make signoff: standalone through the flow's run target,
+# ECO on the routed database, timed on parasitics extracted from its routes: slew repair at a
+# margin, setup repair, hold repair, a delay cell of its own for each endpoint that the hold repair
+# leaves, legalization of the changed cells around the others held in place, a reroute of their
+# nets, a second extraction, and an error on route violations, unrouted nets or a loss of setup.
+# A stage run by hand, not yet part of the flow or of make signoff: as POST_DETAIL_ROUTE_TCL, or
+# standalone through the flow's run target,
 #   make -C $FLOW_HOME DESIGN_CONFIG=<level's config.mk> WORK_HOME=<build> run \
-#     RUN_SCRIPT=flow/scripts/hold_eco.tcl HOLD_ECO_MARGIN=12
-# on the detailed router's copy 5_2_route_drt.odb (HOLD_ECO_SOURCE names another), or as
-# POST_DETAIL_ROUTE_TCL. It runs repair_timing -hold, gives each endpoint that the repair leaves
-# a delay cell of its own, legalizes the changed cells around the others held in place, reroutes
-# their nets, extracts again, and fails on route violations, unrouted nets or a loss of setup.
-# Its one trial, on the routed tile at a 12 ps margin, added 267 buffers and rerouted them with
-# 0 violations (47 minutes at three threads), but setup at the slow corner fell from +32.0 to
-# -42.7 ps, since legalizing the new cells around their held neighbours moved them up to 14 um,
-# and it stopped on that error.
+#     RUN_SCRIPT=flow/scripts/route_eco.tcl
+# on the detailed router's copy 5_2_route_drt.odb (ROUTE_ECO_SOURCE names another).
+# Margins in ps: ROUTE_ECO_SLEW_MARGIN (percent, default 30), ROUTE_ECO_SETUP_MARGIN and
+# ROUTE_ECO_HOLD_MARGIN (default 10 each).
+# Why a slew margin: on the routed top of commit e064fad, sign-off found 1,267 pins over the
+# 320 ps slew limit at SS, nearly all at window trunk drivers of the feed nets that run along the
+# tile column's edge to the tiles' pins (up to 232 um). repair_design on sign-off's parasitics
+# took them to 816 in one pass and fixed none in a second, although it found 784; at a 30%
+# margin one pass left 25. With setup and hold repair after it, the repair steps read +4.0 ps
+# setup and +1.9 ps hold on that database before legalization and rerouting (runs/top_eco_1.rst).
+# Nets that the repair makes or changes are timed without wire parasitics (EST-0027).
+# The hold-only version's one trial, on the routed tile at a 12 ps margin, added 267 buffers and
+# rerouted them with 0 violations (47 minutes at three threads), but setup at the slow corner fell
+# from +32.0 to -42.7 ps, since legalizing the new cells around their held neighbours moved them
+# up to 14 um, and it stopped on that error.
 
 set started [clock seconds]
 
@@ -19,11 +29,11 @@ set standalone [expr {[ord::get_db_block] eq "NULL"}]
 if {$standalone} {
   source $::env(SCRIPTS_DIR)/load.tcl
   set source_name 5_2_route_drt.odb
-  if {[env_var_exists_and_non_empty HOLD_ECO_SOURCE]} {
-    set source_name $::env(HOLD_ECO_SOURCE)
+  if {[env_var_exists_and_non_empty ROUTE_ECO_SOURCE]} {
+    set source_name $::env(ROUTE_ECO_SOURCE)
   }
   if {![file exists $::env(RESULTS_DIR)/$source_name]} {
-    error "hold_eco: no routed database $::env(RESULTS_DIR)/$source_name"
+    error "route_eco: no routed database $::env(RESULTS_DIR)/$source_name"
   }
   load_design $source_name 5_1_grt.sdc
 } else {
@@ -31,12 +41,20 @@ if {$standalone} {
   log_cmd write_db $::env(RESULTS_DIR)/$source_name
 }
 
-foreach name {HOLD_ECO_MARGIN FLOW_SDC_FILE RCX_RULES} {
+foreach name {FLOW_SDC_FILE RCX_RULES} {
   if {![env_var_exists_and_non_empty $name]} {
-    error "hold_eco: $name is not set"
+    error "route_eco: $name is not set"
   }
 }
-set margin $::env(HOLD_ECO_MARGIN)
+proc margin {name default} {
+  if {[env_var_exists_and_non_empty $name]} {
+    return $::env($name)
+  }
+  return $default
+}
+set slew_margin [margin ROUTE_ECO_SLEW_MARGIN 30]
+set setup_margin [margin ROUTE_ECO_SETUP_MARGIN 10]
+set margin [margin ROUTE_ECO_HOLD_MARGIN 10]
 set block [ord::get_db_block]
 
 # fillers come after this stage, and would leave the new cells no room
@@ -47,7 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$fillers} {
-  puts "hold_eco: removing $fillers filler cells of $source_name"
+  puts "route_eco: removing $fillers filler cells of $source_name"
   remove_fillers
 }
 
@@ -64,14 +82,14 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # each corner reads the spef for itself, since one read without -corner left the fast
 # corner's hold 6 ps off sign-off
 proc extract_corners {database} {
-  set ::env(HOLD_ECO_SPEF_SOURCE) $database
-  set ::env(HOLD_ECO_SPEF) $::env(OBJECTS_DIR)/5_hold_eco.spef
+  set ::env(ROUTE_ECO_SPEF_SOURCE) $database
+  set ::env(ROUTE_ECO_SPEF) $::env(OBJECTS_DIR)/5_route_eco.spef
   log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    [file join [file dirname [info script]] hold_eco_spef.tcl] >@ stdout 2>@ stderr
+    [file join [file dirname [info script]] route_eco_spef.tcl] >@ stdout 2>@ stderr
   foreach scene [get_scenes] {
-    log_cmd read_spef -corner $scene $::env(HOLD_ECO_SPEF)
+    log_cmd read_spef -corner $scene $::env(ROUTE_ECO_SPEF)
   }
-  file delete $::env(HOLD_ECO_SPEF)
+  file delete $::env(ROUTE_ECO_SPEF)
 }
 
 proc timing_figures {} {
@@ -88,8 +106,10 @@ proc timing_figures {} {
       [sta::worst_slack -min -scene $scene] \
       [sta::total_negative_slack -min -scene $scene] \
       $violators \
-      [sta::worst_slack -max -scene $scene]]
+      [sta::worst_slack -max -scene $scene] \
+      [sta::total_negative_slack -max -scene $scene]]
   }
+  dict set figures slew [sta::max_slew_violation_count]
   return $figures
 }
 
@@ -118,9 +138,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# hold repair
+# the global route's layer settings, for the incremental route of the changed nets
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# slew, setup and hold repair
 set repair_started [clock seconds]
 log_cmd global_route -start_incremental
+log_cmd repair_design -slew_margin $slew_margin -verbose
+log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
 log_cmd repair_timing -hold -hold_margin $margin -verbose
 
 # the repair can stop short on a few endpoints (RSZ-0064). Each takes a delay cell of its
@@ -143,7 +170,7 @@ foreach pin $short_pins {
   set fitted ""
   foreach cell $delay_cells {
     if {$buffer eq ""} {
-      set name hold_eco_[expr {$mended + 1}]
+      set name route_eco_hold_[expr {$mended + 1}]
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
                     -buffer_name $name -net_name ${name}_net]
     } else {
@@ -226,7 +253,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   lappend route_args -drc_report_iter_step 5
 }
 set route_args [concat [list \
-  -output_drc $::env(REPORTS_DIR)/5_hold_eco_drc.rpt \
+  -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
 
 # the router can stop with DRT-1231 on a pin without an access point, on a net the repair
@@ -261,7 +288,7 @@ if {[dict size $changed]} {
       error $message
     }
     foreach net [lsort -unique $stuck] {
-      puts "hold_eco: rerouting [$net getName] after DRT-1231"
+      puts "route_eco: rerouting [$net getName] after DRT-1231"
       unroute $net
       dict set rerouted [$net getName] 1
     }
@@ -272,35 +299,37 @@ set markers_after [expr {$route_runs ? [drt::detailed_route_num_drvs] : [route_m
 
 # timing as rerouted
 if {[dict size $changed]} {
-  set rerouted_db $::env(OBJECTS_DIR)/5_hold_eco.odb
+  set rerouted_db $::env(OBJECTS_DIR)/5_route_eco.odb
   log_cmd write_db $rerouted_db
   extract_corners $rerouted_db
 }
 set after [timing_figures]
 set routed [design_is_routed -verbose]
 
-set report [open $::env(REPORTS_DIR)/5_hold_eco.rpt w]
-puts $report "hold repair of $::env(DESIGN_NAME) from $source_name, margin $margin ps"
+set report [open $::env(REPORTS_DIR)/5_route_eco.rpt w]
+puts $report "ECO of $::env(DESIGN_NAME) from $source_name: slew margin $slew_margin%, setup margin $setup_margin ps, hold margin $margin ps"
 puts $report "parasitics from OpenRCX, read for each of [get_scenes]"
 puts $report ""
 puts $report "repaired: as the repair left it, new wires estimated, before legalizing and routing"
 puts $report ""
 puts $report [format "%-32s %12s %12s %12s" figure before repaired after]
 foreach scene [get_scenes] {
-  foreach label {"hold worst slack (ps)" "hold TNS (ps)" "hold violating endpoints" "setup worst slack (ps)"} \
-          form {%.1f %.1f %d %.1f} first [dict get $before $scene] middle [dict get $repaired $scene] \
+  foreach label {"hold worst slack (ps)" "hold TNS (ps)" "hold violating endpoints" "setup worst slack (ps)" "setup TNS (ps)"} \
+          form {%.1f %.1f %d %.1f %.1f} first [dict get $before $scene] middle [dict get $repaired $scene] \
           last [dict get $after $scene] {
     puts $report [format "%-32s %12s %12s %12s" "$scene $label" \
       [format $form $first] [format $form $middle] [format $form $last]]
   }
 }
+puts $report [format "%-32s %12s %12s %12s" "pins over the slew limit" [dict get $before slew] \
+  [dict get $repaired slew] [dict get $after slew]]
 puts $report [format "%-32s %12s %12s %12s" "route violations" $markers_before "" $markers_after]
 puts $report ""
 puts $report "buffers added: $added, of which delay cells on endpoints the repair left: $mended"
 puts $report "cells resized: [expr {[dict size $changed] - $added}]"
 puts $report "endpoints left under the margin, setup or a port in the way: $left"
 puts $report "nets rerouted: [dict size $rerouted]"
-puts $report "hold repair: [format %.1f $repair_minutes] min"
+puts $report "repair: [format %.1f $repair_minutes] min"
 puts $report "detailed route runs: $route_runs, [format %.1f $route_minutes] min"
 puts $report "unrouted nets: [expr {$routed ? "none" : "some, see the log"}]"
 puts $report "run time: [format %.1f [expr {([clock seconds] - $started) / 60.0}]] min"
@@ -308,16 +337,16 @@ close $report
 foreach scene [get_scenes] {
   foreach delay {max min} {
     report_checks -path_delay $delay -scenes $scene -format full_clock_expanded \
-      -fields {slew capacitance fanout} >> $::env(REPORTS_DIR)/5_hold_eco.rpt
+      -fields {slew capacitance fanout} >> $::env(REPORTS_DIR)/5_route_eco.rpt
   }
 }
-puts [exec cat $::env(REPORTS_DIR)/5_hold_eco.rpt]
+puts [exec cat $::env(REPORTS_DIR)/5_route_eco.rpt]
 
 if {$markers_after ne "0"} {
-  error "hold_eco: the route ends with $markers_after violations"
+  error "route_eco: the route ends with $markers_after violations"
 }
 if {!$routed} {
-  error "hold_eco: the design has unrouted nets"
+  error "route_eco: the design has unrouted nets"
 }
 # the reroute alone moves setup by tenths of a ps, so a corner that failed setup before
 # fails here only when it loses more than 1 ps
@@ -325,12 +354,12 @@ foreach scene [get_scenes] {
   set first [lindex [dict get $before $scene] 3]
   set last [lindex [dict get $after $scene] 3]
   if {$last < 0 && ($first >= 0 || $last < $first - 1.0)} {
-    error "hold_eco: setup at $scene fell from $first to $last ps"
+    error "route_eco: setup at $scene fell from $first to $last ps"
   }
 }
 
 # a failed check above leaves the rerouted copy in the objects folder for a look
-file delete $::env(OBJECTS_DIR)/5_hold_eco.odb
+file delete $::env(OBJECTS_DIR)/5_route_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_2_route.sdc
 if {$standalone} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

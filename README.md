@@ -9,27 +9,25 @@ built on ASAP7 at 1.06 GHz as two levels: `compositor_tile`, a hardened
 partition placed eight times in one column, under `compositor`, which holds
 the stream input, the feeders, the collector and all 32 SRAMs.
 
-![routed tile, signed off (runs/tile_route_3.rst)](runs/compositor_tile_route.png) ![placed top (runs/top_place_5.rst)](runs/compositor_place.png) ![vertical wire demand of the placed top (runs/top_place_5.rst)](runs/compositor_place_demand.png)
+![routed tile, signed off (runs/tile_route_3.rst)](runs/compositor_tile_route.png) ![routed top, make signoff at e064fad (runs/signoff_run_2.rst)](runs/compositor_route_2.png) ![placed top (runs/top_place_5.rst)](runs/compositor_place.png) ![vertical wire demand of the placed top (runs/top_place_5.rst)](runs/compositor_place_demand.png)
 
-The block is **not signed off**. The RTL is frozen (commit 6e3f9f7). The
-tile is routed to GDS and its sign-off run gives SIGNOFF PASS (commit
-8295c70); the project's own fanout and stage-balance checks still fail on
-it. The top is routed to GDS with no router violation (commit e962496),
-and its whole sign-off run gives SIGNOFF FAIL: 22 checks pass, DRC (0
-violations), LVS and routing among them; slack (hold misses of up to
-198.8 ps at the composite store's register files, setup -116.1 ps),
-electrical limits, the clocks' port skew, the static drop (28.9% against
-2%), size and the workload goal are open; and levels failed on a tile
-report that named no GDS, which a new tile run mends (`--only levels`
-then passes). Since then the clock tree has been rebuilt twice and the
-drop check's feed points mended, none of it routed yet: the fifth tree
-(runs/top_cts_5.rst) hangs each late sink from a buffer beside its feed
-net's driver and the port registers in groups by arrival, which puts
-every `core_clk` port register within 37 ps of the others at the tree
-step, and the tree step's second slew repair clears its 753 slew misses;
-the VSS drop came from feed points that missed the rail's vias
-(runs/top_ir_1.rst), and with them mended both rails drop about 17.5%
-in OpenROAD's analysis, at the SRAM column on the west edge.
+The block is **not signed off**. The RTL is frozen (commit 6e3f9f7).
+`make signoff` has run end to end from a clean checkout of commit e064fad
+(runs/signoff_run_1.rst, runs/signoff_run_2.rst): both levels to GDS,
+both sign-off runs and the project's own checks. The tile gives SIGNOFF
+PASS; its fanout and stage-balance checks fail. The top, routed with 0
+router violations, gives SIGNOFF FAIL: 22 checks pass, DRC (0
+violations), LVS, routing and levels among them; slack (setup -27.5 ps
+at SS over 14 endpoints, hold -6.1 ps at FF over 44), the slew limit
+(1,267 pins at SS, nearly all on the feed nets that run along the tile
+column to the tiles), the clocks (port register skew 58.6 ps against
+47.15 ps, clock slew 72 ps against 60 ps at TT), the static drop (6.9%
+against 2%), size and the workload goal are open, and the record check
+fails on figures recorded from the earlier routed top. Flat timing
+across both levels misses setup by 195 ps, on the same feed nets, whose
+slow edges slow the tiles' input hold buffers. A repair of slew, setup
+and hold on the routed top's extracted parasitics (runs/top_eco_1.rst)
+is the next step.
 Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -44,31 +42,32 @@ that involves an SRAM rests on its typical-only view.
 | sign-off, tile | SIGNOFF PASS | PASS, 26 checks; PASS again in `make signoff` from a clean clone, the same figures | runs/tile_route_3.rst (8295c70), runs/signoff_run_1.rst (e064fad) |
 | setup, tile | 943 ps at SS, 28 ps uncertainty | +28.9 ps (func, SS), +3,199 ps (shift) | sign-off (8295c70) |
 | hold, tile | at SS and FF | +4.4 ps SS, +3.0 ps FF | sign-off (8295c70) |
-| setup, top | 943 ps at SS | -116.1 ps func SS (106 endpoints, TNS -3.41 ns); flat across both levels -260.4 ps; +7,439 ps in shift flat | sign-off and `make flat-timing`, runs/top_route_2.rst (e962496, 08a3208) |
-| hold, top | at SS and FF | -143.8 ps SS, -179.8 ps TT, -198.8 ps FF (2,192 endpoints, TNS -48.6 ns), worst at a register file input written by a tile; flat -203.7 ps FF | sign-off, runs/top_route_2.rst (e962496) |
+| setup, top | 943 ps at SS | -27.5 ps func SS (14 endpoints, TNS -97.4 ps), +175.8 ps TT, +261.3 ps FF; flat across both levels -195.1 ps (TNS -8.10 ns); +7,349 ps in shift | sign-off and `make flat-timing` in `make signoff`, runs/signoff_run_2.rst (e064fad) |
+| hold, top | at SS and FF | +6.3 ps SS, +2.5 ps TT, -6.1 ps FF (44 endpoints, TNS -93.4 ps), both modes; flat -15.8 ps FF | sign-off, runs/signoff_run_2.rst (e064fad) |
 | global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50%; fifth tree with the clock held to M5 and above: 0, 2.892 m | runs/top_route_2.rst (e962496), runs/top_grt_1.rst (e064fad) |
-| detailed route, top | 0 violations | 0 after five iterations (2 h 35 min at thirteen threads, 42.1 GB); 2.51 m of wire, 1.40 M vias | runs/top_route_2.rst (e962496) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (2,718 slew, 121 capacitance and 6 fanout misses at SS), clocks (port register skew 155 ps against 47), ir and goals open; levels failed on a tile report without its GDS, and passes with the tile's new report | whole run, runs/top_route_2.rst (build of e962496, configuration a6e06cb) |
-| DRC, LVS, routing, top | clean | DRC 0 violations (258 rules on 519 of 2,592 windows; 174,589 markers in 22 rules that stock blocks break too, not judged), LVS pass, routing pass | whole sign-off run (build of e962496) |
-| scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists (f91557b, build of e962496) |
-| clock tree, top | registers and tiles together | routed third tree: the composite store's register files clocked up to 387 ps after the tiles that write them (FF); fifth tree (hung buffers beside their feed's driver, port registers hung by group): 10,325 hold buffers at the tree step against 9,988 on the fourth, hold -51.9 ps (TNS -18.9 ns) before the repair at global route against -68.1 ps (TNS -30.6 ns); with the clock held to M5 and above and one round of the repair on read-back parasitics, hold -0.9 ps (TNS -0.9 ps) and setup -35.9 ps on global routes; not routed | runs/top_route_2.rst (e962496), runs/top_cts_5.rst (df394af), runs/top_grt_1.rst (e064fad) |
-| port register skew, top | within 47.15 ps of the mean at every corner | sign-off: 155.2 ps at SS, 246 of 302 over (routed third tree); fifth tree's tree step: 294 core_clk port registers within 627.7 to 664.9 ps, none over (placement parasitics, latest arrival) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
-| slew, top | 320 ps at SS | sign-off: 2,718 pins over on the routed top; tree step of the fourth tree: 753 over after one repair pass, 0 after two (second with a 20% margin) | sign-off (e962496), runs/top_cts_5.rst (df394af) |
+| detailed route, top | 0 violations | 0 after five iterations (2 h 17 min at thirteen threads, 42.6 GB); 2.536 m of wire, 1.42 M vias | runs/signoff_run_2.rst (e064fad) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (1,267 slew misses at SS), clocks (port register skew 58.6 ps against 47.15 ps, clock slew 72 ps at TT), ir and goals open; record fails on figures recorded from the build of e962496 | whole run in `make signoff`, runs/signoff_run_2.rst (e064fad) |
+| DRC, LVS, routing, top | clean | DRC 0 violations (258 rules on 519 of 2,592 windows; 198,983 markers in 22 rules that stock blocks break too, not judged), LVS, routing and levels pass | whole sign-off run, runs/signoff_run_2.rst (e064fad) |
+| scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists in `make signoff` (e064fad) |
+| clock tree, top | registers and tiles together | routed fifth tree (hung buffers beside their feed's driver, port registers hung by group; 10,270 hold buffers at the tree step): skew 205.5 ps and latency 606.3 ps at SS, clock slew 72 ps against 60 ps at TT on 74 register clock pins; the routed third tree had clocked the composite store's register files up to 387 ps after the tiles that write them (FF) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_route_2.rst (e962496), runs/top_cts_5.rst |
+| port register skew, top | within 47.15 ps of the mean at every corner | 58.6 ps at SS (4 of 302 over), 57.3 ps TT, 55.3 ps FF (2 over each) | sign-off, runs/signoff_run_2.rst (e064fad) |
+| slew, top | 320 ps at SS | 1,267 pins over at SS (5 at TT, 1 at FF), worst 478 ps at window trunk drivers of the feed nets to the tiles; capacitance and fanout pass | sign-off, runs/signoff_run_2.rst (e064fad) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
-| IR drop, top | at most 2% | sign-off: 18.3% on VDD, 28.9% on VSS from 399 feed points a rail, worst at an input FIFO register file on the west edge; OpenROAD's analysis of the placed top with one feed point on each crossing of a rail's M9 and M8 straps: 17.8% VDD, 17.5% VSS, and with two more M7 pairs on the west edge and M5 pairs beside the SRAMs 11.3% VDD, 10.6% VSS; with M5 and M6 straps at half the pitch 6.4% and 6.6%, and M7 too 3.9% and 4.3% (estimates, not sign-off; the finer grids not committed) | sign-off `--only ir` (e962496, feed points 08a3208); runs/top_ir_1.rst (feed points 0364794); runs/top_ir_2.rst (placement of e064fad) |
+| IR drop, top | at most 2% | sign-off: 6.59% on VDD, 6.89% on VSS from 133 feed points a rail (routed top of e064fad; 18.3% and 28.9% on the build of e962496); OpenROAD's analysis of the placement of e064fad: committed grid 11.3% VDD, 10.6% VSS; M5 and M6 straps at half the pitch 6.4% and 6.6%, and M7 too 3.9% and 4.3% (estimates; the finer grids not committed) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_ir_2.rst |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
+| power, top, workload | | 579.8 mW, 475.4 mW of it in the SRAMs and the eight tiles (19.9 mW each, from the tile's run) | sign-off, runs/signoff_run_2.rst (e064fad) |
 | DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
 | scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (8295c70) |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
 | tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (8295c70) |
 | top channels, chains, macros | channels at most 10 um | 8.62 um; 6 x 4,223 and 2 x 809 flops on chains; 32 SRAMs facing their logic | `check_floorplan.tcl` on the sixth placement (162fec1) |
-| SLVT share | at most 32% per partition | tile 0.4%, top 0.7%, both routed | `check_slvt.tcl` (8295c70, e962496) |
-| flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link); top: 816 over, 811 of them at 33, the worst at 130 | `check_fanout.tcl` on the routed levels (8295c70, e962496) |
+| SLVT share | at most 32% per partition | tile 0.4%, top 0.7%, both routed | `check_slvt.tcl` (8295c70; e064fad in `make signoff`) |
+| flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link); top: 816 over, 811 of them at 33, the worst at 130 | `check_fanout.tcl` on the routed levels (8295c70; e064fad in `make signoff`) |
 | tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
 | cells, tile | about 27,000 planned, 54,000 allowed | 30,171 after synthesis | tile flow (6e3f9f7) |
-| cells, top's own | about 18,000 planned, 54,000 allowed | 100,348 after synthesis; 87,318 routed, buffers and ties aside | top flow (6e3f9f7), sign-off size (e962496) |
+| cells, top's own | about 18,000 planned, 54,000 allowed | 100,308 after synthesis; 87,318 routed, buffers and ties aside; 122,927 placed cells, 20,355 um2, utilization 44.4% | top flow (6e3f9f7), sign-off size (e064fad) |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile 30 of 30 and 6 of 6 drawn | sign-off `--only mutants` (6e3f9f7) |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off `--only coverage` (ed8b3de) |
 | register copies | each equals its original | proved for every copy | `scripts/check_copies.sh` (6e3f9f7) |
@@ -93,48 +92,35 @@ tile's stages.
 - The top's own logic is about 100,000 cells against 54,000 allowed. It is
   flop-heavy (about 27,000 flops, each with an inverter, since the scan
   flop has only an inverted output).
-- The top's whole sign-off run (build of e962496) fails slack (hold up to
-  198.8 ps at FF over 2,192 endpoints, setup -116.1 ps over 106), the
-  electrical limits (2,718 slew misses at SS; 121 capacitance misses; six
-  clock buffers over 32 loads), the clocks' port skew (155 ps against
-  47 ps at SS) and the drop check (18.3% on VDD and 28.9% on VSS against
-  2%) (runs/top_route_2.rst). Its levels check failed on the tile's older
-  report, which named no GDS; with the tile's new report it passes, but
-  the whole top run was not repeated.
-- None of the following is routed yet. The fifth clock tree hangs each
-  late sink (gate copies, SRAMs, tiles, port registers in groups) from a
-  buffer beside its feed net's driver, bridges the tile column's clock
-  crossings through a channel, and feeds each sink by arrival
-  (`flow/scripts/clock_sinks.tcl`). On global routes its register clocks
-  came 56 ps later on average than the tree step's estimate, up to 200 ps
-  on some branches, and hold failed at about 2,500 endpoints; the flow's
-  repair there inserted one or two buffers a step and did not finish
-  (runs/top_cts_5.rst). The global route now holds the clock on M5 and
-  above, and the repair after it reads the global routes' parasitics back
-  as SPEF (`flow/scripts/grt_repair.tcl`): one round took hold to -0.9 ps
-  on global routes in 11.5 minutes, setup -35.9 ps (runs/top_grt_1.rst).
-  On the top built from a clean checkout two rounds left setup -21.2 ps
-  and hold -7.6 ps on global routes, the second round gaining nothing
-  (runs/signoff_run_1.rst). The tree step repairs slew
-  twice, which clears the 753 misses that one pass left (most on the
-  clock-gate copies' scan-enable nets). The VSS excess came from feed
-  points on bare M9 between vias (runs/top_ir_1.rst); with a feed point on
-  each strap crossing both rails drop about 17.5% in OpenROAD's analysis,
-  at the input FIFO's register files on the west edge, which the grid
-  reached only sideways over M6 and M8. Two more M7 pairs over the west
-  edge and M5 pairs beside the SRAM columns bring that to 10.6% on VSS
-  and 11.3% on VDD, now worst in dense logic beside the east fakeram
-  column; still far over 2%. Halving the pitch of the M5 and M6
-  straps brings it to 6.5% in the same analysis, and of M7 as well to 3.9
-  to 4.3%; the first leaves no overflow at global route, the second
-  wrecks timing there (-515 ps of setup); M5 and M6 at half pitch with
-  M7 at 10.8 um give 5% (runs/top_ir_2.rst). None is committed, since each
-  changes the top from its floorplan on.
-- `flow/scripts/hold_eco.tcl` repairs hold on a routed database with
-  extracted parasitics and reroutes what it changed. It is run by hand and
-  is not part of the flow: on its one trial, on the routed tile at a
-  12 ps margin, legalizing the 267 new cells moved them up to 14 um and
-  setup fell from +32.0 to -42.7 ps, so it stopped on its own check.
+- The top's whole sign-off run in `make signoff` (build of e064fad,
+  runs/signoff_run_2.rst) fails slack (setup -27.5 ps over 14 endpoints,
+  hold -6.1 ps at FF over 44), slew (1,267 pins at SS), the clocks' port
+  skew (58.6 ps against 47.15 ps, 4 of 302 registers over) and clock slew
+  (72 ps against 60 ps at TT on 74 pins), the drop check (6.6% on VDD,
+  6.9% on VSS against 2%), size and the workload goal, and the record
+  check, whose figures came from the earlier routed top. The slew misses
+  lie on the window trunk's feed nets, which run up to 232 um along the
+  tile column to the tiles' pins; the flow's repair at global route left
+  them, and the same nets give flat timing its 195 ps setup miss, through
+  the tiles' input hold buffers.
+- `flow/scripts/route_eco.tcl` repairs slew at a margin, then setup and
+  hold, on a routed database with extracted parasitics, legalizes the
+  changed cells around the others held in place and reroutes their nets.
+  It is run by hand and is not part of the flow. On the routed top's
+  sign-off parasitics its repair steps read +4.0 ps setup and +1.9 ps
+  hold before legalization and rerouting (runs/top_eco_1.rst); no
+  rerouted result of it has been through sign-off. Its hold-only form's
+  one trial, on the routed tile, lost setup (+32.0 to -42.7 ps) when
+  legalizing moved the new cells up to 14 um.
+- The static drop: the VSS excess of the earlier routed top came from
+  feed points on bare M9 between vias (runs/top_ir_1.rst); with a feed
+  point on each strap crossing, two more M7 pairs over the west edge and
+  M5 pairs beside the SRAM columns, sign-off reads 6.6% and 6.9% on the
+  routed top. Halving the pitch of the M5 and M6 straps brings
+  OpenROAD's estimate from 11.3% to 6.5%, and of M7 as well to 3.9 to
+  4.3%; the first leaves no overflow at global route, the second wrecks
+  timing there (-515 ps of setup) (runs/top_ir_2.rst). Neither is
+  committed, since each changes the top from its floorplan on.
 - The top's clock tree is the tool's balanced tree over every flip-flop,
   with the clock gates (as copies at the leaves), SRAMs, tiles and port
   registers hung on it afterwards, not the planned spine with a tap per
