@@ -13,8 +13,10 @@ the stream input, the feeders, the collector and all 32 SRAMs.
 
 The block is **not signed off**. The RTL is frozen (commit 6e3f9f7).
 `make signoff` has run end to end from a clean checkout of commit e064fad
-(runs/signoff_run_1.rst, runs/signoff_run_2.rst): both levels to GDS,
-both sign-off runs and the project's own checks. The tile gives SIGNOFF
+(runs/signoff_run_1.rst, runs/signoff_run_2.rst; the tile's stages were
+made at 77abb2d, whose tile inputs are the same, and kept by their
+stamps): both levels to GDS, both sign-off runs and the project's own
+checks. The tile gives SIGNOFF
 PASS; its fanout and stage-balance checks fail. The top, routed with 0
 router violations, gives SIGNOFF FAIL: 22 checks pass, DRC (0
 violations), LVS, routing and levels among them; slack (setup -27.5 ps
