@@ -515,3 +515,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 2,166 resized, 603 buffers and 215 hold buffers; slew misses 1,267 to 25 with repair_design alone
      - top_eco_1.rst
+   * - top 31
+     - 7b5501b's route_eco.tcl, on a copy of run top 29's routed database
+     - top
+     - slew, setup and hold repair on extracted parasitics, legalization, incremental global route; stopped before the detailed route (script edited during the run)
+     - not read
+     - not read
+     - not read
+     - ended congested (GRT-0115) after 4,730 s
+     - not run
+     - 2,178 resized, 658 buffers, 517 hold buffers; 3,771 cells legalized, at most 24.4 um moved
+     - top_eco_1.rst

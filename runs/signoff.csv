@@ -5,11 +5,11 @@ compositor,core_area_um2,241509
 compositor,die_area_um2,251111
 compositor,excepted_endpoints,84
 compositor,exceptions,10
-compositor,hold_slack_ns,-0.198806
+compositor,hold_slack_ns,-0.006135
 compositor,max_delays_ns,12.054
 compositor,period_ns,0.943
-compositor,power_mw,418.572
-compositor,setup_slack_ns,-0.11614
+compositor,power_mw,579.765
+compositor,setup_slack_ns,-0.027467
 compositor,synth_cells,100308
 compositor,timed_endpoints,132798
 compositor,wire_length_um,2.51343e+06

@@ -80,6 +80,47 @@ no estimate was set up), so they are optimistic for those nets.
 First ECO on the routed database
 --------------------------------
 
-A first run of ``flow/scripts/route_eco.tcl`` on a copy of this routed database
-had not ended when this record was written; its result is not part of
-this record.
+``flow/scripts/route_eco.tcl`` (commit 7b5501b's content, then in the
+working tree) ran standalone through the flow's run target on a copy of
+the routed database ``5_2_route.odb`` of the same build, at thirteen
+threads, with OpenRCX parasitics of its own (one SPEF read for each
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - extraction, read for both corners
+     - 94 s, 134 s
+     -
+   * - ``repair_design -slew_margin 30``
+     - 40 s
+     - 3,028 slew misses found, 2,178 resized, 658 buffers
+   * - ``repair_timing -setup -setup_margin 10``
+     - 71 s
+     - 37 endpoints, 19 resized (12 by threshold voltage)
+   * - ``repair_timing -hold -hold_margin 10``
+     - 44 s
+     - 932 endpoints, 517 hold buffers
+   * - legalization of the changed cells, the rest held in place
+     - seconds
+     - 3,771 cells, none failed, at most 24.4 um moved, 1,293.6 um in all
+   * - ``global_route -end_incremental``
+     - 4,730 s
+     - ended with congestion (GRT-0115), on one thread in maze routing
+       for all of it
+
+It then stopped with ``extra characters after close-brace`` before the
+detailed route. The cause: OpenROAD reads a script as it runs it, and
+the script's header had been edited during the run (two lines longer),
+so that the reader resumed inside a line (a three-line script given a
+fourth line while it waited ran that line too). Nothing about the design
+follows from that stop; the run must be made again from a copy of the
+script. What it did show is the incremental global route's cost in a
+session of its own on the routed top: 79 minutes and congestion, where
+the same command after the repair at global route took 82 s with the
+global routes in memory (runs/signoff_run_1.rst's run). The slew
+repair found 3,028 misses here against 1,267 at sign-off because it
+counts them with its own margin.

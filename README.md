@@ -110,8 +110,11 @@ tile's stages.
   changed cells around the others held in place and reroutes their nets.
   It is run by hand and is not part of the flow. On the routed top's
   sign-off parasitics its repair steps read +4.0 ps setup and +1.9 ps
-  hold before legalization and rerouting (runs/top_eco_1.rst); no
-  rerouted result of it has been through sign-off. Its hold-only form's
+  hold before legalization and rerouting (runs/top_eco_1.rst). Its first
+  run on the routed top legalized 3,771 changed cells (at most 24 um
+  moved), spent 79 minutes in the incremental global route, which ended
+  congested, and then stopped before the detailed route because the
+  script was edited while it ran; no rerouted result of it exists yet. Its hold-only form's
   one trial, on the routed tile, lost setup (+32.0 to -42.7 ps) when
   legalizing moved the new cells up to 14 um.
 - The static drop: the VSS excess of the earlier routed top came from
