@@ -185,4 +185,4 @@ part, and the project's own checks run every time.
 | `formal/` | the bindings of the register copy proofs (`scripts/check_copies.sh`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, arithmetic, unit interfaces, design review, integration notes |
-| `runs/` | the runs table and the records of runs |
+| `runs/` | the runs table and the records of runs; `runs/signoff.csv` holds the figures that sign-off's record check compares, written by `signoff run --record` (the top's last from `--only slack,power --record` on the build of e064fad) |
