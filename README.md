@@ -25,7 +25,8 @@ at SS over 14 endpoints, hold -6.1 ps at FF over 44), the slew limit
 column to the tiles), the clocks (port register skew 58.6 ps against
 47.15 ps, clock slew 72 ps against 60 ps at TT), the static drop (6.9%
 against 2%), size and the workload goal are open, and the record check
-fails on figures recorded from the earlier routed top. Flat timing
+failed on figures recorded from the earlier routed top (runs/signoff.csv
+now holds this build's). Flat timing
 across both levels misses setup by 195 ps, on the same feed nets, whose
 slow edges slow the tiles' input hold buffers. A repair of slew, setup
 and hold on the routed top's extracted parasitics (runs/top_eco_1.rst)
@@ -48,7 +49,7 @@ that involves an SRAM rests on its typical-only view.
 | hold, top | at SS and FF | +6.3 ps SS, +2.5 ps TT, -6.1 ps FF (44 endpoints, TNS -93.4 ps), both modes; flat -15.8 ps FF | sign-off, runs/signoff_run_2.rst (e064fad) |
 | global route, top | no overflow | 0 on every layer, 2.85 m of wire, M2 and M3 reserved 65% and 50%; fifth tree with the clock held to M5 and above: 0, 2.892 m | runs/top_route_2.rst (e962496), runs/top_grt_1.rst (e064fad) |
 | detailed route, top | 0 violations | 0 after five iterations (2 h 17 min at thirteen threads, 42.6 GB); 2.536 m of wire, 1.42 M vias | runs/signoff_run_2.rst (e064fad) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (1,267 slew misses at SS), clocks (port register skew 58.6 ps against 47.15 ps, clock slew 72 ps at TT), ir and goals open; record fails on figures recorded from the build of e962496 | whole run in `make signoff`, runs/signoff_run_2.rst (e064fad) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; size, slack, electrical (1,267 slew misses at SS), clocks (port register skew 58.6 ps against 47.15 ps, clock slew 72 ps at TT), ir and goals open; record failed on figures recorded from the build of e962496, since rewritten from this build | whole run in `make signoff`, runs/signoff_run_2.rst (e064fad) |
 | DRC, LVS, routing, top | clean | DRC 0 violations (258 rules on 519 of 2,592 windows; 198,983 markers in 22 rules that stock blocks break too, not judged), LVS, routing and levels pass | whole sign-off run, runs/signoff_run_2.rst (e064fad) |
 | scan chains, top | the tiles' chains and the top's own, to `scan_in` and `scan_out` | 40 chains shift a pattern: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` on the final netlists in `make signoff` (e064fad) |
 | clock tree, top | registers and tiles together | routed fifth tree (hung buffers beside their feed's driver, port registers hung by group; 10,270 hold buffers at the tree step): skew 205.5 ps and latency 606.3 ps at SS, clock slew 72 ps against 60 ps at TT on 74 register clock pins; the routed third tree had clocked the composite store's register files up to 387 ps after the tiles that write them (FF) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_route_2.rst (e962496), runs/top_cts_5.rst |
@@ -69,7 +70,7 @@ that involves an SRAM rests on its typical-only view.
 | flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link); top: 816 over, 811 of them at 33, the worst at 130 | `check_fanout.tcl` on the routed levels (8295c70; e064fad in `make signoff`) |
 | tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
 | cells, tile | about 27,000 planned, 54,000 allowed | 30,171 after synthesis | tile flow (6e3f9f7) |
-| cells, top's own | about 18,000 planned, 54,000 allowed | 100,308 after synthesis; 87,318 routed, buffers and ties aside; 122,927 placed cells, 20,355 um2, utilization 44.4% | top flow (6e3f9f7), sign-off size (e064fad) |
+| cells, top's own | about 18,000 planned, 54,000 allowed | 100,348 after synthesis (100,308 in sign-off's count); 87,318 routed, buffers and ties aside; 122,927 placed cells, 20,355 um2, utilization 44.4% | top flow (6e3f9f7), sign-off size and figures (e064fad) |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile 30 of 30 and 6 of 6 drawn | sign-off `--only mutants` (6e3f9f7) |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off `--only coverage` (ed8b3de) |
 | register copies | each equals its original | proved for every copy | `scripts/check_copies.sh` (6e3f9f7) |
