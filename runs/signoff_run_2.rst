@@ -6,8 +6,10 @@ fresh clone of commit e064fad that ran as far as the top's global route
 (runs/signoff_run_1.rst), without a pull, so that every stage through the
 top's global route was kept by its stamp. Cores as the script sets them:
 the top's detailed route to GDS and its sign-off on thirteen, the top's
-own checks on two. The run ended with every step done; the steps that
-fail are listed below and in signoff/pending.
+own checks on two. The run ended with every step done and closed with
+``signoff steps: 11 passed, 17 kept, 5 failed`` (fanout-tile, stage-table,
+top-signoff, flat-timing, fanout-top); each failure is listed below and
+in signoff/pending.
 
 Steps
 -----
@@ -48,10 +50,10 @@ Steps
      - 1,165 s
      - fails, see below
    * - top floorplan, SLVT
-     - seconds
+     - 40 s, 15 s
      - pass
    * - top flop fanout
-     - seconds
+     - 43 s
      - fails: 816 flops drive more than 32 loads, as listed
 
 Detailed route
