@@ -445,8 +445,8 @@ The routed top's remaining slew misses lie on the window trunk's feed
 nets, which run along the tile column's west edge to the tiles' pins.
 ``flow/scripts/route_eco.tcl`` repairs slew at a 30% margin, then setup
 and hold at 10 ps, on the routed database's extracted parasitics, and
-reroutes the changed nets (runs/top_eco_1.rst); it is run by hand and is
-not yet part of the flow.
+reroutes the changed nets (runs/top_eco_1.rst); it is run by hand, is
+not yet part of the flow, and has not yet given a rerouted result.
 
 Power
 -----

@@ -139,9 +139,7 @@ foreach inst [$block getInsts] {
 }
 
 # the global route's layer settings, for the incremental route of the changed nets
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 
 # slew, setup and hold repair
 set repair_started [clock seconds]
@@ -310,7 +308,7 @@ set report [open $::env(REPORTS_DIR)/5_route_eco.rpt w]
 puts $report "ECO of $::env(DESIGN_NAME) from $source_name: slew margin $slew_margin%, setup margin $setup_margin ps, hold margin $margin ps"
 puts $report "parasitics from OpenRCX, read for each of [get_scenes]"
 puts $report ""
-puts $report "repaired: as the repair left it, new wires estimated, before legalizing and routing"
+puts $report "repaired: as the repair left it, before legalizing and routing, its new and changed nets without wire parasitics"
 puts $report ""
 puts $report [format "%-32s %12s %12s %12s" figure before repaired after]
 foreach scene [get_scenes] {
