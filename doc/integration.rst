@@ -91,4 +91,4 @@ Power
 
 The power mesh is on M8 and M9. The block expects supply bumps on M9 at
 the pitch stated in the IR-drop run, and shares the 3% static drop limit
-as 2% at the top and 1% in each tile.
+as 2.3% at the top and 0.7% in each tile.

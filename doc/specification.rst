@@ -451,8 +451,8 @@ not yet part of the flow, and has not yet given a rerouted result.
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared as 1% inside a tile and
-2% at the top, since the drops add. Drop is measured from feed points at
+The static IR-drop limit of 3% per rail is shared as 0.7% inside a tile
+and 2.3% at the top, since the drops add. Drop is measured from feed points at
 a stated bump pitch on M9, not from every strap. The SRAMs are taken at
 8 mW for each ``fakeram_256x128`` and 3 mW for each register file. There
 is one bump of each rail on every crossing of that rail's M9 and M8

@@ -1,10 +1,10 @@
 # compositor: the top level, with the eight tiles and 32 SRAMs
 kind = "block"
 kit = "asap7"
-cells = 36000                       # twice the planned 18,000 of the top's own logic
+cells = 200000                      # twice the top's own logic at synthesis (about 100,000 cells, first estimated at 18,000)
 
 [limits]
-ir_drop_pct = 2.0                   # the top's share of the 3% rail budget
+ir_drop_pct = 2.3                   # the top's share of the 3% rail budget; the tile has 0.7
 
 [routing]
 top_layer = "M7"

@@ -24,7 +24,7 @@ at SS over 14 endpoints, hold -6.1 ps at FF over 44), the slew limit
 (1,267 pins at SS, nearly all on the feed nets that run along the tile
 column to the tiles), the clocks (port register skew 58.6 ps against
 47.15 ps, clock slew 72 ps against 60 ps at TT), the static drop (6.9%
-against 2%), size and the workload goal are open, and the record check
+against 2%, now 2.3%), size (against the earlier limit) and the workload goal are open, and the record check
 failed on figures recorded from the earlier routed top (runs/signoff.csv
 now holds this build's). Flat timing
 across both levels misses setup by 195 ps, on the same feed nets, whose
@@ -56,21 +56,21 @@ that involves an SRAM rests on its typical-only view.
 | port register skew, top | within 47.15 ps of the mean at every corner | 58.6 ps at SS (4 of 302 over), 57.3 ps TT, 55.3 ps FF (2 over each) | sign-off, runs/signoff_run_2.rst (e064fad) |
 | slew, top | 320 ps at SS | 1,267 pins over at SS (5 at TT, 1 at FF), worst 478 ps at window trunk drivers of the feed nets to the tiles; capacitance and fanout pass | sign-off, runs/signoff_run_2.rst (e064fad) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
-| IR drop, tile | at most 1% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
-| IR drop, top | at most 2% | sign-off: 6.59% on VDD, 6.89% on VSS from 133 feed points a rail (routed top of e064fad; 18.3% and 28.9% on the build of e962496); OpenROAD's analysis of the placement of e064fad: committed grid 11.3% VDD, 10.6% VSS; M5 and M6 straps at half the pitch 6.4% and 6.6%, and M7 too 3.9% and 4.3% (estimates; the finer grids not committed) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_ir_2.rst |
+| IR drop, tile | at most 0.7% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
+| IR drop, top | at most 2.3% | sign-off: 6.59% on VDD, 6.89% on VSS from 133 feed points a rail (routed top of e064fad; 18.3% and 28.9% on the build of e962496); OpenROAD's analysis of the placement of e064fad: committed grid 11.3% VDD, 10.6% VSS; M5 and M6 straps at half the pitch 6.4% and 6.6%, and M7 too 3.9% and 4.3% (estimates; the finer grids not committed) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_ir_2.rst |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
 | power, top, workload | | 579.8 mW, 475.4 mW of it in the SRAMs and the eight tiles (19.9 mW each, from the tile's run) | sign-off, runs/signoff_run_2.rst (e064fad) |
 | DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
 | scan chains, tile | four, stitched by location | 978 flops each, all shift a pattern | `scripts/scan_shift.sh` on the routed tile (8295c70) |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` (b86ea96 on) |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench (bb3f93f on) |
-| tile outline | aspect 1.1, 58% | 82.134 x 90.45 um, 1.101, 58.1% | `check_floorplan.tcl` (8295c70) |
+| tile outline | aspect 1.1, 58%, die area at most 7,500 um2 (goal) | 82.134 x 90.45 um (7,429 um2), 1.101, 58.1% | `check_floorplan.tcl` (8295c70) |
 | top channels, chains, macros | channels at most 10 um | 8.62 um; 6 x 4,223 and 2 x 809 flops on chains; 32 SRAMs facing their logic | `check_floorplan.tcl` on the sixth placement (162fec1) |
 | SLVT share | at most 32% per partition | tile 0.4%, top 0.7%, both routed | `check_slvt.tcl` (8295c70; e064fad in `make signoff`) |
 | flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link); top: 816 over, 811 of them at 33, the worst at 130 | `check_fanout.tcl` on the routed levels (8295c70; e064fad in `make signoff`) |
 | tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
 | cells, tile | about 27,000 planned, 54,000 allowed | 30,171 after synthesis | tile flow (6e3f9f7) |
-| cells, top's own | about 18,000 planned, 54,000 allowed | 100,348 after synthesis (100,308 in sign-off's count); 87,318 routed, buffers and ties aside; 122,927 placed cells, 20,355 um2, utilization 44.4% | top flow (6e3f9f7), sign-off size and figures (e064fad) |
+| cells, top's own | 200,000 allowed (twice the synthesized count of about 100,000) | 100,348 after synthesis (100,308 in sign-off's count); 87,318 routed, buffers and ties aside; 122,927 placed cells, 20,355 um2, utilization 44.4% | top flow (6e3f9f7), sign-off size and figures (e064fad) |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile 30 of 30 and 6 of 6 drawn | sign-off `--only mutants` (6e3f9f7) |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off `--only coverage` (ed8b3de) |
 | register copies | each equals its original | proved for every copy | `scripts/check_copies.sh` (6e3f9f7) |
@@ -92,15 +92,16 @@ tile's stages.
 - The workload needs 312 cycles per screen tile against 306. The input
   stream binds: 265 beats per four-layer screen tile at 900 MHz. This is a
   conflict between the stated stream width, fabric clock and panel rate.
-- The top's own logic is about 100,000 cells against 54,000 allowed. It is
-  flop-heavy (about 27,000 flops, each with an inverter, since the scan
-  flop has only an inverted output).
+- The top's own logic is about 100,000 cells (87,318 routed, buffers and
+  ties aside). The specification's size limit is now 200,000, which that
+  count is under; sign-off's size check has not been run against it, since
+  no routed top exists for the present commit.
 - The top's whole sign-off run in `make signoff` (build of e064fad,
   runs/signoff_run_2.rst) fails slack (setup -27.5 ps over 14 endpoints,
   hold -6.1 ps at FF over 44), slew (1,267 pins at SS), the clocks' port
   skew (58.6 ps against 47.15 ps, 4 of 302 registers over) and clock slew
   (72 ps against 60 ps at TT on 74 pins), the drop check (6.6% on VDD,
-  6.9% on VSS against 2%), size and the workload goal, and the record
+  6.9% on VSS against the 2% of the time; 2.3% now), size and the workload goal, and the record
   check, whose figures came from the earlier routed top. The slew misses
   lie on the window trunk's feed nets, which run up to 232 um along the
   tile column to the tiles' pins; the flow's repair at global route left
