@@ -4,10 +4,12 @@ Route ECO: incremental global route in a session of its own
 The first run of ``flow/scripts/route_eco.tcl`` on the routed top spent
 79 minutes in ``global_route -end_incremental`` on one thread and ended
 congested (runs/top_eco_1.rst). Three short probes were run on the routed
-tile of commit e24f498, rebuilt on a new machine (its stage table repeats
-the recorded one to the tenth of a picosecond, spread 390.8 ps), each a
-run script through the flow's ``run`` target on ``5_2_route.odb``, four
-threads.
+tile of commit e24f498, rebuilt on a new machine, each a run script
+through the flow's ``run`` target on ``5_2_route.odb``, four threads. The
+rebuild repeats the recorded stage table to the tenth of a picosecond
+(spread 390.8 ps), and its whole sign-off run gives SIGNOFF PASS with 28
+checks under the present limits: setup +28.9 ps, hold +3.0 ps at FF, drop
+0.50%, die 7,429 um2.
 
 Probe 1 loaded the database, sourced the global-route hook and started the
 incremental mode. The router reported no nets at all::

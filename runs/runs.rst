@@ -526,3 +526,25 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 2,178 resized, 658 buffers, 517 hold buffers; 3,771 cells legalized, at most 24.4 um moved
      - top_eco_1.rst
+   * - tile 6
+     - e24f498 (limits of baf2a53)
+     - tile
+     - rebuilt to GDS on a new machine, eight threads (30 min from placement), then the whole sign-off run (14 min): SIGNOFF PASS, 28 checks, with the drop limit at 0.7% and the die-area goal
+     - +28.9 ps
+     - 0
+     - +4.4 ps SS, +3.0 ps FF
+     - 0
+     - 0
+     - 7,429 um2 die, 62.1% of core; stage table 390.8 ps spread, the same to the tenth
+     - route_eco_2.rst
+   * - tile 7
+     - e24f498
+     - tile
+     - route ECO probes on run tile 6's routed database: incremental global route in a session of its own
+     - not read
+     - not read
+     - not read
+     - 0.20% usage for 570 changed nets, 49 ms
+     - not run
+     - 300 buffers inserted and legalized around locked cells
+     - route_eco_2.rst

@@ -42,7 +42,7 @@ that involves an SRAM rests on its typical-only view.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 26 checks; PASS again in `make signoff` from a clean clone, the same figures | runs/tile_route_3.rst (8295c70), runs/signoff_run_1.rst (e064fad) |
+| sign-off, tile | SIGNOFF PASS | PASS, 26 checks; PASS again in `make signoff` from a clean clone, the same figures; PASS, 28 checks, under the limits of baf2a53 (drop at most 0.7%, die area at most 7,500 um2) on a rebuild of e24f498, the same figures | runs/tile_route_3.rst (8295c70), runs/signoff_run_1.rst (e064fad), runs table run tile 6 (e24f498) |
 | setup, tile | 943 ps at SS, 28 ps uncertainty | +28.9 ps (func, SS), +3,199 ps (shift) | sign-off (8295c70) |
 | hold, tile | at SS and FF | +4.4 ps SS, +3.0 ps FF | sign-off (8295c70) |
 | setup, top | 943 ps at SS | -27.5 ps func SS (14 endpoints, TNS -97.4 ps), +175.8 ps TT, +261.3 ps FF; flat across both levels -195.1 ps (TNS -8.10 ns); +7,349 ps in shift | sign-off and `make flat-timing` in `make signoff`, runs/signoff_run_2.rst (e064fad) |
@@ -56,7 +56,7 @@ that involves an SRAM rests on its typical-only view.
 | port register skew, top | within 47.15 ps of the mean at every corner | 58.6 ps at SS (4 of 302 over), 57.3 ps TT, 55.3 ps FF (2 over each) | sign-off, runs/signoff_run_2.rst (e064fad) |
 | slew, top | 320 ps at SS | 1,267 pins over at SS (5 at TT, 1 at FF), worst 478 ps at window trunk drivers of the feed nets to the tiles; capacitance and fanout pass | sign-off, runs/signoff_run_2.rst (e064fad) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
-| IR drop, tile | at most 0.7% | 0.50% from 68 feed points a rail | sign-off (8295c70) |
+| IR drop, tile | at most 0.7% | 0.50% from 68 feed points a rail | sign-off (8295c70; the same on the rebuild of e24f498, run tile 6) |
 | IR drop, top | at most 2.3% | sign-off: 6.59% on VDD, 6.89% on VSS from 133 feed points a rail (routed top of e064fad; 18.3% and 28.9% on the build of e962496); OpenROAD's analysis of the placement of e064fad: committed grid 11.3% VDD, 10.6% VSS; M5 and M6 straps at half the pitch 6.4% and 6.6%, and M7 too 3.9% and 4.3% (estimates; the finer grids not committed) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_ir_2.rst |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
 | power, top, workload | | 579.8 mW, 475.4 mW of it in the SRAMs and the eight tiles (19.9 mW each, from the tile's run) | sign-off, runs/signoff_run_2.rst (e064fad) |
