@@ -69,8 +69,8 @@ that involves an SRAM rests on its typical-only view.
 | SLVT share | at most 32% per partition | tile 0.4%, top 0.7%, both routed | `check_slvt.tcl` (8295c70; e064fad in `make signoff`) |
 | flop fanout | at most 32 sinks | tile: 36 flops at 33 (32 loads and a scan link); top: 816 over, 811 of them at 33, the worst at 130 | `check_fanout.tcl` on the routed levels (8295c70; e064fad in `make signoff`) |
 | tile stage balance | spread under 189 ps | 390.8 ps routed | `stage_table.tcl` (8295c70) |
-| cells, tile | about 27,000 planned, 54,000 allowed | 30,171 after synthesis | tile flow (6e3f9f7) |
-| cells, top's own | 200,000 allowed (twice the synthesized count of about 100,000) | 100,348 after synthesis (100,308 in sign-off's count); 87,318 routed, buffers and ties aside; 122,927 placed cells, 20,355 um2, utilization 44.4% | top flow (6e3f9f7), sign-off size and figures (e064fad) |
+| cells, tile | 54,000 planned, at most 81,000 in sign-off's size check | 30,171 after synthesis; 28,849 in sign-off's count, buffers and ties aside | tile flow (6e3f9f7); sign-off on the rebuild of e24f498, run tile 6 |
+| cells, top's own | 200,000 planned (twice the synthesized count of about 100,000), at most 300,000 in sign-off's size check | 100,348 after synthesis (100,308 in sign-off's count); 87,318 routed, buffers and ties aside; 122,927 placed cells, 20,355 um2, utilization 44.4% | top flow (6e3f9f7), sign-off size and figures (e064fad) |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, tile 30 of 30 and 6 of 6 drawn | sign-off `--only mutants` (6e3f9f7) |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off `--only coverage` (ed8b3de) |
 | register copies | each equals its original | proved for every copy | `scripts/check_copies.sh` (6e3f9f7) |
@@ -93,8 +93,8 @@ tile's stages.
   stream binds: 265 beats per four-layer screen tile at 900 MHz. This is a
   conflict between the stated stream width, fabric clock and panel rate.
 - The top's own logic is about 100,000 cells (87,318 routed, buffers and
-  ties aside). The specification's size limit is now 200,000, which that
-  count is under; sign-off's size check has not been run against it, since
+  ties aside). The specification now plans 200,000 cells, and sign-off's size
+  check allows 1.5 times that, which the count is under; sign-off's size check has not been run against it, since
   no routed top exists for the present commit.
 - The top's whole sign-off run in `make signoff` (build of e064fad,
   runs/signoff_run_2.rst) fails slack (setup -27.5 ps over 14 endpoints,
