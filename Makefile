@@ -151,6 +151,24 @@ signoff:
 signoff-plan:
 	scripts/signoff.sh --plan
 
+# the tile's per-stage timing table in doc/, from the routed tile
+tile_final_rel := $(patsubst $(CURDIR)/%,%,$(tile_results))
+.PHONY: stage-table
+stage-table:
+	CHECK_DATABASE=$(tile_final_rel)/6_final.odb CHECK_SPEF=$(tile_final_rel)/6_final.spef \
+		CHECK_SDC=constraints/compositor_tile_func.sdc CHECK_TABLE=doc/stage_table.rst FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -exit -no_init -threads 1 scripts/stage_table.tcl
+
+# hand-off views for chip integration, from both levels' final databases and sign-off's parasitics
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_LEVELS ?= compositor_tile compositor
+HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff
+HANDOFF_CPUS ?= 13-14
+.PHONY: handoff
+handoff:
+	BUILD=$(BUILD) HANDOFF=$(HANDOFF) HANDOFF_LEVELS="$(HANDOFF_LEVELS)" HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+		HANDOFF_CPUS=$(HANDOFF_CPUS) scripts/handoff.sh
+
 # flat timing across the hierarchy, on both levels' routed netlists and parasitics
 .PHONY: flat-timing
 flat-timing:

@@ -30,7 +30,17 @@ if {$constraint_mode eq "func"} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# write_timing_model counts a clock port's driving cell into every arc,
+# so the timing model is written with the clock ports left undriven
+if {![info exists abstract_view]} {
+  set abstract_view 0
+}
+if {!$abstract_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk fabric_clk}]
+}
+
 set_load 4 [all_outputs]
 set_max_fanout 32 [current_design]
 

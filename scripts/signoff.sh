@@ -311,8 +311,7 @@ tile_lane() {
     check tile-place floorplan-tile openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$tile/3_place.odb CHECK_CONFIG=flow/compositor_tile/config.mk
     check tile-final slvt-tile openroad_check scripts/check_slvt.tcl CHECK_DATABASE=$tile/6_final.odb
     check tile-final fanout-tile openroad_check scripts/check_fanout.tcl CHECK_DATABASE=$tile/6_final.odb
-    check tile-final stage-table openroad_check scripts/stage_table.tcl CHECK_DATABASE=$tile/6_final.odb \
-        CHECK_SDC=constraints/compositor_tile_func.sdc CHECK_SPEF=$tile/6_final.spef
+    check tile-final stage-table make --no-print-directory stage-table
 }
 
 top_checks() {
@@ -362,6 +361,9 @@ stage top-signoff build/signoff/compositor/report.json "top-gds tile-signoff" \
     taskset -c "$flow_cpus" signoff run signoff/compositor.toml -j "$(cpu_count "$flow_cpus")"
 join_lane top-checks
 join_lane four-state
+
+# hand-off views from the final databases and sign-off's parasitics, whatever the verdicts
+check "tile-views top-gds" handoff make --no-print-directory handoff HANDOFF_CPUS="$flow_cpus"
 
 if [ "$plan" -eq 1 ]; then
     echo "signoff plan: ${#planned[@]} steps to run, $kept kept, and the project's checks"
