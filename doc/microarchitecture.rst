@@ -11,9 +11,96 @@ specification, section Resets). The tiles take the same reset.
 ``stream_rst_n`` is a bus of equal registers, the last stage of the reset
 logic copied, and each unit takes its own group of bits so that no copy
 drives more than 32 loads. Bit 0 serves the input FIFO, the composite store
-and the tiles. Registers that select wide data paths are copied in the same
-way inside the units, and every copy takes the same next value as the
-register that it copies.
+and the tiles. Registers that select wide data paths or enable clock gates
+are copied in the same way inside the units (see Register copies).
+
+Register copies
+---------------
+
+No flop may drive more than 32 sinks in the routed top, and two steps of the
+flow add sinks that the RTL does not show. Scan stitching adds the next flop
+of the chain to every flop, so a copy drives at most 31 functional loads.
+The clock tree step copies each clock gate once for every group of at most
+24 registers behind it, and every copy loads the gate's enable, so a gate
+with ``n`` registers counts as ``ceil(n/24)`` loads of its enable. A 2:1
+select counts two loads per data bit (the select and its inverse).
+
+Every copy takes the same next value as the register that it copies, with
+one exception. The bank reader's shift selects are fed from the four
+rotation copies of their parity, so the selects of a level agree one cycle
+after the rotation copies do. ``scripts/check_copies.sh`` proves every group
+below equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - copies
+     - loads of each copy
+   * - ``shift_eight``, ``shift_four``, ``shift_two``, ``shift_one``
+     - ``slot_reader``
+     - 17, 16, 14, 13 select pairs per parity
+     - copy ``c`` drives bits ``31c`` to ``31c + 30`` of the level's 16, 15,
+       13 or 12 texels of 32 bits, at most 31
+   * - ``pick_3``
+     - ``slot_reader``
+     - 2 per texel, row and parity
+     - 16
+   * - ``second_valid_copy``
+     - ``band_writer``
+     - 10 per bank
+     - 15 of 136 head bits, 30
+   * - ``spare_valid_copy``, ``skid_valid_1_copy``
+     - ``packet_decoder``, ``input_port``
+     - 35
+     - 15 of 512 head bits, 30
+   * - ``entry_valid_copy``
+     - ``collector``
+     - 17 per entry
+     - 15 of 243 bits, 30
+   * - ``operand_select``
+     - ``pass_loader``
+     - 4 per layer and value
+     - 24 of the 96 operand bits
+   * - ``d3_set_select``
+     - ``span_sequencer``
+     - 6 pairs per slot
+     - one set field of at most 16 bits
+   * - ``issue_valid``
+     - ``span_sequencer``
+     - 3
+     - bank reader, store and collector, window trunk (15 gate copies of the
+       first span stage and ``valid_delay[1]``)
+   * - ``valid_delay[1]``, ``valid_delay[2]``
+     - ``window_trunk``
+     - 1 each
+     - 15 gate copies of a span stage (337 registers) and the next stage,
+       plus the enable copies below on ``valid_delay[2]``
+   * - ``span_enable``
+     - ``window_trunk``
+     - 1, of ``valid_delay[3]``
+     - 15 gate copies of the last span stage
+   * - ``window_enable``
+     - ``window_trunk``
+     - 4, of ``valid_delay[3]``, one per slot and row
+     - 16 gate copies (384 registers)
+   * - ``launch_enable``
+     - ``window_trunk``
+     - 2, of ``valid_delay[4]``, one per launch copy
+     - 15 gate copies of the launch span (337 registers)
+   * - ``texel_enable``
+     - ``window_trunk``
+     - 8, of ``valid_delay[4]``, per launch copy, slot and row
+     - 11 gate copies (256 registers)
+   * - ``issue_read_delay[4:2]``, ``issue_read_upper``
+     - ``composite_store``
+     - 2 per stage, lanes 0 to 3 and lanes 4 to 7
+     - 12 gate copies (four lanes of 56 registers) and the next stage
+
+The clock tree step groups registers by place as well as by count, so a gate
+can take more copies than ``ceil(n/24)``. The enables above therefore keep
+at most 17 such loads each.
 
 Descriptor and configuration
 ----------------------------

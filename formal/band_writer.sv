@@ -5,7 +5,7 @@ module band_writer_copies #(
 );
 
   for (genvar bank = 0; bank < 8 * N; bank++) begin : g_bank
-    copy_check #(.WIDTH(1), .COPIES(9)) u_second_valid_copies (
+    copy_check #(.WIDTH(1), .COPIES(10)) u_second_valid_copies (
       .clock    (core_clk),
       .original (band_writer.second_valid[bank]),
       .copies   (band_writer.g_queue[bank].second_valid_copy)

@@ -23,3 +23,24 @@ module copy_check #(
   end
 
 endmodule
+
+// copies that agree while settled is high; a job whose copies take their
+// value from other copies raises settled one clock later for each stage
+module settled_copy_check #(
+  parameter int WIDTH = 1,
+  parameter int COPIES = 2
+) (
+  input  logic                         settled,
+  input  logic [WIDTH-1:0]             original,
+  input  logic [COPIES-1:0][WIDTH-1:0] copies
+);
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    always_comb begin
+      if (settled) begin
+        copy_agrees: assert (copies[c] == original);
+      end
+    end
+  end
+
+endmodule

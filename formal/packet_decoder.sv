@@ -1,4 +1,4 @@
-bind packet_decoder copy_check #(.WIDTH(1), .COPIES(32)) u_spare_valid_copies (
+bind packet_decoder copy_check #(.WIDTH(1), .COPIES(35)) u_spare_valid_copies (
   .clock    (core_clk),
   .original (spare_valid),
   .copies   (spare_valid_copy)

@@ -4,7 +4,7 @@ module span_sequencer_copies #(
   input  logic core_clk
 );
 
-  copy_check #(.WIDTH(1), .COPIES(2)) u_issue_valid_copies (
+  copy_check #(.WIDTH(1), .COPIES(3)) u_issue_valid_copies (
     .clock    (core_clk),
     .original (span_sequencer.issue_valid[0]),
     .copies   (span_sequencer.issue_valid)
@@ -22,8 +22,32 @@ module span_sequencer_copies #(
       .original (span_sequencer.s0_x_step_whole[s][0]),
       .copies   (span_sequencer.s0_x_step_whole[s])
     );
+
+    copy_check #(.WIDTH(2), .COPIES(6)) u_set_select_copies (
+      .clock    (core_clk),
+      .original (span_sequencer.d3_set_select[s][0]),
+      .copies   (span_sequencer.d3_set_select[s])
+    );
   end
 
 endmodule
 
 bind span_sequencer span_sequencer_copies #(.N(N)) u_copies (.core_clk (core_clk));
+
+module pass_loader_copies (
+  input  logic core_clk
+);
+
+  for (genvar l = 0; l < 4; l++) begin : g_layer
+    for (genvar v = 0; v < 4; v++) begin : g_value
+      copy_check #(.WIDTH(1), .COPIES(4)) u_operand_select_copies (
+        .clock    (core_clk),
+        .original (pass_loader.operand_select[l][v][0]),
+        .copies   (pass_loader.operand_select[l][v])
+      );
+    end
+  end
+
+endmodule
+
+bind pass_loader pass_loader_copies u_copies (.core_clk (core_clk));

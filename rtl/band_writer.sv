@@ -78,7 +78,7 @@ module band_writer #(
     logic [127:0] second_data;
     logic         write_valid_next;
     logic         second_valid_next;
-    logic [8:0]   second_valid_copy;
+    logic [9:0]   second_valid_copy;
     logic [135:0] head_word;
     logic [135:0] second_word;
     logic [135:0] new_word;
@@ -107,9 +107,9 @@ module band_writer #(
       second_valid[bank] <= second_valid_next;
     end
 
-    // second_valid picks the source of every head bit, so each 16 bits of
-    // the head take their own copy of it
-    for (genvar c = 0; c < 9; c++) begin : g_second_copy
+    // second_valid picks the source of every head bit, two loads a bit, so
+    // each 15 bits of the head take their own copy of it
+    for (genvar c = 0; c < 10; c++) begin : g_second_copy
       (* keep *)
       always_ff @(posedge core_clk) begin
         second_valid_copy[c] <= second_valid_next;
@@ -138,7 +138,7 @@ module band_writer #(
 
     always_ff @(posedge head_clock) begin
       for (int b = 0; b < 136; b++) begin
-        head_word[b] <= second_valid_copy[b / 16] ? second_word[b] : new_word[b];
+        head_word[b] <= second_valid_copy[b / 15] ? second_word[b] : new_word[b];
       end
     end
 

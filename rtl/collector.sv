@@ -43,7 +43,7 @@ module collector (
   logic [242:0]                 arrive_word;
   logic [2:0]                   entry_valid;
   logic [2:0]                   entry_valid_next;
-  logic [2:1][15:0]             entry_valid_copy;
+  logic [2:1][16:0]             entry_valid_copy;
   logic [2:0][242:0]            entry_word;
   logic [2:0]                   entry_load;
   logic [1:0]                   count;
@@ -139,8 +139,8 @@ module collector (
   end
 
   // the valid flags of entries 1 and 2 pick the source of every bit of the
-  // entry below, so each 16 bits take their own copy of them
-  for (genvar c = 0; c < 16; c++) begin : g_valid_copy
+  // entry below, two loads a bit, so each 15 bits take their own copy of them
+  for (genvar c = 0; c < 17; c++) begin : g_valid_copy
     (* keep *)
     always_ff @(posedge core_clk) begin
       entry_valid_copy[1][c] <= entry_valid_next[1];
@@ -162,7 +162,7 @@ module collector (
     if (e < 2) begin : g_shift
       always_ff @(posedge entry_clock) begin
         for (int b = 0; b < 243; b++) begin
-          word[b] <= entry_valid_copy[e+1][b / 16] ? entry_word[e+1][b] : arrive_word[b];
+          word[b] <= entry_valid_copy[e+1][b / 15] ? entry_word[e+1][b] : arrive_word[b];
         end
       end
     end else begin : g_tail

@@ -18,10 +18,12 @@ module composite_store (
   logic       read_enable;
   logic [6:0] read_address;
   logic [4:1] issue_read_delay;
+  logic [4:2] issue_read_upper;
 
   // drain reads and issue reads never meet, since later passes wait for the drain
   assign issue_read = issue_valid & ~issue_first_pass;
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       read_enable <= 1'b0;
@@ -32,12 +34,25 @@ module composite_store (
     end
   end
 
+  // The tree copies each lane's gates per 24 registers, so every stage's
+  // enable has a copy for lanes 4 to 7 to stay under 32 loads. Every copy
+  // takes the same next value as its stage.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!stream_rst_n) begin
+      issue_read_upper <= '0;
+    end else begin
+      issue_read_upper <= issue_read_delay[3:1];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     read_address <= issue_read ? issue_address : drain_address;
   end
 
   // one macro per lane
   for (genvar i = 0; i < 8; i++) begin : g_lane
+    logic [4:2]  read_valid;
     logic        stage_clock;
     logic        flight_clock;
     logic        feed_clock;
@@ -56,23 +71,29 @@ module composite_store (
     );
 
     // three stages to the tile's feed, four cycles after the issue
+    if (i < 4) begin : g_lower
+      assign read_valid = issue_read_delay[4:2];
+    end else begin : g_upper
+      assign read_valid = issue_read_upper;
+    end
+
     clock_gate u_stage_gate (
       .clock       (core_clk),
-      .enable      (issue_read_delay[2]),
+      .enable      (read_valid[2]),
       .test_enable (scan_en),
       .gated_clock (stage_clock)
     );
 
     clock_gate u_flight_gate (
       .clock       (core_clk),
-      .enable      (issue_read_delay[3]),
+      .enable      (read_valid[3]),
       .test_enable (scan_en),
       .gated_clock (flight_clock)
     );
 
     clock_gate u_feed_gate (
       .clock       (core_clk),
-      .enable      (issue_read_delay[4]),
+      .enable      (read_valid[4]),
       .test_enable (scan_en),
       .gated_clock (feed_clock)
     );

@@ -84,7 +84,7 @@ module compositor #(
   logic [8*N-1:0]              bank_write_take;
 
   // span issue
-  logic [1:0]                  issue_valid;
+  logic [2:0]                  issue_valid;
   logic [7:0]                  issue_lane_en;
   logic                        issue_pass_start;
   logic                        issue_first_pass;
@@ -326,7 +326,7 @@ module compositor #(
     .core_clk         (core_clk),
     .stream_rst_n     (stream_rst_n[TRUNK_RESET +: 3]),
     .scan_en          (scan_en),
-    .issue_valid      (issue_valid[1]),
+    .issue_valid      (issue_valid[2]),
     .issue_lane_en    (issue_lane_en),
     .issue_first_pass (issue_first_pass),
     .issue_slot_en    (issue_slot_en),

@@ -21,7 +21,7 @@ module input_port (
   logic         skid_valid_1;
   logic         skid_valid_0_next;
   logic         skid_valid_1_next;
-  logic [31:0]  skid_valid_1_copy;
+  logic [34:0]  skid_valid_1_copy;
   logic [511:0] skid_data_0;
   logic [511:0] skid_data_1;
   logic         skid_load_0;
@@ -71,9 +71,9 @@ module input_port (
     skid_valid_1 <= skid_valid_1_next;
   end
 
-  // skid_valid_1 picks the source of every head bit, so each 16 bits of the
-  // head take their own copy of it
-  for (genvar c = 0; c < 32; c++) begin : g_skid_copy
+  // skid_valid_1 picks the source of every head bit, two loads a bit, so
+  // each 15 bits of the head take their own copy of it
+  for (genvar c = 0; c < 35; c++) begin : g_skid_copy
     (* keep *)
     always_ff @(posedge fabric_clk) begin
       skid_valid_1_copy[c] <= skid_valid_1_next;
@@ -99,7 +99,7 @@ module input_port (
 
   always_ff @(posedge skid_clock_0) begin
     for (int b = 0; b < 512; b++) begin
-      skid_data_0[b] <= skid_valid_1_copy[b / 16] ? skid_data_1[b] : pin_data[b];
+      skid_data_0[b] <= skid_valid_1_copy[b / 15] ? skid_data_1[b] : pin_data[b];
     end
   end
 

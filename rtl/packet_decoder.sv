@@ -62,7 +62,7 @@ module packet_decoder #(
   logic         read_take;
   logic         spare_valid;
   logic         spare_valid_next;
-  logic [31:0]  spare_valid_copy;
+  logic [34:0]  spare_valid_copy;
   logic         head_valid_next;
   logic [511:0] spare_data;
   logic         spare_frame;
@@ -141,9 +141,9 @@ module packet_decoder #(
     spare_valid <= spare_valid_next;
   end
 
-  // spare_valid picks the source of every head bit, so each 16 bits of the
-  // head take their own copy of it
-  for (genvar c = 0; c < 32; c++) begin : g_spare_copy
+  // spare_valid picks the source of every head bit, two loads a bit, so
+  // each 15 bits of the head take their own copy of it
+  for (genvar c = 0; c < 35; c++) begin : g_spare_copy
     (* keep *)
     always_ff @(posedge core_clk) begin
       spare_valid_copy[c] <= spare_valid_next;
@@ -173,7 +173,7 @@ module packet_decoder #(
 
   always_ff @(posedge head_clock) begin
     for (int b = 0; b < 512; b++) begin
-      head_data[b] <= spare_valid_copy[b / 16] ? spare_data[b] : read_data[b];
+      head_data[b] <= spare_valid_copy[b / 15] ? spare_data[b] : read_data[b];
     end
     if (spare_valid) begin
       head_frame <= spare_frame;

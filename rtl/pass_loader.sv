@@ -173,24 +173,32 @@ module pass_loader #(
     end
   end
 
-  // a select per layer, value and operand word, each driving the 32 bits of
-  // one word; keep on each copy's block stops synthesis from merging the
-  // copies. an empty slot selects no depth plane, which clears its issue set
+  // a select per layer and value in four copies, each driving 24 of the 96
+  // bits of the three operand words, so that none drives more than 31 with
+  // its scan link; keep on each copy's block stops synthesis from merging
+  // the copies. an empty slot selects no depth plane, which clears its issue set
   logic [3:0][3:0]      operand_pick;
-  logic [3:0][3:0][2:0] operand_select;
+  logic [3:0][3:0][3:0] operand_select;
 
   for (genvar l = 0; l < 4; l++) begin : g_operand_layer
     for (genvar v = 0; v < 4; v++) begin : g_operand_value
       assign operand_pick[l][v] = (next_layer == 2'(l)) && (next_value == 2'(v)) && ((v != 3) || next_enabled);
 
-      for (genvar w = 0; w < 3; w++) begin : g_word
+      for (genvar c = 0; c < 4; c++) begin : g_copy
         (* keep *)
         always_ff @(posedge core_clk) begin
-          operand_select[l][v][w] <= operand_pick[l][v];
+          operand_select[l][v][c] <= operand_pick[l][v];
         end
       end
     end
   end
+
+  // bit b of operand word w under its select copy
+  function automatic logic [31:0] word_select(input logic [3:0] select, input int word);
+    for (int b = 0; b < 32; b++) begin
+      word_select[b] = select[(32 * word + b) / 24];
+    end
+  endfunction
 
   // operands of the value in work
   logic [31:0] column_word;
@@ -209,14 +217,14 @@ module pass_loader #(
 
   for (genvar l = 0; l < 4; l++) begin : g_offer_layer
     for (genvar v = 0; v < 3; v++) begin : g_offer_value
-      assign column_offer[4*l+v] = layer_hom[l][3*v] & {32{operand_select[l][v][0]}};
-      assign row_offer[4*l+v] = layer_hom[l][3*v+1] & {32{operand_select[l][v][1]}};
-      assign constant_offer[4*l+v] = layer_hom[l][3*v+2] & {32{operand_select[l][v][2]}};
+      assign column_offer[4*l+v] = layer_hom[l][3*v] & word_select(operand_select[l][v], 0);
+      assign row_offer[4*l+v] = layer_hom[l][3*v+1] & word_select(operand_select[l][v], 1);
+      assign constant_offer[4*l+v] = layer_hom[l][3*v+2] & word_select(operand_select[l][v], 2);
     end
 
-    assign column_offer[4*l+3] = 32'(signed'(layer_zx[l])) & {32{operand_select[l][3][0]}};
-    assign row_offer[4*l+3] = 32'(signed'(layer_zy[l])) & {32{operand_select[l][3][1]}};
-    assign constant_offer[4*l+3] = layer_z0[l] & {32{operand_select[l][3][2]}};
+    assign column_offer[4*l+3] = 32'(signed'(layer_zx[l])) & word_select(operand_select[l][3], 0);
+    assign row_offer[4*l+3] = 32'(signed'(layer_zy[l])) & word_select(operand_select[l][3], 1);
+    assign constant_offer[4*l+3] = layer_z0[l] & word_select(operand_select[l][3], 2);
   end
 
   always_comb begin

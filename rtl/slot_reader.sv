@@ -39,11 +39,11 @@ module slot_reader (
   logic                      swap_2;
   logic [3:0]                keep_first;
   logic [3:0]                keep_end;
-  logic [1:0][15:0][1:0]     shift_eight;
-  logic [1:0][14:0][1:0]     shift_four;
-  logic [1:0][12:0][1:0]     shift_two;
-  logic [1:0][11:0][1:0]     shift_one;
-  logic [1:0][1:0][11:0]     pick_3;
+  logic [1:0][16:0][1:0]     shift_eight;
+  logic [1:0][15:0][1:0]     shift_four;
+  logic [1:0][13:0][1:0]     shift_two;
+  logic [1:0][12:0][1:0]     shift_one;
+  logic [1:0][1:0][11:0][1:0] pick_3;
   logic [7:0][127:0]         kept_word;
   logic [1:0][15:0][31:0]    vector;
   logic [1:0][15:0][31:0]    by_eight;
@@ -81,9 +81,9 @@ module slot_reader (
     swap_1 <= issue_row[0];
   end
 
-  // one rotation amount per parity and per four texels of each level, so
-  // that each drives its own select copies. The scan flops tie SI to D until
-  // the chains are stitched, so each select flop is two loads.
+  // one rotation amount per parity and per quarter of each level's select
+  // copies. The scan flops tie SI to D until the chains are stitched, so
+  // each select flop is two loads.
   for (genvar p = 0; p < 2; p++) begin : g_rotate_copy
     for (genvar c = 0; c < 4; c++) begin : g_quarter
       (* keep *)
@@ -112,38 +112,44 @@ module slot_reader (
 
   // selects are separate registers per parity, and the shift and stay
   // selects of a level are not derived from one another, so that every
-  // level maps to a single and-or cell per bit. each texel of each level
-  // has its own pair, so that no select drives more than 32 bits
+  // level maps to a single and-or cell per bit. A level's selects are copied
+  // so that each copy drives at most 31 of its texels' bits, which leaves
+  // the 32nd load for the scan chain. Copy c of a level drives bits 31c to
+  // 31c + 30 of the level counted texel by texel.
   for (genvar p = 0; p < 2; p++) begin : g_select
-    for (genvar j = 0; j < 16; j++) begin : g_eight
+    for (genvar c = 0; c < 17; c++) begin : g_eight
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_eight[p][j] <= {rotate_2[p][j/4][3], !rotate_2[p][j/4][3]};
+        shift_eight[p][c] <= {rotate_2[p][4*c/17][3], !rotate_2[p][4*c/17][3]};
       end
     end
-    for (genvar j = 0; j < 15; j++) begin : g_four
+    for (genvar c = 0; c < 16; c++) begin : g_four
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_four[p][j] <= {rotate_2[p][j/4][2], !rotate_2[p][j/4][2]};
+        shift_four[p][c] <= {rotate_2[p][4*c/16][2], !rotate_2[p][4*c/16][2]};
       end
     end
-    for (genvar j = 0; j < 13; j++) begin : g_two
+    for (genvar c = 0; c < 14; c++) begin : g_two
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_two[p][j] <= {rotate_2[p][j/4][1], !rotate_2[p][j/4][1]};
+        shift_two[p][c] <= {rotate_2[p][4*c/14][1], !rotate_2[p][4*c/14][1]};
       end
     end
-    for (genvar j = 0; j < 12; j++) begin : g_one
+    for (genvar c = 0; c < 13; c++) begin : g_one
       (* keep *)
       always_ff @(posedge core_clk) begin
-        shift_one[p][j] <= {rotate_2[p][j/4][0], !rotate_2[p][j/4][0]};
+        shift_one[p][c] <= {rotate_2[p][4*c/13][0], !rotate_2[p][4*c/13][0]};
       end
     end
 
+    // a pick per half texel
     for (genvar r = 0; r < 2; r++) begin : g_row
       for (genvar k = 0; k < 12; k++) begin : g_texel
-        always_ff @(posedge core_clk) begin
-          pick_3[p][r][k] <= rows_2[r] & ((swap_2 ^ 1'(r)) == 1'(p)) & (4'(k) >= keep_first) & (4'(k) < keep_end);
+        for (genvar h = 0; h < 2; h++) begin : g_half
+          (* keep *)
+          always_ff @(posedge core_clk) begin
+            pick_3[p][r][k][h] <= rows_2[r] & ((swap_2 ^ 1'(r)) == 1'(p)) & (4'(k) >= keep_first) & (4'(k) < keep_end);
+          end
         end
       end
     end
@@ -174,26 +180,38 @@ module slot_reader (
     assign vector[p] = {kept_word[4*p+3], kept_word[4*p+2], kept_word[4*p+1], kept_word[4*p]};
 
     for (genvar j = 0; j < 16; j++) begin : g_eight
-      assign by_eight[p][j] = (vector[p][(j+8)%16] & {32{shift_eight[p][j][1]}}) | (vector[p][j] & {32{shift_eight[p][j][0]}});
+      for (genvar b = 0; b < 32; b++) begin : g_bit
+        localparam int C = (32 * j + b) / 31;
+        assign by_eight[p][j][b] = (vector[p][(j+8)%16][b] & shift_eight[p][C][1]) | (vector[p][j][b] & shift_eight[p][C][0]);
+      end
     end
 
     for (genvar j = 0; j < 15; j++) begin : g_four
-      assign by_four[p][j] = (by_eight[p][(j+4)%16] & {32{shift_four[p][j][1]}}) | (by_eight[p][j] & {32{shift_four[p][j][0]}});
+      for (genvar b = 0; b < 32; b++) begin : g_bit
+        localparam int C = (32 * j + b) / 31;
+        assign by_four[p][j][b] = (by_eight[p][(j+4)%16][b] & shift_four[p][C][1]) | (by_eight[p][j][b] & shift_four[p][C][0]);
+      end
     end
 
     for (genvar j = 0; j < 13; j++) begin : g_two
-      assign by_two[p][j] = (by_four[p][j+2] & {32{shift_two[p][j][1]}}) | (by_four[p][j] & {32{shift_two[p][j][0]}});
+      for (genvar b = 0; b < 32; b++) begin : g_bit
+        localparam int C = (32 * j + b) / 31;
+        assign by_two[p][j][b] = (by_four[p][j+2][b] & shift_two[p][C][1]) | (by_four[p][j][b] & shift_two[p][C][0]);
+      end
     end
 
     for (genvar j = 0; j < 12; j++) begin : g_one
-      assign by_one[p][j] = (by_two[p][j+1] & {32{shift_one[p][j][1]}}) | (by_two[p][j] & {32{shift_one[p][j][0]}});
+      for (genvar b = 0; b < 32; b++) begin : g_bit
+        localparam int C = (32 * j + b) / 31;
+        assign by_one[p][j][b] = (by_two[p][j+1][b] & shift_one[p][C][1]) | (by_two[p][j][b] & shift_one[p][C][0]);
+      end
     end
   end
 
   // row swap by the parity of the window row, and clear outside the layer and the band
   for (genvar r = 0; r < 2; r++) begin : g_window_row
     for (genvar k = 0; k < 12; k++) begin : g_window_texel
-      assign window[r][k] = (by_one[0][k] & {32{pick_3[0][r][k]}}) | (by_one[1][k] & {32{pick_3[1][r][k]}});
+      assign window[r][k] = (by_one[0][k] & {{16{pick_3[0][r][k][1]}}, {16{pick_3[0][r][k][0]}}}) | (by_one[1][k] & {{16{pick_3[1][r][k][1]}}, {16{pick_3[1][r][k][0]}}});
     end
   end
 

@@ -31,7 +31,7 @@ module span_sequencer #(
   input  logic                                 pass_written,
   output logic                                 pass_issued,
 
-  output logic [1:0]                           issue_valid,
+  output logic [2:0]                           issue_valid,
   output logic [7:0]                           issue_lane_en,
   output logic                                 issue_pass_start,
   output logic                                 issue_first_pass,
@@ -778,7 +778,7 @@ module span_sequencer #(
     d2_row_valid <= d1_row_valid;
   end
 
-  // the parity feeds ten select flops per slot, so each slot takes a copy
+  // the parity feeds twelve select flops per slot, so each slot takes a copy
   (* keep *)
   always_ff @(posedge core_clk) begin
     d2_parity <= d1_parity;
@@ -841,7 +841,7 @@ module span_sequencer #(
   logic [4:0]              d3_row;
   logic [1:0]              d3_span;
   logic                    d3_parity;
-  logic [N-1:0][4:0][1:0]  d3_set_select;
+  logic [N-1:0][5:0][1:0]  d3_set_select;
   logic                    d3_pass_start;
   logic                    d3_pass_end;
   logic [N-1:0][1:0]       d3_offset;
@@ -890,10 +890,10 @@ module span_sequencer #(
       d3_row_index[s] <= d2_y0[s][23:8] + 16'(signed'(d2_y_lane[s])) + 16'(d2_y_carry[s]);
     end
 
-    // the set fields of each slot take the parity from five pairs of
-    // selects: the column bounds, the low and the high row bound, the depth
-    // step, and the opacity with the depth test
-    for (genvar c = 0; c < 5; c++) begin : g_parity_copy
+    // the set fields of each slot take the parity from six pairs of
+    // selects: the low and the high column bound, the low and the high row
+    // bound, the depth step, and the opacity with the depth test
+    for (genvar c = 0; c < 6; c++) begin : g_parity_copy
       (* keep *)
       always_ff @(posedge core_clk) begin
         d3_set_select[s][c] <= {d2_parity_copy[s], !d2_parity_copy[s]};
@@ -913,8 +913,9 @@ module span_sequencer #(
     end
   end
 
-  // one copy of the issue valid for the bank reader and one for the others
-  for (genvar c = 0; c < 2; c++) begin : g_issue_valid
+  // copies of the issue valid for the bank reader, for the store and the
+  // collector, and for the window trunk's first span gate
+  for (genvar c = 0; c < 3; c++) begin : g_issue_valid
     (* keep *)
     always_ff @(posedge core_clk) begin
       issue_valid[c] <= stream_rst_n[0] && d3_valid;
@@ -950,12 +951,12 @@ module span_sequencer #(
     logic               test;
 
     assign column_low = (pass_column_low[1][s] & {16{d3_set_select[s][0][1]}}) | (pass_column_low[0][s] & {16{d3_set_select[s][0][0]}});
-    assign column_high = (pass_column_high[1][s] & {16{d3_set_select[s][0][1]}}) | (pass_column_high[0][s] & {16{d3_set_select[s][0][0]}});
-    assign set_row_low = (pass_row_low[1][s] & {13{d3_set_select[s][1][1]}}) | (pass_row_low[0][s] & {13{d3_set_select[s][1][0]}});
-    assign set_row_high = (pass_row_high[1][s] & {14{d3_set_select[s][2][1]}}) | (pass_row_high[0][s] & {14{d3_set_select[s][2][0]}});
-    assign zx = (pass_zx[1][s] & {16{d3_set_select[s][3][1]}}) | (pass_zx[0][s] & {16{d3_set_select[s][3][0]}});
-    assign alpha = (pass_alpha[1][s] & {8{d3_set_select[s][4][1]}}) | (pass_alpha[0][s] & {8{d3_set_select[s][4][0]}});
-    assign test = (pass_test[1][s] && d3_set_select[s][4][1]) || (pass_test[0][s] && d3_set_select[s][4][0]);
+    assign column_high = (pass_column_high[1][s] & {16{d3_set_select[s][1][1]}}) | (pass_column_high[0][s] & {16{d3_set_select[s][1][0]}});
+    assign set_row_low = (pass_row_low[1][s] & {13{d3_set_select[s][2][1]}}) | (pass_row_low[0][s] & {13{d3_set_select[s][2][0]}});
+    assign set_row_high = (pass_row_high[1][s] & {14{d3_set_select[s][3][1]}}) | (pass_row_high[0][s] & {14{d3_set_select[s][3][0]}});
+    assign zx = (pass_zx[1][s] & {16{d3_set_select[s][4][1]}}) | (pass_zx[0][s] & {16{d3_set_select[s][4][0]}});
+    assign alpha = (pass_alpha[1][s] & {8{d3_set_select[s][5][1]}}) | (pass_alpha[0][s] & {8{d3_set_select[s][5][0]}});
+    assign test = (pass_test[1][s] && d3_set_select[s][5][1]) || (pass_test[0][s] && d3_set_select[s][5][0]);
 
     assign window_row = 17'(signed'(d3_row_index[s]));
     assign window_next_row = window_row + 17'sd1;

@@ -53,11 +53,13 @@ module window_trunk #(
   span_t                        span_issue;
   span_t [4:1]                  span_delay;
   logic [4:1]                   valid_delay;
+  logic                         span_enable;
+  logic [N-1:0][1:0]            window_enable;
+  logic [1:0]                   launch_enable;
+  logic [1:0][N-1:0][1:0]       texel_enable;
   logic [4:1][7:0]              lane_delay;
   logic [4:1]                   span_clock;
-  logic                         window_clock;
   logic [N-1:0][1:0][11:0][31:0] window_q;
-  logic [1:0]                   launch_clock;
   logic [1:0]                   launch_valid;
   logic [1:0][3:0]              launch_lane_en;
   span_t [1:0]                  launch_span;
@@ -77,11 +79,47 @@ module window_trunk #(
 
   // span delay to meet the window, which is registered four cycles after the
   // issue. The lane enables clear on reset copies of their own.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n[0]) begin
       valid_delay <= '0;
     end else begin
       valid_delay <= {valid_delay[3:1], issue_valid};
+    end
+  end
+
+  // The tree copies a gate once per 24 registers behind it, and every copy
+  // loads the gate's enable. The window and launch registers are therefore
+  // split among gates of at most 384 registers, and each gate has its own
+  // copy of the valid stage that enables it, which takes the same next value
+  // as that stage.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    span_enable <= stream_rst_n[0] && valid_delay[2];
+  end
+
+  for (genvar s = 0; s < N; s++) begin : g_window_enable_slot
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        window_enable[s][r] <= stream_rst_n[0] && valid_delay[2];
+      end
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_launch_enable
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      launch_enable[h] <= stream_rst_n[0] && valid_delay[3];
+    end
+
+    for (genvar s = 0; s < N; s++) begin : g_slot
+      for (genvar r = 0; r < 2; r++) begin : g_row
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+          texel_enable[h][s][r] <= stream_rst_n[0] && valid_delay[3];
+        end
+      end
     end
   end
 
@@ -108,7 +146,7 @@ module window_trunk #(
     .gated_clock (span_clock[1])
   );
 
-  for (genvar d = 2; d <= 4; d++) begin : g_span_gate
+  for (genvar d = 2; d <= 3; d++) begin : g_span_gate
     clock_gate u_span_gate (
       .clock       (core_clk),
       .enable      (valid_delay[d-1]),
@@ -116,6 +154,13 @@ module window_trunk #(
       .gated_clock (span_clock[d])
     );
   end
+
+  clock_gate u_span_gate_4 (
+    .clock       (core_clk),
+    .enable      (span_enable),
+    .test_enable (scan_en),
+    .gated_clock (span_clock[4])
+  );
 
   always_ff @(posedge span_clock[1]) begin
     span_delay[1] <= span_issue;
@@ -135,15 +180,24 @@ module window_trunk #(
 
   // the rotation ends beside the banks, and this register takes the
   // window before its flight down the column to the launch copies
-  clock_gate u_window_gate (
-    .clock       (core_clk),
-    .enable      (valid_delay[3]),
-    .test_enable (scan_en),
-    .gated_clock (window_clock)
-  );
+  for (genvar s = 0; s < N; s++) begin : g_window_slot
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      logic             window_clock;
+      logic [11:0][31:0] window_row;
 
-  always_ff @(posedge window_clock) begin
-    window_q <= window;
+      clock_gate u_window_gate (
+        .clock       (core_clk),
+        .enable      (window_enable[s][r]),
+        .test_enable (scan_en),
+        .gated_clock (window_clock)
+      );
+
+      always_ff @(posedge window_clock) begin
+        window_row <= window[s][r];
+      end
+
+      assign window_q[s][r] = window_row;
+    end
   end
 
   // launch registers, copy 0 for tiles 0 to 3 and copy 1 for tiles 4 to 7
@@ -156,25 +210,39 @@ module window_trunk #(
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_copy
+    logic launch_clock;
+
     clock_gate u_launch_gate (
       .clock       (core_clk),
-      .enable      (valid_delay[4]),
+      .enable      (launch_enable[h]),
       .test_enable (scan_en),
-      .gated_clock (launch_clock[h])
+      .gated_clock (launch_clock)
     );
-
-    logic [N-1:0][1:0][7:0][31:0] copy_window;
-
-    for (genvar s = 0; s < N; s++) begin : g_slot
-      for (genvar r = 0; r < 2; r++) begin : g_row
-        assign copy_window[s][r] = window_q[s][r][4*h +: 8];
-      end
-    end
 
     // the copies would be merged as equal registers without keep
     (* keep *) logic                         copy_valid;
     (* keep *) span_t                        copy_span;
-    (* keep *) logic [N-1:0][1:0][7:0][31:0] copy_texel;
+    logic [N-1:0][1:0][7:0][31:0]            copy_texel;
+
+    for (genvar s = 0; s < N; s++) begin : g_slot
+      for (genvar r = 0; r < 2; r++) begin : g_row
+        logic                       texel_clock;
+        (* keep *) logic [7:0][31:0] texel;
+
+        clock_gate u_texel_gate (
+          .clock       (core_clk),
+          .enable      (texel_enable[h][s][r]),
+          .test_enable (scan_en),
+          .gated_clock (texel_clock)
+        );
+
+        always_ff @(posedge texel_clock) begin
+          texel <= window_q[s][r][4*h +: 8];
+        end
+
+        assign copy_texel[s][r] = texel;
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (!stream_rst_n[0]) begin
@@ -184,9 +252,8 @@ module window_trunk #(
       end
     end
 
-    always_ff @(posedge launch_clock[h]) begin
+    always_ff @(posedge launch_clock) begin
       copy_span <= span_delay[4];
-      copy_texel <= copy_window;
     end
 
     assign launch_valid[h] = copy_valid;

@@ -16,6 +16,7 @@ done
 
 # every module that holds register copies, proved as the top of its own job
 modules=${*:-"compositor_tile reset_control input_port packet_decoder band_writer collector slot_reader span_sequencer"}
+[ $# -gt 0 ] || modules="$modules window_trunk composite_store"
 sources="$(ls rtl/*.sv rtl/models/*.v) formal/icg_model.sv formal/copy_check.sv"
 passed=0
 failed=0
