@@ -453,21 +453,29 @@ Power
 
 The static IR-drop limit of 3% per rail is shared as 0.7% inside a tile
 and 2.3% at the top, since the drops add. Drop is measured from feed points at
-a stated bump pitch on M9, not from every strap. The SRAMs are taken at
-8 mW for each ``fakeram_256x128`` and 3 mW for each register file. There
-is one bump of each rail on every crossing of that rail's M9 and M8
-straps, a 43.2 um grid for each rail (``scripts/bump_sources.tcl``). The
-drop analysis meshes a strap only between its vias, so a feed point on
-bare strap joins nothing, and each bump is fed at its crossing's via
-array.
+the bumps, not from every strap. The SRAMs are taken at 8 mW for each
+``fakeram_256x128`` and 3 mW for each register file.
+
+The bumps stand on one 43.2 um array centred on the die, with VDD and VSS
+alternating as on a checkerboard (63 of each rail). The pitch is that of a
+fine-pitch copper-pillar flip-chip array and eight of the mesh's strap
+pitches, so every bump lies between a VDD and a VSS strap. Each bump is
+modelled by its 16 um pad, fed at the crossings of its rail's M9 and M8
+straps under it, nine a bump (``scripts/bump_sources.tcl``). The drop
+analysis meshes a strap only between its vias, so a feed point on bare
+strap would join nothing.
 
 The grid has rails on M1 and M2, straps on M5 to M7 at 10.8, 10.8 and
-21.6 um pitches, and the mesh on M8 and M9 at 43.2 um
-(``flow/scripts/top_pdn.tcl``). The M7 pairs stand where the tiles'
-sign-off takes its feed points, so two more pairs cover the input FIFO's
-register files on the west edge, and an M5 pair stands beside each side
-of every SRAM column, where the core's M5 straps stop at the halo. The
-SRAMs get M5 straps of their own over their M4 pins.
+21.6 um pitches, and a mesh of 1.6 um straps on M8 and M9 every 5.4 um for
+each rail (``flow/scripts/top_pdn.tcl``). M8 and M9 carry no signal, so
+the dense mesh costs no track, and it feeds every M7 strap each 5.4 um.
+The M7 pairs stand where the tiles' sign-off takes its feed points, so two
+more pairs cover the input FIFO's register files on the west edge, and an
+M5 pair stands beside each side of every SRAM column, where the core's M5
+straps stop at the halo. The SRAMs get M5 straps of their own over their
+M4 pins and M6 straps every 2.7 um, since a register file draws about
+13 times the mean current density. The derivation and the estimates are
+in runs/top_ir_3.rst.
 
 RTL freeze
 ----------

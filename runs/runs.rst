@@ -548,3 +548,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 300 buffers inserted and legalized around locked cells
      - route_eco_2.rst
+   * - top 32
+     - a9fbf6c's placement, power grid variants in a scratch copy
+     - top
+     - static drop analysis of the committed grid and three variants with a dense M8 and M9 mesh and bump pads; one global route each for the committed grid and the chosen one
+     - +36.6 ps committed grid, +41.4 ps chosen grid (global routes, ideal clock, no repair)
+     - not read
+     - +15.9 ps both
+     - 0 on every layer for both
+     - not run
+     - drop 10.8% VDD, 11.7% VSS with the committed grid; 4.0% and 3.7% with the chosen one, about 2.4% and 2.2% expected in sign-off (estimates)
+     - top_ir_3.rst

@@ -57,7 +57,7 @@ that involves an SRAM rests on its typical-only view.
 | slew, top | 320 ps at SS | 1,267 pins over at SS (5 at TT, 1 at FF), worst 478 ps at window trunk drivers of the feed nets to the tiles; capacitance and fanout pass | sign-off, runs/signoff_run_2.rst (e064fad) |
 | clock skew and latency, tile | | 32.8 ps, 208 ps at SS | sign-off (8295c70) |
 | IR drop, tile | at most 0.7% | 0.50% from 68 feed points a rail | sign-off (8295c70; the same on the rebuild of e24f498, run tile 6) |
-| IR drop, top | at most 2.3% | sign-off: 6.59% on VDD, 6.89% on VSS from 133 feed points a rail (routed top of e064fad; 18.3% and 28.9% on the build of e962496); OpenROAD's analysis of the placement of e064fad: committed grid 11.3% VDD, 10.6% VSS; M5 and M6 straps at half the pitch 6.4% and 6.6%, and M7 too 3.9% and 4.3% (estimates; the finer grids not committed) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_ir_2.rst |
+| IR drop, top | at most 2.3% | sign-off: 6.59% on VDD, 6.89% on VSS from 133 feed points a rail (routed top of e064fad; 18.3% and 28.9% on the build of e962496); OpenROAD's analysis of the placement of a9fbf6c with sign-off's power: e064fad's grid 10.8% VDD, 11.7% VSS at sign-off's two instances; the present grid (dense M8 and M9 mesh, M6 over the SRAMs, 43.2 um bump array) 4.0% and 3.7%, about 2.4% and 2.2% expected in sign-off (estimates; not yet built) | sign-off, runs/signoff_run_2.rst (e064fad); runs/top_ir_3.rst |
 | power, tile, workload | | 19.9 mW | sign-off (8295c70) |
 | power, top, workload | | 579.8 mW, 475.4 mW of it in the SRAMs and the eight tiles (19.9 mW each, from the tile's run) | sign-off, runs/signoff_run_2.rst (e064fad) |
 | DRC, LVS, routing, tile | clean | 0 markers, pass, 0 router violations | sign-off (8295c70) |
@@ -127,7 +127,14 @@ tile's stages.
   OpenROAD's estimate from 11.3% to 6.5%, and of M7 as well to 3.9 to
   4.3%; the first leaves no overflow at global route, the second wrecks
   timing there (-515 ps of setup) (runs/top_ir_2.rst). Neither is
-  committed, since each changes the top from its floorplan on.
+  committed. Most of the drop lay on M7 between M8 straps 43.2 um apart
+  and at the register files, so the committed grid now fills the
+  power-only M8 and M9 with straps every 5.4 um, gives the SRAMs M6
+  straps every 2.7 um, and feeds each rail from 63 bumps of one 43.2 um
+  array, each under its 16 um pad. OpenROAD's analysis of the placement
+  reads 4.0% and 3.7% with it, about 2.4% and 2.2% once scaled to
+  sign-off's figure on the old grid, with no overflow at global route
+  (runs/top_ir_3.rst). The top has not been built with it.
 - The top's clock tree is the tool's balanced tree over every flip-flop,
   with the clock gates (as copies at the leaves), SRAMs, tiles and port
   registers hung on it afterwards, not the planned spine with a tap per
