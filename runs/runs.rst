@@ -551,11 +551,11 @@ overflow are given where the run reached the stage that measures them.
    * - top 32
      - a9fbf6c's placement, power grid variants in a scratch copy
      - top
-     - static drop analysis of the committed grid and three variants with a dense M8 and M9 mesh and bump pads; one global route each for the committed grid and the chosen one
-     - +36.6 ps committed grid, +41.4 ps chosen grid (global routes, ideal clock, no repair)
+     - static drop analysis of the committed grid and four variants with a dense M8 and M9 mesh and bump pads; one global route each for the committed grid, the chosen one and the densest
+     - +36.6 ps committed grid, +41.4 ps chosen grid, +15.5 ps with M5 and M6 at 5.4 um as well (global routes, ideal clock, no repair)
      - not read
-     - +15.9 ps both
-     - 0 on every layer for both
+     - +15.9 ps all three
+     - 0 on every layer for all three
      - not run
      - drop 10.8% VDD, 11.7% VSS with the committed grid; 4.0% and 3.7% with the chosen one, about 2.4% and 2.2% expected in sign-off (estimates)
      - top_ir_3.rst

@@ -162,6 +162,11 @@ their VSS figures compare.
      - 25.8 (3.7%), ``g_bank[3]`` register file
      - 10.1, 8.7
      - 90.5
+   * - D: C with core M5 and M6 every 5.4 um
+     - 27.5 (3.9%), ``g_bank[4]`` register file
+     - 25.4 (3.6%), ``g_bank[3]`` register file
+     - 6.3, 5.7
+     - 34.1
 
 By the factor above, C should read about 17 mV (2.4%) on VDD and 15 mV
 (2.2%) on VSS in sign-off, against 16.1 mV. The drop map of C is
@@ -169,6 +174,12 @@ By the factor above, C should read about 17 mV (2.4%) on VDD and 15 mV
 one pixel per 2 um, black above 2.3%): what remains lies on the west
 edge's register files and in the band from y 300 to 530 um, where the
 input port, decoder and trunk sit, on M5 and M6 at 10.8 um.
+
+D halves the mean drop and takes the clock-gate rows from 90.5 to 34.1
+mV, which places their excess on the rails and M5 between straps 10.8
+um apart, but leaves the register files on the west edge where they
+were. Those are limited by what feeds them from the die's edge, not by
+M5 and M6, so D is not committed.
 
 Global route
 ------------
@@ -194,11 +205,18 @@ Global route
      - 0
      - 2.729 m
      - +41.4 ps, +15.9 ps
+   * - D
+     - 5.008 / 3.559 / 3.827 M
+     - 18.52%
+     - 0
+     - 2.748 m
+     - +15.5 ps, +15.9 ps
 
-Both needed the same extra iterations to clear overflow. C takes 2.3% of
-M6 and 0.2% of M7 in vias and SRAM straps, and nothing below. Before
-global routing both read +76.9 ps of setup. Timing did not collapse, and
-no path was read.
+Each needed the same four extra iterations to clear overflow. C takes
+2.3% of M6 and 0.2% of M7 in vias and SRAM straps, and nothing below; D
+takes 7.5% of M6, 2.3% of M5 and 1.9% of M3 against the committed grid. Before global
+routing all read +76.9 ps of setup. Timing did not collapse, and no path
+was read.
 
 Not run
 -------
@@ -206,5 +224,5 @@ Not run
 The new grid has not been through the flow: no floorplan, placement,
 clock tree, detailed route or layout check with it, and sign-off has
 not judged it. The factor of 0.6 rests on one grid and an estimated
-current, and the clock-gate rows are not explained. M5 and M6 at 5.4 um
-over the dense band were not tried.
+current, and why the clock-gate rows draw so much was not found. The
+west register files' remaining drop was not taken apart by segment.
