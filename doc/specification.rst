@@ -299,75 +299,63 @@ which reaches the tiles' M6 pins and the macros' M4 pins.
 Clocking
 --------
 
-``core_clk`` enters at mid-height of the west edge. The plan calls for a
-spine down the trunk strip with one tap per tile row. The tree as built
-is the tool's balanced tree over every flip-flop of the top instead
-(``flow/scripts/clock_sinks.tcl``). Four kinds of sink leave the clock
-while the tree is built and are hung on it afterwards. The tool would put
-the first three on a separate macro tree of its own timing, and the
-fourth must be clocked closer together than the tree places registers:
+``core_clk`` enters at mid-height of the west edge and runs east to the
+middle of the trunk strip through repeaters at most 80 um apart. From
+there a spine runs north and south down the trunk strip, with one
+buffer at the height of each tile row, and each spine buffer drives
+that row's tap (``flow/scripts/clock_spine.tcl``). Every sink of the
+clock belongs to the tile row nearest to it and to the west or east side
+of the tile column. The west side of a row hangs on its tap. The east
+side hangs on a bridge of two buffers, one at each mouth of the channel
+below the row's tile, because the tiles block M1 to M6 and the top's M7
+runs along the column.
 
-- Clock gates. The tool takes a gate's clock pin for a macro pin, so the
-  gates would be reached up to 200 ps before the registers that drive
-  their enables, and the registers behind each gate would get a tree of
-  their own. The gated registers join the tree as plain registers;
-  afterwards each gate's registers are split by place into groups of at
-  most 24 within 20 um, and each group gets a copy of the gate beside
-  it, clocked through a buffer from the net above its leaf buffer. A
-  gate's clock then comes one leaf buffer before its registers launch
-  its enable, and the
-  registers behind it come about one gate delay after the others. The
-  copies share their gate's enable and test-enable nets. A copy whose
-  registers then come more than 25 ps off the median arrival of their
-  clock's registers is fed again from a tree net within 40 um, and goes
-  back if that lands it further off.
-- SRAM clock pins. Each gets a clock buffer of its own, fed the way a
-  tile's is (below) with no insertion delay behind the pin,
-  so that an SRAM is clocked at the median arrival of its clock's
-  registers (``fabric_clk``'s own for the input FIFO's write clocks).
-- Tile clock pins. Each gets a clock buffer of its own, fed from the
-  net of the register tree whose arrival comes closest to the registers'
-  median arrival less the tile's insertion delay (the mean of the early
-  and late clock tree paths in its Liberty view, about 195 ps at SS), so
-  that the tile's registers are clocked with the top's. A tile that still
-  lands more than 20 ps late, as those at the ends of the column do,
-  where every early net of the tree is far away, is fed through a chain
-  of buffers, one every 100 um, from the net of its own clock's tree whose arrival plus the
-  chain's delay comes closest; the chain is sized once more from the
-  delay it shows. A re-feed that lands further from the target than the
-  first choice goes back to it.
-- Registers on port paths, which sign-off holds within 5% of the period
-  of their mean arrival at every corner (on the tree over every flop the
-  latest came 155 ps after it). The registers that an input reaches or
-  that reach an output, scan ports aside, are split by place into groups
-  of at most 24 within 20 um, and each group is fed the way an SRAM is,
-  judged at the register nearest the group's centre. Gated registers
-  stay with their gate's copies.
+Each side of a row has these branches, each behind a buffer of its own
+on the tap:
 
-Each of these buffers stands beside the driver of the net it hangs on
-and drives the wire to its sink itself, so the net above takes one more
-input pin and not a wire. A sink's wire on a net above the leaves slows
-every branch below that net, which the tree builder had balanced
-without it.
+.. list-table::
+   :header-rows: 1
 
-The tile column blocks M1 to M6, and the top routes no higher than M7,
-so a clock wire across the column goes round through a channel between
-two tiles, which neither the tree builder nor the placement estimate
-sees. Each clock net whose loads lie across the column from its driver
-gets a buffer beside its driver and one at the far mouth of the nearest
-channel, the first fed from the net (or one above it on its side) that
-keeps the far loads' arrival, and the tiles, SRAMs, port registers and
-their chains take feeds from their own side only. A buffer whose sink
-lies across the column from its feed stays beside the sink. Last, a
-clock buffer with more than 32 loads gets copies beside it on the same
-input. The gate copies share their gate's enable and test-enable nets,
+   * - branch
+     - sinks
+     - built by
+   * - registers
+     - the side's ungated registers
+     - the tree builder
+   * - clock gates
+     - copies of the clock gates, one for each group of at most 24 gated
+       registers within 20 um, placed at the group's centre
+     - the tree builder
+   * - SRAM
+     - one SRAM clock pin
+     - one buffer
+   * - tile
+     - the row's tile clock pin
+     - one buffer
+
+The tree builder is given the branch nets alone, so it keeps the spine
+as placed and builds no tree behind a gate copy. A copy drives its group
+directly. The copies share their gate's enable and test-enable nets,
 which then run over hundreds of microns, so the tree step repairs slew
-twice, the second time with a 20% margin: one pass leaves the nets that
-its own buffers drive over the limit.
+twice, the second time with a 20% margin, because one pass leaves the
+nets that its own buffers drive over the limit.
 
-``fabric_clk`` has a local tree at the west edge, built the same way.
-Only flat timing across both levels shows the balance between a tile's
-registers and the top's.
+After the tree, each branch is brought to the latest branch of its
+clock by buffers ahead of its root, judged at the median clock arrival
+of its registers at the slow corner. A tile is due its insertion delay
+before the registers, so its pin counts that delay on top of its
+arrival. The insertion delay is the mean of the early and late clock
+tree paths in the tile's slow Liberty view. A view written before the
+tile's own tree has an early path of 0 and arcs timed on an ideal clock,
+so its pin is driven with the registers, and its pin carries the whole
+unbuffered clock net of the tile. A tile is never the branch that the
+others wait for, since such a pin comes a nanosecond late. The spine's
+end rows arrive last, so the middle rows take the most padding.
+
+``fabric_clk`` has a local tree at the west edge, built the same way from
+one tap at its port: registers, gate copies and the input FIFO's eight
+write clocks. Only flat timing across both levels shows the balance
+between a tile's registers and the top's.
 
 Scan
 ----

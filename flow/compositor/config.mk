@@ -79,7 +79,7 @@ export POST_DETAIL_PLACE_TCL = $(scripts)/place_checks.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-export PRE_CTS_TCL = $(scripts)/clock_sinks.tcl
+export PRE_CTS_TCL = $(scripts)/clock_spine.tcl
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)

@@ -1,36 +1,16 @@
-# port budgets count from the built tree, so the constraints are read again before repair
-if {[info exists ::gated_pins]} {
-  hang_clock_gates
-}
-
+# port budgets count from the balanced tree, so the constraints are read again after it
 set ::clock_tree_built 1
+if {[info commands balance_clock_branches] ne ""} {
+  balance_clock_branches
+}
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-if {[info commands bridge_column_crossings] ne ""} {
-  bridge_column_crossings
-}
-if {[info exists ::gated_pins]} {
-  refeed_clock_gates
-}
-if {[info exists ::tile_clock_pins] && [llength $::tile_clock_pins]} {
-  hang_tiles
-}
-if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
-  hang_srams
-}
-if {[info exists ::port_register_pins] && [llength $::port_register_pins]} {
-  hang_port_registers
-}
-if {[info commands split_wide_clock_nets] ne ""} {
-  split_wide_clock_nets 32
-  estimate_parasitics -placement
-}
 
 # the copies of the clock gates share their gate's enable, whose nets now need buffering
 # one pass left 753 slew misses on the top's tree, 316 of them on the copies' enable pins
 # behind the buffers that the pass had just added, and 437 at inverters of the window trunk
 # up to 360 ps. A second pass with a 20% margin cleared every one of them, for 1 ps of hold.
-if {[info exists ::gated_pins]} {
+if {[info exists ::clock_branches]} {
   repair_design_helper
   repair_design -slew_margin 20
 }
