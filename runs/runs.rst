@@ -526,6 +526,17 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 2,178 resized, 658 buffers, 517 hold buffers; 3,771 cells legalized, at most 24.4 um moved
      - top_eco_1.rst
+   * - top 32
+     - a9fbf6c's placement; 144bdcf (branch wip) against a9fbf6c
+     - top
+     - the planned clock spine and the present tree, each at the tree step, on views of the tile's clock tree step
+     - -18.5 ps (spine) against +3.9 ps at SS, functional mode
+     - -0.33 ns against 0
+     - -23.9 ps, TNS -0.92 ns (spine) against -14.6 ps, TNS -0.10 ns at FF; 11,165 against 9,965 hold buffers
+     - not run
+     - not run
+     - core_clk register spread 96.8 against 170.6 ps at SS, port register skew 24.5 against 47.7 ps, no clock pin over 60 ps at TT against 117
+     - top_cts_6.rst
    * - tile 6
      - e24f498 (limits of baf2a53)
      - tile
