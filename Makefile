@@ -96,6 +96,26 @@ tile-do-%:
 top-do-%: tile-views
 	$(top_flow) do-$*
 
+# route ECO on the top's routed database (flow/scripts/route_eco.tcl), a stage of make signoff
+# between the detailed route and the fill: it starts from the router's database, kept as
+# 5_2_route_drt.odb, and runs copies of its scripts, since OpenROAD reads a script while running it
+top_eco := $(BUILD)/compositor/route_eco
+.PHONY: tile-do-route-keep top-do-route-keep top-do-route-eco
+tile-do-route-keep:
+	cp $(tile_results)/5_2_route.odb $(tile_results)/5_2_route_drt.odb
+
+top-do-route-keep:
+	cp $(top_results)/5_2_route.odb $(top_results)/5_2_route_drt.odb
+
+top-do-route-eco: tile-views
+	test -s $(top_results)/5_2_route_drt.odb
+	rm -rf $(top_eco) $(top_results)/5_2_route_eco.odb
+	mkdir -p $(top_eco)
+	cp flow/scripts/route_eco.tcl flow/scripts/route_eco_spef.tcl $(top_eco)/
+	$(top_flow) run RUN_SCRIPT=$(top_eco)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+		ROUTE_ECO_SOURCE=5_2_route_drt.odb
+	cp $(top_results)/5_2_route.odb $(top_results)/5_2_route_eco.odb
+
 top-final: tile-views $(tile_macro_gds)
 	$(top_flow) finish
 

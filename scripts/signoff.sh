@@ -135,7 +135,8 @@ flow_stages=(
     "place 3_place.odb place"
     "cts 4_cts.odb cts"
     "grt 5_1_grt.odb 5_1_grt"
-    "route 5_2_route.odb 5_2_route"
+    "route 5_2_route.odb 5_2_route route-keep"
+    "route-eco 5_2_route_eco.odb route-eco"
     "fillcell 5_route.odb 5_3_fillcell 5_route 5_route.sdc"
     "final 6_final.odb finish"
     "gds 6_final.gds gds"
@@ -276,6 +277,8 @@ level_stages() {
     local entry name result steps previous="" active=0 needs stage_inputs options
     for entry in "${flow_stages[@]}"; do
         read -r name result steps <<< "$entry"
+        # the route ECO is the top's alone
+        [ "$name" != route-eco ] || [ "$level" = compositor ] || continue
         [ "$name" != "$first" ] || active=1
         if [ "$active" -eq 1 ]; then
             needs=$previous

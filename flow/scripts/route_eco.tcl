@@ -2,11 +2,9 @@
 # margin, setup repair, hold repair, a delay cell of its own for each endpoint that the hold repair
 # leaves, legalization of the changed cells around the others held in place, a reroute of their
 # nets, a second extraction, and an error on route violations, unrouted nets or a loss of setup.
-# A stage run by hand, not yet part of the flow or of make signoff: as POST_DETAIL_ROUTE_TCL, or
-# standalone through the flow's run target,
-#   make -C $FLOW_HOME DESIGN_CONFIG=<level's config.mk> WORK_HOME=<build> run \
-#     RUN_SCRIPT=flow/scripts/route_eco.tcl
-# on the detailed router's copy 5_2_route_drt.odb (ROUTE_ECO_SOURCE names another).
+# make signoff runs it on the top as its own stage (make top-do-route-keep top-do-route-eco),
+# standalone through the flow's run target on the detailed router's copy 5_2_route_drt.odb
+# (ROUTE_ECO_SOURCE names another); it also serves as POST_DETAIL_ROUTE_TCL.
 # Margins in ps: ROUTE_ECO_SLEW_MARGIN (percent, default 30), ROUTE_ECO_SETUP_MARGIN and
 # ROUTE_ECO_HOLD_MARGIN (default 10 each).
 # Why a slew margin: on the routed top of commit e064fad, sign-off found 1,267 pins over the
