@@ -12,6 +12,7 @@
     "rtl/tile_lerp.sv",
     "rtl/tile_order.sv",
     "rtl/tile_over.sv",
+    "rtl/tile_product.sv",
     "rtl/tile_round.sv",
     "rtl/tile_scale.sv",
     "rtl/compositor_tile.sv"

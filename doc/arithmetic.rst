@@ -165,7 +165,14 @@ item ``U`` over a lower value ``D``::
    out = min(1023, U + div255(D * t))       for R, G, B and A
 
 where ``aU8`` is the layer's ``a'``, or ``A >> 2`` when ``U`` is the
-partial composite. ``D`` and ``U`` are 10-bit channels. The depth of the
+partial composite. ``D`` and ``U`` are 10-bit channels.
+
+With ``q = D*t + 128``, ``div255`` is ``(q + (q >> 8)) >> 8``, which equals
+``(257*q) >> 16`` for every ``q >= 0``. The tile therefore computes each
+channel as ``min(1023, ((U << 16) + 257*q) >> 16)``, a single sum in which
+the rows of ``D*t`` can be registered anywhere.
+
+The depth of the
 new partial composite is the minimum of the depths of all items of the
 pass, so the store keeps the nearest depth that has been blended into the
 pixel. The clear value's 65535 never wins over a real depth.

@@ -302,3 +302,53 @@ The sequencer counts the screen tiles whose last pass it has issued. With
 one drain owed, a first-pass issue at address ``a`` waits until
 ``drain_next > a``, and an issue of any later pass waits until no drain is
 owed.
+
+Tile over steps
+---------------
+
+An over step (``tile_over``) adds one row of the multiply for each set bit
+``i`` of the lower channel ``D``, the transparency ``t`` shifted left by
+``i``, to the rounding constant 128, which gives ``q = D*t + 128``. The rows
+are kept in carry-save form, a sum and a carry vector of 18 bits per
+channel with one full-adder level per row, so a register can stand between
+any two rows without a carry chain. The fold then adds ``q`` at bit 0 and
+at bit 8 and the upper channel at bit 16 (see the arithmetic
+specification, section Blend). Three full-adder levels reduce these five
+terms to two, and one 27-bit carry chain and the saturation give the
+channel.
+
+The parameter ``CUTS`` of each step places its registers. With two slots
+the stage table of the specification gives this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - written at the end of
+     - contents
+   * - ``g_over[1]``, after row 5
+     - T7
+     - sum and carry, lower and upper items
+   * - ``g_over[1]``, after the fold
+     - T8
+     - folded sum and carry, 27 bits per channel
+   * - ``g_over[2]``, after row 1
+     - T9
+     - sum and carry, lower and upper items
+   * - ``g_over[2]``, after row 8
+     - T10
+     - sum and carry, lower and upper items
+   * - ``g_over[2]``, result
+     - T11
+     - blended colour, the output register
+
+The first step's result is not registered, and the second step's rows 0
+and 1 follow its saturation in T9. The upper item of the second step is
+delayed two stages, so that it enters with the first step's result. With
+three slots every step takes two stages, registered after row 5 and on the
+result.
+
+Each row bit of the lower value loads eight partial products, and each
+transparency bit at most 24 in a stage of six rows, so the over steps take
+no register copies. The footprint offset has one copy per half byte of the
+footprint (32 per slot), which holds each copy to 16 select loads.

@@ -197,17 +197,17 @@ The tile is 12 register stages from ``feed_*`` to ``result_*``:
    * - T5
      - opacity multiply
    * - T6
-     - depth comparisons of every pair of items, nearest depth
+     - depth comparisons of every pair of items, nearest depth, stack order and reorder, with the opacity rounding beside them
    * - T7
-     - opacity rounding, stack order from the comparisons, items reordered
+     - first over: multiply rows 0 to 5, in carry-save form
    * - T8
-     - first over: multiplies
+     - first over: multiply rows 6 to 9, the div255 fold and the upper item
    * - T9
-     - first over: add and round
+     - first over: carry chain and saturation; second over: multiply rows 0 and 1
    * - T10
-     - second over: multiplies
+     - second over: multiply rows 2 to 8
    * - T11
-     - second over: add and round, into the output registers at the east edge
+     - second over: row 9, fold, carry chain and saturation, into the output registers at the east edge
 
 The tile needs only the low bits of the coordinates, because the issue
 guarantees each lane's footprint offset modulo 4: ten bits of ``x0`` and

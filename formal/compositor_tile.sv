@@ -4,28 +4,16 @@ bind compositor_tile copy_check #(.WIDTH(1), .COPIES(3)) u_first_pass_copies (
   .copies   (first_pass_q)
 );
 
-bind compositor_tile copy_check #(.WIDTH(3), .COPIES(3)) u_lane_copies_0 (
+bind compositor_tile copy_check #(.WIDTH(3), .COPIES(4)) u_lane_copies_0 (
   .clock    (feed_clock),
   .original (g_slot[0].lane_q[0]),
   .copies   (g_slot[0].lane_q)
 );
 
-bind compositor_tile copy_check #(.WIDTH(3), .COPIES(3)) u_lane_copies_1 (
+bind compositor_tile copy_check #(.WIDTH(3), .COPIES(4)) u_lane_copies_1 (
   .clock    (feed_clock),
   .original (g_slot[0].lane_q[0]),
   .copies   (g_slot[1].lane_q)
-);
-
-bind compositor_tile copy_check #(.WIDTH(8), .COPIES(8)) u_alpha_copies_1 (
-  .clock    (core_clk),
-  .original (sorted[1][39:32]),
-  .copies   (g_over[1].upper_alpha)
-);
-
-bind compositor_tile copy_check #(.WIDTH(8), .COPIES(8)) u_alpha_copies_2 (
-  .clock    (core_clk),
-  .original (g_over[2].upper[39:32]),
-  .copies   (g_over[2].upper_alpha)
 );
 
 bind tile_layer copy_check #(.WIDTH(5), .COPIES(8)) u_weight_x_copies (
@@ -52,7 +40,7 @@ bind tile_layer copy_check #(.WIDTH(1), .COPIES(4)) u_step_sign_copies (
   .copies   (step_sign)
 );
 
-bind tile_layer copy_check #(.WIDTH(2), .COPIES(16)) u_offset_copies (
+bind tile_layer copy_check #(.WIDTH(2), .COPIES(32)) u_offset_copies (
   .clock    (clock),
   .original (g_footprint_stage.offset_q[0]),
   .copies   (g_footprint_stage.offset_q)

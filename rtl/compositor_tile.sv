@@ -40,6 +40,7 @@ module compositor_tile #(
   localparam bit EARLY_ORDER = N > 2;
   localparam int DEPTH_RANK = EARLY_ORDER ? 2 : 5;
   localparam int COLOUR_RANK = EARLY_ORDER ? 4 : 5;
+  localparam int SORTED_RANK = EARLY_ORDER ? 5 : 6;
 
   if (N < 2 || N > 3) begin : g_unsupported
     $error("compositor_tile supports LAYERS_PER_PASS of 2 or 3");
@@ -57,9 +58,11 @@ module compositor_tile #(
   logic [ITEMS-1:0][15:0]       depth;
   logic [ITEMS-1:0]             tested;
   logic [ITEMS-1:0][ITEMS-1:0]  swap;
-  logic [ITEMS-1:0][ITEMS-1:0]  swap_q;
+  logic [ITEMS-1:0][ITEMS-1:0]  order_swap;
   logic [15:0]                  nearest;
-  logic [ITEMS-1:0][1:0]        stack;
+  logic [ITEMS-1:0][ITEMS-1:0]  pick;
+  logic [ITEMS-1:0][ITEMS-1:0]  select;
+  logic [15:0]                  select_nearest;
   logic [ITEMS-1:0][39:0]       reordered;
   logic [ITEMS-1:0][39:0]       sorted;
   logic [15:0]                  sorted_nearest;
@@ -103,7 +106,7 @@ module compositor_tile #(
 
   // layers
   for (genvar s = 0; s < N; s++) begin : g_slot
-    logic [2:0][2:0]       lane_q;
+    logic [3:0][2:0]       lane_q;
     logic                  slot_en_q;
     logic [9:0]            x0_q;
     logic [9:0]            dx_q;
@@ -130,8 +133,8 @@ module compositor_tile #(
       texel_q <= feed_texel[s];
     end
 
-    // x, y and the depth step each take their own copy of the lane number
-    for (genvar c = 0; c < 3; c++) begin : g_lane_copy
+    // x and y take a copy of the lane number each, the depth step two
+    for (genvar c = 0; c < 4; c++) begin : g_lane_copy
       (* keep *)
       always_ff @(posedge feed_clock) begin
         lane_q[c] <= lane_id;
@@ -200,130 +203,96 @@ module compositor_tile #(
     .ITEMS (ITEMS),
     .INDEX (2)
   ) u_order (
-    .swap  (swap_q),
-    .stack (stack)
+    .swap  (order_swap),
+    .pick  (pick)
   );
 
+  // opacity rounding, beside the order
+  assign colour[0] = composite_colour;
+
+  for (genvar s = 0; s < N; s++) begin : g_colour
+    tile_colour u_colour (
+      .product (product[s]),
+      .colour  (colour[s+1])
+    );
+  end
+
+  // with two slots compare, order and reorder share one stage
   if (EARLY_ORDER) begin : g_order_early
-    logic [15:0]           swap_nearest;
-    logic [15:0]           stack_nearest;
-    logic [ITEMS-1:0][1:0] stack_q;
+    logic [ITEMS-1:0][ITEMS-1:0] swap_q;
+    logic [15:0]                 swap_nearest;
+    logic [15:0]                 stack_nearest;
+    logic [ITEMS-1:0][ITEMS-1:0] pick_q;
 
     always_ff @(posedge core_clk) begin
       swap_q <= swap;
       swap_nearest <= nearest;
-      stack_q <= stack;
+      pick_q <= pick;
       stack_nearest <= swap_nearest;
     end
 
-    assign colour[0] = composite_colour;
-
-    for (genvar s = 0; s < N; s++) begin : g_colour
-      tile_colour u_colour (
-        .product (product[s]),
-        .colour  (colour[s+1])
-      );
-    end
-
-    for (genvar p = 0; p < ITEMS; p++) begin : g_reorder
-      assign reordered[p] = colour[stack_q[p]];
-    end
-
-    // keep holds the opacity bits apart from their copies in g_over
-    (* keep *)
-    always_ff @(posedge core_clk) begin
-      sorted <= reordered;
-      sorted_nearest <= stack_nearest;
-    end
+    assign order_swap = swap_q;
+    assign select = pick_q;
+    assign select_nearest = stack_nearest;
   end else begin : g_order_late
-    logic [N-1:0][3:0][15:0] product_q;
-    logic [39:0]             composite_q;
-    logic [15:0]             swap_nearest;
+    assign order_swap = swap;
+    assign select = pick;
+    assign select_nearest = nearest;
+  end
 
-    always_ff @(posedge core_clk) begin
-      swap_q <= swap;
-      swap_nearest <= nearest;
-      product_q <= product;
-      composite_q <= composite_colour;
-    end
-
-    // the opacity rounding waits for the order stage, which is otherwise light
-    assign colour[0] = composite_q;
-
-    for (genvar s = 0; s < N; s++) begin : g_colour
-      tile_colour u_colour (
-        .product (product_q[s]),
-        .colour  (colour[s+1])
-      );
-    end
-
-    for (genvar p = 0; p < ITEMS; p++) begin : g_reorder
-      assign reordered[p] = colour[stack[p]];
-    end
-
-    // keep holds the opacity bits apart from their copies in g_over
-    (* keep *)
-    always_ff @(posedge core_clk) begin
-      sorted <= reordered;
-      sorted_nearest <= swap_nearest;
+  always_comb begin
+    for (int p = 0; p < ITEMS; p++) begin
+      reordered[p] = '0;
+      for (int j = 0; j < ITEMS; j++) begin
+        reordered[p] = reordered[p] | (select[p][j] ? colour[j] : 40'd0);
+      end
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    sorted <= reordered;
+    sorted_nearest <= select_nearest;
+  end
+
   // over steps from the bottom of the stack
+  // With two slots the first step takes T7, T8 and the carry chain of T9,
+  // and the second the rest of T9 to T11. CUTS places each step's
+  // registers: bits 0 to 9 after a row, bit 10 after the fold, bit 11 on the
+  // result. With three slots each step takes two stages.
   assign blended[0] = sorted[0];
 
-  // the upper item's opacity reaches every partial product of the four
-  // channel multipliers, so each half of a multiplier takes its own copy
   for (genvar k = 1; k <= N; k++) begin : g_over
-    logic [39:0]     upper;
-    logic [7:0][7:0] upper_alpha;
+    localparam logic [11:0] CUTS = EARLY_ORDER ? 12'h820 : k == 1 ? 12'h420 : 12'h904;
+    localparam int LEAD = EARLY_ORDER || k == 1 ? 2 * (k - 1) : 2;
 
-    if (k > 1) begin : g_upper_delay
-      logic [39:0] line;
+    logic [39:0] upper;
 
+    if (LEAD > 0) begin : g_upper_delay
       tile_delay #(
         .WIDTH  (40),
-        .STAGES (2 * k - 3)
+        .STAGES (LEAD)
       ) u_upper_delay (
         .clock   (core_clk),
         .data    (sorted[k]),
-        .delayed (line)
+        .delayed (upper)
       );
-
-      (* keep *)
-      always_ff @(posedge core_clk) begin
-        upper <= line;
-      end
-
-      for (genvar c = 0; c < 8; c++) begin : g_alpha_copy
-        (* keep *)
-        always_ff @(posedge core_clk) begin
-          upper_alpha[c] <= line[39:32];
-        end
-      end
     end else begin : g_upper_now
       assign upper = sorted[k];
-
-      for (genvar c = 0; c < 8; c++) begin : g_alpha_copy
-        (* keep *)
-        always_ff @(posedge core_clk) begin
-          upper_alpha[c] <= reordered[k][39:32];
-        end
-      end
     end
 
-    tile_over u_over (
-      .clock       (core_clk),
-      .lower       (blended[k-1]),
-      .upper       (upper),
-      .upper_alpha (upper_alpha),
-      .result      (blended[k])
+    tile_over #(
+      .CUTS (CUTS)
+    ) u_over (
+      .clock  (core_clk),
+      .lower  (blended[k-1]),
+      .upper  (upper),
+      .result (blended[k])
     );
   end
 
   tile_delay #(
     .WIDTH  (16),
-    .STAGES (2 * N)
+    .STAGES (LATENCY - 1 - SORTED_RANK)
   ) u_nearest_delay (
     .clock   (core_clk),
     .data    (sorted_nearest),

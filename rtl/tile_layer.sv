@@ -3,7 +3,7 @@ module tile_layer #(
   parameter int DEPTH_STAGES = 2
 ) (
   input  logic                  clock,
-  input  logic [2:0][2:0]       lane_id,
+  input  logic [3:0][2:0]       lane_id,
   input  logic                  enable,
   input  logic [9:0]            x0,
   input  logic [9:0]            dx,
@@ -26,6 +26,7 @@ module tile_layer #(
   logic [4:0]            weight_x;
   logic [4:0]            weight_y;
   logic signed [19:0]    step;
+  logic signed [19:0]    dz_extended;
   logic [18:0]           step_q;
   logic [3:0]            step_sign;
   logic signed [34:0]    step_extended;
@@ -61,10 +62,13 @@ module tile_layer #(
     .weight_y (weight_y)
   );
 
-  // lane_id is a strap, so lane_id*dz is three gated rows and no multiplier
-  assign step = (lane_id[2][0] ? 20'(dz) : 20'sd0)
-              + (lane_id[2][1] ? 20'(dz) <<< 1 : 20'sd0)
-              + (lane_id[2][2] ? 20'(dz) <<< 2 : 20'sd0);
+  // lane_id is a strap, so lane_id*dz is three gated rows and no multiplier;
+  // the low and high halves of each row gate on copies of their own
+  assign dz_extended = 20'(dz);
+
+  assign step = {lane_id[3][0] ? dz_extended[19:10] : 10'd0, lane_id[2][0] ? dz_extended[9:0] : 10'd0}
+              + (lane_id[2][1] ? dz_extended <<< 1 : 20'sd0)
+              + ({lane_id[3][2] ? dz_extended[17:8] : 10'd0, lane_id[2][2] ? dz_extended[7:0] : 8'd0, 2'd0});
 
   always_ff @(posedge clock) begin
     step_q <= step[18:0];
@@ -130,7 +134,7 @@ module tile_layer #(
   // footprint select, with a copy of the x weight for each horizontal lerp
   if (MERGED) begin : g_footprint_merged
     tile_footprint u_footprint (
-      .offset ({16{offset}}),
+      .offset ({32{offset}}),
       .window (window),
       .texel  (footprint)
     );
@@ -148,7 +152,7 @@ module tile_layer #(
     end
   end else begin : g_footprint_stage
     logic [1:0][4:0][31:0] window_q;
-    logic [15:0][1:0]      offset_q;
+    logic [31:0][1:0]      offset_q;
     logic [4:0]            weight_x_window;
     logic [4:0]            weight_y_window;
 
@@ -158,8 +162,8 @@ module tile_layer #(
       weight_y_window <= weight_y;
     end
 
-    // one offset copy per byte of the footprint
-    for (genvar c = 0; c < 16; c++) begin : g_offset_copy
+    // one offset copy per half byte of the footprint
+    for (genvar c = 0; c < 32; c++) begin : g_offset_copy
       (* keep *)
       always_ff @(posedge clock) begin
         offset_q[c] <= offset;

@@ -3,7 +3,7 @@ module tile_order #(
   parameter int INDEX = 2
 ) (
   input  logic [ITEMS-1:0][ITEMS-1:0] swap,
-  output logic [ITEMS-1:0][INDEX-1:0] stack
+  output logic [ITEMS-1:0][ITEMS-1:0] pick
 );
 
   logic [ITEMS*ITEMS-1:0] allowed;
@@ -34,8 +34,11 @@ module tile_order #(
     end
   end
 
+  // one-hot selects, pick[p][j] for item j at place p
   for (genvar p = 0; p < ITEMS; p++) begin : g_position
-    assign stack[p] = position[p];
+    for (genvar j = 0; j < ITEMS; j++) begin : g_item
+      assign pick[p][j] = position[p] == INDEX'(j);
+    end
   end
 
 endmodule

@@ -51,8 +51,8 @@ proc named_stage {name} {
   foreach {prefix first width} {
     u_composite_depth 1 16
     u_composite_colour 1 40
-    u_nearest_delay 8 16
-    g_over\[2\].g_upper_delay.u_upper_delay 8 40
+    u_nearest_delay 7 16
+    g_over\[2\].g_upper_delay.u_upper_delay 7 40
   } {
     if {$name eq "$prefix/stage_q"} {
       return [expr {$first + $bit / $width}]
@@ -65,9 +65,28 @@ proc named_stage {name} {
     return [expr {3 + $bit / 17}]
   }
 
-  # over step k multiplies in stage 6 + 2k and adds in 7 + 2k
-  if {[regexp {^g_over\[([0-9])\]\.u_over/(product_q|upper_q|result)$} $name -> step register]} {
-    return [expr {$register eq "result" ? 7 + 2 * $step : 6 + 2 * $step}]
+  # the first over step takes T7, T8 and the carry chain of T9, the second
+  # the rest of T9 to T11, each cut between rows of its multiply. A cut's
+  # stage is read from its step and row; the carry vector of the cut after
+  # row r is element r + 1 of a flattened 11 x 72 bit array.
+  set cut_stages {1,5 7 2,2 9 2,8 10}
+  set row ""
+  if {![regexp {^g_over\[([0-9])\]\.u_over/g_row\[([0-9])\]\.g_cut\.(partial_q|carry_q|lower_q|upper_q)$} $name -> step row]} {
+    if {[regexp {^g_over\[([0-9])\]\.u_over/carry$} $name -> step]} {
+      set row [expr {9 - $bit / 72}]
+    }
+  }
+  if {$row ne ""} {
+    if {[dict exists $cut_stages $step,$row]} {
+      return [dict get $cut_stages $step,$row]
+    }
+    return ""
+  }
+  if {[regexp {^g_over\[1\]\.u_over/g_fold_cut\.(folded_q|folded_carry_q)$} $name]} {
+    return 8
+  }
+  if {$name eq "g_over\[2\].u_over/result"} {
+    return 11
   }
 
   # valid and write enable lines
@@ -88,10 +107,8 @@ proc named_stage {name} {
     "${layer}filtered_q\$" 4 \
     "${layer}(product|g_depth_delay\\.u_depth_delay/delayed)\$" 5 \
     {^u_composite_(depth|colour)/delayed$} 5 \
-    {^(swap_q|g_order_late\.(swap_nearest|product_q|composite_q))$} 6 \
-    {^(sorted|sorted_nearest|blended|g_over\[1\]\.(upper|upper_alpha))$} 7 \
-    {^g_over\[2\]\.g_upper_delay\.u_upper_delay/delayed$} 8 \
-    {^g_over\[2\]\.(upper|upper_alpha)$} 9 \
+    {^(sorted|sorted_nearest|blended|g_over\[1\]\.upper)$} 6 \
+    {^g_over\[2\]\.(g_upper_delay\.u_upper_delay/delayed|upper)$} 8 \
     {^u_nearest_delay/delayed$} 11 \
   ] {
     if {[regexp $pattern $name]} {
