@@ -306,49 +306,64 @@ owed.
 Tile over steps
 ---------------
 
-An over step (``tile_over``) adds one row of the multiply for each set bit
+An over step (``tile_over``) adds one row of the multiply for each bit
 ``i`` of the lower channel ``D``, the transparency ``t`` shifted left by
-``i``, to the rounding constant 128, which gives ``q = D*t + 128``. The rows
-are kept in carry-save form, a sum and a carry vector of 18 bits per
-channel with one full-adder level per row, so a register can stand between
-any two rows without a carry chain. The fold then adds ``q`` at bit 0 and
-at bit 8 and the upper channel at bit 16 (see the arithmetic
-specification, section Blend). Three full-adder levels reduce these five
-terms to two, and one 27-bit carry chain and the saturation give the
-channel.
+``i`` when the bit is set, to the rounding constant 128, which gives
+``q = D*t + 128``. The rows are kept in carry-save form, a sum and a carry
+vector of 18 bits per channel with one full-adder level per row, so a
+register can stand between any two rows without a carry chain. The fold
+then adds ``q`` at bit 0 and at bit 8 and the upper channel at bit 16 (see
+the arithmetic specification, section Blend). Three full-adder levels
+reduce these five terms to two, and one 27-bit carry chain and the
+saturation give the channel.
 
-The parameter ``CUTS`` of each step places its registers. With two slots
-the stage table of the specification gives this layout:
+The parameter ``CUTS`` of each step places its registers: bits 0 to 9
+after a row, bit 10 after the fold and bit 11 on the result. With two
+slots the stage table of the specification gives this layout:
 
 .. list-table::
    :header-rows: 1
 
    * - registers
+     - ``CUTS``
      - written at the end of
      - contents
    * - ``g_over[1]``, after row 5
+     - ``12'h420``
      - T7
      - sum and carry, lower and upper items
    * - ``g_over[1]``, after the fold
+     -
      - T8
      - folded sum and carry, 27 bits per channel
-   * - ``g_over[2]``, after row 1
+   * - ``g_over[2]``, after row 2
+     - ``12'h904``
      - T9
      - sum and carry, lower and upper items
    * - ``g_over[2]``, after row 8
+     -
      - T10
      - sum and carry, lower and upper items
    * - ``g_over[2]``, result
+     -
      - T11
      - blended colour, the output register
 
 The first step's result is not registered, and the second step's rows 0
-and 1 follow its saturation in T9. The upper item of the second step is
+to 2 follow its saturation in T9. The upper item of the second step is
 delayed two stages, so that it enters with the first step's result. With
-three slots every step takes two stages, registered after row 5 and on the
-result.
+three slots every step takes two stages (``12'h820``), registered after
+row 5 and on the result.
 
-Each row bit of the lower value loads eight partial products, and each
-transparency bit at most 24 in a stage of six rows, so the over steps take
-no register copies. The footprint offset has one copy per half byte of the
-footprint (32 per slot), which holds each copy to 16 select loads.
+Each partial product is the output of its own ``tile_product`` instance.
+Synthesis keeps every module as a unit, so it cannot copy the products
+into the adders, and each lower bit loads eight product gates and each
+transparency bit one gate per row and channel of its stage.
+The over steps therefore take no register copies.
+
+``tile_order`` gives the stack as one-hot selects, so the reorder in T6 is
+an AND-OR of the items' colours with no decode after the order. Other
+copies in the tile are sized for at most 31 functional loads at placement:
+the footprint offset has one copy per half byte of the footprint (32 per
+slot), and the lane number four copies, one each for ``x`` and ``y`` and
+two for the depth step, split between the low and high halves of its rows.

@@ -203,9 +203,9 @@ The tile is 12 register stages from ``feed_*`` to ``result_*``:
    * - T8
      - first over: multiply rows 6 to 9, the div255 fold and the upper item
    * - T9
-     - first over: carry chain and saturation; second over: multiply rows 0 and 1
+     - first over: carry chain and saturation; second over: multiply rows 0 to 2
    * - T10
-     - second over: multiply rows 2 to 8
+     - second over: multiply rows 3 to 8
    * - T11
      - second over: row 9, fold, carry chain and saturation, into the output registers at the east edge
 

@@ -240,13 +240,16 @@ module compositor_tile #(
     assign select_nearest = nearest;
   end
 
-  always_comb begin
-    for (int p = 0; p < ITEMS; p++) begin
-      reordered[p] = '0;
-      for (int j = 0; j < ITEMS; j++) begin
-        reordered[p] = reordered[p] | (select[p][j] ? colour[j] : 40'd0);
-      end
+  for (genvar p = 0; p < ITEMS; p++) begin : g_reorder
+    logic [ITEMS:0][39:0] chosen;
+
+    assign chosen[0] = '0;
+
+    for (genvar j = 0; j < ITEMS; j++) begin : g_item
+      assign chosen[j+1] = chosen[j] | (select[p][j] ? colour[j] : 40'd0);
     end
+
+    assign reordered[p] = chosen[ITEMS];
   end
 
   always_ff @(posedge core_clk) begin
