@@ -337,13 +337,13 @@ slots the stage table of the specification gives this layout:
      - T8
      - folded sum and carry, 27 bits per channel
    * - ``g_over[2]``, after row 2
-     - ``12'h904``
+     - ``12'hA04``
      - T9
      - sum and carry, lower and upper items
-   * - ``g_over[2]``, after row 8
+   * - ``g_over[2]``, after row 9
      -
      - T10
-     - sum and carry, lower and upper items
+     - sum and carry, upper item
    * - ``g_over[2]``, result
      -
      - T11

@@ -205,9 +205,9 @@ The tile is 12 register stages from ``feed_*`` to ``result_*``:
    * - T9
      - first over: carry chain and saturation; second over: multiply rows 0 to 2
    * - T10
-     - second over: multiply rows 3 to 8
+     - second over: multiply rows 3 to 9
    * - T11
-     - second over: row 9, fold, carry chain and saturation, into the output registers at the east edge
+     - second over: fold, carry chain and saturation, into the output registers at the east edge
 
 The tile needs only the low bits of the coordinates, because the issue
 guarantees each lane's footprint offset modulo 4: ten bits of ``x0`` and

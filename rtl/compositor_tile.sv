@@ -265,7 +265,7 @@ module compositor_tile #(
   assign blended[0] = sorted[0];
 
   for (genvar k = 1; k <= N; k++) begin : g_over
-    localparam logic [11:0] CUTS = EARLY_ORDER ? 12'h820 : k == 1 ? 12'h420 : 12'h904;
+    localparam logic [11:0] CUTS = EARLY_ORDER ? 12'h820 : k == 1 ? 12'h420 : 12'hA04;
     localparam int LEAD = EARLY_ORDER || k == 1 ? 2 * (k - 1) : 2;
 
     logic [39:0] upper;

@@ -66,10 +66,10 @@ proc named_stage {name} {
   }
 
   # the first over step takes T7, T8 and the carry chain of T9, the second
-  # the rest of T9 to T11, each cut between rows of its multiply. A cut's
+  # the rest of T9 to T11, cut between rows of their multiplies. A cut's
   # stage is read from its step and row; the carry vector of the cut after
   # row r is element r + 1 of a flattened 11 x 72 bit array.
-  set cut_stages {1,5 7 2,2 9 2,8 10}
+  set cut_stages {1,5 7 2,2 9 2,9 10}
   set row ""
   if {![regexp {^g_over\[([0-9])\]\.u_over/g_row\[([0-9])\]\.g_cut\.(partial_q|carry_q|lower_q|upper_q)$} $name -> step row]} {
     if {[regexp {^g_over\[([0-9])\]\.u_over/carry$} $name -> step]} {
@@ -81,6 +81,10 @@ proc named_stage {name} {
       return [dict get $cut_stages $step,$row]
     }
     return ""
+  }
+  # the cut after the last row of the second step is named after the fold's terms
+  if {[regexp {^g_over\[2\]\.u_over/g_fold\[[0-9]\]\.(partial|carry)_(high|low)$} $name]} {
+    return 10
   }
   if {[regexp {^g_over\[1\]\.u_over/g_fold_cut\.(folded_q|folded_carry_q)$} $name]} {
     return 8
