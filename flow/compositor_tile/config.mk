@@ -30,6 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # floorplan
 export TILE_UTILIZATION = 58
 export TILE_ASPECT = 1.1
+# the outline fixed at RTL freeze from 58% of the scan-inserted cell area of that time
+export TILE_DIE = 82.134 90.45
 # the pins stand in a keep-out of four rows between the die edge and the rows
 export TILE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(scripts)/tile_outline.tcl

@@ -34,6 +34,19 @@ set die_width [expr {$core_width + 2.0 * $margin}]
 set core_height [expr {round(($aspect * $die_width - 2.0 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
+# an outline fixed at RTL freeze overrides the one sized from the area, so that a later change
+# of the cell area moves the utilization and leaves the top's floorplan as it is
+if {[info exists ::env(TILE_DIE)] && $::env(TILE_DIE) ne ""} {
+  lassign $::env(TILE_DIE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      error "tile_outline: TILE_DIE $::env(TILE_DIE) leaves a core of $core_width x $core_height um, off the site grid"
+    }
+  }
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
