@@ -559,7 +559,7 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 300 buffers inserted and legalized around locked cells
      - route_eco_2.rst
-   * - top 32
+   * - top 33
      - a9fbf6c's placement, power grid variants in a scratch copy
      - top
      - static drop analysis of the committed grid and four variants with a dense M8 and M9 mesh and bump pads; one global route each for the committed grid, the chosen one and the densest
@@ -570,3 +570,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - drop 10.8% VDD, 11.7% VSS with the committed grid; 4.0% and 3.7% with the chosen one, about 2.4% and 2.2% expected in sign-off (estimates)
      - top_ir_3.rst
+   * - tile 8
+     - 255b4eb
+     - tile
+     - placement at three threads, outline sized from the area (80.460 x 88.560 um), before the outline was fixed
+     - +121.6 ps (T9, worst stage of the table)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 27,768 cells, 3,629.7 um2 at synthesis (30,171 and 3,799.6 before); stage spread 144.5 ps against 189 ps, flop fanout at most 30 loads
+     - stage table in signoff/pending (stage_balance)
