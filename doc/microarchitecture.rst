@@ -26,9 +26,12 @@ with ``n`` registers counts as ``ceil(n/24)`` loads of its enable. A 2:1
 select counts two loads per data bit (the select and its inverse).
 
 Every copy takes the same next value as the register that it copies, with
-one exception. The bank reader's shift selects are fed from the four
+two exceptions. The bank reader's shift selects are fed from the four
 rotation copies of their parity, so the selects of a level agree one cycle
-after the rotation copies do. ``scripts/check_copies.sh`` proves every group
+after the rotation copies do. The decoder's ``pass_state_copy`` is a copy of
+the PASS state decode and is set by the transitions into PASS, because
+synthesis recodes the state register one-hot and the PASS flop would
+otherwise carry every load. ``scripts/check_copies.sh`` proves every group
 below equal.
 
 .. list-table::
@@ -67,6 +70,21 @@ below equal.
      - ``span_sequencer``
      - 6 pairs per slot
      - one set field of at most 16 bits
+   * - ``d1_z_sign``
+     - ``span_sequencer``
+     - 2 per slot, the sign of the depth step
+     - sign extension of the step over bits 20 to 26 or 27 to 33 of the
+       ``d2_z`` adder
+   * - ``constant_sign``
+     - ``pass_loader``
+     - 4, of ``constant[31]``
+     - sign extension of the constant over 3, 3, 4 and 4 bits of the
+       ``origin`` adder, from bit 32 up
+   * - ``pass_state_copy``
+     - ``packet_decoder``
+     - 1, of ``state == PASS``
+     - load of the 7-bit ``pass_rows``, the state keeping the ``row_index``
+       clear and the slot index
    * - ``issue_valid``
      - ``span_sequencer``
      - 3
@@ -101,6 +119,11 @@ below equal.
 The clock tree step groups registers by place as well as by count, so a gate
 can take more copies than ``ceil(n/24)``. The enables above therefore keep
 at most 17 such loads each.
+
+The loads of a sign extension or a state decode follow the logic mapping
+rather than the RTL alone. Between two syntheses of nearly the same RTL the
+depth step's sign moved from 22 to 33 loads, so the sign and state copies
+above are sized to keep at most 18 on the synthesized top.
 
 Descriptor and configuration
 ----------------------------

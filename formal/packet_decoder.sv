@@ -27,3 +27,9 @@ bind packet_decoder copy_check #(.WIDTH(2), .COPIES(N)) u_segment_copies (
   .original (segment),
   .copies   (beat_segment)
 );
+
+bind packet_decoder copy_check #(.WIDTH(1), .COPIES(1)) u_pass_state_copies (
+  .clock    (core_clk),
+  .original (state == PASS),
+  .copies   (pass_state_copy)
+);

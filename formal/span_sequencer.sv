@@ -28,6 +28,12 @@ module span_sequencer_copies #(
       .original (span_sequencer.d3_set_select[s][0]),
       .copies   (span_sequencer.d3_set_select[s])
     );
+
+    copy_check #(.WIDTH(1), .COPIES(2)) u_z_sign_copies (
+      .clock    (core_clk),
+      .original (span_sequencer.d1_z_sign[s][0]),
+      .copies   (span_sequencer.d1_z_sign[s])
+    );
   end
 
 endmodule
@@ -37,6 +43,12 @@ bind span_sequencer span_sequencer_copies #(.N(N)) u_copies (.core_clk (core_clk
 module pass_loader_copies (
   input  logic core_clk
 );
+
+  copy_check #(.WIDTH(1), .COPIES(4)) u_constant_sign_copies (
+    .clock    (pass_loader.operand_clock),
+    .original (pass_loader.constant[31]),
+    .copies   (pass_loader.constant_sign)
+  );
 
   for (genvar l = 0; l < 4; l++) begin : g_layer
     for (genvar v = 0; v < 4; v++) begin : g_value

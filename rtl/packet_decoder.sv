@@ -96,6 +96,7 @@ module packet_decoder #(
   logic       last_layer;
   logic       last_of_pass;
   logic       last_pass;
+  logic       pass_state_copy;
   logic [6:0] row_index;
   logic [6:0] pass_rows;
   logic [6:0] widest_rows;
@@ -321,12 +322,25 @@ module packet_decoder #(
     select_slot <= slot_index_next;
   end
 
+  // the PASS state clears the row index and loads the pass's rows, too many
+  // loads for one flop, so the rows take a copy of it made from the
+  // transitions into PASS
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    pass_state_copy <= stream_rst_n[0] && (tile_accept || (state == END && beat_ready && !last_pass));
+  end
+
   always_ff @(posedge core_clk) begin
     if (state == PASS) begin
       row_index <= 7'd0;
-      pass_rows <= widest_rows;
     end else if (advance) begin
       row_index <= next_row_index;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pass_state_copy) begin
+      pass_rows <= widest_rows;
     end
   end
 

@@ -253,11 +253,12 @@ module pass_loader #(
     constant <= constant_word;
   end
 
-  // the sign of the constant extends over 14 bits of the origin adder, so it
-  // has a copy per five
-  logic [2:0] constant_sign;
+  // the sign of the constant extends over 14 bits of the origin adder. The
+  // lower bits carry more of the adder's prefix logic, so the four copies
+  // take three, three, four and four bits from the bottom.
+  logic [3:0] constant_sign;
 
-  for (genvar c = 0; c < 3; c++) begin : g_sign
+  for (genvar c = 0; c < 4; c++) begin : g_sign
     (* keep *)
     always_ff @(posedge operand_clock) begin
       constant_sign[c] <= constant_word[31];
@@ -335,7 +336,7 @@ module pass_loader #(
     partial_sum <= level_sum ^ level_carry ^ row_term;
     partial_carry <= {step_majority, 1'b0};
     total <= partial_sum + partial_carry;
-    origin <= (46'(signed'(total)) <<< 5) + {{4{constant_sign[2]}}, {5{constant_sign[1]}}, {5{constant_sign[0]}}, constant};
+    origin <= (46'(signed'(total)) <<< 5) + {{4{constant_sign[3]}}, {4{constant_sign[2]}}, {3{constant_sign[1]}}, {3{constant_sign[0]}}, constant};
   end
 
   // band and layer fields of the slot in work, over two registered stages.

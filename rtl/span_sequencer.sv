@@ -637,7 +637,8 @@ module span_sequencer #(
   logic [N-1:0][16:0]          d1_dy;
   logic [N-1:0]                d1_row_valid;
   logic [N-1:0][33:0]          d1_z_base;
-  logic [N-1:0][20:0]          d1_z_span;
+  logic [N-1:0][19:0]          d1_z_span;
+  logic [N-1:0][1:0]           d1_z_sign;
   logic [N-1:0][1:0][1:0][1:0] d1_span_select;
   logic [N-1:0][1:0][1:0][2:0] d1_lane_select;
   logic [N-1:0][33:0]          z_row;
@@ -688,6 +689,7 @@ module span_sequencer #(
     logic [33:0]      z_base;
     logic [15:0]      zy;
     logic [1:0][15:0] zx_term;
+    logic [20:0]      z_span;
 
     for (genvar b = 0; b < 34; b++) begin : g_base
       assign z_base[b] = (pass_z[0][s][b] && z_base_select[s][0][b / 17]) || (pass_z[1][s][b] && z_base_select[s][1][b / 17]) || (z_row[s][b] && z_base_select[s][2][b / 17]);
@@ -699,10 +701,21 @@ module span_sequencer #(
       assign zx_term[b] = (pass_zx[0][s] & {16{zx_select[s][0][b]}}) | (pass_zx[1][s] & {16{zx_select[s][1][b]}});
     end
 
+    assign z_span = (21'(signed'(zx_term[0])) <<< 3) + (21'(signed'(zx_term[1])) <<< 4);
+
     always_ff @(posedge core_clk) begin
       d1_offset[s] <= (loop_lane[4+s] == 3'd7) ? 2'd0 : loop_offset[s][loop_lane[4+s]];
       d1_z_base[s] <= z_base;
-      d1_z_span[s] <= (21'(signed'(zx_term[0])) <<< 3) + (21'(signed'(zx_term[1])) <<< 4);
+      d1_z_span[s] <= z_span[19:0];
+    end
+
+    // the sign of the span's depth step extends over 14 adder bits, seven
+    // on each copy
+    for (genvar c = 0; c < 2; c++) begin : g_z_sign_copy
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        d1_z_sign[s][c] <= z_span[20];
+      end
     end
 
     // one zy per row of the pass
@@ -830,7 +843,7 @@ module span_sequencer #(
       d2_y_lane[s] <= y_offset[19:8];
       d2_x_carry[s] <= x_carry;
       d2_y_carry[s] <= y_carry;
-      d2_z[s] <= d1_z_base[s] + 34'(signed'(d1_z_span[s]));
+      d2_z[s] <= d1_z_base[s] + {{7{d1_z_sign[s][1]}}, {7{d1_z_sign[s][0]}}, d1_z_span[s]};
     end
   end
 
