@@ -147,3 +147,144 @@ the bench run or layout run that covers it. Bench runs are named as
        and reads as transparent; the source supplies a mip level with a
        step of at most about 1.5.
      - ``test=edges``
+
+Review of the closure changes
+-----------------------------
+
+The closure changes were read against the requirements in the same way:
+the top's register copies and clock-gate enables, its power grid and bump
+feed points, its clock spine, the tile's stage rebalance and fixed
+outline, the route ECO as a stage of ``make signoff``, and the per-tile
+feed launch registers fenced at each tile's west edge (commits 556ea59,
+ff75d85 and 1807f48, not yet merged). Cases were worked on the committed
+scripts and on existing databases: the tree step of ``runs/top_cts_6.rst``
+(placement of commit a9fbf6c, spine tree) and the sixth placement of
+``runs/top_place_6.rst``.
+
+Some cases passed and give no row. The rebalanced tile keeps its latency
+of 12 cycles: the colour leaves ``sorted`` at the end of T6 and passes
+five registers (after row 5, the fold, row 2, row 9 and the result),
+which matches the five-stage delay of the nearest depth. The carry-save
+rows cannot overflow, since 1023 x 255 + 128 = 260,993 is under 2^18 and
+the 27-bit sum before saturation reaches at most 134,118,529, under 2^27.
+The tile testbench on commit 8484a71 (Verilator 5.046, ICG behind
+``formal/icg_model.sv``) judged 426 results in ``test=tile_directed`` and
+3,012 in ``test=tile_random`` with no mismatch. The tile's views of its
+tree step give a mean insertion delay of 221.5, 170.5 and 141.6 ps at SS,
+TT and FF (0.64 of SS at FF), against 0.61 to 0.63 for the top's latency
+in ``runs/top_cts_6.rst``, so a tile pin driven early by the SS figure
+leaves the tile's registers about 5 ps late at FF. The per-tile launch
+registers keep the tile's feed timing and cycle counts, and their feed
+nets are at most 24.9 um long. Over a tile the top's straps are not the
+limit: a tile draws 19.9 mW (28.4 mA at 0.7 V) through four M7 straps a
+rail (7.1 mA each), fed from M8 every 5.4 um, and with the M7 resistance
+that the record's own row implies (0.74 ohm/um) a segment drops about
+0.2 mV. ``scripts/check_copies.sh window_trunk composite_store`` passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The enables are sized for ceil(registers / 24) gate copies, but
+       ``clock_spine.tcl`` splits each gate per tile row and side and then
+       halves each group until it holds at most 24 registers within
+       20 um, so a group of 25 becomes two. On the spine's tree database
+       of ``runs/top_cts_6.rst`` the 124 gates became 1,652 copies against
+       949 by that rule, up to 3.25 times (``u_loop_gate``, 95 registers,
+       13 copies). The first span gate (337 registers) got 42 copies
+       against the 15 that the third ``issue_valid`` copy is sized for.
+       With the same split on the sixth placement, each tile's launch
+       gate (977 registers) gets 64 copies on one ``launch_enable``
+       register, ceil gives 41, and the window gate's 1,536 registers get
+       130 copies, about 32 for each of the four 384-register window
+       gates. ``scripts/check_fanout.tcl`` on the spine's tree database
+       reads 818 flops over 32 loads (``valid_delay[4]`` 179).
+     - serious
+     - Count the copies on a tree database and size each enable from
+       that count, or make ``copy_clock_gates`` cut each branch into
+       ceil(registers / 24) groups. In the merge, split each tile's
+       launch registers among at least three gates with an enable copy
+       each, so that no enable drives more than 31 gate copies.
+     - ``scripts/check_fanout.tcl`` on ``4_cts.odb`` of the merged
+       top, none yet
+   * - C2
+     - Every branch is padded to the latest branch with BUFx2 chains
+       below its tap, where the common clock path ends, so the 5% early
+       and late derates apply to the pads on both sides of a path
+       between two branches of one tap. In ``4_clock_branches.rpt`` of
+       ``runs/top_cts_6.rst`` the pads add 235.8 ps to row 3's west
+       registers, 205.7 ps to its gate copies and 407.8 ps (22 pads) to a
+       bank reader SRAM clock. That costs 0.05 x (235.8 + 205.7) = 22.1 ps
+       of setup from register to gated register and 32.2 ps from
+       register to SRAM at SS, and about 13.5 and 19.6 ps of hold at FF
+       (latency 0.61 of SS). The record shows hold at FF of -23.9 ps
+       against -14.6 ps and 11,165 hold buffers against 9,965.
+     - moderate
+     - Pad each row once at its tap, shared by all the branches of the
+       row, and pad a branch only for its difference from the others of
+       its row. Trace the -18.5 ps setup paths at SS before the tree is
+       routed.
+     - Tree step and flat timing of the top after the change, none yet
+   * - C3
+     - ``tile_insertion`` in ``clock_spine.tcl`` returns 0 when the
+       tile's view has no early clock tree path, and the tree goes on.
+       ``make tile-abstract`` writes that view by default
+       (``TILE_STAGE`` 3_place). With it, the tile pins came 0.9 to 1.5
+       ns after the registers, and hold repair met 21,661 misses to
+       -651 ps (``runs/top_cts_6.rst``) and 21,475 to -613.5 ps
+       (``runs/top_place_6.rst``) before it was stopped.
+     - moderate
+     - Stop the tree step with an error on a tile view without a clock
+       tree. ``make signoff`` already writes the views from 6_final.
+     - none yet
+   * - C4
+     - The committed grid reads 28.0 mV (4.0%) on VDD and 25.8 mV (3.7%)
+       on VSS at the west register files in OpenROAD's analysis
+       (``runs/top_ir_3.rst``). Even by that record's factor of 0.61,
+       which two instances on the earlier grid gave and nothing has
+       confirmed, VDD reads 17 mV (2.4%) against the top's share of
+       2.3% (16.1 mV). Rows that hold clock gates read 90.5 mV, with no
+       cause found. The record and the commit give 1,134 feed points a
+       rail, where ``signoff/compositor.toml`` has 567 a rail (63 bumps
+       of 9).
+     - serious
+     - Feed the input FIFO's register files from closer, for example M7
+       pairs at 4.32 um across the whole width of the FIFO column and
+       its M6 straps, and find the cause of the clock-gate rows' drop
+       on the tree database. Correct the feed point count.
+     - ``signoff`` check ``ir`` on the routed top, none yet
+   * - C5
+     - The launch registers stand in an exclusive region 9.3 um wide
+       beside each tile's halo, but ``clock_spine.tcl`` creates the gate
+       copies at the centre of their registers, inside the region,
+       without adding them to its group, and the hold buffers that the
+       short feed nets will need at FF cannot be placed in it either.
+       Hold into the feed pins has not been read with views of a tile
+       that has a clock tree.
+     - moderate
+     - Add the gate copies and any buffer on a launch register's net to
+       that tile's group, or make the region soft, and read hold into
+       the feed pins after the tree.
+     - ``check_placement`` after the tree of the merged top, flat hold
+       at FF, none yet
+   * - C6
+     - A tile's ``feed_valid`` held at 1 (``launch_valid`` of tile 2)
+       survives the top's testbench, so nothing checks that a tile
+       processes only the spans it is sent.
+     - moderate
+     - The testbench checks each tile's ``result_valid`` against the
+       spans sent to that tile.
+     - ``signoff`` check ``mutants``, none yet
+   * - C7
+     - Two flops that are not copies drive 33 loads on the synthesized
+       top after the copy change (``u_span_sequencer/d1_z_span[20]`` and
+       ``u_packet_decoder/state[2]``), against the limit of 32.
+     - minor
+     - A copy of each, covered in ``scripts/check_copies.sh``.
+     - ``scripts/check_fanout.tcl``, none yet
