@@ -217,13 +217,16 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
      - Every branch is padded to the latest branch with BUFx2 chains
        below its tap, where the common clock path ends, so the 5% early
        and late derates apply to the pads on both sides of a path
-       between two branches of one tap. In ``4_clock_branches.rpt`` of
-       ``runs/top_cts_6.rst`` the pads add 235.8 ps to row 3's west
-       registers, 205.7 ps to its gate copies and 407.8 ps (22 pads) to a
-       bank reader SRAM clock. That costs 0.05 x (235.8 + 205.7) = 22.1 ps
-       of setup from register to gated register and 32.2 ps from
-       register to SRAM at SS, and about 13.5 and 19.6 ps of hold at FF
-       (latency 0.61 of SS). The record shows hold at FF of -23.9 ps
+       between two branches of one tap. On the spine's tree database of
+       ``runs/top_cts_6.rst`` at SS with placement parasitics, a setup
+       path from row 3's west registers (14 pads) into a bank reader SRAM
+       (22 pads) gets 20.6 ps of reconvergence credit, which ends at
+       ``clock_spine_3``. Its pads carry 298.7 and 484.0 ps before
+       derate, so the derates cost 39.1 ps of its setup. A hold path from
+       row 3's gate copies (12 pads) into the same SRAM loses 38.5 ps in
+       the same way, about 23 ps at FF (latency 0.61 of SS). Each chain's
+       first pad stands at the branch root and drives the wire from the
+       tap (56 to 103 ps). The record shows hold at FF of -23.9 ps
        against -14.6 ps and 11,165 hold buffers against 9,965.
      - moderate
      - Pad each row once at its tap, shared by all the branches of the
