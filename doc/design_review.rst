@@ -266,10 +266,14 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
      - The launch registers stand in an exclusive region 9.3 um wide
        beside each tile's halo, but ``clock_spine.tcl`` creates the gate
        copies at the centre of their registers, inside the region,
-       without adding them to its group, and the hold buffers that the
-       short feed nets will need at FF cannot be placed in it either.
-       Hold into the feed pins has not been read with views of a tile
-       that has a clock tree.
+       without adding them to its group. On the sixth placement, a gate
+       put at the centre of tile 3's fence (174.5, 454.0 um) was moved
+       by ``detailed_placement`` to x 168.80 um, outside the fence's west
+       edge at 169.94 um, so the tree is built to places that the
+       legalizer then changes, and the hold buffers that the short feed
+       nets may need at FF are kept out of the fence as well. Hold into
+       the feed pins has not been read with views of a tile that has a
+       clock tree.
      - moderate
      - Add the gate copies and any buffer on a launch register's net to
        that tile's group, or make the region soft, and read hold into
