@@ -293,5 +293,10 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
        top after the copy change (``u_span_sequencer/d1_z_span[20]`` and
        ``u_packet_decoder/state[2]``), against the limit of 32.
      - minor
-     - A copy of each, covered in ``scripts/check_copies.sh``.
-     - ``scripts/check_fanout.tcl``, none yet
+     - A copy of each (commit 6e21105): the depth step's sign in two
+       kept copies per slot, the PASS state through a copy set by the
+       transitions into it, and the constant's sign in four copies, each
+       proved in ``scripts/check_copies.sh``.
+     - no flop over 31 functional loads on the synthesized top of commit
+       6e21105 (a load count through buffers, not committed);
+       ``scripts/check_fanout.tcl`` after the tree, none yet

@@ -117,7 +117,7 @@ M8 and M9 carry no signal, so their pitch costs no routing track:
   bump stands on the same strap pattern, between a VDD and a VSS strap.
   Each bump is its 16 um pad, which lands on three straps of its rail
   each way: nine feed points, at the crossings of the rail's M9 and M8
-  straps under the pad (1,134 a rail in ``signoff/compositor.toml``).
+  straps under the pad (567 a rail, 1,134 in all, in ``signoff/compositor.toml``).
   The former list had a bump of each rail 2 um from one of the other
   rail, which no bump array can place.
 - The SRAMs' own grid gets M6 straps every 2.7 um, joined to its M5
