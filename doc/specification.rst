@@ -90,8 +90,8 @@ In data-flow order, the top's units are:
 
 ``window_trunk``
    Registers the aligned windows and the span broadcast and carries them
-   down the tile column, with copies of the launch registers for the
-   upper and lower four tiles.
+   down the tile column to one set of launch registers per tile, which
+   holds that tile's span fields and its five texels of each row.
 
 ``composite_store``
    Eight ``fakeregfile_128x64`` macros, one per lane, each holding the
@@ -276,7 +276,9 @@ channels of at most 10 um between them. Data flows west to east.
   read registers. The rotation sits at mid-height.
 - Trunk strip: between the banks and the tile column, carrying the
   aligned windows and the span broadcast down the column on M3, M5 and
-  M7. Each tile's slice enters its west edge.
+  M7. Each tile's launch registers are placed in a fence at its west
+  edge (``flow/scripts/feed_launch.tcl``), so the flight down the column
+  ends on a register and every feed net into a tile pin is short.
 - Tile column: the ``feed_*`` pins on each tile's west edge in one
   order, ``result_*`` and ``feed_comp`` on its east edge, facing the
   composite store, and ``core_clk`` at the middle of the west edge.
@@ -430,7 +432,11 @@ then has setup -27.5 ps at SS and hold -6.1 ps at FF, against -116.1 and
 arrival and the column's bridges (runs/top_route_2.rst).
 
 The routed top's remaining slew misses lie on the window trunk's feed
-nets, which run along the tile column's west edge to the tiles' pins.
+nets, which ran along the tile column's west edge to the tiles' pins
+from launch registers that each served up to four tiles. With one set of launch
+registers per tile at its west edge, no feed net is longer than 25 um at
+placement, and on global routes the top has 3 slew misses at SS against
+1,229 (runs/top_place_6.rst); that placement has not yet been routed.
 ``flow/scripts/route_eco.tcl`` repairs slew at a 30% margin, then setup
 and hold at 10 ps, on the routed database's extracted parasitics, and
 reroutes the changed nets (runs/top_eco_1.rst); it is run by hand, is

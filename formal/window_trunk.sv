@@ -10,7 +10,7 @@ module window_trunk_copies #(
     .copies   ({window_trunk.window_enable, window_trunk.span_enable})
   );
 
-  copy_check #(.WIDTH(1), .COPIES(4 * N + 2)) u_launch_enable_copies (
+  copy_check #(.WIDTH(1), .COPIES(8 * N + 8)) u_launch_enable_copies (
     .clock    (core_clk),
     .original (window_trunk.valid_delay[4]),
     .copies   ({window_trunk.texel_enable, window_trunk.launch_enable})

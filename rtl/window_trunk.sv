@@ -55,15 +55,11 @@ module window_trunk #(
   logic [4:1]                   valid_delay;
   logic                         span_enable;
   logic [N-1:0][1:0]            window_enable;
-  logic [1:0]                   launch_enable;
-  logic [1:0][N-1:0][1:0]       texel_enable;
   logic [4:1][7:0]              lane_delay;
   logic [4:1]                   span_clock;
   logic [N-1:0][1:0][11:0][31:0] window_q;
-  logic [1:0]                   launch_valid;
-  logic [1:0][3:0]              launch_lane_en;
-  span_t [1:0]                  launch_span;
-  logic [1:0][N-1:0][1:0][7:0][31:0] launch_texel;
+  logic [7:0]                   launch_enable;
+  logic [7:0][N-1:0]            texel_enable;
 
   assign span_issue.first_pass = issue_first_pass;
   assign span_issue.slot_en = issue_slot_en;
@@ -90,9 +86,9 @@ module window_trunk #(
 
   // The tree copies a gate once per 24 registers behind it, and every copy
   // loads the gate's enable. The window and launch registers are therefore
-  // split among gates of at most 384 registers, and each gate has its own
-  // copy of the valid stage that enables it, which takes the same next value
-  // as that stage.
+  // split among gates of at most 384 registers at two layers per pass, and
+  // each gate has its own copy of the valid stage that enables it, which
+  // takes the same next value as that stage.
   (* keep *)
   always_ff @(posedge core_clk) begin
     span_enable <= stream_rst_n[0] && valid_delay[2];
@@ -103,22 +99,6 @@ module window_trunk #(
       (* keep *)
       always_ff @(posedge core_clk) begin
         window_enable[s][r] <= stream_rst_n[0] && valid_delay[2];
-      end
-    end
-  end
-
-  for (genvar h = 0; h < 2; h++) begin : g_launch_enable
-    (* keep *)
-    always_ff @(posedge core_clk) begin
-      launch_enable[h] <= stream_rst_n[0] && valid_delay[3];
-    end
-
-    for (genvar s = 0; s < N; s++) begin : g_slot
-      for (genvar r = 0; r < 2; r++) begin : g_row
-        (* keep *)
-        always_ff @(posedge core_clk) begin
-          texel_enable[h][s][r] <= stream_rst_n[0] && valid_delay[3];
-        end
       end
     end
   end
@@ -200,91 +180,78 @@ module window_trunk #(
     end
   end
 
-  // launch registers, copy 0 for tiles 0 to 3 and copy 1 for tiles 4 to 7
-  always_ff @(posedge core_clk) begin
-    if (!stream_rst_n[0]) begin
-      launch_lane_en <= '0;
-    end else begin
-      launch_lane_en <= lane_delay[4];
-    end
-  end
+  // Launch registers, one set per tile, placed at the tile's west edge by
+  // flow/scripts/feed_launch.tcl, so that only a short net reaches each feed
+  // pin. A tile's span fields and each slot's texels have gates of their own,
+  // each enabled by its own copy of valid_delay[4].
+  for (genvar i = 0; i < 8; i++) begin : g_tile
+    logic                         launch_valid;
+    logic                         launch_lane_en;
+    logic                         launch_clock;
+    span_t                        launch_span;
+    logic [N-1:0][1:0][4:0][31:0] launch_texel;
 
-  for (genvar h = 0; h < 2; h++) begin : g_copy
-    logic launch_clock;
+    // the copies would be merged as equal registers without keep
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      launch_enable[i] <= stream_rst_n[0] && valid_delay[3];
+      launch_valid <= stream_rst_n[0] && valid_delay[4];
+      launch_lane_en <= stream_rst_n[0] && lane_delay[4][i];
+    end
 
     clock_gate u_launch_gate (
       .clock       (core_clk),
-      .enable      (launch_enable[h]),
+      .enable      (launch_enable[i]),
       .test_enable (scan_en),
       .gated_clock (launch_clock)
     );
 
-    // the copies would be merged as equal registers without keep
-    (* keep *) logic                         copy_valid;
-    (* keep *) span_t                        copy_span;
-    logic [N-1:0][1:0][7:0][31:0]            copy_texel;
-
-    for (genvar s = 0; s < N; s++) begin : g_slot
-      for (genvar r = 0; r < 2; r++) begin : g_row
-        logic                       texel_clock;
-        (* keep *) logic [7:0][31:0] texel;
-
-        clock_gate u_texel_gate (
-          .clock       (core_clk),
-          .enable      (texel_enable[h][s][r]),
-          .test_enable (scan_en),
-          .gated_clock (texel_clock)
-        );
-
-        always_ff @(posedge texel_clock) begin
-          texel <= window_q[s][r][4*h +: 8];
-        end
-
-        assign copy_texel[s][r] = texel;
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (!stream_rst_n[0]) begin
-        copy_valid <= 1'b0;
-      end else begin
-        copy_valid <= valid_delay[4];
-      end
-    end
-
+    (* keep *)
     always_ff @(posedge launch_clock) begin
-      copy_span <= span_delay[4];
+      launch_span <= span_delay[4];
     end
 
-    assign launch_valid[h] = copy_valid;
-
-    assign launch_span[h] = copy_span;
-    assign launch_texel[h] = copy_texel;
-  end
-
-  // each tile's slice, texels lane to lane + 4 of each row
-  for (genvar i = 0; i < 8; i++) begin : g_tile
-    localparam int H = i / 4;
-
-    assign feed_valid[i] = launch_valid[H];
-    assign feed_lane_en[i] = launch_lane_en[H][i%4];
-    assign feed_first_pass[i] = launch_span[H].first_pass;
-    assign feed_slot_en[i] = launch_span[H].slot_en;
-    assign feed_x0[i] = launch_span[H].x0;
-    assign feed_dx[i] = launch_span[H].dx;
-    assign feed_y0[i] = launch_span[H].y0;
-    assign feed_dy[i] = launch_span[H].dy;
-    assign feed_z0[i] = launch_span[H].z0;
-    assign feed_dz[i] = launch_span[H].dz;
-    assign feed_base[i] = launch_span[H].base;
-    assign feed_alpha[i] = launch_span[H].alpha;
-    assign feed_test[i] = launch_span[H].test;
-
+    // texels lane to lane + 4 of each row
     for (genvar s = 0; s < N; s++) begin : g_slot
-      for (genvar r = 0; r < 2; r++) begin : g_row
-        assign feed_texel[i][s][r] = launch_texel[H][s][r][i%4 +: 5];
+      logic                   texel_clock;
+      logic [1:0][4:0][31:0]  texel;
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        texel_enable[i][s] <= stream_rst_n[0] && valid_delay[3];
       end
+
+      clock_gate u_texel_gate (
+        .clock       (core_clk),
+        .enable      (texel_enable[i][s]),
+        .test_enable (scan_en),
+        .gated_clock (texel_clock)
+      );
+
+      (* keep *)
+      always_ff @(posedge texel_clock) begin
+        for (int r = 0; r < 2; r++) begin
+          texel[r] <= window_q[s][r][i +: 5];
+        end
+      end
+
+      assign launch_texel[s] = texel;
     end
+
+    assign feed_valid[i] = launch_valid;
+    assign feed_lane_en[i] = launch_lane_en;
+    assign feed_first_pass[i] = launch_span.first_pass;
+    assign feed_slot_en[i] = launch_span.slot_en;
+    assign feed_x0[i] = launch_span.x0;
+    assign feed_dx[i] = launch_span.dx;
+    assign feed_y0[i] = launch_span.y0;
+    assign feed_dy[i] = launch_span.dy;
+    assign feed_z0[i] = launch_span.z0;
+    assign feed_dz[i] = launch_span.dz;
+    assign feed_base[i] = launch_span.base;
+    assign feed_alpha[i] = launch_span.alpha;
+    assign feed_test[i] = launch_span.test;
+    assign feed_texel[i] = launch_texel;
   end
 
 endmodule

@@ -537,6 +537,16 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - core_clk register spread 96.8 against 170.6 ps at SS, port register skew 24.5 against 47.7 ps, no clock pin over 60 ps at TT against 117
      - top_cts_6.rst
+     - a9fbf6c with one launch register set per tile, fenced at each tile's west edge
+     - top
+     - placement, four threads; global route of a copy outside the flow
+     - +120.3 ps (+76.9 before); +86.8 ps on global routes
+     - 0
+     - not run
+     - 0 (global route of the copy, 2.605 m)
+     - not run
+     - 146,465 instances after repair, 43%; feed nets at most 24.9 um (410.3 before); slew misses at SS 0 at placement, 3 on global routes (1,229 before)
+     - top_place_6.rst
    * - tile 6
      - e24f498 (limits of baf2a53)
      - tile

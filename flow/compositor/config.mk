@@ -65,6 +65,10 @@ export PLACE_DENSITY = 0.50
 # the routability mode never reached its target here (GPL-0089 in three runs) and took 35 of
 # global placement's 52 minutes, so the top is placed for timing and wirelength alone
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(scripts)/feed_launch.tcl
+# repair overfixes, since estimated and global-route parasitics read slews short of sign-off's
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 # six core_clk chains and two fabric_clk chains of the top's own flops; scan_in[31:0] and
 # scan_out[31:0] belong to the tiles' chains
 export SCAN_CHAINS = 32:core_clk 33:core_clk 34:core_clk 35:core_clk 36:core_clk 37:core_clk 38:fabric_clk 39:fabric_clk
