@@ -172,11 +172,21 @@ with the flow's layer adjustments (``top_route_layers.tcl``).
 Not run or not shown
 --------------------
 
-- The clock tree, detailed route and sign-off were not run on this
-  placement, so the slew and flat-timing misses of the routed top are not
-  yet shown to be gone. Hold into the feed pins is not judged: the
-  tile's placed view carries a clock delay of 2.7 ns, and a launch
-  register beside the pin may need hold buffers once the tree is built.
+- The detailed route and sign-off were not run on this placement, so
+  the slew and flat-timing misses of the routed top are not yet shown to
+  be gone.
+- Hold into the feed pins is not judged. The tile's placed view gives
+  its clock pin a tree path of 0 to 1,290.6 ps at FF, since the tile has
+  no tree at placement. The tree step (``make top-do-4_1_cts`` at four
+  threads) was started on this placement with that view and stopped in
+  its hold repair, which had found 21,475 endpoints (worst -613.5 ps at
+  ``g_tile[7].u_tile/feed_z0[22]``, TNS -3,042 ns) and inserted about
+  17,000 buffers by then; its setup repair had left 21 scan output
+  ports of the tiles' chains at -408.6 ps. The previous placement was
+  not taken through the tree with the same view, so the figures say
+  nothing of the change. A launch register beside the pin gives up the
+  wire delay that the long feed nets had, so hold into the feed pins
+  must be read after the tree with the routed tile's views.
 - The tree step copies each tile's gate at least 41 times (977 registers
   in groups of at most 24), all on that tile's enable copy, so each copy
   drives more than 32 sinks after the tree; before, ``valid_delay[4]``
