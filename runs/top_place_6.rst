@@ -191,7 +191,12 @@ Not run or not shown
   in groups of at most 24), all on that tile's enable copy, so each copy
   drives more than 32 sinks after the tree; before, ``valid_delay[4]``
   carried every launch gate copy (130 sinks on the routed top).
-- Mutants, coverage and equivalence were not run on the new RTL.
+- ``signoff run signoff/compositor.toml --only
+  lock,design,bench,mutants,coverage`` passes on the new RTL, but one
+  survivor is in the new code: ``launch_valid`` of tile 2 stuck at 1
+  (``rtl/window_trunk.sv:162``). The bench does not see a tile's
+  ``feed_valid`` held high, so it needs a check on each tile's
+  ``result_valid``. Equivalence was not run.
 - The flat figures are estimates on placed netlists; the routed flat
   timing with extracted parasitics is what ``scripts/flat_timing.sh``
   judges.
