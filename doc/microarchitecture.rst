@@ -105,12 +105,17 @@ below equal.
      - 16 gate copies (384 registers)
    * - ``launch_enable``
      - ``window_trunk``
-     - 2, of ``valid_delay[4]``, one per launch copy
-     - 15 gate copies of the launch span (337 registers)
+     - 8, of ``valid_delay[4]``, one per tile
+     - 15 gate copies of the tile's launch span (337 registers, 505 at three
+       layers per pass)
    * - ``texel_enable``
      - ``window_trunk``
-     - 8, of ``valid_delay[4]``, per launch copy, slot and row
-     - 11 gate copies (256 registers)
+     - 8 per slot, of ``valid_delay[4]``, one per tile and slot
+     - 14 gate copies (the slot's 2 x 5 texels, 320 registers)
+   * - ``launch_valid``
+     - ``window_trunk``
+     - 8, one per tile
+     - the tile's ``feed_valid`` pin
    * - ``issue_read_delay[4:2]``, ``issue_read_upper``
      - ``composite_store``
      - 2 per stage, lanes 0 to 3 and lanes 4 to 7
@@ -118,7 +123,8 @@ below equal.
 
 The clock tree step groups registers by place as well as by count, so a gate
 can take more copies than ``ceil(n/24)``. The enables above therefore keep
-at most 17 such loads each.
+at most 17 such loads each at two layers per pass. At three, a tile's
+``launch_enable`` carries 22.
 
 The loads of a sign extension or a state decode follow the logic mapping
 rather than the RTL alone. Between two syntheses of nearly the same RTL the
