@@ -213,8 +213,7 @@ module window_trunk #(
 
     // texels lane to lane + 4 of each row
     for (genvar s = 0; s < N; s++) begin : g_slot
-      logic                   texel_clock;
-      logic [1:0][4:0][31:0]  texel;
+      logic texel_clock;
 
       (* keep *)
       always_ff @(posedge core_clk) begin
@@ -228,14 +227,16 @@ module window_trunk #(
         .gated_clock (texel_clock)
       );
 
-      (* keep *)
-      always_ff @(posedge texel_clock) begin
-        for (int r = 0; r < 2; r++) begin
-          texel[r] <= window_q[s][r][i +: 5];
-        end
-      end
+      for (genvar r = 0; r < 2; r++) begin : g_row
+        logic [4:0][31:0] texel;
 
-      assign launch_texel[s] = texel;
+        (* keep *)
+        always_ff @(posedge texel_clock) begin
+          texel <= window_q[s][r][i +: 5];
+        end
+
+        assign launch_texel[s][r] = texel;
+      end
     end
 
     assign feed_valid[i] = launch_valid;

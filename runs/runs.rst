@@ -537,6 +537,7 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - core_clk register spread 96.8 against 170.6 ps at SS, port register skew 24.5 against 47.7 ps, no clock pin over 60 ps at TT against 117
      - top_cts_6.rst
+   * - top 33
      - a9fbf6c with one launch register set per tile, fenced at each tile's west edge
      - top
      - placement, four threads; global route of a copy outside the flow
@@ -547,6 +548,17 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 146,465 instances after repair, 43%; feed nets at most 24.9 um (410.3 before); slew misses at SS 0 at placement, 3 on global routes (1,229 before)
      - top_place_6.rst
+   * - top 34
+     - 8d7e1cd, launch set per tile on a span gate and a texel gate per slot
+     - top
+     - synthesis, floorplan and placement, four threads
+     - +91.0 ps (+120.3 ps with one gate per tile)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 103,181 cells and 32,288 flops after synthesis (100,680 and 27,173 at 8484a71), 44%; feed nets at most 26.9 um; launch enables at most 15 loads with gates as ceil(n/24); 3 flops over 32 sinks at placement, none in the window trunk
+     - top_place_7.rst
    * - tile 6
      - e24f498 (limits of baf2a53)
      - tile
