@@ -65,6 +65,11 @@ The fence report::
    g_tile\[0\].u_tile   1967    982      401.7 (169.88 707.67) (179.23 795.15)
    g_tile\[7\].u_tile   1967    982      401.7 (169.94 14.04) (179.23 101.79)
 
+The texel registers were then written one row at a time so that Icarus
+elaborates them. Synthesis of that RTL gives the same 103,181 cells,
+32,288 flops and 149 gates, and ``feed_launch.tcl`` writes the same fence
+report for it at the start of global placement.
+
 Every tile's 982 flops are found from its feed pins and its three gates
 with their enable copies join its fence. Repair found 1,088 slew misses
 and inserted 2,205 buffers in 1,067 nets. The placement reads 44%
