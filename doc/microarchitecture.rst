@@ -87,9 +87,10 @@ below equal.
        clear and the slot index
    * - ``issue_valid``
      - ``span_sequencer``
-     - 3
-     - bank reader, store and collector, window trunk (15 gate copies of the
-       first span stage and ``valid_delay[1]``)
+     - ``LAYERS_PER_PASS`` + 2
+     - one for each slot's bank reader, one for the store and collector,
+       one for the window trunk (15 gate copies of the first span stage and
+       ``valid_delay[1]``)
    * - ``valid_delay[1]``, ``valid_delay[2]``
      - ``window_trunk``
      - 1 each
@@ -253,8 +254,8 @@ Span issue
      - width
      - function
    * - ``issue_valid``
-     - 2
-     - an issue, the same in both bits: bit 0 for ``bank_reader``, bit 1 for the other units
+     - ``N`` + 2
+     - an issue, the same in every bit: bit ``s`` for slot ``s`` of ``bank_reader``, bit ``N`` for the store and collector, bit ``N`` + 1 for the window trunk
    * - ``issue_lane_en``
      - 8
      - lanes served

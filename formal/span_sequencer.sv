@@ -4,7 +4,7 @@ module span_sequencer_copies #(
   input  logic core_clk
 );
 
-  copy_check #(.WIDTH(1), .COPIES(3)) u_issue_valid_copies (
+  copy_check #(.WIDTH(1), .COPIES(N + 2)) u_issue_valid_copies (
     .clock    (core_clk),
     .original (span_sequencer.issue_valid[0]),
     .copies   (span_sequencer.issue_valid)

@@ -84,7 +84,7 @@ module compositor #(
   logic [8*N-1:0]              bank_write_take;
 
   // span issue
-  logic [2:0]                  issue_valid;
+  logic [N+1:0]                issue_valid;
   logic [7:0]                  issue_lane_en;
   logic                        issue_pass_start;
   logic                        issue_first_pass;
@@ -304,7 +304,7 @@ module compositor #(
     .core_clk           (core_clk),
     .stream_rst_n       (stream_rst_n[READER_RESET +: N]),
     .scan_en            (scan_en),
-    .issue_valid        (issue_valid[0]),
+    .issue_valid        (issue_valid[N-1:0]),
     .issue_pass_start   (issue_pass_start),
     .issue_half         (issue_half),
     .issue_slot_en      (issue_slot_en),
@@ -326,7 +326,7 @@ module compositor #(
     .core_clk         (core_clk),
     .stream_rst_n     (stream_rst_n[TRUNK_RESET +: 3]),
     .scan_en          (scan_en),
-    .issue_valid      (issue_valid[2]),
+    .issue_valid      (issue_valid[N+1]),
     .issue_lane_en    (issue_lane_en),
     .issue_first_pass (issue_first_pass),
     .issue_slot_en    (issue_slot_en),
@@ -361,7 +361,7 @@ module compositor #(
     .core_clk         (core_clk),
     .stream_rst_n     (stream_rst_n[0]),
     .scan_en          (scan_en),
-    .issue_valid      (issue_valid[1]),
+    .issue_valid      (issue_valid[N]),
     .issue_first_pass (issue_first_pass),
     .issue_address    (issue_address),
     .drain_read       (drain_read),
@@ -410,7 +410,7 @@ module compositor #(
     .core_clk            (core_clk),
     .stream_rst_n        (stream_rst_n[COLLECTOR_RESET +: 2]),
     .scan_en             (scan_en),
-    .issue_valid         (issue_valid[1]),
+    .issue_valid         (issue_valid[N]),
     .issue_address       (issue_address),
     .issue_tile_end      (issue_tile_end),
     .issue_frame_start   (issue_frame_start),

@@ -31,7 +31,7 @@ module span_sequencer #(
   input  logic                                 pass_written,
   output logic                                 pass_issued,
 
-  output logic [2:0]                           issue_valid,
+  output logic [LAYERS_PER_PASS+1:0]           issue_valid,
   output logic [7:0]                           issue_lane_en,
   output logic                                 issue_pass_start,
   output logic                                 issue_first_pass,
@@ -926,9 +926,9 @@ module span_sequencer #(
     end
   end
 
-  // copies of the issue valid for the bank reader, for the store and the
-  // collector, and for the window trunk's first span gate
-  for (genvar c = 0; c < 3; c++) begin : g_issue_valid
+  // copies of the issue valid, one for each slot's bank reader, one for the
+  // store and the collector, and one for the window trunk's first span gate
+  for (genvar c = 0; c < LAYERS_PER_PASS + 2; c++) begin : g_issue_valid
     (* keep *)
     always_ff @(posedge core_clk) begin
       issue_valid[c] <= stream_rst_n[0] && d3_valid;
