@@ -20,26 +20,30 @@ proc move_pins {iterms net} {
   }
 }
 
-# items {x y ...} split by place into groups of at most limit items, each at most span
-# database units wide and high, halving along the longer side
-proc split_by_place {items limit span} {
+# items {x y ...} cut into exactly parts groups of at most limit items, halving along the
+# longer side of their box and sharing the items between the halves in proportion to their parts
+proc split_by_count {items parts limit} {
+  if {$parts <= 1} {
+    return [list $items]
+  }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $limit && max($width, $height) <= $span} {
-    return [list $items]
-  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-                 [split_by_place [lrange $sorted $half end] $limit $span]]
+  set count [llength $sorted]
+  set first_parts [expr {$parts / 2}]
+  set second_parts [expr {$parts - $first_parts}]
+  set first_count [expr {round(double($count) * $first_parts / $parts)}]
+  set first_count [expr {max($count - $limit * $second_parts, min($limit * $first_parts, $first_count))}]
+  return [concat [split_by_count [lrange $sorted 0 [expr {$first_count - 1}]] $first_parts $limit] \
+                 [split_by_count [lrange $sorted $first_count end] $second_parts $limit]]
 }
 
 # The tile's insertion delay at the slow corner, from its Liberty view: the mean of the early
 # and late clock tree paths, since paths into the tile are captured on the early one and paths
 # out of it launched on the late one. A view written before the tile's own tree has an early
-# path of 0 and arcs timed on an ideal clock, so its pin is driven with the registers.
+# path of 0 and no insertion to balance against, so the step stops on it.
 proc tile_insertion {} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {![string match *compositor_tile_slow.lib $file]} {
@@ -58,8 +62,7 @@ proc tile_insertion {} {
     }
     lassign $values early late
     if {$early == 0.0} {
-      puts "clock spine: $file has no early clock tree path (late [format %.1f $late] ps), so its clock is ideal and the tile pin is driven with the registers"
-      return 0.0
+      error "clock spine: $file has no clock tree (early clock tree path 0, late [format %.1f $late] ps), write the tile's views from its clock tree step or later"
     }
     return [expr {($early + $late) / 2.0}]
   }
@@ -120,7 +123,8 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# sinks of a clock's port net by branch: {key {registers iterms srams iterms tiles iterms gates {gate {{x y iterm} ...}}}}
+# sinks of a clock's port net by branch: {key {registers iterms srams iterms tiles iterms gates {{gate fence} {{x y iterm} ...}}}},
+# where fence names the region group of the gated registers, empty outside any
 proc clock_sinks {clock net} {
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
@@ -136,7 +140,9 @@ proc clock_sinks {clock net} {
           error "clock spine: [$inst getName] clocks [$register getName], only registers are handled behind a gate"
         }
         lassign [$register getLocation] x y
-        lappend gated_by([list [branch_key $clock $x $y] [$inst getName]]) [list $x $y $gated]
+        set fence [$register getGroup]
+        set fence [expr {$fence eq "NULL" ? "" : [$fence getName]}]
+        lappend gated_by([list [branch_key $clock $x $y] [list [$inst getName] $fence]]) [list $x $y $gated]
       }
       continue
     } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
@@ -152,31 +158,39 @@ proc clock_sinks {clock net} {
     dict set sinks {*}$name $pins_by($name)
   }
   foreach name [array names gated_by] {
-    lassign $name key gate_name
-    dict set sinks $key gates $gate_name $gated_by($name)
+    lassign $name key gate
+    dict set sinks $key gates $gate $gated_by($name)
   }
   return $sinks
 }
 
 # a branch: its root buffer, its clock, what it drives, the pins whose median arrival
-# stands for it and the insertion delay behind them
-proc add_branch {buffer clock kind pins insertion} {
+# stands for it, the insertion delay behind them and the shared chains above it, row first
+proc add_branch {buffer clock kind pins insertion shared} {
   lappend ::clock_branches [dict create buffer [$buffer getName] clock $clock kind $kind \
-    feed [[[$buffer findITerm A] getNet] getName] pins $pins insertion $insertion]
+    feed [[[$buffer findITerm A] getNet] getName] pins $pins insertion $insertion shared $shared]
 }
 
-# Each gate's registers are split by branch and then by place into groups of at most 24
-# within 20 um, and each group gets a copy of the gate at its centre (the gate itself for its
-# first group), so that every gated clock net is short and the copies are sinks of the tree.
+# a buffer that a whole row or side hangs on, padded once for all of its branches
+proc add_chain {name buffer} {
+  dict set ::clock_chains $name [dict create buffer [$buffer getName] feed [[[$buffer findITerm A] getNet] getName]]
+}
+
+# Each gate's registers are split by branch and fence, and then by place into exactly
+# ceil(n / 24) groups, the number of copies that the RTL sizes each enable for. Each group gets
+# a copy of the gate at its centre (the gate itself for its first group), so that every gated
+# clock net is short and the copies are sinks of the tree. A copy joins its registers' fence
+# group, since the legalizer moves a cell out of an exclusive region that it does not belong to.
 proc copy_clock_gates {key gates} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set span [expr {20 * [$block getDbUnitsPerMicron]}]
   set copies {}
-  set registers {}
-  foreach gate_name [lsort [dict keys $gates]] {
+  set gated_pins {}
+  foreach gate_key [lsort [dict keys $gates]] {
+    set gate_name [lindex $gate_key 0]
     set gate [$block findInst $gate_name]
-    foreach group [split_by_place [dict get $gates $gate_name] 24 $span] {
+    set items [dict get $gates $gate_key]
+    foreach group [split_by_count $items [expr {([llength $items] + 23) / 24}] 24] {
       set count [llength $group]
       set master [$db findMaster [expr {$count > 12 ? "ICGx8DC_ASAP7_75t_R" : "ICGx4_ASAP7_75t_R"}]]
       dict incr ::gate_copy_count $gate_name
@@ -207,19 +221,29 @@ proc copy_clock_gates {key gates} {
         if {[$iterm getNet] ne $gated} {
           move_pins [list $iterm] $gated
         }
-        lappend registers [pin_name $iterm]
+        lappend gated_pins [pin_name $iterm]
       }
       $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
       $copy setPlacementStatus PLACED
+      set fence [[[lindex $group 0 2] getInst] getGroup]
+      if {[$copy getGroup] ne $fence} {
+        if {[$copy getGroup] ne "NULL"} {
+          [$copy getGroup] removeInst $copy
+        }
+        if {$fence ne "NULL"} {
+          $fence addInst $copy
+        }
+      }
       lappend copies [$copy findITerm CLK]
     }
   }
-  return [list $copies $registers]
+  return [list $copies $gated_pins]
 }
 
 # the branches of one tap: a tree each for the registers and for the gate copies, and a
-# buffer of its own for every SRAM and tile clock pin, all fed from net tap at (x, y)
-proc build_branches {clock key tap x y sinks} {
+# buffer of its own for every SRAM and tile clock pin, fed from net tap at (x, y) below the
+# shared chains, the tile's from net tile_tap above them
+proc build_branches {clock key tap tile_tap shared x y sinks} {
   set db [ord::get_db]
   set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
   set name clock_branch_[join [concat $clock $key] _]
@@ -230,16 +254,16 @@ proc build_branches {clock key tap x y sinks} {
     set net [[$buffer findITerm Y] getNet]
     move_pins $pins $net
     lappend ::clock_tree_nets [$net getName]
-    add_branch $buffer $clock registers [lmap pin $pins {pin_name $pin}] 0.0
+    add_branch $buffer $clock registers [lmap pin $pins {pin_name $pin}] 0.0 $shared
   }
 
   if {[dict exists $sinks gates]} {
-    lassign [copy_clock_gates $key [dict get $sinks gates]] copies registers
+    lassign [copy_clock_gates $key [dict get $sinks gates]] copies gated_pins
     set buffer [clock_buffer ${name}_gates $buffer_master $tap $x $y]
     set net [[$buffer findITerm Y] getNet]
     move_pins $copies $net
     lappend ::clock_tree_nets [$net getName]
-    add_branch $buffer $clock gates $registers 0.0
+    add_branch $buffer $clock gates $gated_pins 0.0 $shared
   }
 
   # an SRAM pin's buffer stands at the pin, since its 25 fF behind a wire of 100 um from the
@@ -248,16 +272,16 @@ proc build_branches {clock key tap x y sinks} {
     foreach pin [dict get $sinks srams] {
       set buffer [clock_buffer ${name}_[string map {. _ / _ [ _ ] _} [pin_name $pin]] $buffer_master $tap {*}[pin_location $pin]]
       move_pins [list $pin] [[$buffer findITerm Y] getNet]
-      add_branch $buffer $clock sram [list [pin_name $pin]] 0.0
+      add_branch $buffer $clock sram [list [pin_name $pin]] 0.0 $shared
     }
   }
 
   # the placed tile's view puts over a picofarad on its clock pin
   if {[dict exists $sinks tiles]} {
     foreach pin [dict get $sinks tiles] {
-      set buffer [clock_buffer ${name}_tile [$db findMaster BUFx24_ASAP7_75t_L] $tap $x $y]
+      set buffer [clock_buffer ${name}_tile [$db findMaster BUFx24_ASAP7_75t_L] $tile_tap $x $y]
       move_pins [list $pin] [[$buffer findITerm Y] getNet]
-      add_branch $buffer $clock tile [list [pin_name $pin]] $::tile_insertion
+      add_branch $buffer $clock tile [list [pin_name $pin]] $::tile_insertion {}
     }
   }
 }
@@ -266,6 +290,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set ::clock_branches {}
+set ::clock_chains {}
 set ::clock_tree_nets {}
 set ::gate_copy_count {}
 set ::tile_insertion [tile_insertion]
@@ -325,20 +350,31 @@ foreach direction [list $north $south] {
   }
 }
 
+# A row buffer after each tap feeds every branch of the row but its tile, so that the row's
+# common padding stands on the clock path that its branches share and takes no derate
+# between them.
+foreach row [array names taps] {
+  set row_buffer [clock_buffer clock_row_$row $spine_master $taps($row) $trunk_x [lindex $::spine_rows $row 1]]
+  set rows($row) [[$row_buffer findITerm Y] getNet]
+  add_chain row_$row $row_buffer
+}
+
 # taps: the west half of each row from the spine, the east half through a bridge in the channel below the tile
 set bridge_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 dict for {key sinks} $core_sinks {
   lassign $key row side
   set row_y [lindex $::spine_rows $row 1]
   if {$side eq "west"} {
-    build_branches core_clk $key $taps($row) $trunk_x $row_y $sinks
+    build_branches core_clk $key $rows($row) $taps($row) [list row_$row] $trunk_x $row_y $sinks
     continue
   }
   set crossing_y [lindex $::spine_rows $row 2]
-  set near [clock_buffer clock_bridge_${row}_near $bridge_master $taps($row) [expr {$column_west - 3 * $units}] $crossing_y]
+  set near [clock_buffer clock_bridge_${row}_near $bridge_master $rows($row) [expr {$column_west - 3 * $units}] $crossing_y]
   set far_x [expr {$column_east + $units}]
   set far [clock_buffer clock_bridge_${row}_far $bridge_master [[$near findITerm Y] getNet] $far_x $crossing_y]
-  build_branches core_clk $key [[$far findITerm Y] getNet] $far_x $crossing_y $sinks
+  add_chain east_$row $far
+  set east [[$far findITerm Y] getNet]
+  build_branches core_clk $key $east $east [list row_$row east_$row] $far_x $crossing_y $sinks
 }
 
 # fabric_clk: a local tree at the west edge, its branches beside the input FIFO's column
@@ -351,14 +387,14 @@ foreach inst [$block getInsts] {
 set fabric_box [$fabric_port getBBox]
 set fabric_y [expr {([$fabric_box yMin] + [$fabric_box yMax]) / 2}]
 dict for {key sinks} $fabric_sinks {
-  build_branches fabric_clk $key [$fabric_port getNet] [expr {$fifo_edge + 3 * $units}] $fabric_y $sinks
+  build_branches fabric_clk $key [$fabric_port getNet] [$fabric_port getNet] {} [expr {$fifo_edge + 3 * $units}] $fabric_y $sinks
 }
 
 set branch_count {}
 foreach branch $::clock_branches {
   dict incr branch_count [dict get $branch kind]
 }
-puts "clock spine: $stages feed and [llength $::spine_rows] spine buffers, branches $branch_count, [llength $::clock_tree_nets] nets for the tree builder"
+puts "clock spine: $stages feed, [llength $::spine_rows] spine and [llength $::spine_rows] row buffers, branches $branch_count, [llength $::clock_tree_nets] nets for the tree builder"
 
 # The flow reads CTS_ARGS after this hook: the builder is given the branch nets alone, so that
 # it leaves the spine as placed and builds no tree behind a gate copy.
@@ -383,37 +419,46 @@ proc branch_arrival {branch} {
   return [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] + [dict get $branch insertion]}]
 }
 
-# The latest branch of each clock, tiles aside: a tile is only ever brought forward to it. A
-# view of the placed tile puts its whole unbuffered clock net, 1.4 pF, on the pin, which
-# then comes about a nanosecond after the registers and would hold every branch back with it.
-proc branch_targets {arrivals} {
-  set targets {}
+# The latest branch of each clock, tiles aside, which takes no padding: a tile is only ever
+# brought forward to it, by its insertion delay.
+proc reference_branches {arrivals} {
+  set references {}
+  set index -1
   foreach branch $::clock_branches arrival $arrivals {
+    incr index
     if {[dict get $branch kind] eq "tile"} {
       continue
     }
     set clock [dict get $branch clock]
-    if {![dict exists $targets $clock] || $arrival > [dict get $targets $clock]} {
-      dict set targets $clock $arrival
+    if {![dict exists $references $clock] || $arrival > [lindex $arrivals [dict get $references $clock]]} {
+      dict set references $clock $index
     }
   }
-  return $targets
+  return $references
 }
 
-# count buffers between a branch's feed and its root buffer, in place of any before
-proc pad_branch {branch count} {
+# Count buffers between a feed and the buffer name, in place of any before, spread evenly
+# along the line from the feed's driver, so that no pad drives the whole wire from the tap.
+proc pad_chain {name feed count} {
   set block [ord::get_db_block]
-  set name [dict get $branch buffer]
   set root [$block findInst $name]
   for {set index 1} {[set pad [$block findInst ${name}_pad$index]] ne "NULL"} {incr index} {
     set output [[$pad findITerm Y] getNet]
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $output
   }
-  set net [$block findNet [dict get $branch feed]]
-  lassign [$root getLocation] x y
+  set net [$block findNet $feed]
+  lassign [$root getLocation] end_x end_y
+  lassign [$root getLocation] start_x start_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] start_x start_y
+    }
+  }
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$start_x + ($end_x - $start_x) * $index / ($count + 1)}]
+    set y [expr {$start_y + ($end_y - $start_y) * $index / ($count + 1)}]
     set net [[[clock_buffer ${name}_pad$index $master $net $x $y] findITerm Y] getNet]
   }
   set input [$root findITerm A]
@@ -421,49 +466,94 @@ proc pad_branch {branch count} {
   $input connect $net
 }
 
-# Every branch of a clock is brought to the latest one's median arrival by buffers ahead of its
-# root: the spine's end rows arrive last, and a tile is due its insertion delay before the
-# registers. The delay a buffer adds is taken as 20 ps first and then as each branch showed.
+# Each branch's total of padding buffers is shared out: a row takes the least that any of its
+# branches needs, an east side the least of what its branches still need, and each branch
+# keeps the remainder. Returns the shared counts.
+proc place_pads {totals} {
+  set shares {}
+  foreach level {0 1} {
+    foreach branch $::clock_branches total $totals {
+      set shared [dict get $branch shared]
+      set chain [lindex $shared $level]
+      if {$chain eq ""} {
+        continue
+      }
+      foreach earlier [lrange $shared 0 [expr {$level - 1}]] {
+        set total [expr {$total - [dict get $shares $earlier]}]
+      }
+      if {![dict exists $shares $chain] || $total < [dict get $shares $chain]} {
+        dict set shares $chain $total
+      }
+    }
+  }
+  dict for {chain count} $shares {
+    pad_chain [dict get $::clock_chains $chain buffer] [dict get $::clock_chains $chain feed] $count
+  }
+  foreach branch $::clock_branches total $totals {
+    foreach chain [dict get $branch shared] {
+      set total [expr {$total - [dict get $shares $chain]}]
+    }
+    pad_chain [dict get $branch buffer] [dict get $branch feed] $total
+  }
+  return $shares
+}
+
+# Every branch of a clock is brought to the arrival of its latest branch by buffers ahead of
+# it: the spine's end rows arrive last, and a tile is due its insertion delay before the
+# registers. The target is that branch's own arrival in each pass, not the latest of the pass,
+# so that a branch that overshoots is cut back instead of holding every other one back with
+# it. The delay of a buffer is taken as 20 ps first and then as each branch showed.
 proc balance_clock_branches {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set first [lmap branch $::clock_branches {branch_arrival $branch}]
-  set targets [branch_targets $first]
-  set counts {}
-  foreach branch $::clock_branches arrival $first {
-    set count [expr {max(0, round(([dict get $targets [dict get $branch clock]] - $arrival) / 20.0))}]
-    pad_branch $branch $count
-    lappend counts $count
+  set references [reference_branches $first]
+  set arrivals $first
+  set counts [lmap branch $::clock_branches {expr 0}]
+  set steps [lmap branch $::clock_branches {expr 20.0}]
+  set shares {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set next {}
+    set worst 0.0
+    foreach branch $::clock_branches arrival $arrivals count $counts step $steps {
+      set target [lindex $arrivals [dict get $references [dict get $branch clock]]]
+      set worst [expr {max($worst, abs($target - $arrival))}]
+      lappend next [expr {max(0, $count + round(($target - $arrival) / $step))}]
+    }
+    puts "clock spine: pass $pass, worst branch [format %.1f $worst] ps from its target"
+    if {$next eq $counts} {
+      break
+    }
+    set shares [place_pads $next]
+    estimate_parasitics -placement
+    set measured [lmap branch $::clock_branches {branch_arrival $branch}]
+    set steps [lmap before $arrivals after $measured old $counts new $next step $steps {
+      expr {$new != $old && ($after - $before) / ($new - $old) > 5.0 ? ($after - $before) / ($new - $old) : $step}
+    }]
+    set arrivals $measured
+    set counts $next
   }
 
-  estimate_parasitics -placement
-  set second [lmap branch $::clock_branches {branch_arrival $branch}]
-  set targets [branch_targets $second]
-  set final_counts {}
-  foreach branch $::clock_branches before $first after $second count $counts {
-    set step 20.0
-    if {$count > 0 && $after - $before > 5.0 * $count} {
-      set step [expr {($after - $before) / $count}]
-    }
-    set again [expr {max(0, $count + round(([dict get $targets [dict get $branch clock]] - $after) / $step))}]
-    if {$again != $count} {
-      pad_branch $branch $again
-    }
-    lappend final_counts $again
-  }
-
-  estimate_parasitics -placement
-  set last [lmap branch $::clock_branches {branch_arrival $branch}]
-  set targets [branch_targets $last]
   set report [open $::env(REPORTS_DIR)/4_clock_branches.rpt w]
   puts $report [format "%-64s %-9s %6s %9s %5s %9s %8s" branch kind pins first pads last target]
-  foreach branch $::clock_branches before $first count $final_counts after $last {
+  foreach branch $::clock_branches before $first count $counts after $arrivals {
+    set target [lindex $arrivals [dict get $references [dict get $branch clock]]]
     puts $report [format "%-64s %-9s %6d %9.1f %5d %9.1f %+8.1f" [dict get $branch buffer] [dict get $branch kind] \
-      [llength [dict get $branch pins]] $before $count $after [expr {$after - [dict get $targets [dict get $branch clock]]}]]
+      [llength [dict get $branch pins]] $before $count $after [expr {$after - $target}]]
   }
-  dict for {clock target} $targets {
-    puts $report "$clock: latest branch at [format %.1f $target] ps (slow corner, median of each branch, tile insertion [format %.1f $::tile_insertion] ps added at tile pins)"
+  dict for {chain count} $shares {
+    puts $report "shared pads $chain: $count"
+  }
+  dict for {clock index} $references {
+    puts $report "$clock: target [dict get [lindex $::clock_branches $index] buffer] at [format %.1f [lindex $arrivals $index]] ps (slow corner, median of each branch, tile insertion [format %.1f $::tile_insertion] ps added at tile pins)"
   }
   close $report
-  puts "clock spine: [llength $::clock_branches] branches balanced with [tcl::mathop::+ {*}$final_counts] buffers"
+  set buffers [tcl::mathop::+ {*}$counts]
+  set shared [tcl::mathop::+ 0 {*}[dict values $shares]]
+  foreach branch $::clock_branches {
+    foreach chain [dict get $branch shared] {
+      set buffers [expr {$buffers - [dict get $shares $chain]}]
+    }
+  }
+  puts "clock spine: [llength $::clock_branches] branches balanced with [expr {$buffers + $shared}] buffers, $shared of them shared by a row or side"
 }
