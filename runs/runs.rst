@@ -603,3 +603,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 27,768 cells, 3,629.7 um2 at synthesis (30,171 and 3,799.6 before); stage spread 144.5 ps against 189 ps, flop fanout at most 30 loads
      - stage table in signoff/pending (stage_balance)
+   * - top 34
+     - a9fbf6c's placement and the launch-register placement of the merge in progress; spine of this commit
+     - top
+     - tree step only, on views of the tile's clock tree step
+     - -3.3 ps at SS, functional mode (a9fbf6c's placement)
+     - -3.3 ps
+     - -12.0 ps, TNS -38.6 ps at FF; 10,690 hold buffers
+     - not run
+     - not run
+     - core_clk register spread 104.5 ps at SS, port register skew 21.7 ps; 46 flip-flop clock pins over 60 ps at TT; 1,248 gate copies against 1,179 by ceil(n/24) per gate, 3 flops over 32 loads (launch-register placement)
+     - top_cts_7.rst
