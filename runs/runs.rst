@@ -607,9 +607,9 @@ overflow are given where the run reached the stage that measures them.
      - a9fbf6c's placement and the launch-register placement of the merge in progress; spine of this commit
      - top
      - tree step only, on views of the tile's clock tree step
-     - -3.3 ps at SS, functional mode (a9fbf6c's placement)
-     - -3.3 ps
-     - -12.0 ps, TNS -38.6 ps at FF; 10,690 hold buffers
+     - -3.3 ps at SS, functional mode, on a9fbf6c's placement; -6.4 ps on the launch-register placement
+     - -3.3 ps; -21.9 ps
+     - -12.0 ps, TNS -38.6 ps at FF, 10,690 hold buffers; -15.4 ps, TNS -44.4 ps, 11,051 hold buffers
      - not run
      - not run
      - core_clk register spread 104.5 ps at SS, port register skew 21.7 ps; 46 flip-flop clock pins over 60 ps at TT; 1,248 gate copies against 1,179 by ceil(n/24) per gate, 3 flops over 32 loads (launch-register placement)
