@@ -537,7 +537,7 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - core_clk register spread 96.8 against 170.6 ps at SS, port register skew 24.5 against 47.7 ps, no clock pin over 60 ps at TT against 117
      - top_cts_6.rst
-   * - top 33
+   * - top 34
      - a9fbf6c with one launch register set per tile, fenced at each tile's west edge
      - top
      - placement, four threads; global route of a copy outside the flow
@@ -548,7 +548,7 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 146,465 instances after repair, 43%; feed nets at most 24.9 um (410.3 before); slew misses at SS 0 at placement, 3 on global routes (1,229 before)
      - top_place_6.rst
-   * - top 34
+   * - top 35
      - 8d7e1cd, launch set per tile on a span gate and a texel gate per slot
      - top
      - synthesis, floorplan and placement, four threads
@@ -603,7 +603,7 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 27,768 cells, 3,629.7 um2 at synthesis (30,171 and 3,799.6 before); stage spread 144.5 ps against 189 ps, flop fanout at most 30 loads
      - stage table in signoff/pending (stage_balance)
-   * - top 34
+   * - top 36
      - a9fbf6c's placement and the launch-register placement of the merge in progress; spine of this commit
      - top
      - tree step only, on views of the tile's clock tree step

@@ -53,6 +53,10 @@ step now stops with that error.
 Fences. A gate copy for fenced registers joins their fence group, and
 after hold repair every hold buffer reached from a fenced register
 through hold buffers joins that group too. The fences stay exclusive.
+In a later commit the fences became inclusive regions (other cells may
+stand in them) and the hold buffers' joining step was dropped, so that
+the tile's post-tree script stays as it was; that form has not been
+through the tree step.
 
 Results
 -------

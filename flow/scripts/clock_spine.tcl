@@ -180,7 +180,7 @@ proc add_chain {name buffer} {
 # ceil(n / 24) groups, the number of copies that the RTL sizes each enable for. Each group gets
 # a copy of the gate at its centre (the gate itself for its first group), so that every gated
 # clock net is short and the copies are sinks of the tree. A copy joins its registers' fence
-# group, since the legalizer moves a cell out of an exclusive region that it does not belong to.
+# group, so that the legalizer keeps it beside them.
 proc copy_clock_gates {key gates} {
   set block [ord::get_db_block]
   set db [ord::get_db]

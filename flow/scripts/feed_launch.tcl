@@ -196,8 +196,10 @@ foreach tile $tiles {
   }
   set left [snap [expr {$right - $width - $fixed / ($top - $bottom)}] [$core xMin] $site_width down]
 
+  # inclusive, so that the hold buffers on the feed nets and the tree's gate copies can stand
+  # beside the registers that they serve
   set region [odb::dbRegion_create $block feed_launch_$name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region feed_launch_$name]
   foreach inst $members($name) {

@@ -25,35 +25,6 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >>
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 repair_timing_helper
-
-# A hold buffer behind a fenced register joins the register's group, since the fences are
-# exclusive regions and the legalizer would move it out of them. The feed nets from the launch
-# registers to a tile's pins are a few microns long and the buffers belong beside them.
-set joined 0
-foreach group [[ord::get_db_block] getGroups] {
-  if {[$group getRegion] eq "NULL"} {
-    continue
-  }
-  set pending [$group getInsts]
-  while {[llength $pending]} {
-    set pending [lassign $pending inst]
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        set buffer [$load getInst]
-        if {[$load isInputSignal] && [string match hold* [$buffer getName]] && [$buffer getGroup] eq "NULL"} {
-          $group addInst $buffer
-          lappend pending $buffer
-          incr joined
-        }
-      }
-    }
-  }
-}
-puts "post cts: $joined hold buffers joined the fence groups of their registers"
-
 global_connect
 detailed_placement
 check_placement -verbose
