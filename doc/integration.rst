@@ -1,62 +1,174 @@
 Integration notes
 =================
 
-The compositor is delivered as one hardened block, ``compositor``, with
-its eight ``compositor_tile`` instances and 32 SRAMs inside. Chip
-integration sees the top's LEF, Liberty, netlist, GDS, SPEF and SDC. The
-tile's views are internal to the block and are delivered for flat timing
-only.
+The compositor is delivered as one hard block, ``compositor``, with its
+eight ``compositor_tile`` instances and 32 SRAMs inside. Chip integration
+receives the views that ``make handoff`` writes into ``build/handoff``:
+the top's GDS, LEF abstract, Liberty timing model at SS, TT and FF, the
+netlists with and without supply pins, SPEF at each extraction corner and
+the SDC files of both modes, together with the tile's LEF, Liberty and
+SPEF for flat timing and the reference model. ``MANIFEST.txt`` in that
+folder names the database, commit and sign-off verdict behind every view.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``core_clk`` (1.06 GHz) and ``fabric_clk`` (900 MHz) are asynchronous to
-each other and have no generated clocks inside the block. Both resets are
-asynchronous active-low inputs that are synchronized inside the block, so
-they need no timing at the chip level beyond a pulse of at least three
-cycles of the slower running clock. Both clocks must run while a reset is
-asserted, because every flip-flop has a synchronous reset. A reset of
-either domain clears the stream in both; the source must start again with
-a frame-start header.
+The block is 310.014 x 810.0 um, with the tiles in one column from x =
+180.3 um to 262.5 um. All signal pins lie on the west and east edges, on
+M4 and M6. Positions are the pin centres on the placed top of the present
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - y (um)
+     - layers
+   * - ``core_clk``
+     - west
+     - 405.0
+     - M4
+   * - ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+     - west
+     - 374.5 to 374.7
+     - M4
+   * - ``in_data[511:0]``, ``in_valid``, ``in_ready``
+     - west
+     - 374.7 to 431.1
+     - M4 (293 pins) and M6 (221)
+   * - ``scan_en``, ``scan_in[39:0]``
+     - west
+     - 431.2 to 435.6
+     - M4 and M6
+   * - ``out_data[255:0]``, ``out_valid``, ``out_ready``
+     - east
+     - 388.7 to 417.0
+     - M4 and M6
+   * - ``scan_out[39:0]``
+     - east
+     - 417.1 to 421.3
+     - M4 and M6
+   * - ``VDD``, ``VSS``
+     - area
+     - the M9 straps
+     - M9
+
+Signals use M1 to M7 inside the block. M8 and M9 carry only the power
+mesh.
+
+Clocks
+------
+
+``core_clk`` (0.943 ns, 1.06 GHz) and ``fabric_clk`` (1.111 ns, 900 MHz)
+are asynchronous to each other. Neither has a generated clock inside the
+block. In the shift mode both run at 10 ns.
+
+The block's clock trees start at its clock pins. The timing model carries
+the insertion delay from each clock pin to the port registers in its
+arcs, so the chip's tree needs to meet the pin only within its own skew
+budget. The port budgets below count from the mean clock arrival at the
+block's port registers, and the specification holds every port register
+within 47.15 ps of that mean at each corner. On the routed top of commit
+e064fad (runs/signoff_run_2.rst) the core clock's latency was 606.3 ps
+and its skew 205.5 ps at SS, and four of 302 port registers lay up to
+58.6 ps from the mean, so that build does not meet the skew limit.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each passes a
+two-stage synchronizer in its own domain inside the block, so it needs no
+timing at the chip level beyond a pulse of at least three cycles of the
+slower clock. Both clocks must run while a reset is asserted, because every
+flip-flop has a synchronous reset.
+
+A reset of either domain alone clears the stream state of both. The other
+domain learns of it through a synchronized request and holds its stream
+logic cleared until the request falls. Meanwhile:
+
+- ``in_ready`` and ``out_valid`` are low until both domains are out of
+  reset;
+- beats accepted after the reset are discarded until a frame-start
+  header, so the source must start again with one;
+- no output word of the screen tile that was in progress appears after
+  the reset.
 
 Port timing
 -----------
+
+Every input is driven as by a ``BUFx4_ASAP7_75t_L`` and every output is
+loaded with 4 fF. The figures are the outside delays that the block's
+constraints allow.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - budget at the chip level
+     - budget outside the block
    * - ``in_valid``, ``in_data``
      - ``fabric_clk``
-     - arrive 600 ps after the clock at the registers' mean arrival
+     - input arrives up to 600 ps after the clock
    * - ``in_ready``
      - ``fabric_clk``
-     - leaves early enough for 600 ps of outside delay
+     - 600 ps of outside delay after the output
    * - ``out_valid``, ``out_data``
      - ``core_clk``
-     - leave early enough for 380 ps of outside delay
+     - 380 ps of outside delay after the output
    * - ``out_ready``
      - ``core_clk``
-     - arrives 420 ps after the clock
+     - input arrives up to 420 ps after the clock
    * - ``scan_*``
      - both, shift mode
-     - 2 ns each way at 10 ns
+     - 2 ns each way at 10 ns; in the functional mode 20% of the period
 
-Port budgets count from the mean clock arrival at the port registers, so
-the chip's clock tree should meet the block's clock pins with the latency
-that the block's Liberty gives. Every input is driven as by a
-``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF.
+Stream interfaces
+-----------------
 
-Display engine
---------------
+The input stream is 512 bits wide on ``fabric_clk`` with ``in_valid`` and
+``in_ready``. The block lowers ``in_ready`` with room left for the beats
+already in flight, so the source may keep sending for the cycles its own
+register stages take to see the change.
 
-The output stream carries a screen tile's 128 words in span order. The
-display engine must accept them at full rate during one pass (128 core
-cycles) to keep the block at its planned rate; a slower acceptance
-stretches every screen tile as the interface specification states. The
-marks in bits 240 to 242 frame screen tiles and frames.
+The output stream is 256 bits on ``core_clk`` with ``out_valid`` and
+``out_ready``. ``out_ready`` is used in the cycle it arrives, behind a
+two-entry skid buffer, so it may fall or rise in any cycle without loss or
+repetition. Bits 240 to 242 mark screen tiles and frames and bits 243 to
+255 are zero.
+
+The display engine's duty during the first pass sets the rate. A screen
+tile's 128 result words drain while the next screen tile runs its first
+pass, and that screen tile can start its second pass only when the drain
+is complete. With ``out_ready`` high for a fraction ``f`` of cycles, a
+four-layer screen tile therefore takes at least ``128 + 128/f`` cycles:
+256 at ``f = 1``, and 435 at the panel's average duty of 0.42. The
+display engine must accept each screen tile's words as a burst during the
+first pass to hold the panel rate.
+
+Throughput
+----------
+
+The panel (two eyes of 3,840 x 3,840 pixels at 120 Hz) needs 3.539
+Gpixel/s, which at 1.06 GHz leaves 306 core cycles per screen tile. A
+four-layer screen tile at unit step needs 4 layers x 33 rows x 2 segments
+= 264 texel beats and one descriptor beat. At 16 texels per fabric cycle
+the 265 beats take 294 ns, or 312 core cycles. The sustained workload of
+the testbench measures 312.2 cycles. This is a conflict between the
+stated stream width, the fabric clock and the panel rate, and it stays
+open until one of them changes.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are reached on the M9 straps of the block's mesh, 1.6 um
+straps of each rail every 5.4 um on M8 and M9, which feeds the M7 to M5
+straps over the standard cells, the tiles' M6 pins and the SRAMs' M4 pins.
+The block's IR-drop figures assume bumps on one 43.2 um array centred on
+the die, VDD and VSS alternating as on a checkerboard, 63 of each rail,
+each fed through its 16 um pad at the crossings of its rail's straps
+under it. The 3% static drop of each rail is shared as 2.3% in the top
+and 0.7% in each tile.
 
 Test
 ----
@@ -75,7 +187,7 @@ odd length returns its pattern inverted.
      - flip-flops each
    * - 0 to 31, four in each tile ``k`` as ``4k`` to ``4k+3``
      - ``scan_in[31:0]``, ``scan_out[31:0]``
-     - 978
+     - 991, 991, 991 and 992
    * - 32 to 37, ``core_clk``
      - ``scan_in[37:32]``, ``scan_out[37:32]``
      - 4,223
@@ -83,12 +195,25 @@ odd length returns its pattern inverted.
      - ``scan_in[39:38]``, ``scan_out[39:38]``
      - 809
 
-The lengths are those of the stitching reports of the tile's signed-off
-run and of the top's fifth placement (commit 097ea3c).
+The tile's lengths are those of its stitching report in the build of
+commit 8484a71 (runs/tile_route_4.rst), and the top's those of its fifth
+placement (commit 097ea3c).
 
-Power
------
+Memories and estimates
+----------------------
 
-The power mesh is on M8 and M9. The block expects supply bumps on M9 at
-the pitch stated in the IR-drop run, and shares the 3% static drop limit
-as 2.3% at the top and 0.7% in each tile.
+The kit gives its SRAM and register-file macros (``fakeram_256x128``,
+``fakeregfile_64x64``, ``fakeregfile_128x64``) a typical Liberty view
+only, and no layout. The block's timing at SS and FF takes that view with
+twice the cell derate, and the GDS holds the macros as empty cells. Every
+timing, power and drop figure that involves an SRAM is therefore an
+estimate.
+
+What was run
+------------
+
+These notes rest on the specification, the interface specification and
+the records in ``runs/``. The block is not signed off; ``signoff/pending``
+lists every open item with its figure. The figures above that name a run
+come from that run; the pin positions come from the placed top of the
+present floorplan.
