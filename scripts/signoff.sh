@@ -314,7 +314,10 @@ tile_lane() {
     check tile-place floorplan-tile openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$tile/3_place.odb CHECK_CONFIG=flow/compositor_tile/config.mk
     check tile-final slvt-tile openroad_check scripts/check_slvt.tcl CHECK_DATABASE=$tile/6_final.odb
     check tile-final fanout-tile openroad_check scripts/check_fanout.tcl CHECK_DATABASE=$tile/6_final.odb
-    check tile-final stage-table make --no-print-directory stage-table
+    # the table goes to build/, so that the run leaves the checkout as it found it; make stage-table
+    # writes the committed copy in doc/
+    check tile-final stage-table openroad_check scripts/stage_table.tcl CHECK_DATABASE=$tile/6_final.odb \
+        CHECK_SDC=constraints/compositor_tile_func.sdc CHECK_SPEF=$tile/6_final.spef CHECK_TABLE=build/stage_table.rst
 }
 
 top_checks() {
