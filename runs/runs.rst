@@ -614,3 +614,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - core_clk register spread 104.5 ps at SS, port register skew 21.7 ps; 46 flip-flop clock pins over 60 ps at TT; 1,248 gate copies against 1,179 by ceil(n/24) per gate, 3 flops over 32 loads (launch-register placement)
      - top_cts_7.rst
+   * - tile 9
+     - 8484a71 (make signoff's tile steps in a clean clone)
+     - tile
+     - GDS, whole sign-off run: SIGNOFF PASS, 28 checks, once the record's figures were written from this build; again PASS in make signoff of 70e4bed on the same stages
+     - +15.5 ps
+     - 0
+     - +6.4 ps SS, +2.5 ps FF
+     - 0
+     - 0
+     - 27,768 cells at synthesis, 7,429 um2 die, 55.9%; stage spread 148.6 ps routed; fanout at most 30; drop 0.55%; 19.5 mW
+     - tile_route_4.rst
