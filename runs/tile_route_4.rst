@@ -154,6 +154,12 @@ run gave SIGNOFF PASS with 28 checks.
      - pass
      - pass
 
+The same clone, pulled to commit 70e4bed (whose tile inputs are the same
+files, so every tile stage was kept by its stamp), then ran
+``scripts/signoff.sh --through top-grt``: its tile sign-off step gave
+SIGNOFF PASS in 737 s, and ``make handoff HANDOFF_LEVELS=compositor_tile``
+on that build wrote 13 views and the manifest in 4 s.
+
 The project's own checks on this build: stage table pass (148.6 ps),
 flop fanout pass (at most 30 loads, the lane number copies), floorplan
 pass (82.134 x 90.45 um, 55.9%), SLVT 0.5%, scan shift 4 chains of 991,
