@@ -270,7 +270,7 @@ proc build_branches {clock key tap tile_tap shared x y sinks} {
   # tap gave 310 ps of slew at every corner
   if {[dict exists $sinks srams]} {
     foreach pin [dict get $sinks srams] {
-      set buffer [clock_buffer ${name}_[string map {. _ / _ [ _ ] _} [pin_name $pin]] $buffer_master $tap {*}[pin_location $pin]]
+      set buffer [clock_buffer ${name}_[string map {\\ {} . _ / _ [ _ ] _} [pin_name $pin]] $buffer_master $tap {*}[pin_location $pin]]
       move_pins [list $pin] [[$buffer findITerm Y] getNet]
       add_branch $buffer $clock sram [list [pin_name $pin]] 0.0 $shared
     }
