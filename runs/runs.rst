@@ -625,3 +625,14 @@ overflow are given where the run reached the stage that measures them.
      - 0
      - 27,768 cells at synthesis, 7,429 um2 die, 55.9%; stage spread 148.6 ps routed; fanout at most 30; drop 0.55%; 19.5 mW
      - tile_route_4.rst
+   * - top 37
+     - 70e4bed in make signoff to the tree step; 932908c by hand from the same placement to global route
+     - top
+     - global route with two rounds of repair on global routes
+     - -9.3 ps (global routes; -4.3 ps at the tree step, +44.5 ps at placement)
+     - not read after the repair (-20.7 ps at the tree step)
+     - +11.3 ps SS, -2.1 ps FF (TNS -2.1 ps)
+     - 0 on every layer, 2.770 m
+     - not run
+     - 103,307 cells at synthesis, 44.1%; 10,999 hold buffers at the tree step; port registers within 25.0 ps of the mean; no flop over 32 sinks; 44 clock pins over 60 ps at TT
+     - signoff_run_3.rst

@@ -165,6 +165,9 @@ flop fanout pass (at most 30 loads, the lane number copies), floorplan
 pass (82.134 x 90.45 um, 55.9%), SLVT 0.5%, scan shift 4 chains of 991,
 991, 991 and 992 flops pass.
 
+The routed tile is drawn in ``runs/compositor_tile_route_2.png``
+(``scripts/layout_picture.sh`` on ``6_final.odb``).
+
 Not run
 -------
 
