@@ -211,8 +211,10 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
        ceil(registers / 24) groups. In the merge, split each tile's
        launch registers among at least three gates with an enable copy
        each, so that no enable drives more than 31 gate copies.
-     - ``scripts/check_fanout.tcl`` on ``4_cts.odb`` of the merged
-       top, none yet
+     - ``scripts/check_fanout.tcl`` on ``4_cts.odb`` of make signoff's
+       build of commit 70e4bed (spine of commit d956bce, three launch
+       gates per tile from commit 7264c81): pass, at most 32 sinks
+       (runs/signoff_run_3.rst)
    * - C2
      - Every branch is padded to the latest branch with BUFx2 chains
        below its tap, where the common clock path ends, so the 5% early
@@ -233,7 +235,9 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
        row, and pad a branch only for its difference from the others of
        its row. Trace the -18.5 ps setup paths at SS before the tree is
        routed.
-     - Tree step and flat timing of the top after the change, none yet
+     - Tree step of the top after the change (commit d956bce, rows
+       padded once at their tap): setup -4.3 ps at SS on placement
+       parasitics in runs/signoff_run_3.rst; flat timing, none yet
    * - C3
      - ``tile_insertion`` in ``clock_spine.tcl`` returns 0 when the
        tile's view has no early clock tree path, and the tree goes on.
@@ -245,7 +249,8 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
      - moderate
      - Stop the tree step with an error on a tile view without a clock
        tree. ``make signoff`` already writes the views from 6_final.
-     - none yet
+     - the tree step stops on the placed tile's view and runs on the
+       tree step's view (commit d956bce, runs/top_cts_7.rst)
    * - C4
      - The committed grid reads 28.0 mV (4.0%) on VDD and 25.8 mV (3.7%)
        on VSS at the west register files in OpenROAD's analysis
@@ -278,8 +283,10 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
      - Add the gate copies and any buffer on a launch register's net to
        that tile's group, or make the region soft, and read hold into
        the feed pins after the tree.
-     - ``check_placement`` after the tree of the merged top, flat hold
-       at FF, none yet
+     - ``check_placement`` after the tree of make signoff's build of
+       commit 70e4bed, with gate copies in the fence groups (commit
+       d956bce) and inclusive fences (commit 6b95856): the flow's
+       placement check passes; flat hold at FF, none yet
    * - C6
      - A tile's ``feed_valid`` held at 1 (``launch_valid`` of tile 2)
        survives the top's testbench, so nothing checks that a tile
@@ -299,4 +306,5 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
        proved in ``scripts/check_copies.sh``.
      - no flop over 31 functional loads on the synthesized top of commit
        6e21105 (a load count through buffers, not committed);
-       ``scripts/check_fanout.tcl`` after the tree, none yet
+       ``scripts/check_fanout.tcl`` after the tree of commit 70e4bed:
+       pass (runs/signoff_run_3.rst)
