@@ -14,13 +14,11 @@ module copy_check #(
     clocked <= 1'b1;
   end
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    always_comb begin
-      if (clocked) begin
-        copy_agrees: assert (copies[c] == original);
-      end
-    end
-  end
+  settled_copy_check #(.WIDTH(WIDTH), .COPIES(COPIES)) u_agree (
+    .settled  (clocked),
+    .original (original),
+    .copies   (copies)
+  );
 
 endmodule
 

@@ -59,7 +59,7 @@ Results
 -------
 
 Latency is each register's clock latency midway between its early and
-late arrival, as the constraints' mean-arrival helper measures it. Port
+late arrival, as the constraints' mean-arrival procedure measures it. Port
 registers are the 293 ``core_clk`` registers that a data input reaches
 or that reach a data output (sign-off counted 302 on the routed top), and
 their skew is the largest distance from their mean. Skew is OpenSTA's
