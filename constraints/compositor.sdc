@@ -30,14 +30,16 @@ if {$constraint_mode eq "func"} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-
-# write_timing_model counts a clock port's driving cell into every arc,
-# so the timing model is written with the clock ports left undriven
+# The ports' driving cells stand only outside the views. write_timing_model counts a
+# clock port's driving cell into every arc, and a data input's into that pin's setup and
+# hold constraints, which the parent's own driver then adds again: on the routed tile's
+# fast view this took 3 to 7 ps off the hold constraints. So the timing model is written
+# with every port left undriven.
 if {![info exists abstract_view]} {
   set abstract_view 0
 }
 if {!$abstract_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk fabric_clk}]
 }
 

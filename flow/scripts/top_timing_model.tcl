@@ -7,25 +7,20 @@ foreach library $::env(MODEL_LIBERTY) {
 }
 read_db $::env(MODEL_DATABASE)
 
-# functional constraints, clock ports undriven
+# functional constraints, every port undriven
 set ::clock_tree_built 1
 set abstract_view 1
 read_sdc $::env(MODEL_SDC)
 
-# write_timing_model counts a clock port's driving cell into every arc, so a constraint file
-# that still drives a clock port with abstract_view set stops the view here
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+# write_timing_model counts a clock port's driving cell into every arc and a data input's
+# into its setup and hold constraints, so a constraint file that still drives a port with
+# abstract_view set stops the view here
 set constraints_file $::env(MODEL_WORK)/[file rootname [file tail $::env(MODEL_LIBERTY_OUT)]].sdc
 write_sdc -no_timestamp $constraints_file
 set stream [open $constraints_file]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> port] && $port in $clock_ports} {
-    error "$::env(MODEL_SDC) drives the clock port $port with abstract_view set;\
+  if {[string match set_driving_cell* $line]} {
+    error "$::env(MODEL_SDC) drives a port with abstract_view set ($line);\
       guard its set_driving_cell with abstract_view as constraints/compositor_tile.sdc does"
   }
 }
