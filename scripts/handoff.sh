@@ -91,6 +91,25 @@ committed() {
     fi
 }
 
+# the Liberty files of a level's configuration at a corner; the top's configuration has no
+# typical corner, so its typical list takes the kit's typical cells, the SRAMs' typical-only
+# views and the tile's typical view
+liberty_files() {
+    local level=$1 corner=$2 variable=${2^^}_LIB_FILES
+    local files settings=()
+    if [ "$level" = compositor ]; then
+        settings=(TILE_RESULTS="$(realpath -s "$tile")"
+            TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) $(sram_libs) $(tile_results)/compositor_tile_typical.lib')
+    fi
+    files=$(make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
+        "${settings[@]}" "print-$variable" | sed -n "s/^$variable: //p")
+    [ -n "$files" ] || fail "the configuration of $level gives no $variable"
+    for library in $files; do
+        [ -s "$library" ] || fail "missing $library, a Liberty view of the $corner corner"
+    done
+    echo "$files"
+}
+
 openroad_session() {
     local name=$1 script=$2
     shift 2
@@ -182,20 +201,23 @@ print(report["verdict"], *[digest for name, digest in report["inputs"].items() i
         done < <(sed -n 's/^[[:space:]]*source[[:space:]]\+//p' "$file")
     done
 
+    # each mode's constraints written again by the timer with no file sourced, for tools that
+    # do not have the sign-off tool's sdc.tcl
+    liberty=$(liberty_files "$level" slow)
+    for mode in func shift; do
+        written=${level}_${mode}_written.sdc
+        openroad_session "${level}_${mode}_sdc" flow/scripts/handoff_sdc.tcl PLATFORM_DIR="$platform" \
+            SDC_LIBERTY="$liberty" SDC_DATABASE="$database" SDC_SPEF="$new/${level}_slow.spef" \
+            SDC_IN="constraints/${level}_$mode.sdc" SDC_OUT="$new/$written"
+        [ -s "$new/$written" ] || fail "write_sdc gave no $written"
+        ! grep -q '^[[:space:]]*source' "$new/$written" || fail "$written still sources a file"
+        record "$written" "write_sdc after ${level}_$mode.sdc on $level 6_final.odb with ${level}_slow.spef"
+    done
+
     if [ "$level" = compositor ]; then
         # one corner a session, from the sign-off parasitics of that corner
-        # the top's configuration has no typical corner: its list takes the kit's typical cells,
-        # the SRAMs' typical-only views and the tile's typical view
-        typical_libraries='$(TC_NLDM_LIB_FILES) $(sram_libs) $(tile_results)/compositor_tile_typical.lib'
         for corner in slow typical fast; do
-            variable=${corner^^}_LIB_FILES
-            liberty=$(make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/compositor/config.mk" \
-                TILE_RESULTS="$(realpath -s "$tile")" TYPICAL_LIB_FILES="$typical_libraries" "print-$variable" |
-                sed -n "s/^$variable: //p")
-            [ -n "$liberty" ] || fail "the top's configuration gives no $variable"
-            for library in $liberty; do
-                [ -s "$library" ] || fail "missing $library, a Liberty view of the $corner corner"
-            done
+            liberty=$(liberty_files "$level" "$corner")
             openroad_session "compositor_model_$corner" flow/scripts/top_timing_model.tcl \
                 PLATFORM_DIR="$platform" MODEL_CORNER="$corner" MODEL_LIBERTY="$liberty" MODEL_DATABASE="$database" \
                 MODEL_SDC=constraints/compositor_func.sdc MODEL_SPEF="$new/compositor_$corner.spef" \
