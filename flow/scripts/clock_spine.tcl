@@ -402,6 +402,91 @@ set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tree_nets}"
 
 # after the tree, with propagated clocks
 
+# items {x y ...} halved at the median along the longer side of their box until each
+# group's box has a half perimeter of at most span
+proc split_by_span {items span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 1 || $width + $height <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [split_by_span [lrange $sorted $half end] $span]]
+}
+
+# Clock leaves. The tree builder places a small tree's leaf buffers at the points of its
+# H-tree, not among their sinks, and a gate copy stands at the centre of registers that may
+# run along a column: on the tree step of make signoff's build of commit 70e4bed, a leaf
+# buffer 38 um from its 13 registers and a copy in the middle of a 97 um column gave 80 ps
+# of slew at the typical corner against 60. So a net that drives only flip-flop clock pins
+# (the tree builder's dummy loads aside), with a pin more than 30 um from its driver, drives
+# instead a buffer per group of its pins, each group's box at most 24 um in half perimeter,
+# at the group's centre. Every pin of such a net gets the same extra buffer, and the
+# branches are balanced after it.
+proc repair_clock_leaves {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set reach [expr {30 * $units}]
+  set span [expr {24 * $units}]
+  set nets 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[string match clkbuf_* $name] || [string match clock_branch_* $name]} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [pin_location $output] driver_x driver_y
+    set items {}
+    set far 0
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      set load_master [$load getMaster]
+      if {[string match clkload* [$load getName]]} {
+        continue
+      }
+      if {[$load_master isBlock] || ![$load_master isSequential] || [string match ICG* [$load_master getName]]} {
+        set items {}
+        break
+      }
+      lassign [pin_location $iterm] x y
+      lappend items [list $x $y $iterm]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        set far 1
+      }
+    }
+    if {!$far || ![llength $items]} {
+      continue
+    }
+    incr nets
+    foreach group [split_by_span $items $span] {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set count [llength $group]
+      set buffer [clock_buffer clock_leaf_$buffers $master $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      move_pins [lmap item $group {lindex $item 2}] [[$buffer findITerm Y] getNet]
+      incr buffers
+    }
+  }
+  puts "clock spine: $nets leaf nets reached beyond 30 um of their driver, now through $buffers leaf buffers"
+}
+
 # a branch's median clock arrival at the slow corner, plus the insertion behind its pins
 proc branch_arrival {branch} {
   set arrivals {}
@@ -504,6 +589,7 @@ proc place_pads {totals} {
 # so that a branch that overshoots is cut back instead of holding every other one back with
 # it. The delay of a buffer is taken as 20 ps first and then as each branch showed.
 proc balance_clock_branches {} {
+  repair_clock_leaves
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set first [lmap branch $::clock_branches {branch_arrival $branch}]
