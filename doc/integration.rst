@@ -99,7 +99,12 @@ Port timing
 
 Every input is driven as by a ``BUFx4_ASAP7_75t_L`` and every output is
 loaded with 4 fF. The figures are the outside delays that the block's
-constraints allow.
+constraints allow. The Liberty timing models of the block and the tile
+are written with every port undriven, so that the parent's own driver is
+timed once, and the constraints of each mode are also handed off as
+``LEVEL_MODE_written.sdc``: the same constraints written out again by
+the timer on the final database, with the port budgets as plain delays
+against their reference registers, and no file sourced.
 
 .. list-table::
    :header-rows: 1
