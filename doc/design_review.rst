@@ -308,3 +308,160 @@ that the record's own row implies (0.74 ohm/um) a segment drops about
        6e21105 (a load count through buffers, not committed);
        ``scripts/check_fanout.tcl`` after the tree of commit 70e4bed:
        pass (runs/signoff_run_3.rst)
+
+Review of the leaf buffers, undriven views and written constraints
+------------------------------------------------------------------
+
+Three later changes were read against the requirements and the sign-off
+tool's documented checks: the clock leaf buffers of
+``clock_spine.tcl`` (commit 843b746, with ``runs/top_cts_8.rst``), the
+ports left undriven when the timing views are written (commit 7ed58aa),
+and the constraints of each mode written again by the timer at hand-off
+(commit 282af81). Most cases were worked by reading the scripts. Short
+runs on existing databases, each on one thread, gave the figures marked
+as measured or traced below. On the tree database of
+``runs/top_cts_8.rst``, every register clock pin was traced to its branch
+buffer and counted behind a leaf buffer or not, and the worst hold path's
+two clock paths were traced. On the routed tile that the hand run of
+commit 282af81 used, its written ``func`` file was read back, and the
+reference register of that file was timed at SS and FF with the tile's
+hand-off SPEF against the mean of its 3,965 registers. A netlist of two
+registers showed what ``write_sdc`` keeps of the top's exceptions and
+derates.
+
+Some cases passed and give no row. ``repair_clock_leaves`` leaves alone
+the tile clock pins and the SRAM clock pins (their masters are blocks),
+the gate copies' clock inputs (an ICG load drops the net) and the tree
+builder's dummy loads. The ``fabric_clk`` tree falls under the same rule,
+and 30 of its 597 registers stand behind a leaf buffer. None of the 320
+leaf buffers stands in a launch fence (measured). One that did would not
+join the fence group, which the inclusive region allows. The scan shift
+mode times the same clock nets, so its scan input paths see the same
+leaf buffers as the functional mode. No later step removes or resizes a
+leaf buffer. ``repair_design`` in ``post_cts.tcl``, ``grt_repair.tcl``
+and ``route_eco.tcl`` leaves clock nets alone, ``repair_timing`` sizes no
+clock cell, ``route_eco.tcl`` removes only the delay cells that it
+inserted itself, and detailed placement only legalizes them. The
+undriven views move only the setup and hold constraints of the tile's
+data pins, by the 3.7 to 7.3 ps of the commit, in the direction that
+times the top's own driver once. The tile insertion delay that
+``clock_spine.tcl`` reads from the slow view comes from the clock tree
+paths, whose port was undriven already, and sign-off reads the
+constraints with ``abstract_view`` unset, so its port driver limits
+still see the ``BUFx4``. The written tile file reads back on its database
+without a warning, and all 2,212 reference pins resolve (measured). It
+carries the clock, the uncertainty of 28 and 8 ps, the propagated clock,
+the case analysis of each mode (``scan_en`` at 0 in ``func`` and at 1 in
+``shift``), the derates of 0.95 and 1.05 on cells and nets, the loads,
+the fanout limit and the driving cells. ``write_sdc`` keeps
+``-ignore_clock_latency``, the hold-only false paths and a derate on
+library cells (named by the library that the writing step read, which
+for the typical-only SRAM views is the same at every corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C8
+     - A leaf buffer adds a stage under part of a branch only, and
+       ``balance_clock_branches`` pads each branch to its median. On the
+       tree database of ``runs/top_cts_8.rst``, 1,101 of 32,271 register
+       clock pins stand behind one of the 320 leaf buffers, and 11 of the
+       28 register and gate branches hold both kinds. In each of them the
+       buffered pins are a minority (row 4 west gates 364 of 6,122,
+       row 3 east gates 46 of 518), so the median does not see them and
+       they arrive about a stage apart from the rest of their branch. The
+       core clock's register spread at SS rose from 100.8 to 144.8 ps and
+       hold at FF from -6.9 to -17.0 ps (TNS -11.2 to -75.7 ps) after the
+       tree step's hold repair. The worst hold path is launched from
+       ``u_collector/g_entry[1].word[66]`` under gate copy 11 of the row 2
+       east gate tree, with no leaf buffer, and captured at the scan input
+       of ``g_entry[2].word[62]`` behind ``clock_leaf_127`` under copy 5
+       of row 3 east (traced). The halving rule also leaves 122 of the
+       320 leaf buffers, each a ``BUFx12``, driving one register.
+     - moderate
+     - Keep every sink of a branch at the same depth. For the tree
+       builder's register trees, cluster the sinks by distance (a sink
+       clustering diameter of about 24 um), or replace a far leaf by
+       copies of its driver at the group centres, fed from the driver's
+       input, so that the wire goes without adding a stage. For a gate
+       copy, cut its group by span in ``copy_clock_gates`` and size the
+       enables from the resulting count as row C1 asks. Report each
+       branch's earliest and latest register beside its median in
+       ``4_clock_branches.rpt``, and count the leaf buffers in
+       ``4_clock_tree.rpt``, which counts only ``clkbuf_*`` (1,065).
+     - tree step on the placement of make signoff's build of commit
+       70e4bed: register spread at SS at most 100.8 ps, hold at FF no
+       worse than -6.9 ps and no flip-flop clock pin over 60 ps at TT;
+       none yet
+   * - C9
+     - The stop that commit 7ed58aa adds stands only in
+       ``top_timing_model.tcl``. The tile's views, which the top's flow
+       and sign-off read and on which the 3.7 to 7.3 ps was measured, are
+       written by ``tile_abstract.tcl``, which reads
+       ``compositor_tile_func.sdc`` with ``abstract_view`` set and checks
+       nothing. A ``set_driving_cell`` added to the tile's constraints
+       outside the guard (for a new port group) would fold into the tile
+       pins' hold constraints again without an error. The stop in the top
+       model has not been seen to fail.
+     - minor
+     - One check, sourced by both view scripts, that writes the
+       constraints as read and stops on a ``set_driving_cell``, seen to
+       stop once on a copy of the tile's constraints with an unguarded
+       driving cell.
+     - ``make tile-abstract`` on that copy; none yet
+   * - C10
+     - ``handoff_sdc.tcl`` loads the slow corner alone, so
+       ``at_mean_arrival`` picks the register nearest the slow mean, and
+       sign-off, timing one corner at a time, picks the one nearest each
+       corner's mean. On the routed tile the written reference
+       ``g_slot[1].u_layer/g_footprint_stage.offset_q[51]`` lies 0.00 ps
+       from the mean at SS and 1.84 ps after it at FF (measured). With
+       both corners loaded, as in the flow, the choice is
+       ``u_composite_colour/stage_q[95]``, 0.44 ps and 0.45 ps off. So
+       every budget of the written files reads 1.84 ps later at FF than
+       sign-off's, optimistic for hold into the tile's inputs. The top's
+       register spread is far wider, and its offset has not been read.
+     - minor
+     - Define the slow, typical and fast corners in ``handoff_sdc.tcl``
+       and read sign-off's SPEF for each, so that the reference register
+       is the one nearest the mean at every corner.
+     - the same reading of the written files of both levels at SS, TT
+       and FF, each reference within 1 ps of its corner's mean; none yet
+   * - C11
+     - ``write_sdc`` drops every comment, so the exceptions of the written
+       files reach an integrator without their written reasons: the case
+       analysis on ``scan_en`` in the tile's files, and at the top also
+       the four ``set_max_delay -ignore_clock_latency`` bounds and the
+       four hold-only false paths of the resets and the crossing. Sign-off
+       wants a comment right above or after each exception, so the
+       written files would fail its exceptions check although the
+       committed ones pass.
+     - minor
+     - Carry each exception's reason into the written file ahead of the
+       line, taken from the committed constraints, or name the written
+       files in the integration notes as derived from the committed
+       ones, with each exception and its reason listed there.
+     - the integration notes against the exceptions of a written top
+       file from ``make handoff``; none yet
+   * - C12
+     - The written files hold this database's reference registers and
+       always drive the ports, and the integration notes say neither.
+       After any change to the clock tree, a written file keeps budgets
+       against a register that is no longer near the mean, where the
+       committed constraints measure it again. A timing model written
+       from a written file would fold the ``BUFx4`` into the pin
+       constraints again, which row C9's check would catch only in the
+       scripts that carry it. ``make handoff`` has not yet run with the
+       step, so the top's written files have not been read.
+     - minor
+     - State in the integration notes that the written files serve only
+       with the handed-off netlist and SPEF, for timing and not for
+       writing views, and run ``make handoff`` on the top.
+     - ``make handoff`` on the top, with its written files read back on
+       ``6_final.odb`` without a warning; none yet
