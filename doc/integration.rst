@@ -106,6 +106,32 @@ timed once, and the constraints of each mode are also handed off as
 the timer on the final database, with the port budgets as plain delays
 against their reference registers, and no file sourced.
 
+The written files hold the reference registers of the handed-off
+database, chosen nearest the mean clock arrival at every corner, so they
+serve only with that netlist and its SPEF. They set the driving cells,
+so no timing model should be written from them. ``write_sdc`` keeps no
+comment, and the reasons for their exceptions stand in the committed
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+   * - ``set_case_analysis`` on ``scan_en``
+     - 0 in ``func``, 1 in ``shift``
+   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` and
+       ``fabric_rst_n``
+     - each reset reaches its synchronizer within one period of its clock
+   * - ``set_false_path -hold`` from ``core_rst_n`` and ``fabric_rst_n``
+     - the resets are asynchronous to their clocks
+   * - ``set_max_delay -ignore_clock_latency`` between ``fabric_clk`` and
+       ``core_clk``, both ways
+     - the smaller period, so that a Gray pointer's bits land at most one
+       cycle apart
+   * - ``set_false_path -hold`` between the two clocks, both ways
+     - the clocks are asynchronous
+
 .. list-table::
    :header-rows: 1
 

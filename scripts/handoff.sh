@@ -203,15 +203,19 @@ print(report["verdict"], *[digest for name, digest in report["inputs"].items() i
 
     # each mode's constraints written again by the timer with no file sourced, for tools that
     # do not have the sign-off tool's sdc.tcl
-    liberty=$(liberty_files "$level" slow)
+    corner_views=()
+    for corner in slow typical fast; do
+        corner_views+=("SDC_LIBERTY_${corner^^}=$(liberty_files "$level" "$corner")"
+            "SDC_SPEF_${corner^^}=$new/${level}_$corner.spef")
+    done
     for mode in func shift; do
         written=${level}_${mode}_written.sdc
         openroad_session "${level}_${mode}_sdc" flow/scripts/handoff_sdc.tcl PLATFORM_DIR="$platform" \
-            SDC_LIBERTY="$liberty" SDC_DATABASE="$database" SDC_SPEF="$new/${level}_slow.spef" \
+            "${corner_views[@]}" SDC_DATABASE="$database" \
             SDC_IN="constraints/${level}_$mode.sdc" SDC_OUT="$new/$written"
         [ -s "$new/$written" ] || fail "write_sdc gave no $written"
         ! grep -q '^[[:space:]]*source' "$new/$written" || fail "$written still sources a file"
-        record "$written" "write_sdc after ${level}_$mode.sdc on $level 6_final.odb with ${level}_slow.spef"
+        record "$written" "write_sdc after ${level}_$mode.sdc on $level 6_final.odb with its SPEF at every corner"
     done
 
     if [ "$level" = compositor ]; then

@@ -1,14 +1,20 @@
 # One mode's constraints as the timer holds them once the project's SDC is read on the final
-# database with sign-off's slow parasitics, written out by write_sdc: the port budgets that
-# the sign-off tool's sdc.tcl computes stand in it as plain delays against their reference
-# registers, and it sources no file.
+# database with sign-off's parasitics, written out by write_sdc: the port budgets that the
+# sign-off tool's sdc.tcl computes stand in it as plain delays against their reference
+# registers, and it sources no file. Every corner is loaded, so that the reference register is
+# the one nearest the mean arrival at each of them.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow
-foreach library $::env(SDC_LIBERTY) {
-  read_liberty -corner slow $library
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env(SDC_LIBERTY_[string toupper $corner]) {
+    read_liberty -corner $corner $library
+  }
 }
 read_db $::env(SDC_DATABASE)
-read_spef $::env(SDC_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SDC_SPEF_[string toupper $corner])
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 write_sdc -no_timestamp $::env(SDC_OUT)
