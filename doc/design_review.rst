@@ -414,7 +414,11 @@ for the typical-only SRAM views is the same at every corner).
        constraints as read and stops on a ``set_driving_cell``, seen to
        stop once on a copy of the tile's constraints with an unguarded
        driving cell.
-     - ``make tile-abstract`` on that copy; none yet
+     - ``make tile-abstract`` on that copy; none yet for the tile. The
+       stop in the top model was run once on the routed tile's database
+       with the constraints of commit 932908c, whose data-input driving
+       cell stands outside the guard, and stopped with its error; with
+       the present constraints it wrote the view
    * - C10
      - ``handoff_sdc.tcl`` loads the slow corner alone, so
        ``at_mean_arrival`` picks the register nearest the slow mean, and
@@ -431,8 +435,10 @@ for the typical-only SRAM views is the same at every corner).
      - Define the slow, typical and fast corners in ``handoff_sdc.tcl``
        and read sign-off's SPEF for each, so that the reference register
        is the one nearest the mean at every corner.
-     - the same reading of the written files of both levels at SS, TT
-       and FF, each reference within 1 ps of its corner's mean; none yet
+     - fixed in commit ddf0cd3, which loads the three corners with their
+       SPEF; on the routed tile the written reference is now
+       ``u_composite_colour/stage_q[95]``. The reading at SS, TT and FF
+       of the written files of both levels has not been run
    * - C11
      - ``write_sdc`` drops every comment, so the exceptions of the written
        files reach an integrator without their written reasons: the case
@@ -447,8 +453,9 @@ for the typical-only SRAM views is the same at every corner).
        line, taken from the committed constraints, or name the written
        files in the integration notes as derived from the committed
        ones, with each exception and its reason listed there.
-     - the integration notes against the exceptions of a written top
-       file from ``make handoff``; none yet
+     - the integration notes list each exception of the written files
+       with its reason (commit ddf0cd3); a written top file from ``make
+       handoff`` has not been read against them
    * - C12
      - The written files hold this database's reference registers and
        always drive the ports, and the integration notes say neither.
@@ -463,5 +470,6 @@ for the typical-only SRAM views is the same at every corner).
      - State in the integration notes that the written files serve only
        with the handed-off netlist and SPEF, for timing and not for
        writing views, and run ``make handoff`` on the top.
-     - ``make handoff`` on the top, with its written files read back on
-       ``6_final.odb`` without a warning; none yet
+     - the integration notes say so (commit ddf0cd3); ``make handoff`` on
+       the top, with its written files read back on ``6_final.odb``
+       without a warning, has not run
