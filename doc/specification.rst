@@ -312,8 +312,9 @@ side hangs on a bridge of two buffers, one at each mouth of the channel
 below the row's tile, because the tiles block M1 to M6 and the top's M7
 runs along the column.
 
-Each side of a row has these branches, each behind a buffer of its own
-on the tap:
+Each tap drives a row buffer and the tile's branch. Each side of a row
+has these branches, each behind a buffer of its own on the row buffer
+(the tile's on the tap):
 
 .. list-table::
    :header-rows: 1
@@ -325,34 +326,45 @@ on the tap:
      - the side's ungated registers
      - the tree builder
    * - clock gates
-     - copies of the clock gates, one for each group of at most 24 gated
-       registers within 20 um, placed at the group's centre
+     - copies of the clock gates, exactly ceil(n / 24) for a gate's n
+       registers on the side, each at the centre of its group
      - the tree builder
    * - SRAM
      - one SRAM clock pin
-     - one buffer
+     - one buffer, at the pin
    * - tile
      - the row's tile clock pin
      - one buffer
 
-The tree builder is given the branch nets alone, so it keeps the spine
-as placed and builds no tree behind a gate copy. A copy drives its group
-directly. The copies share their gate's enable and test-enable nets,
-which then run over hundreds of microns, so the tree step repairs slew
-twice, the second time with a 20% margin, because one pass leaves the
-nets that its own buffers drive over the limit.
+The groups of a gate's registers are cut by halving along the longer
+side of their box, so that the number of copies is the one that the RTL
+sizes each enable for. The tree builder is given the branch nets alone,
+so it keeps the spine as placed and builds no tree behind a gate copy.
+The copies share their gate's enable and test-enable nets, which then
+run over hundreds of microns, so the tree step repairs slew twice, the
+second time with a 20% margin, because one pass leaves the nets that its
+own buffers drive over the limit.
 
-After the tree, each branch is brought to the latest branch of its
-clock by buffers ahead of its root, judged at the median clock arrival
-of its registers at the slow corner. A tile is due its insertion delay
-before the registers, so its pin counts that delay on top of its
-arrival. The insertion delay is the mean of the early and late clock
-tree paths in the tile's slow Liberty view. A view written before the
-tile's own tree has an early path of 0 and arcs timed on an ideal clock,
-so its pin is driven with the registers, and its pin carries the whole
-unbuffered clock net of the tile. A tile is never the branch that the
-others wait for, since such a pin comes a nanosecond late. The spine's
-end rows arrive last, so the middle rows take the most padding.
+The tree builder places the leaf buffers of a small tree at the points
+of its H-tree rather than among their registers, and a gate copy's group
+may run along a column. So after the tree, every net that drives only
+flip-flop clock pins, with a pin more than 30 um from its driver, drives
+instead a buffer for each group of its pins whose box is at most 24 um
+in half perimeter, at the group's centre. This keeps the clock slew at
+the registers under 60 ps at TT, at the cost of one stage under part of
+a branch.
+
+Each branch is then brought to the latest branch of its clock, judged at
+the median clock arrival of its registers at the slow corner, by buffers
+ahead of its root, in up to four passes against that branch. The padding
+that every branch of a row needs stands once ahead of the row's buffer,
+and the padding that the east side still needs once ahead of its far
+bridge buffer. A tile is due its insertion delay before the registers,
+so its pin counts that delay on top of its arrival. The insertion delay
+is the mean of the early and late clock tree paths in the tile's slow
+Liberty view, and the step stops on a view written before the tile's own
+tree, whose early path is 0. The spine's end rows arrive last, so the
+middle rows take the most padding.
 
 ``fabric_clk`` has a local tree at the west edge, built the same way from
 one tap at its port: registers, gate copies and the input FIFO's eight
