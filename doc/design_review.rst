@@ -397,8 +397,11 @@ for the typical-only SRAM views is the same at every corner).
        ``4_clock_tree.rpt``, which counts only ``clkbuf_*`` (1,065).
      - tree step on the placement of make signoff's build of commit
        70e4bed: register spread at SS at most 100.8 ps, hold at FF no
-       worse than -6.9 ps and no flip-flop clock pin over 60 ps at TT;
-       none yet
+       worse than -6.9 ps and no flip-flop clock pin over 60 ps at TT.
+       A trial that copies far tree leaves and puts a buffer under every
+       gate copy (branch ``clock-leaf-copies``, ``runs/top_cts_9.rst``)
+       read 125.0 ps of spread at SS, -7.7 ps of hold at FF and 22.9 ps
+       of clock slew at TT; it is not in the build of commit 843b746
    * - C9
      - The stop that commit 7ed58aa adds stands only in
        ``top_timing_model.tcl``. The tile's views, which the top's flow
