@@ -1,0 +1,122 @@
+Make signoff of the clock leaf buffers and undriven views, the top to GDS
+=========================================================================
+
+Runs: in the clone of runs/signoff_run_3.rst, pulled first to commit
+7ed58aa and then to e063ec1, ``scripts/signoff.sh`` in three invocations
+on one build folder, each going on from the stamps of the last:
+``--through tile-views``, ``--through top-grt`` and ``--through top-gds``.
+The tile's sources changed with the undriven views (commit 7ed58aa), so
+the tile ran again from synthesis on eight threads; the top ran from
+synthesis on eleven threads to global route and on thirteen from the
+detailed route. The top's flow inputs are those of commit 843b746 (clock
+leaf buffers); the commits after it up to e063ec1 change only the
+hand-off script, records and documents.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - tile, synthesis to views
+     - 22.4 min
+     - the same routed tile as the build of commit 8484a71: its fast view
+       written from this build is byte for byte the one written from that
+       build's final database with the new constraints
+   * - tile's GDS, sign-off and own checks
+     - 716 s for sign-off
+     - SIGNOFF PASS; stage table, fanout, floorplan, SLVT and scan shift
+       pass
+   * - top synthesis
+     - 155 s
+     - 103,307 cells
+   * - top floorplan
+     - 90 s
+     - pass
+   * - top placement
+     - 1,146 s
+     - setup +52.6 ps at SS with placement parasitics and an ideal clock,
+       TNS 0, no slew or capacitance miss
+   * - top tree step
+     - 504 s
+     - 68 leaf nets through 320 leaf buffers, 10,894 hold buffers, 1,081
+       clock buffers; figures below
+   * - top global route
+     - 1,235 s
+     - no overflow, 2.777 m of wire; two repair rounds, figures below
+
+Tree step
+---------
+
+From the tree step's database with placement parasitics, functional mode,
+one corner a session (the measuring script of runs/signoff_run_3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup WNS, TNS
+     - -13.6 ps, -146.9 ps
+     - +152.6 ps
+     - +236.6 ps
+   * - hold WNS, TNS
+     - -6.2 ps, -6.2 ps
+     - -10.4 ps, -11.5 ps
+     - -16.6 ps, -51.9 ps
+   * - core_clk register spread
+     - 147.1 ps
+     - 105.3 ps
+     - 86.1 ps
+   * - port registers, latest from the mean (limit 47.15 ps)
+     - +27.7 ps, 0 over
+     - +16.9 ps, 0 over
+     - +10.8 ps, 0 over
+   * - flip-flop clock pins over 60 ps of slew
+     - 0, worst 59.2 ps
+     - 0, worst 40.3 ps
+     - 0, worst 31.5 ps
+
+Global route
+------------
+
+From ``5_1_grt_repair.rpt``, worst slack and hold TNS in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF (TNS)
+   * - global routes
+     - -84.3
+     - -9.4
+     - +225.6
+     - -15.8 (-655.6)
+   * - round 1, rerouted
+     - -19.1
+     - +15.4
+     - +226.4
+     - -7.0 (-7.0)
+   * - round 2, rerouted
+     - -11.1
+     - +15.4
+     - +228.6
+     - +10.0 (0)
+
+The repair at a 30% slew margin found 473 slew misses in its first round
+and 38 in its second. The worst setup path left runs from
+``u_bank_reader.g_slot[0].u_slot/base_upper_2[2]`` in row 3's register
+branch to ``pick_3[20]`` in row 5's (-11.1 ps): the launching SDFHx1
+drives 15 loads with 183 ps of slew (140 ps clock to output), and the
+path crosses two tile rows through two wire buffers and two placement
+buffers. With no overflow and setup within about 11 ps, the detailed
+route was started; the route ECO stage after it repairs setup on the
+routed parasitics.
