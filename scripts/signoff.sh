@@ -45,6 +45,10 @@ flow_cpus=${CPUS:-0-12}
 # the tile's recorded results came from eight threads, and the router's result follows the count
 tile_flow_cpus=${CPUS:-0-7}
 top_cpus=${CPUS:-0-10}
+# the route ECO keeps its timer and both corners' parasitics loaded through its detailed route,
+# which at thirteen threads outgrew the machine's memory on the top (killed at 49 GB); the route
+# step alone peaks at 45.7 GB on thirteen threads and the ECO's router at about 41 GB on ten
+eco_cpus=${CPUS:-0-7}
 tile_cpus=${CPUS:-11-14}
 check_cpus=${CPUS:-13-14}
 
@@ -274,7 +278,7 @@ check() {
 level_stages() {
     local level=$1 cpus=$2 first=$3 last=$4 inputs=$5
     local prefix=${prefixes[$level]} results=$flow/$level/results/asap7/$level/base
-    local entry name result steps previous="" active=0 needs stage_inputs options
+    local entry name result steps previous="" active=0 needs stage_inputs options step_cpus
     for entry in "${flow_stages[@]}"; do
         read -r name result steps <<< "$entry"
         # the route ECO is the top's alone
@@ -284,9 +288,12 @@ level_stages() {
             needs=$previous
             stage_inputs=$inputs
             options=""
+            step_cpus=$cpus
             case $prefix-$name in
                 top-synth)
                     needs=tile-views ;;
+                top-route-eco)
+                    step_cpus=$eco_cpus ;;
                 # the merge takes the tile's renamed GDS as this run left it, whatever its date
                 top-gds)
                     needs="$needs tile-macro-gds"
@@ -294,7 +301,7 @@ level_stages() {
                     options="-o $PWD/$macro" ;;
             esac
             stage "$prefix-$name" "$results/$result" "$needs" "$(stamp_lines $previous; echo "$stage_inputs")" \
-                flow_make "$cpus" $options $(printf "$prefix-do-%s " $steps)
+                flow_make "$step_cpus" $options $(printf "$prefix-do-%s " $steps)
         fi
         [ "$name" != "$last" ] || break
         previous=$prefix-$name
@@ -336,7 +343,7 @@ four_state() {
 
 # a plan is read in order, one step after another
 if [ "$plan" -eq 1 ]; then
-    echo "cores: the tile's flow $tile_flow_cpus, the top's route and sign-off $flow_cpus, the top to global route $top_cpus, the tile's lane $tile_cpus, checks $check_cpus"
+    echo "cores: the tile's flow $tile_flow_cpus, the top's route and sign-off $flow_cpus, the top to global route $top_cpus, the top's route ECO $eco_cpus, the tile's lane $tile_cpus, checks $check_cpus"
     lane() {
         echo "lane  $1 (in the background from here)"
         shift
