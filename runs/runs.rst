@@ -636,3 +636,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - 103,307 cells at synthesis, 44.1%; 10,999 hold buffers at the tree step; port registers within 25.0 ps of the mean; no flop over 32 sinks; 44 clock pins over 60 ps at TT
      - signoff_run_3.rst
+   * - top 38
+     - 843b746 (make signoff in a clean clone pulled to e063ec1; tile rebuilt from 7ed58aa)
+     - top
+     - detailed route in make signoff, 0 violations in 3,862 s; route ECO stage killed for memory
+     - -58.1 ps routed before the ECO (-11.1 ps on global routes, +52.6 ps at placement)
+     - -1,193.4 ps routed before the ECO
+     - -27.9 ps SS, -28.2 ps FF routed before the ECO (+10.0 ps FF on global routes)
+     - 0 on every layer, 2.777 m
+     - 0 router violations
+     - 103,307 cells at synthesis; 10,894 hold buffers at the tree step; no clock pin over 60 ps at TT at the tree step
+     - signoff_run_4.rst, top_eco_2.rst
