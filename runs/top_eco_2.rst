@@ -57,3 +57,47 @@ The ECO's process keeps its timer, both corners' parasitics and the
 resizer loaded through the detailed route, which the plain route step
 does not, so at the same thread count it needs more memory than the
 route step's 45.7 GB.
+
+Split trial
+-----------
+
+On a copy of the build's results, the same script ran up to the
+incremental global route and wrote the database (13 threads), and a
+session of its own then ran the detailed route on it with the same
+arguments at ten threads (cores 0 to 9). The first session's figures
+equal the stage's above. The router's session peaked at 41.1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+   * - 0
+     - 43,476
+     - 36 min
+   * - 1
+     - 1,079
+     - 33 min
+   * - 2
+     - stopped at 40%
+     - 2.4 min
+
+The route stopped with ``[ERROR DRT-1231] Pin
+u_window_trunk/feed_texel\[3265\]$_DFF_P_/SE does not have access
+point``. ``route_eco.tcl`` answers that error by destroying the named
+net's wires and routing again, up to four times; the trial's own script
+did not, so its database was lost. Each new try costs another route of
+about an hour, since the first iteration reroutes much of the die.
+
+Open
+----
+
+- The ECO at eight threads, as ``make signoff`` now runs it, has not run.
+- Before the ECO, the routed top reads 47 ps worse in setup and 38 ps
+  worse in hold at FF than the global route's repair left it (-11.1 and
+  +10.0 ps); the cause was not read.
+- The ECO's detailed route reroutes much of the die, because the new nets'
+  guides ignore the existing routes. A full global route in the ECO's
+  session before its incremental mode, so that the guides see the usage,
+  has not been tried.
