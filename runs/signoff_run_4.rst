@@ -120,3 +120,46 @@ path crosses two tile rows through two wire buffers and two placement
 buffers. With no overflow and setup within about 11 ps, the detailed
 route was started; the route ECO stage after it repairs setup on the
 routed parasitics.
+
+Route ECO and the routed top
+----------------------------
+
+The route ECO stage was killed for memory in its detailed route
+(runs/top_eco_2.rst), so make signoff stopped there. To read the routed
+top before the ECO, a scratch copy of the build's results ran the flow's
+fill, final report and GDS merge from the router's database (13 threads),
+and ``signoff run signoff/compositor.toml`` judged it in two partial runs
+in their own folders, ``--only slack,clocks,electrical,size`` and
+``--only power,ir``. These are no sign-off, and the ECO's repair is not
+in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size
+     - passes; the pending row is removed
+   * - slack
+     - setup -58.1 ps in func at SS (77 of 76,385 endpoints), worst from
+       ``u_bank_reader.g_slot[1]...kept_word[48]`` to
+       ``u_window_trunk/g_window_slot[1].g_row[1].window_row[176]``; hold
+       -27.3 ps at SS, -18.7 ps at TT and -26.0 ps at FF (30 endpoints),
+       the same in both modes, worst from the port ``scan_in[38]`` to
+       ``u_input_port/write_data[61]`` (scan input)
+   * - electrical
+     - slew over 320 ps on 7 pins at SS (worst 415.7 ps at
+       ``u_window_trunk/feed_x0[41]``'s data input), 2 at TT, 1 at FF;
+       capacitance and fanout pass
+   * - power
+     - passes (4 items)
+   * - ir
+     - VDD 2.39% against 2.3%, 16.7 mV worst (average 3.0 mV); VSS not
+       read before this record was written
+   * - clocks
+     - not finished before this record was written
+
+The ECO's own repair on this database read +10.2 ps setup and +10.0 ps
+hold with no slew miss before its reroute (runs/top_eco_2.rst). The
+drop on VDD lies where the placement analysis put it (2.4% estimated in
+runs/top_ir_3.rst).
