@@ -152,10 +152,11 @@ in them.
        ``u_window_trunk/feed_x0[41]``'s data input), 2 at TT, 1 at FF;
        capacitance and fanout pass
    * - power
-     - passes (4 items)
+     - passes (4 items), 564.3 mW on the workload
    * - ir
-     - VDD 2.39% against 2.3%, 16.7 mV worst (average 3.0 mV); VSS not
-       read before this record was written
+     - VDD 2.39% against 2.3%, 16.7 mV at
+       ``u_input_fifo.g_bank[4].u_bank/u_regfile`` (8.5, 418.9 um) on the
+       west edge (average 3.0 mV); VSS passes
    * - clocks
      - not finished before this record was written
 
