@@ -17,67 +17,63 @@ The block is **not signed off**. The last complete account is `make
 signoff` from a clean checkout of commit e064fad (runs/signoff_run_1.rst,
 runs/signoff_run_2.rst): both levels to GDS, both sign-off runs and the
 project's own checks. The tile gave SIGNOFF PASS and the top SIGNOFF FAIL.
-The table below is that run.
 
-The design has changed since, to close the misses at their causes:
-
-- the tile's stages rebalanced (order settled in the compare stage, the
-  two over steps as carry-save rows over five stages) and its copies sized
-  for the scan link;
-- the top's register copies and clock-gate enables sized for the fanout
-  limit, counting the scan link and the tree's gate copies;
-- one set of feed launch registers per tile, fenced at that tile's west
-  edge;
-- the planned clock spine down the trunk strip;
-- a power-only M8 and M9 mesh at 5.4 um with bumps on a 43.2 um array;
-- the route ECO as a stage of `make signoff`, and `make handoff`.
-
+The design has changed since, to close the misses at their causes: the
+tile's stages rebalanced and its copies sized for the scan link, the
+top's register copies and clock-gate enables sized for the fanout limit,
+one set of feed launch registers per tile at its west edge, the planned
+clock spine with leaf buffers for far clock pins, a power-only M8 and M9
+mesh with bumps on a 43.2 um array, timing views written with undriven
+ports, the route ECO as a stage of `make signoff`, and `make handoff`.
 The RTL froze at commit 6e3f9f7; each RTL change since names the report
 that called for it in its commit message.
 
-The rebalanced tile has been routed and signed off on its own: `make
-signoff`'s tile steps in a clean clone of commit 8484a71 and a whole
-`signoff run` give SIGNOFF PASS with 28 checks (setup +15.5 ps, hold
-+2.5 ps at FF, drop 0.55%), and its stage spread is 148.6 ps against
-189 ps (runs/tile_route_4.rst, `doc/stage_table.rst`). The top with all of these changes has
-been taken by `make signoff` of commit 70e4bed through placement and the
-tree step, and by hand through global route after the fix of commit
-932908c (runs/signoff_run_3.rst): setup +44.5 ps at placement, no slew
-or capacitance miss; at the tree step setup -4.3 ps at SS and hold
--6.9 ps at FF on placement parasitics, every port register within 25 ps
-of the mean, no flop over 32 sinks, but 44 flip-flop clock pins over the
-60 ps clock slew limit at TT (worst 84.5 ps); at global route no overflow, and after the repair
-setup -9.3 ps at SS and hold -2.1 ps at FF on global routes. It has not been
-routed in detail or signed off.
+`make signoff` of commit 843b746 in a clean clone (runs/signoff_run_4.rst)
+has rebuilt the tile, which gives SIGNOFF PASS with 28 checks and is the
+same routed tile as before (stage spread 148.6 ps against 189 ps,
+runs/tile_route_4.rst). It took the top through the detailed route with 0
+violations: setup +52.6 ps at placement; at the tree step no clock pin
+over 60 ps at TT and every port register within 28 ps of the mean; at
+global route no overflow and setup -11.1 ps at SS. Routed and extracted,
+the top read setup -58.1 ps at SS and hold -28.2 ps at FF before the route
+ECO. The ECO stage repaired that in memory (setup +10.2 ps, hold
++10.0 ps, no slew miss), but its detailed route was killed for memory at
+49 GB on thirteen threads (runs/top_eco_2.rst). `make signoff` now gives
+that stage eight threads; the stages before it are kept by their stamps.
+Judged before the ECO in two partial sign-off runs on a scratch copy of
+that route (runs/signoff_run_4.rst), the top's size check passes, the
+drop is 2.39% on VDD against 2.3% and within it on VSS, 7 pins miss slew
+at SS, and setup and hold miss by the figures above.
 
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-From the `make signoff` run of commit e064fad unless a row says otherwise.
-Sign-off figures are at the corner named, with extracted parasitics and 5%
-derate. Every figure that involves an SRAM rests on its typical-only view,
-so it is an estimate.
+Figures name their run. Sign-off figures are at the corner named, with
+extracted parasitics and 5% derate. "Before the ECO" is the routed top of
+make signoff's build of commit 843b746, judged by partial sign-off runs
+(runs/signoff_run_4.rst). Every figure that involves an SRAM rests on its
+typical-only view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS: setup +28.9 ps (func, SS), hold +4.4 ps SS and +3.0 ps FF, drop 0.50%, 0 DRC markers | runs/signoff_run_1.rst; the same on a rebuild of e24f498 under the present limits (runs table, tile 6) |
-| sign-off, top | SIGNOFF PASS | FAIL: 22 checks pass (DRC, LVS, routing, levels among them); slack, electrical, clocks, ir, size and goals open | runs/signoff_run_2.rst |
-| setup, top | 943 ps at SS | -27.5 ps func SS (14 endpoints); flat across both levels -195.1 ps | runs/signoff_run_2.rst |
-| hold, top | SS and FF | -6.1 ps at FF (44 endpoints) | runs/signoff_run_2.rst |
-| slew, top | 320 ps at SS | 1,267 pins over, on the feed nets to the tiles | runs/signoff_run_2.rst |
-| port register skew | within 47.15 ps of the mean | 58.6 ps at SS | runs/signoff_run_2.rst |
-| clock slew | 60 ps at TT | 72 ps on 74 register clock pins | runs/signoff_run_2.rst |
-| IR drop | tile 0.7%, top 2.3% | tile 0.50%; top 6.59% VDD, 6.89% VSS | runs/signoff_run_2.rst |
-| tile stage balance | spread under 189 ps | 390.8 ps routed | runs/signoff_run_1.rst |
-| flop fanout | at most 32 sinks | tile 36 flops at 33; top 816 over, worst 130 | runs/signoff_run_2.rst |
-| tile outline | die area at most 7,500 um2 (goal), 58% | 82.134 x 90.45 um (7,429 um2), 58.1% | runs/signoff_run_1.rst |
-| SLVT share | at most 32% per partition | tile 0.4%, top 0.7% | runs/signoff_run_2.rst |
-| cells, top's own | 200,000 planned, at most 300,000 | 87,318 routed, buffers and ties aside | runs/signoff_run_2.rst |
-| power, workload | | tile 19.9 mW, top 579.8 mW | runs/signoff_run_2.rst |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks: setup +15.5 ps (func, SS), hold +2.5 ps at FF, drop 0.55%, 0 DRC markers | make signoff of 843b746 (runs/signoff_run_4.rst), the same tile as runs/tile_route_4.rst |
+| sign-off, top | SIGNOFF PASS | not run on the present top; FAIL on e064fad's | runs/signoff_run_2.rst |
+| setup, top | 943 ps at SS | -58.1 ps func SS before the ECO (77 endpoints); +10.2 ps after the ECO's repair, not rerouted | runs/signoff_run_4.rst, runs/top_eco_2.rst |
+| hold, top | SS and FF | -27.3 ps SS, -26.0 ps FF before the ECO (30 endpoints at FF); +10.0 ps after the ECO's repair, not rerouted | runs/signoff_run_4.rst |
+| slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps | runs/signoff_run_4.rst |
+| port register skew | within 47.15 ps of the mean | 27.7 ps at SS at the tree step; 58.6 ps routed on e064fad | runs/signoff_run_4.rst, runs/signoff_run_2.rst |
+| clock slew | 60 ps at TT | 40.3 ps worst at the tree step, none over; routed not read | runs/signoff_run_4.rst |
+| IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.39% VDD before the ECO, VSS within | runs/signoff_run_4.rst |
+| tile stage balance | spread under 189 ps | 148.6 ps routed | runs/tile_route_4.rst |
+| flop fanout | at most 32 sinks | tile 30; top 32 at the tree step of 70e4bed | runs/tile_route_4.rst, runs/signoff_run_3.rst |
+| tile outline | die area at most 7,500 um2 (goal), 58% | 82.134 x 90.45 um (7,429 um2), 55.9% | runs/tile_route_4.rst |
+| SLVT share | at most 32% per partition | tile 0.4%, top 0.7% (e064fad) | runs/signoff_run_2.rst |
+| cells, top's own | 200,000 planned, at most 300,000 | 103,307 at synthesis; sign-off's size check passes | runs/signoff_run_4.rst |
+| power, workload | | tile 19.5 mW, top 564.3 mW before the ECO | runs/tile_route_4.rst, runs/signoff_run_4.rst |
 | sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench |
-| scan chains | every chain shifts | 40 chains: 32 x 978, 6 x 4,223, 2 x 809 flops | `make scan-shift-top` in runs/signoff_run_2.rst |
+| scan chains | every chain shifts | 40 chains: 32 x 978, 6 x 4,223, 2 x 809 flops (e064fad) | `make scan-shift-top` in runs/signoff_run_2.rst |
 
 The workload figure is a conflict between the stated stream width, fabric
 clock and panel rate: 265 beats per four-layer screen tile at 900 MHz take
