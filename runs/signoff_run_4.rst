@@ -160,6 +160,9 @@ in them.
    * - clocks
      - not finished before this record was written
 
+``scripts/check_fanout.tcl`` on the same final database passes, at most
+32 loads (the bank reader's shift selects).
+
 The ECO's own repair on this database read +10.2 ps setup and +10.0 ps
 hold with no slew miss before its reroute (runs/top_eco_2.rst). The
 drop on VDD lies where the placement analysis put it (2.4% estimated in

@@ -66,7 +66,7 @@ typical-only view, so it is an estimate.
 | clock slew | 60 ps at TT | 40.3 ps worst at the tree step, none over; routed not read | runs/signoff_run_4.rst |
 | IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.39% VDD before the ECO, VSS within | runs/signoff_run_4.rst |
 | tile stage balance | spread under 189 ps | 148.6 ps routed | runs/tile_route_4.rst |
-| flop fanout | at most 32 sinks | tile 30; top 32 at the tree step of 70e4bed | runs/tile_route_4.rst, runs/signoff_run_3.rst |
+| flop fanout | at most 32 sinks | tile 30; top 32 routed before the ECO | runs/tile_route_4.rst, runs/signoff_run_4.rst |
 | tile outline | die area at most 7,500 um2 (goal), 58% | 82.134 x 90.45 um (7,429 um2), 55.9% | runs/tile_route_4.rst |
 | SLVT share | at most 32% per partition | tile 0.4%, top 0.7% (e064fad) | runs/signoff_run_2.rst |
 | cells, top's own | 200,000 planned, at most 300,000 | 103,307 at synthesis; sign-off's size check passes | runs/signoff_run_4.rst |
