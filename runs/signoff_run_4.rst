@@ -158,7 +158,10 @@ in them.
        ``u_input_fifo.g_bank[4].u_bank/u_regfile`` (8.5, 418.9 um) on the
        west edge (average 3.0 mV); VSS passes
    * - clocks
-     - not finished before this record was written
+     - passes: port registers within 45.3 ps of their mean (47.15 ps
+       allowed), clock slew at TT 51.1 ps at worst (60 ps allowed),
+       clock skew 139.1 ps, latency 560.3 ps at SS; the pending row is
+       removed
 
 ``scripts/check_fanout.tcl`` on the same final database passes, at most
 32 loads (the bank reader's shift selects).

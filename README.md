@@ -42,8 +42,10 @@ ECO. The ECO stage repaired that in memory (setup +10.2 ps, hold
 that stage eight threads; the stages before it are kept by their stamps.
 Judged before the ECO in two partial sign-off runs on a scratch copy of
 that route (runs/signoff_run_4.rst), the top's size check passes, the
-drop is 2.39% on VDD against 2.3% and within it on VSS, 7 pins miss slew
-at SS, and setup and hold miss by the figures above.
+clocks check passes (port registers within 45.3 ps of the mean, clock
+slew 51.1 ps at TT), the drop is 2.39% on VDD against 2.3% and within it
+on VSS, 7 pins miss slew at SS, and setup and hold miss by the figures
+above.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -62,8 +64,8 @@ typical-only view, so it is an estimate.
 | setup, top | 943 ps at SS | -58.1 ps func SS before the ECO (77 endpoints); +10.2 ps after the ECO's repair, not rerouted | runs/signoff_run_4.rst, runs/top_eco_2.rst |
 | hold, top | SS and FF | -27.3 ps SS, -26.0 ps FF before the ECO (30 endpoints at FF); +10.0 ps after the ECO's repair, not rerouted | runs/signoff_run_4.rst |
 | slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps | runs/signoff_run_4.rst |
-| port register skew | within 47.15 ps of the mean | 27.7 ps at SS at the tree step; 58.6 ps routed on e064fad | runs/signoff_run_4.rst, runs/signoff_run_2.rst |
-| clock slew | 60 ps at TT | 40.3 ps worst at the tree step, none over; routed not read | runs/signoff_run_4.rst |
+| port register skew | within 47.15 ps of the mean | 45.3 ps before the ECO (clocks check passes) | runs/signoff_run_4.rst |
+| clock slew | 60 ps at TT | 51.1 ps worst before the ECO | runs/signoff_run_4.rst |
 | IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.39% VDD before the ECO, VSS within | runs/signoff_run_4.rst |
 | tile stage balance | spread under 189 ps | 148.6 ps routed | runs/tile_route_4.rst |
 | flop fanout | at most 32 sinks | tile 30; top 32 routed before the ECO | runs/tile_route_4.rst, runs/signoff_run_4.rst |
