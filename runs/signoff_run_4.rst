@@ -163,6 +163,24 @@ in them.
        clock skew 139.1 ps, latency 560.3 ps at SS; the pending row is
        removed
 
+From the two runs' output::
+
+   FAIL  clocks       16 of 17 items passed, 1795 s
+         fail pending/*: nothing fails under the pending row compositor:clocks: remove the row
+   OPEN  electrical   13 of 19 items passed, 671 s
+         fail slew/func/SS: 7 pins over; worst u_window_trunk/feed_x0[41]$_DFF_P_/D 0.4157 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 673 s
+         fail setup/func/SS: -0.058128 ns (at least 0), ...kept_word[48]$_DFF_P_/QN to ...window_row[176]$_DFF_P_/D; 77 of 76385 endpo...
+         fail hold/func/FF: -0.025983 ns (at least 0), scan_in[38] to u_input_port/write_data[61]$_DFF_P_/SI; 30 of 76364 endpoints miss
+   OPEN  ir           1 of 2 items passed, 1400 s
+         fail drop/VDD: 2.39 % (at most 2.3), 16.7 mV at u_input_fifo.g_bank[4].u_bank/u_regfile (8.5, 418.944)
+   figures: power_mw=564.26
+
+The clocks and size lines read FAIL in the run itself, only because each
+named a pending row with nothing under it; both rows are removed. The
+clocks figures come from that run's ``report.json``: ``port_skew_ns``
+0.0453, ``clock_slew_ps`` 51.1, ``clock_skew_ns`` 0.139.
+
 ``scripts/check_fanout.tcl`` on the same final database passes, at most
 32 loads (the bank reader's shift selects).
 
