@@ -647,3 +647,14 @@ overflow are given where the run reached the stage that measures them.
      - 0 router violations
      - 103,307 cells at synthesis; 10,894 hold buffers at the tree step; no clock pin over 60 ps at TT at the tree step
      - signoff_run_4.rst, top_eco_2.rst
+   * - top 39
+     - 843b746, scratch copy of top 38's results
+     - top
+     - route ECO split trial: detailed route stopped on DRT-1231 after 71 min; fill, final and GDS of the router's database by hand; partial sign-off (slack, clocks, electrical, size, power, ir)
+     - -58.1 ps (func, SS, 77 endpoints)
+     - not read
+     - -27.3 ps SS, -26.0 ps FF (30 endpoints)
+     - 0
+     - 0 router violations; DRC not run
+     - size and clocks pass (port registers 45.3 ps, clock slew 51.1 ps at TT); 7 slew pins at SS; VDD drop 2.39%, VSS within; 564.3 mW; fanout at most 32
+     - signoff_run_4.rst, top_eco_2.rst
