@@ -417,7 +417,12 @@ for the typical-only SRAM views is the same at every corner).
        constraints as read and stops on a ``set_driving_cell``, seen to
        stop once on a copy of the tile's constraints with an unguarded
        driving cell.
-     - ``make tile-abstract`` on that copy; none yet for the tile. The
+     - ``flow/scripts/undriven_ports.tcl``, sourced by both view scripts.
+       The tile's view script run through the flow's run target on the
+       routed tile of make signoff's build of commit 843b746 (fast
+       corner) stopped on a copy of the functional constraints with an
+       unguarded ``set_driving_cell`` on ``scan_in``, and with the
+       committed constraints wrote a view byte for byte the build's. The
        stop in the top model was run once on the routed tile's database
        with the constraints of commit 932908c, whose data-input driving
        cell stands outside the guard, and stopped with its error; with

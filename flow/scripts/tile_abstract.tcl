@@ -10,6 +10,8 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 set abstract_view 1
 read_sdc $::env(ABSTRACT_SDC_FILE)
+source [file join [file dirname [info script]] undriven_ports.tcl]
+check_undriven_ports $::env(ABSTRACT_SDC_FILE) $::env(OBJECTS_DIR)/abstract_$corner.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
