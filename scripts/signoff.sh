@@ -45,10 +45,8 @@ flow_cpus=${CPUS:-0-12}
 # the tile's recorded results came from eight threads, and the router's result follows the count
 tile_flow_cpus=${CPUS:-0-7}
 top_cpus=${CPUS:-0-10}
-# the route ECO keeps its timer and both corners' parasitics loaded through its detailed route,
-# which at thirteen threads outgrew the machine's memory on the top (killed at 49 GB); the route
-# step alone peaks at 45.7 GB on thirteen threads and the ECO's router at about 41 GB on ten
-eco_cpus=${CPUS:-0-7}
+# the route ECO's router runs in a session of its own, which peaked at 41.1 GB on ten threads
+eco_cpus=${CPUS:-0-9}
 tile_cpus=${CPUS:-11-14}
 check_cpus=${CPUS:-13-14}
 
@@ -90,13 +88,15 @@ tracked() {
 }
 
 # the files of the checkout that a level's flow reads, which are the Makefile, the level's
-# configuration, its RTL as the flow lists it, and each hook script or constraint file these name
+# configuration, its RTL as the flow lists it, and each hook script or constraint file these name.
+# The route ECO's scripts count from the ECO's stage on, whose inputs name them.
+eco_scripts=(flow/scripts/route_eco.tcl flow/scripts/route_eco_spef.tcl)
 level_sources() {
     local level=$1 file found=1
     local -a listed=(Makefile "flow/$level/config.mk") candidates
     listed+=($(make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
         print-VERILOG_FILES | sed -n "s|^VERILOG_FILES: *||p" | sed "s|$PWD/||g"))
-    mapfile -t candidates < <(tracked constraints flow/scripts)
+    mapfile -t candidates < <(tracked constraints flow/scripts | grep -vxF -f <(printf '%s\n' "${eco_scripts[@]}"))
     while [ "$found" -eq 1 ]; do
         found=0
         for file in "${candidates[@]}"; do
@@ -293,7 +293,8 @@ level_stages() {
                 top-synth)
                     needs=tile-views ;;
                 top-route-eco)
-                    step_cpus=$eco_cpus ;;
+                    step_cpus=$eco_cpus
+                    stage_inputs="$inputs"$'\n'"eco-scripts $(files_digest "${eco_scripts[@]}")" ;;
                 # the merge takes the tile's renamed GDS as this run left it, whatever its date
                 top-gds)
                     needs="$needs tile-macro-gds"
