@@ -1,6 +1,6 @@
 # ECO on the routed top, timed on parasitics extracted from its own routes (make top-do-route-eco).
 # It runs in three sessions of its own, started from this one: the repair, the detailed route and
-# the check. The timer, three corners' parasitics and the resizer took the single session past the
+# the check. The timer, two corners' parasitics and the resizer took the single session past the
 # machine's memory once the router started (runs/top_eco_2.rst), so the router now runs alone.
 # Margins: ROUTE_ECO_SLEW_MARGIN in percent (default 30), ROUTE_ECO_SETUP_MARGIN and
 # ROUTE_ECO_HOLD_MARGIN in ps (default 10 each). ROUTE_ECO_SOURCE names the routed database
