@@ -195,11 +195,35 @@ Power
 ``VDD`` and ``VSS`` are reached on the M9 straps of the block's mesh, 1.6 um
 straps of each rail every 5.4 um on M8 and M9, which feeds the M7 to M5
 straps over the standard cells, the tiles' M6 pins and the SRAMs' M4 pins.
-The block's IR-drop figures assume bumps on one 43.2 um array centred on
-the die, VDD and VSS alternating as on a checkerboard, 63 of each rail,
-each fed through its 16 um pad at the crossings of its rail's straps
-under it. The 3% static drop of each rail is shared as 2.3% in the top
-and 0.7% in each tile.
+The 3% static drop of each rail is split as 2.3% in the top and 0.7% in
+each tile.
+
+The block's IR-drop figures hold only for the bump placement below, which
+the SoC's bump array must give over the die. The array stands two strap
+pitches west of centre, so that the pads of column 0 overlap the input
+FIFO's register files on the west edge. Coordinates are bump centres
+from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pitch, both ways
+     - 43.2 um
+   * - columns
+     - 7, at x = 12.07 + 43.2 i um (i = 0 to 6)
+   * - rows
+     - 18, at y = 39.07 + 43.2 j um (j = 0 to 17)
+   * - rails
+     - VDD where i + j is even, VSS where it is odd (63 of each)
+   * - pad
+     - 16 um, fed at the crossings of its rail's M9 and M8 straps under it
+
+With this placement the top reads 2.21% on VDD and 2.17% on VSS before
+the route ECO, both at tile pins (runs/top_ir_4.rst). The centred array
+reads 2.39% on VDD at the input FIFO. Another placement needs a new
+drop analysis.
 
 Test
 ----

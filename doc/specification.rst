@@ -462,8 +462,11 @@ and 2.3% at the top, since the drops add. Drop is measured from feed points at
 the bumps, not from every strap. The SRAMs are taken at 8 mW for each
 ``fakeram_256x128`` and 3 mW for each register file.
 
-The bumps stand on one 43.2 um array centred on the die, with VDD and VSS
-alternating as on a checkerboard (63 of each rail). The pitch is that of a
+The bumps stand on one 43.2 um array with VDD and VSS alternating as on a
+checkerboard (63 of each rail). The array stands two strap pitches west
+of centre, so that the pads of its west column overlap the input FIFO's
+register files. Its sites are listed in doc/integration.rst (Power) and
+the choice is derived in runs/top_ir_4.rst. The pitch is that of a
 fine-pitch copper-pillar flip-chip array and eight of the mesh's strap
 pitches, so every bump lies between a VDD and a VSS strap. Each bump is
 modelled by its 16 um pad, fed at the crossings of its rail's M9 and M8

@@ -658,3 +658,14 @@ overflow are given where the run reached the stage that measures them.
      - 0 router violations; DRC not run
      - size and clocks pass (port registers 45.3 ps, clock slew 51.1 ps at TT); 7 slew pins at SS; VDD drop 2.39%, VSS within; 564.3 mW; fanout at most 32
      - signoff_run_4.rst, top_eco_2.rst
+   * - top 40
+     - 843b746, top 39's routed database before the ECO
+     - top
+     - ``signoff run --only power,ir`` for two placements of the bump array, one and two strap pitches west of centre; grid and database unchanged
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - two pitches west (chosen): VDD 2.21%, VSS 2.17%, both at tile pins, the input FIFO's register files 13.86 and 12.84 mV; one pitch west: VDD 2.21%, VSS item killed for memory (2.17% in its log)
+     - top_ir_4.rst

@@ -1,12 +1,17 @@
 # writes the top's [power] feed points for signoff/compositor.toml:
 # BUMP_DATABASE=build/flow/compositor/results/asap7/compositor/base/6_final.odb BUMP_OUTPUT=sources.toml \
 #   openroad -exit -no_init scripts/bump_sources.tcl
-# Bumps stand on one 43.2 um array, centred on the die, with VDD and VSS alternating as on a
-# checkerboard. Each bump is modelled by its 16 um pad, which lands on every strap of its rail
-# beneath it: one feed point on each crossing of the rail's M9 and M8 straps inside the pad.
+# Bumps stand on one 43.2 um array, with VDD and VSS alternating as on a checkerboard. Each bump
+# is modelled by its 16 um pad, which lands on every strap of its rail beneath it: one feed point
+# on each crossing of the rail's M9 and M8 straps inside the pad.
 # The drop analysis meshes a strap only between its vias, so a point on bare strap would join nothing.
 set bump_pitch 43.2
 set pad_size 16.0
+
+# array phase, in strap pitches from the centred array
+# two pitches west, so that column 0's pads overlap the input FIFO's register files on the west edge
+set column_shift -2
+set row_shift 0
 
 proc strap_centres {net layer axis} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -30,7 +35,7 @@ proc strap_centres {net layer axis} {
 
 # bump centres of one rail: {x y} pairs
 proc bump_centres {rail} {
-  global bump_pitch
+  global bump_pitch pad_size column_shift row_shift
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -56,8 +61,14 @@ proc bump_centres {rail} {
   set strap_pitch [expr {[lindex [strap_centres $net M9 x] 1 0] - [lindex $vertical 0]}]
   set middle_x [expr {([lindex $vertical 0] + [lindex $vertical 1]) / 2.0}]
   set middle_y [expr {([lindex $horizontal 0] + [lindex $horizontal 1]) / 2.0}]
-  set left [expr {$middle_x + round(($left - $middle_x) / $strap_pitch) * $strap_pitch}]
-  set bottom [expr {$middle_y + round(($bottom - $middle_y) / $strap_pitch) * $strap_pitch}]
+  set left [expr {$middle_x + (round(($left - $middle_x) / $strap_pitch) + $column_shift) * $strap_pitch}]
+  set bottom [expr {$middle_y + (round(($bottom - $middle_y) / $strap_pitch) + $row_shift) * $strap_pitch}]
+  set margin [expr {$pad_size / 2.0}]
+  set right [expr {$left + ($columns - 1) * $bump_pitch}]
+  set top [expr {$bottom + ($rows - 1) * $bump_pitch}]
+  if {$left < $margin || $bottom < $margin || $right > $width - $margin || $top > $height - $margin} {
+    error "bump_sources: FAIL, the array from ($left, $bottom) to ($right, $top) puts a pad outside the die"
+  }
   set parity [expr {$rail eq "VDD" ? 0 : 1}]
   set centres {}
   for {set i 0} {$i < $columns} {incr i} {
