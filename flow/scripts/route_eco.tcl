@@ -99,8 +99,6 @@ proc repair_session {} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  # the platform bars every *xp* master, the delay cells among them
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
   # timing as routed
   extract_corners $::env(RESULTS_DIR)/$source_name
@@ -118,6 +116,11 @@ proc repair_session {} {
   set repair_started [clock seconds]
   log_cmd repair_design -slew_margin $slew_margin -verbose
   log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+
+  # The platform bars every *xp* master, the delay cells among them, and they are freed for the
+  # hold repair only. Freed before the slew repair, they became its wire buffers (1,616
+  # HB1xp67), which took 200 to 320 ps each on the routed long wires (runs/top_eco_3.rst).
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 
   # the repair can stop short on a few endpoints (RSZ-0064). Each takes a delay cell of its
@@ -217,9 +220,16 @@ proc repair_session {} {
     # overflow stops the stage here rather than an hour later in the router
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/5_route_eco_congestion.rpt \
       {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+    log_cmd write_db $::env(RESULTS_DIR)/$repaired_db
+
+    # every net on its global route, a first look at what the reroute will give
+    log_cmd estimate_parasitics -global_routing
+    set estimate [timing_figures]
+  } else {
+    log_cmd write_db $::env(RESULTS_DIR)/$repaired_db
+    set estimate $repaired
   }
-  log_cmd write_db $::env(RESULTS_DIR)/$repaired_db
-  save_figures before markers_before repaired repair_minutes added mended left changed_count \
+  save_figures before markers_before repaired estimate repair_minutes added mended left changed_count \
     rerouted slew_margin setup_margin hold_margin
 }
 
@@ -286,19 +296,20 @@ proc check_session {} {
   puts $report "parasitics from OpenRCX, read for each of [get_scenes]"
   puts $report ""
   puts $report "repaired: as the repair left it, before legalizing and routing, its new and changed nets without wire parasitics"
+  puts $report "estimate: every net on its global route, parasitics estimated from it"
   puts $report ""
-  puts $report [format "%-32s %12s %12s %12s" figure before repaired after]
+  puts $report [format "%-32s %12s %12s %12s %12s" figure before repaired estimate after]
   foreach scene [get_scenes] {
     foreach label {"hold worst slack (ps)" "hold TNS (ps)" "hold violating endpoints" "setup worst slack (ps)" "setup TNS (ps)"} \
             form {%.1f %.1f %d %.1f %.1f} first [dict get $::before $scene] middle [dict get $::repaired $scene] \
-            last [dict get $after $scene] {
-      puts $report [format "%-32s %12s %12s %12s" "$scene $label" \
-        [format $form $first] [format $form $middle] [format $form $last]]
+            estimate [dict get $::estimate $scene] last [dict get $after $scene] {
+      puts $report [format "%-32s %12s %12s %12s %12s" "$scene $label" \
+        [format $form $first] [format $form $middle] [format $form $estimate] [format $form $last]]
     }
   }
-  puts $report [format "%-32s %12s %12s %12s" "pins over the slew limit" [dict get $::before slew] \
-    [dict get $::repaired slew] [dict get $after slew]]
-  puts $report [format "%-32s %12s %12s %12s" "route violations" $::markers_before "" $::markers_after]
+  puts $report [format "%-32s %12s %12s %12s %12s" "pins over the slew limit" [dict get $::before slew] \
+    [dict get $::repaired slew] [dict get $::estimate slew] [dict get $after slew]]
+  puts $report [format "%-32s %12s %12s %12s %12s" "route violations" $::markers_before "" "" $::markers_after]
   puts $report ""
   puts $report "buffers added: $::added, of which delay cells on endpoints the repair left: $::mended"
   puts $report "cells resized: [expr {$::changed_count - $::added}]"
