@@ -443,16 +443,26 @@ then has setup -27.5 ps at SS and hold -6.1 ps at FF, against -116.1 and
 -198.8 ps on the earlier routed top, whose tree predates the feeds by
 arrival and the column's bridges (runs/top_route_2.rst).
 
-The routed top's remaining slew misses lie on the window trunk's feed
-nets, which ran along the tile column's west edge to the tiles' pins
-from launch registers that each served up to four tiles. With one set of launch
+The routed top's slew misses lay on the window trunk's feed nets while
+launch registers served up to four tiles each. With one set of launch
 registers per tile at its west edge, no feed net is longer than 25 um at
-placement, and on global routes the top has 3 slew misses at SS against
-1,229 (runs/top_place_6.rst); that placement has not yet been routed.
-``flow/scripts/route_eco.tcl`` repairs slew at a 30% margin, then setup
-and hold at 10 ps, on the routed database's extracted parasitics, and
-reroutes the changed nets (runs/top_eco_1.rst); it is run by hand, is
-not yet part of the flow, and has not yet given a rerouted result.
+placement, and the routed top of commit 843b746 has 7 slew misses at SS
+(runs/signoff_run_4.rst).
+
+The last repair runs on the routed top, as the stage ``top-route-eco``
+of ``make signoff`` (``flow/scripts/route_eco.tcl``). On parasitics
+extracted from the routes it repairs slew at a 30% margin, then setup
+and hold at 10 ps margins, and legalizes the changed cells around the
+others. An incremental global route gives the changed nets new guides,
+while the others keep those of the route stage. Every signal wire is
+then removed and the top is routed again in detail on those guides,
+since a route among the old wires met as many violations as a route
+from scratch (runs/top_eco_2.rst). The
+detailed route runs in a session of its own (41.4 GB on eight threads),
+and a third session extracts the new routes and fails on any route
+violation, unrouted net or loss of setup. The delay cells are freed for
+the hold repair only, since the slew repair otherwise takes them as wire
+buffers (runs/top_eco_3.rst).
 
 Power
 -----

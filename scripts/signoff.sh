@@ -45,9 +45,8 @@ flow_cpus=${CPUS:-0-12}
 # the tile's recorded results came from eight threads, and the router's result follows the count
 tile_flow_cpus=${CPUS:-0-7}
 top_cpus=${CPUS:-0-10}
-# the route ECO's router runs in a session of its own (41.1 GB on ten threads in a trial), at the
-# thread count of the run recorded in runs/top_eco_3.rst
-eco_cpus=${CPUS:-0-7}
+# the route ECO's router runs in a session of its own (41.4 GB on eight threads, runs/top_eco_3.rst)
+eco_cpus=${CPUS:-0-10}
 tile_cpus=${CPUS:-11-14}
 check_cpus=${CPUS:-13-14}
 

@@ -114,6 +114,8 @@ proc repair_session {} {
   set setup_margin [margin ROUTE_ECO_SETUP_MARGIN 10]
   set hold_margin [margin ROUTE_ECO_HOLD_MARGIN 10]
   set repair_started [clock seconds]
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+  log_cmd global_route -start_incremental
   log_cmd repair_design -slew_margin $slew_margin -verbose
   log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
 
@@ -198,12 +200,14 @@ proc repair_session {} {
   }
   check_placement -verbose
 
-  # A reroute of the changed nets alone met as many violations in its first iteration as a
-  # route from scratch, since their guides ignored the routes around them, and it then stopped
-  # on DRT-1231 at a pin that the repair had not touched (runs/top_eco_2.rst). So every signal
-  # wire goes, and a full global route gives all nets their guides, as the route stage had them.
+  # The changed nets get new guides and the others keep the route stage's, so that the router
+  # lays nearly the same routes and the repair's timing holds. Every signal wire then goes: a
+  # route among the old wires met as many violations in its first iteration as a route from
+  # scratch and stopped on DRT-1231 at a pin that the repair had not touched (runs/top_eco_2.rst).
   set rerouted 0
   if {$changed_count} {
+    log_cmd global_route -end_incremental \
+      -congestion_report_file $::env(REPORTS_DIR)/5_route_eco_congestion.rpt
     foreach net [$block getNets] {
       set wire [$net getWire]
       if {$wire ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -211,25 +215,9 @@ proc repair_session {} {
         incr rerouted
       }
     }
-    source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-    set access_args {}
-    append_env_var access_args dbProcessNode -db_process_node 1
-    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    log_cmd pin_access {*}$access_args
-    # overflow stops the stage here rather than an hour later in the router
-    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/5_route_eco_congestion.rpt \
-      {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
-    log_cmd write_db $::env(RESULTS_DIR)/$repaired_db
-
-    # every net on its global route, a first look at what the reroute will give
-    log_cmd estimate_parasitics -global_routing
-    set estimate [timing_figures]
-  } else {
-    log_cmd write_db $::env(RESULTS_DIR)/$repaired_db
-    set estimate $repaired
   }
-  save_figures before markers_before repaired estimate repair_minutes added mended left changed_count \
+  log_cmd write_db $::env(RESULTS_DIR)/$repaired_db
+  save_figures before markers_before repaired repair_minutes added mended left changed_count \
     rerouted slew_margin setup_margin hold_margin
 }
 
@@ -296,20 +284,19 @@ proc check_session {} {
   puts $report "parasitics from OpenRCX, read for each of [get_scenes]"
   puts $report ""
   puts $report "repaired: as the repair left it, before legalizing and routing, its new and changed nets without wire parasitics"
-  puts $report "estimate: every net on its global route, parasitics estimated from it"
   puts $report ""
-  puts $report [format "%-32s %12s %12s %12s %12s" figure before repaired estimate after]
+  puts $report [format "%-32s %12s %12s %12s" figure before repaired after]
   foreach scene [get_scenes] {
     foreach label {"hold worst slack (ps)" "hold TNS (ps)" "hold violating endpoints" "setup worst slack (ps)" "setup TNS (ps)"} \
             form {%.1f %.1f %d %.1f %.1f} first [dict get $::before $scene] middle [dict get $::repaired $scene] \
-            estimate [dict get $::estimate $scene] last [dict get $after $scene] {
-      puts $report [format "%-32s %12s %12s %12s %12s" "$scene $label" \
-        [format $form $first] [format $form $middle] [format $form $estimate] [format $form $last]]
+            last [dict get $after $scene] {
+      puts $report [format "%-32s %12s %12s %12s" "$scene $label" \
+        [format $form $first] [format $form $middle] [format $form $last]]
     }
   }
-  puts $report [format "%-32s %12s %12s %12s %12s" "pins over the slew limit" [dict get $::before slew] \
-    [dict get $::repaired slew] [dict get $::estimate slew] [dict get $after slew]]
-  puts $report [format "%-32s %12s %12s %12s %12s" "route violations" $::markers_before "" "" $::markers_after]
+  puts $report [format "%-32s %12s %12s %12s" "pins over the slew limit" [dict get $::before slew] \
+    [dict get $::repaired slew] [dict get $after slew]]
+  puts $report [format "%-32s %12s %12s %12s" "route violations" $::markers_before "" $::markers_after]
   puts $report ""
   puts $report "buffers added: $::added, of which delay cells on endpoints the repair left: $::mended"
   puts $report "cells resized: [expr {$::changed_count - $::added}]"
