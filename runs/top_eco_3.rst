@@ -78,6 +78,21 @@ Fix
 ---
 
 The delay cells are now freed after the setup repair, for the hold
-repair only (commit eb0bbd4). The repair session also times every net on
-the new global routes before the detailed route, so that a loss of this
-size shows 90 minutes earlier.
+repair only (commit eb0bbd4).
+
+The full global route also gave every net new guides, so the detailed
+route could not lay the routes on which the repair had been timed. Since
+commit 34a0f23 the repair runs inside an incremental global route, which
+guides only the changed nets again; the others keep the route stage's
+guides, and every signal wire is still removed before the detailed
+route. A repair session of that version on the same database (seven
+threads) added 2,326 buffers, none of them a delay cell outside the hold
+repair, and wrote its database in 10 minutes, against 20 with the pin
+access and global route of the whole top.
+
+For one try, the repair session timed every net on its global route
+(``estimate_parasitics -global_routing``). After the full global route
+that read setup -78.7 ps at SS and hold -11.5 ps at FF; after the
+incremental one, +89.4 ps and -43.3 ps (2,092 endpoints), against -58.1
+and -28.2 ps extracted from the routes before the ECO. Neither predicts
+the routed result, so the step was dropped.
