@@ -66,7 +66,7 @@ typical-only view, so it is an estimate.
 | slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps | runs/signoff_run_4.rst |
 | port register skew | within 47.15 ps of the mean | 45.3 ps before the ECO (clocks check passes) | runs/signoff_run_4.rst |
 | clock slew | 60 ps at TT | 51.1 ps worst before the ECO | runs/signoff_run_4.rst |
-| IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.39% VDD before the ECO, VSS within | runs/signoff_run_4.rst |
+| IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.21% VDD and 2.17% VSS before the ECO, bump array two strap pitches west (ir passes) | runs/signoff_run_4.rst, runs/top_ir_4.rst |
 | tile stage balance | spread under 189 ps | 148.6 ps routed | runs/tile_route_4.rst |
 | flop fanout | at most 32 sinks | tile 30; top 32 routed before the ECO | runs/tile_route_4.rst, runs/signoff_run_4.rst |
 | tile outline | die area at most 7,500 um2 (goal), 58% | 82.134 x 90.45 um (7,429 um2), 55.9% | runs/tile_route_4.rst |
