@@ -669,3 +669,14 @@ overflow are given where the run reached the stage that measures them.
      - not run
      - two pitches west (chosen): VDD 2.21%, VSS 2.17%, both at tile pins, the input FIFO's register files 13.86 and 12.84 mV; one pitch west: VDD 2.21%, VSS item killed for memory (2.17% in its log)
      - top_ir_4.rst
+   * - top 41
+     - 4791d7f, top 39's routed database before the ECO
+     - top
+     - route ECO in three sessions (repair, detailed route, check), eight threads; route and check sessions started again by hand after an out-of-memory kill at 32.7 GB beside two sign-off runs
+     - -538.0 ps after the reroute (+10.2 ps repaired, -58.1 ps before)
+     - -60,137.3 ps after the reroute
+     - -2.7 ps SS, -12.9 ps FF after the reroute (41 endpoints)
+     - 0 (full global route, 2.80 m)
+     - 0 router violations after 6 iterations, 93.1 min, 41.4 GB
+     - 2,309 buffers added, 1,616 of them HB1xp67 wire buffers (the cause; delay cells now freed for the hold repair only); 2,542 slew pins after the reroute
+     - top_eco_3.rst
