@@ -680,3 +680,14 @@ overflow are given where the run reached the stage that measures them.
      - 0 router violations after 6 iterations, 93.1 min, 41.4 GB
      - 2,309 buffers added, 1,616 of them HB1xp67 wire buffers (the cause; delay cells now freed for the hold repair only); 2,542 slew pins after the reroute
      - top_eco_3.rst
+   * - top 42
+     - aafd781, clean clone
+     - both
+     - make signoff through the top's detailed route (0 violations, 11,185 s, 45.4 GB on thirteen threads) on a machine 1.7 to 2.3 times slower; stopped in the route ECO stage by the end of the session
+     - -11.1 ps on global routes, as top 38
+     - not read
+     - +10.0 ps FF on global routes
+     - 0 on every layer, 2.777 m
+     - 0 router violations
+     - tile SIGNOFF PASS with the same figures (+15.5 ps setup, +2.5 ps hold, 0.55% drop); tile checks pass
+     - signoff_run_5.rst

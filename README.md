@@ -29,23 +29,34 @@ The RTL froze at commit 6e3f9f7; each RTL change since names the report
 that called for it in its commit message.
 
 `make signoff` of commit 843b746 in a clean clone (runs/signoff_run_4.rst)
-has rebuilt the tile, which gives SIGNOFF PASS with 28 checks and is the
-same routed tile as before (stage spread 148.6 ps against 189 ps,
-runs/tile_route_4.rst). It took the top through the detailed route with 0
-violations: setup +52.6 ps at placement; at the tree step no clock pin
-over 60 ps at TT and every port register within 28 ps of the mean; at
-global route no overflow and setup -11.1 ps at SS. Routed and extracted,
-the top read setup -58.1 ps at SS and hold -28.2 ps at FF before the route
-ECO. The ECO stage repaired that in memory (setup +10.2 ps, hold
-+10.0 ps, no slew miss), but its detailed route was killed for memory at
-49 GB on thirteen threads (runs/top_eco_2.rst). `make signoff` now gives
-that stage eight threads; the stages before it are kept by their stamps.
-Judged before the ECO in two partial sign-off runs on a scratch copy of
-that route (runs/signoff_run_4.rst), the top's size check passes, the
-clocks check passes (port registers within 45.3 ps of the mean, clock
-slew 51.1 ps at TT), the drop is 2.39% on VDD against 2.3% and within it
-on VSS, 7 pins miss slew at SS, and setup and hold miss by the figures
-above.
+rebuilt the tile, which gives SIGNOFF PASS with 28 checks (stage spread
+148.6 ps against 189 ps, runs/tile_route_4.rst), and took the top
+through the detailed route with 0 violations: setup +52.6 ps at
+placement; at the tree step no clock pin over 60 ps at TT and every port
+register within 28 ps of the mean; at global route no overflow and setup
+-11.1 ps at SS. Routed and extracted, the top read setup -58.1 ps at SS
+and hold -28.2 ps at FF before the route ECO. Judged in partial sign-off
+runs on a scratch copy of that route, the size and clocks checks pass
+(port registers within 45.3 ps of the mean, clock slew 51.1 ps at TT), 7
+pins miss slew at SS, and with the bump array two strap pitches west
+the drop is 2.21% on VDD and 2.17% on VSS (runs/top_ir_4.rst).
+
+The route ECO stage runs its repair, detailed route and check in
+sessions of its own. Its first run on that route repaired setup and hold
+in memory (+10.2 ps and +10.0 ps) and lost them in the reroute (setup
+-538.0 ps), since its slew repair took the `HB1xp67` delay cells as wire
+buffers (runs/top_eco_3.rst). The delay cells now serve the hold repair
+only, and only changed nets get new global routes. That version has
+not yet given a routed result, so the top has no repaired route and no
+sign-off run of the present design.
+
+`make signoff` of commit aafd781 in a clean clone (runs/signoff_run_5.rst)
+gave the tile SIGNOFF PASS again with the same figures, and the top the
+same results to global route as commit 843b746's build and a detailed
+route with 0 violations. On this machine each step took 1.7 to 2.3 times
+as long (the detailed route 3 h 6 min), so `make signoff` end to end
+needs more than one working session; that run stopped in the route ECO
+stage.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -59,11 +70,11 @@ typical-only view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks: setup +15.5 ps (func, SS), hold +2.5 ps at FF, drop 0.55%, 0 DRC markers | make signoff of 843b746 (runs/signoff_run_4.rst), the same tile as runs/tile_route_4.rst |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks: setup +15.5 ps (func, SS), hold +2.5 ps at FF, drop 0.55%, 0 DRC markers | make signoff of aafd781 (runs/signoff_run_5.rst) and of 843b746 (runs/signoff_run_4.rst), the same tile as runs/tile_route_4.rst |
 | sign-off, top | SIGNOFF PASS | not run on the present top; FAIL on e064fad's | runs/signoff_run_2.rst |
-| setup, top | 943 ps at SS | -58.1 ps func SS before the ECO (77 endpoints); +10.2 ps after the ECO's repair, not rerouted | runs/signoff_run_4.rst, runs/top_eco_2.rst |
-| hold, top | SS and FF | -27.3 ps SS, -26.0 ps FF before the ECO (30 endpoints at FF); +10.0 ps after the ECO's repair, not rerouted | runs/signoff_run_4.rst |
-| slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps | runs/signoff_run_4.rst |
+| setup, top | 943 ps at SS | -58.1 ps func SS before the ECO (77 endpoints); +10.2 ps after the ECO's repair; -538.0 ps after its first reroute, whose cause is fixed and not yet run again | runs/signoff_run_4.rst, runs/top_eco_3.rst |
+| hold, top | SS and FF | -27.3 ps SS, -26.0 ps FF before the ECO (30 endpoints at FF); +10.0 ps after the ECO's repair; -12.9 ps FF after its first reroute | runs/signoff_run_4.rst, runs/top_eco_3.rst |
+| slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps; 0 after the ECO's repair, 2,542 after its first reroute | runs/signoff_run_4.rst, runs/top_eco_3.rst |
 | port register skew | within 47.15 ps of the mean | 45.3 ps before the ECO (clocks check passes) | runs/signoff_run_4.rst |
 | clock slew | 60 ps at TT | 51.1 ps worst before the ECO | runs/signoff_run_4.rst |
 | IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.21% VDD and 2.17% VSS before the ECO, bump array two strap pitches west (ir passes) | runs/signoff_run_4.rst, runs/top_ir_4.rst |
