@@ -1,5 +1,5 @@
 Make signoff of the three-session route ECO, on a slower machine
-===============================================================
+================================================================
 
 Run: ``scripts/signoff.sh --through top-gds`` (``make signoff`` stopped
 after the top's GDS) in a clean clone of commit aafd781, with ``build/``
