@@ -683,7 +683,7 @@ overflow are given where the run reached the stage that measures them.
    * - top 42
      - aafd781, clean clone
      - both
-     - make signoff through the top's detailed route (0 violations, 11,185 s, 45.4 GB on thirteen threads) on a machine 1.7 to 2.3 times slower; stopped in the route ECO stage by the end of the session
+     - make signoff through the top's detailed route (0 violations, 11,185 s, 45.4 GB on thirteen threads) on a machine on which each step took 1.7 to 2.9 times as long; stopped in the route ECO stage by the end of the session
      - -11.1 ps on global routes, as top 38
      - not read
      - +10.0 ps FF on global routes

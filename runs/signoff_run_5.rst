@@ -35,7 +35,10 @@ From the run's log.
    * - tile's sign-off
      - 1,304 s
      - 716 s
-     - SIGNOFF PASS: setup +15.5 ps (func, SS), hold +2.5 ps at FF,
+     - SIGNOFF PASS, 27 checks passing and 7 N/A (lock, since the clone
+       had no specification lock beside it; frozen, macros, antenna,
+       rebuilt, levels and faults, with nothing to judge): setup
+       +15.5 ps (func, SS), hold +2.5 ps at FF,
        drop 0.55%, 0 DRC violations, port registers within 23.2 ps of
        their mean, clock slew 16.1 ps, 19.5 mW on the workload
    * - tile's own checks
@@ -111,8 +114,10 @@ inputs are the same, and so are its results up to here.
 Time
 ----
 
-Each step that ran alone took 1.7 to 2.3 times as long as the same step
-on the machine of the build of commit 843b746. At that rate the steps of
+Each step took 1.7 to 2.9 times as long as the same step on the machine
+of the build of commit 843b746 (the detailed route 2.9 times, the tree
+step and global route 2.3, which ran alone; placement and the tile's
+sign-off ran beside other steps). At that rate the steps of
 ``make signoff`` after the global route (the detailed route, about
 three hours here; the route ECO, whose detailed route took 93 minutes on
 eight threads there; fill, final report and GDS; the top's sign-off,

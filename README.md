@@ -53,8 +53,8 @@ sign-off run of the present design.
 `make signoff` of commit aafd781 in a clean clone (runs/signoff_run_5.rst)
 gave the tile SIGNOFF PASS again with the same figures, and the top the
 same results to global route as commit 843b746's build and a detailed
-route with 0 violations. On this machine each step took 1.7 to 2.3 times
-as long (the detailed route 3 h 6 min), so `make signoff` end to end
+route with 0 violations. On this machine each step took 1.7 to 2.9 times
+as long (the detailed route 3 h 6 min, 2.9 times), so `make signoff` end to end
 needs more than one working session; that run stopped in the route ECO
 stage.
 
@@ -70,11 +70,11 @@ typical-only view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks: setup +15.5 ps (func, SS), hold +2.5 ps at FF, drop 0.55%, 0 DRC markers | make signoff of aafd781 (runs/signoff_run_5.rst) and of 843b746 (runs/signoff_run_4.rst), the same tile as runs/tile_route_4.rst |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks: setup +15.5 ps (func, SS), hold +2.5 ps at FF, drop 0.55%, 0 DRC markers | make signoff of 843b746 (runs/signoff_run_4.rst), the same tile as runs/tile_route_4.rst; again in make signoff of aafd781 with the same figures, 27 checks passing and 7 N/A, the lock comparison among them since that clone had no specification lock beside it (runs/signoff_run_5.rst) |
 | sign-off, top | SIGNOFF PASS | not run on the present top; FAIL on e064fad's | runs/signoff_run_2.rst |
-| setup, top | 943 ps at SS | -58.1 ps func SS before the ECO (77 endpoints); +10.2 ps after the ECO's repair; -538.0 ps after its first reroute, whose cause is fixed and not yet run again | runs/signoff_run_4.rst, runs/top_eco_3.rst |
-| hold, top | SS and FF | -27.3 ps SS, -26.0 ps FF before the ECO (30 endpoints at FF); +10.0 ps after the ECO's repair; -12.9 ps FF after its first reroute | runs/signoff_run_4.rst, runs/top_eco_3.rst |
-| slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps; 0 after the ECO's repair, 2,542 after its first reroute | runs/signoff_run_4.rst, runs/top_eco_3.rst |
+| setup, top | 943 ps at SS | -58.1 ps func SS before the ECO (77 endpoints); +10.2 ps after the ECO's repair; -538.0 ps after its first reroute (the ECO's own check, OpenRCX parasitics), whose cause is fixed and not yet run again | runs/signoff_run_4.rst, runs/top_eco_3.rst |
+| hold, top | SS and FF | -27.3 ps SS, -26.0 ps FF before the ECO (30 endpoints at FF); +10.0 ps after the ECO's repair; -12.9 ps FF after its first reroute (the ECO's own check) | runs/signoff_run_4.rst, runs/top_eco_3.rst |
+| slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps; 0 after the ECO's repair, 2,542 after its first reroute (the ECO's own check) | runs/signoff_run_4.rst, runs/top_eco_3.rst |
 | port register skew | within 47.15 ps of the mean | 45.3 ps before the ECO (clocks check passes) | runs/signoff_run_4.rst |
 | clock slew | 60 ps at TT | 51.1 ps worst before the ECO | runs/signoff_run_4.rst |
 | IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.21% VDD and 2.17% VSS before the ECO, bump array two strap pitches west (ir passes) | runs/signoff_run_4.rst, runs/top_ir_4.rst |
