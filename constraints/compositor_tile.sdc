@@ -1,5 +1,6 @@
-# the flow reads this file alone, with scan_en free, so that shift paths get hold repair;
-# sign-off reads it through the func and shift files, which set the mode first
+# the flow and the abstract views read this file alone (functional periods, scan_en free), so
+# that shift paths get hold repair and the views carry scan_en's checks; sign-off reads it
+# through the func and shift files, which set the mode first
 if {![info exists constraint_mode]} {
   set constraint_mode flow
 }
@@ -15,12 +16,11 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # mode
+# the shift mode and the flow leave scan_en free: it is timed as an input (scan below), so
+# that the scan flops' SE pins and the clock gates' test enables get their checks
 if {$constraint_mode eq "func"} {
   # scan_en is held low in the functional mode
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$constraint_mode eq "shift"} {
-  # scan_en is held high while the chains shift
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # port environment

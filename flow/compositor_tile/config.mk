@@ -65,5 +65,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # abstract views
 # the top's sign-off also wants a typical view, written in a session of its own
-export ABSTRACT_SDC_FILE = $(repository)/constraints/compositor_tile_func.sdc
+# written from the flow's constraints, whose scan_en is free, so that its pin has checks
+export ABSTRACT_SDC_FILE = $(repository)/constraints/compositor_tile.sdc
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -6,7 +6,7 @@ set corner [lindex $::env(CORNERS) 0]
 set stage $::env(ABSTRACT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# functional constraints, clock port undriven
+# the flow's constraints (functional periods, scan_en free so that its pin has checks), ports undriven
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 set abstract_view 1
 read_sdc $::env(ABSTRACT_SDC_FILE)
