@@ -41,13 +41,14 @@ module band_writer #(
   logic [BANKS-1:0]        second_valid;
   logic [1:0][BANKS-1:0]   queued_half;
 
-  // A pass enters the queues while at most one pass before it is unissued.
-  // pass_issued is counted a cycle late, so the first word of a pass on that
-  // half reaches its bank three cycles after the pulse, once the reads of the
-  // last issue are done.
+  // A pass enters the queues, and its end is taken, while at most one pass
+  // before it is unissued, so that written passes never run more than two
+  // ahead of the issue. pass_issued is counted a cycle late, so the first
+  // word of a pass on that half reaches its bank three cycles after the
+  // pulse, once the reads of the last issue are done.
   assign group = {beat_slot, beat_row[0][0]};
   assign write_open = passes_ahead <= 4'd1;
-  assign beat_ready = beat_pass_end ? !end_pending[write_half] : write_open && group_room[group];
+  assign beat_ready = write_open && (beat_pass_end ? !end_pending[write_half] : group_room[group]);
   assign beat_accept = beat_valid && beat_ready && !beat_pass_end;
   assign end_accept = beat_valid && beat_ready && beat_pass_end;
 
