@@ -375,7 +375,9 @@ module compositor #(
 
   // tile column, lane k in tile k
   for (genvar k = 0; k < 8; k++) begin : g_tile
-    compositor_tile u_tile (
+    compositor_tile #(
+      .LAYERS_PER_PASS (LAYERS_PER_PASS)
+    ) u_tile (
       .core_clk        (core_clk),
       .core_rst_n      (stream_rst_n[0]),
       .lane_id         (3'(k)),
