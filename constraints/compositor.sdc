@@ -1,5 +1,6 @@
-# the flow reads this file alone, with scan_en free, so that shift paths get hold repair;
-# sign-off reads it through the func and shift files, which set the mode first
+# the flow and the timing model read this file alone (functional periods, scan_en free), so
+# that shift paths get hold repair and the model carries scan_en's checks; sign-off reads it
+# through the func and shift files, which set the mode first
 if {![info exists constraint_mode]} {
   set constraint_mode flow
 }
@@ -21,12 +22,11 @@ set_clock_uncertainty -setup 38 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # mode
+# the shift mode leaves scan_en free and times it as an input at the 10 ns shift period (scan
+# below), so that the scan flops' SE pins and the clock gates' test enables get their checks
 if {$constraint_mode eq "func"} {
   # scan_en is held low in the functional mode
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$constraint_mode eq "shift"} {
-  # scan_en is held high while the chains shift
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # port environment
@@ -108,12 +108,11 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_reference -max $fabric_scan_delay [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric_reference -min 0 [get_ports scan_en] -add_delay
 
-# the flow's own file leaves scan_en free so that the chains' SI paths are timed, but scan_en
-# changes only while both clocks run at the 10 ns shift period, where the shift mode times it,
-# and the functional mode holds it at 0; here its fabric-relative delay would also fall under
-# the crossing bound below, so the flow does not time paths from it at all
-if {$constraint_mode eq "flow"} {
-  set_false_path -from [get_ports scan_en]
+# scan_en changes only while both clocks run at the 10 ns shift period, where the shift mode
+# times its setup, so the flow repairs only its hold, which no period changes; the abstract
+# view keeps its setup too
+if {$constraint_mode eq "flow" && !$abstract_view} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # raw resets

@@ -224,10 +224,10 @@ print(report["verdict"], *[digest for name, digest in report["inputs"].items() i
             liberty=$(liberty_files "$level" "$corner")
             openroad_session "compositor_model_$corner" flow/scripts/top_timing_model.tcl \
                 PLATFORM_DIR="$platform" MODEL_CORNER="$corner" MODEL_LIBERTY="$liberty" MODEL_DATABASE="$database" \
-                MODEL_SDC=constraints/compositor_func.sdc MODEL_SPEF="$new/compositor_$corner.spef" \
+                MODEL_SDC=constraints/compositor.sdc MODEL_SPEF="$new/compositor_$corner.spef" \
                 MODEL_NAME=compositor MODEL_LIBERTY_OUT="$new/compositor_$corner.lib" MODEL_WORK="$work"
             record "compositor_$corner.lib" \
-                "write_timing_model on $level 6_final.odb and compositor_$corner.spef, compositor_func.sdc with clock ports undriven"
+                "write_timing_model on $level 6_final.odb and compositor_$corner.spef, compositor.sdc (functional periods, scan_en free) with ports undriven"
         done
 
         # layout
