@@ -318,12 +318,18 @@ the composite store's drain state and the output registers. The other
 domain learns of it through a synchronized reset request and holds its
 own stream logic cleared until that request falls.
 
-- During either reset, and until both domains are out of reset,
-  ``in_ready`` is low and ``out_valid`` is low.
+- ``in_ready`` falls within five ``fabric_clk`` cycles after
+  ``fabric_rst_n`` falls, and within four ``core_clk`` cycles plus five
+  ``fabric_clk`` cycles after ``core_rst_n`` falls. ``out_valid`` falls
+  within five ``core_clk`` cycles after ``core_rst_n`` falls, and within
+  four ``fabric_clk`` cycles plus five ``core_clk`` cycles after
+  ``fabric_rst_n`` falls. Both stay low until both domains are out of
+  reset. Beats taken and words sent within these bounds count as before
+  the reset.
 - The first beat accepted after a reset must be a frame-start header to
   have any effect; beats before it are discarded.
-- No output word of a screen tile that was in progress at the reset
-  appears after it.
+- No output word of a screen tile that was in progress appears after the
+  reset has reached the port.
 
 Tile ports
 ----------
