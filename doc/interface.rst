@@ -313,10 +313,12 @@ Resets
 
 Each raw reset passes a two-stage synchronizer in its own domain. A reset
 of either domain clears the stream state of both: the FIFO pointers, the
-decoder, the layer configuration, the band and pass state, the sequencer,
-the composite store's drain state and the output registers. The other
-domain learns of it through a synchronized reset request and holds its
-own stream logic cleared until that request falls.
+decoder, the layer configuration (every field to zero), the band and pass
+state, the sequencer, the composite store's drain state and the output
+registers. A reset keeps the layer buffer's texels, but the beats that it
+stops are lost, so after a reset the source sends each band whole. The
+other domain learns of it through a synchronized reset request and holds
+its own stream logic cleared until that request falls.
 
 - ``in_ready`` falls within five ``fabric_clk`` cycles after
   ``fabric_rst_n`` falls, and within four ``core_clk`` cycles plus five
