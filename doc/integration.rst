@@ -164,9 +164,8 @@ Stream interfaces
 -----------------
 
 The input stream is 512 bits wide on ``fabric_clk`` with ``in_valid`` and
-``in_ready``. The block lowers ``in_ready`` with room left for the beats
-already in flight, so the source may keep sending for the cycles its own
-register stages take to see the change.
+``in_ready``. A beat offered while ``in_ready`` is low is not taken, and
+the source holds it until ``in_ready`` is high.
 
 The output stream is 256 bits on ``core_clk`` with ``out_valid`` and
 ``out_ready``. ``out_ready`` is used in the cycle it arrives, behind a
