@@ -29,7 +29,9 @@ Clocks and modes
      - 1.111 ns (900 MHz)
      - input pins, input port and the write side of the input FIFO
 
-The clocks are asynchronous. In the ``func`` mode ``scan_en`` is 0. In the
+The clocks are asynchronous. Either clock may run at any frequency up to
+its rated one. The throughput figures hold at the rated frequencies. In
+the ``func`` mode ``scan_en`` is 0. In the
 ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
 
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan
