@@ -214,9 +214,9 @@ slots, which the write bandwidth needs (see the specification, section
 Throughput and budgets). Texel ``t`` of
 a beat (0 to 15) is ``in_data[32t+31:32t]``, the texel at column
 ``16*seg + t``. The rest of the band rectangle must already be in the
-layer buffer from earlier screen tiles of the same buffer half: a layer
-that keeps its slot and pass from one screen tile to the next keeps its
-columns, so only new segments are sent.
+layer buffer from earlier screen tiles of the same buffer half. A layer
+that keeps its slot keeps its columns in each buffer half, so only the
+segments missing from the pass's half are sent.
 
 A layer header changes the layer's configuration for the screen tiles
 after it. A screen-tile descriptor takes the configuration that stands
