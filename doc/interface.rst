@@ -197,6 +197,8 @@ Slot entry fields (bit offsets within the entry):
    * - 71:68
      - zero
 
+Header bits that these tables do not list are ignored.
+
 The layers of a screen tile, in submission order, fill pass 0 slot 0,
 pass 0 slot 1 and so on, ``LAYERS_PER_PASS`` to a pass: layer ``j`` is in
 entry ``3*(j / N) + j mod N``. An entry whose pass and slot hold no layer
