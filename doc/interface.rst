@@ -234,10 +234,10 @@ The compositor relies on the source for the following.
 
 - Texels are premultiplied, each colour at most its alpha.
 - The band rectangle of a layer covers the footprint of the screen tile,
-  at most 64 rows by four segments. A footprint that does not fit is cut
-  at the band and the rest reads as transparent. At a source step above
-  about 1.5 texels per pixel the source must send a mip level of the
-  layer instead.
+  at most 64 rows by four segments. Any step is allowed. A footprint
+  that does not fit is cut at the band and the rest reads as
+  transparent, so a source that needs every texel sends a mip level
+  above a step of about 1.5.
 - The update rectangle lists every segment of the band that is not
   already in the buffer half from an earlier screen tile.
 - Layers are grouped into passes so that no layer of a later pass lies
