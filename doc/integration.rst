@@ -107,10 +107,11 @@ Every input is driven as by a ``BUFx4_ASAP7_75t_L`` and every output is
 loaded with 4 fF. The figures are the outside delays that the block's
 constraints allow. The Liberty timing models of the block and the tile
 are written with every port undriven, so that the parent's own driver is
-timed once, and the constraints of each mode are also handed off as
-``LEVEL_MODE_written.sdc``: the same constraints written out again by
-the timer on the final database, with the port budgets as plain delays
-against their reference registers, and no file sourced.
+timed once, and with ``scan_en`` free, so that they carry setup and hold
+checks on the ``scan_en`` pin. The constraints of each mode are also
+handed off as ``LEVEL_MODE_written.sdc``: the same constraints written
+out again by the timer on the final database, with the port budgets as
+plain delays against their reference registers, and no file sourced.
 
 The written files hold the reference registers of the handed-off
 database, chosen nearest the mean clock arrival at every corner, so they
@@ -124,8 +125,9 @@ constraints:
 
    * - exception
      - reason
-   * - ``set_case_analysis`` on ``scan_en``
-     - 0 in ``func``, 1 in ``shift``
+   * - ``set_case_analysis 0`` on ``scan_en``, in ``func`` only
+     - the functional mode holds ``scan_en`` at 0, and the shift mode
+       times it as an input
    * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` and
        ``fabric_rst_n``
      - each reset reaches its synchronizer within one period of its clock
@@ -156,9 +158,10 @@ constraints:
    * - ``out_ready``
      - ``core_clk``
      - input arrives up to 420 ps after the clock
-   * - ``scan_*``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - both, shift mode
-     - 2 ns each way at 10 ns; in the functional mode 20% of the period
+     - 2 ns each way at 10 ns, ``scan_en`` against both clocks; in the
+       functional mode ``scan_in`` and ``scan_out`` keep 20% of the period
 
 Stream interfaces
 -----------------
@@ -236,7 +239,9 @@ Test
 The block has 40 scan chains: 32 in the tiles and eight of the top's own,
 six on ``core_clk`` and two on ``fabric_clk``. Chains never mix clock
 domains. Shift runs at 10 ns with ``scan_en`` high. Clock gates take
-``scan_en`` as their test enable. Every flip-flop inverts, so a chain of
+``scan_en`` as their test enable. The flow's constraints leave
+``scan_en`` free and the flow repairs its hold, while its setup is timed
+at 10 ns in the shift mode. Every flip-flop inverts, so a chain of
 odd length returns its pattern inverted.
 
 .. list-table::

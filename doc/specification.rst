@@ -30,9 +30,11 @@ Clocks and modes
      - input pins, input port and the write side of the input FIFO
 
 The clocks are asynchronous. Either clock may run at any frequency up to
-its rated one. The throughput figures hold at the rated frequencies. In
-the ``func`` mode ``scan_en`` is 0. In the
-``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+its rated one. The throughput figures hold at the rated frequencies. The
+``func`` mode holds ``scan_en`` at 0. The ``shift`` mode runs both clocks
+at 10 ns and times ``scan_en`` as an input, so that the scan flip-flops'
+SE pins, the clock gates' test enables and the tiles' ``scan_en`` pins
+have setup and hold checks.
 
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan
 flip-flop has an asynchronous reset. Each raw reset enters a two-stage
@@ -407,7 +409,7 @@ its port.
      - one half of the domain's flops each, in 6 um columns
 
 The chains within a domain differ in length by at most one flip-flop.
-Shift mode runs both clocks at 10 ns with ``scan_en`` high.
+They shift with ``scan_en`` high.
 
 Routing
 -------
