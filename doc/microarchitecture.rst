@@ -209,10 +209,13 @@ arrive, from 0 after a reset, and pass ``k`` uses buffer half ``k mod 2``.
      - one-cycle pulse: the last issue of a pass has been made
 
 The sequencer starts pass ``k`` only after the ``k+1``-th ``pass_written``
-pulse. The band writer starts writing pass ``k`` only after the
-``(k-1)``-th ``pass_issued`` pulse (for pass 0 and 1, at once), and holds
-it until the bank reads of that issue are done, two cycles later. A pass
-of a single empty update (no beats) is written at once.
+pulse. The band writer takes the beats of pass ``k`` and the end of the
+pass only while at most one earlier pass is unissued, that is after the
+``(k-1)``-th ``pass_issued`` pulse (for pass 0 and 1, at once), so written
+passes never run more than two ahead of the issue. It holds the writes of
+pass ``k`` until the bank reads of that issue are done, two cycles later.
+A pass of a single empty update (no beats) is written as soon as its end
+is taken.
 
 Bank write queues
 -----------------
