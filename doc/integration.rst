@@ -87,12 +87,9 @@ A reset of either domain alone clears the stream state of both. The other
 domain learns of it through a synchronized request and holds its stream
 logic cleared until the request falls. Meanwhile:
 
-- ``in_ready`` falls within five ``fabric_clk`` cycles after
-  ``fabric_rst_n`` falls and within four ``core_clk`` plus five
-  ``fabric_clk`` cycles after ``core_rst_n`` falls, ``out_valid`` within
-  five ``core_clk`` cycles after ``core_rst_n`` falls and within four
-  ``fabric_clk`` plus five ``core_clk`` cycles after ``fabric_rst_n``
-  falls, and both stay low until both domains are out of reset;
+- ``in_ready`` and ``out_valid`` fall within the bounds that the
+  interface specification gives under Resets, and stay low until both
+  domains are out of reset;
 - beats taken and words sent within these bounds count as before the
   reset;
 - beats accepted after the reset are discarded until a frame-start

@@ -322,18 +322,26 @@ stops are lost, so after a reset the source sends each band whole. The
 other domain learns of it through a synchronized reset request and holds
 its own stream logic cleared until that request falls.
 
-- ``in_ready`` falls within five ``fabric_clk`` cycles after
-  ``fabric_rst_n`` falls, and within four ``core_clk`` cycles plus five
-  ``fabric_clk`` cycles after ``core_rst_n`` falls. ``out_valid`` falls
-  within five ``core_clk`` cycles after ``core_rst_n`` falls, and within
-  four ``fabric_clk`` cycles plus five ``core_clk`` cycles after
-  ``fabric_rst_n`` falls. Both stay low until both domains are out of
-  reset. Beats taken and words sent within these bounds count as before
-  the reset.
+- ``in_ready`` and ``out_valid`` fall within the bounds in the table
+  below and stay low until both domains are out of reset. Beats taken and
+  words sent within these bounds count as before the reset.
 - The first beat accepted after a reset must be a frame-start header to
   have any effect; beats before it are discarded.
 - No output word of a screen tile that was in progress appears after the
   reset has reached the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - after ``fabric_rst_n`` falls
+     - after ``core_rst_n`` falls
+   * - ``in_ready``
+     - 5 ``fabric_clk`` cycles
+     - 4 ``core_clk`` cycles and 5 ``fabric_clk`` cycles
+   * - ``out_valid``
+     - 4 ``fabric_clk`` cycles and 5 ``core_clk`` cycles
+     - 5 ``core_clk`` cycles
 
 Tile ports
 ----------
