@@ -14,6 +14,15 @@ cases_current() {
 tile_place=build/flow/compositor_tile/results/asap7/compositor_tile/base/3_place.odb
 top_synth=build/flow/compositor/results/asap7/compositor/base/1_2_yosys.v
 
+# scan_en timed in the shift mode; the top's tile scan_en pins are judged against the tile's slow view
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+top_synth_db=build/flow/compositor/results/asap7/compositor/base/1_synth.odb
+tile_views=build/flow/compositor_tile/results/asap7/compositor_tile/base
+sram_views=$(printf "$FLOW_HOME/platforms/asap7/lib/NLDM/%s.lib " fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64)
+scan_en_check() {
+    env "$@" openroad -exit -no_init -threads 1 scripts/check_scan_en.tcl
+}
+
 # function checks beside the tile's flow, which takes eight cores
 function_checks() {
     passed=0
@@ -33,9 +42,12 @@ function_checks > "$out/function.summary" &
 function_job=$!
 
 step tile-flow make --no-print-directory ci-flow
+step tile-scan-en scan_en_check CHECK_DATABASE="$tile_place" CHECK_SDC=constraints/compositor_tile_shift.sdc
 step tile-abstract make --no-print-directory tile-abstract
 step tile-early signoff run signoff/compositor_tile.toml --early "$tile_place" --out "$out/tile-early"
 step top-synth make --no-print-directory top-synth
+step top-scan-en scan_en_check CHECK_DATABASE="$top_synth_db" CHECK_SDC=constraints/compositor_shift.sdc \
+    CHECK_LIBERTY="$sram_views $tile_views/compositor_tile_slow.lib"
 step top-early signoff run signoff/compositor.toml --early "$top_synth" --out "$out/top-early"
 
 wait "$function_job"

@@ -322,6 +322,8 @@ tile_lane() {
     check tile-place floorplan-tile openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$tile/3_place.odb CHECK_CONFIG=flow/compositor_tile/config.mk
     check tile-final slvt-tile openroad_check scripts/check_slvt.tcl CHECK_DATABASE=$tile/6_final.odb
     check tile-final fanout-tile openroad_check scripts/check_fanout.tcl CHECK_DATABASE=$tile/6_final.odb
+    check tile-final scan-en-tile openroad_check scripts/check_scan_en.tcl CHECK_DATABASE=$tile/6_final.odb \
+        CHECK_SDC=constraints/compositor_tile_shift.sdc
     # the table goes to build/, so that the run leaves the checkout as it found it; make stage-table
     # writes the committed copy in doc/
     check tile-final stage-table openroad_check scripts/stage_table.tcl CHECK_DATABASE=$tile/6_final.odb \
@@ -335,6 +337,10 @@ top_checks() {
     check top-place floorplan-top openroad_check scripts/check_floorplan.tcl CHECK_DATABASE=$top/3_place.odb CHECK_CONFIG=flow/compositor/config.mk
     check top-final slvt-top openroad_check scripts/check_slvt.tcl CHECK_DATABASE=$top/6_final.odb
     check top-final fanout-top openroad_check scripts/check_fanout.tcl CHECK_DATABASE=$top/6_final.odb
+    # the tiles' scan_en pins are judged against the checks in their slow view
+    check "top-final tile-views" scan-en-top openroad_check scripts/check_scan_en.tcl CHECK_DATABASE=$top/6_final.odb \
+        CHECK_SDC=constraints/compositor_shift.sdc \
+        CHECK_LIBERTY="$(printf "$FLOW_HOME/platforms/asap7/lib/NLDM/%s.lib " fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64)$tile/compositor_tile_slow.lib"
 }
 
 four_state() {
