@@ -17,11 +17,11 @@ compositor_tile,cell_area_um2,4194.52
 compositor_tile,core_area_um2,7060.9
 compositor_tile,die_area_um2,7429.02
 compositor_tile,excepted_endpoints,0
-compositor_tile,exceptions,2
+compositor_tile,exceptions,1
 compositor_tile,hold_slack_ns,0.002536
 compositor_tile,period_ns,0.943
 compositor_tile,power_mw,19.4835
 compositor_tile,setup_slack_ns,0.015542
 compositor_tile,synth_cells,27768
-compositor_tile,timed_endpoints,15986
+compositor_tile,timed_endpoints,19952
 compositor_tile,wire_length_um,92593.2
