@@ -7,9 +7,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from compositor_model import (
-    Band, Feed, Layer, StreamBuilder, decode_stream, entry_value, feed_bits, feed_width, header_beat,
-    identity_warp, is_header, layer_header_beat, make_texel, pack_partial, render_screen_tile_by_issue,
-    screen_tile_beat, source_fetch, source_texel, texel_beat, tile_result,
+    WORDS_PER_TILE, Band, Feed, Layer, PassSlot, ScreenTile, StreamBuilder, buffer_cell, decode_stream, entry_index,
+    entry_value, feed_bits, feed_width, header_beat, identity_warp, interleave_rows, is_header, layer_header_beat,
+    make_texel, output_words, pack_partial, render_screen_tile, render_screen_tile_by_issue, screen_tile_beat,
+    segment_texels, source_fetch, source_texel, texel_beat, tile_result,
 )
 
 LAYERS_PER_PASS = 2
@@ -53,8 +54,8 @@ def depth_plane(depth, zx=0, zy=0, px=0, py=0):
 
 # top-level cases
 
-def case_small():
-    builder = StreamBuilder(LAYERS_PER_PASS)
+def case_small(n):
+    builder = StreamBuilder(n)
     builder.frame_start()
     builder.set_layer(Layer(0, shifted(-6.25, 3.5, 0, 0), depth_plane(400), 0, 0, 255, True, 96, 64, image=1))
     builder.set_layer(Layer(1, shifted(10.75, -4.125, 0, 0), depth_plane(200), 4, -2, 200, True, 80, 48, image=2))
@@ -63,8 +64,8 @@ def case_small():
     return builder
 
 
-def case_workload():
-    builder = StreamBuilder(LAYERS_PER_PASS)
+def case_workload(n):
+    builder = StreamBuilder(n)
     builder.frame_start()
     tx0, ty = 2, 3
     offsets = [(16.25, 8.375), (40.5, 21.625), (7.875, 30.125), (23.375, 13.75)]
@@ -81,8 +82,8 @@ def case_workload():
     return builder
 
 
-def case_layers():
-    builder = StreamBuilder(LAYERS_PER_PASS)
+def case_layers(n):
+    builder = StreamBuilder(n)
     junk = Layer(0, identity_warp(), 0, 0, 0, 17, True, 64, 64, image=99)
     builder.raw(layer_header_beat(junk))
     band = Band(0, 1, 0, 2, 0, 1, 0, 2)
@@ -185,8 +186,8 @@ STEP_STARTS = [(-8.3, 20.6), (100.2, -6.4), (140.45, 90.2), (120.6, 95.8), (-3.7
                (75.83, 12.47), (110.19, 80.59), (30.67, 44.23), (55.43, 90.71)]
 
 
-def case_steps():
-    builder = StreamBuilder(LAYERS_PER_PASS)
+def case_steps(n):
+    builder = StreamBuilder(n)
     builder.frame_start()
     ty = 1
     count = len(STEP_WARPS)
@@ -227,8 +228,8 @@ def case_steps():
     return builder
 
 
-def case_edges():
-    builder = StreamBuilder(LAYERS_PER_PASS)
+def case_edges(n):
+    builder = StreamBuilder(n)
     builder.frame_start()
     ty = 1
     py = 32 * ty
@@ -305,8 +306,8 @@ def case_edges():
     return builder
 
 
-def case_idle_end():
-    builder = StreamBuilder(LAYERS_PER_PASS)
+def case_idle_end(n):
+    builder = StreamBuilder(n)
     builder.frame_start()
     tx0, ty = 20, 6
     builder.set_layer(Layer(0, shifted(-12.625, 20.25, tx0, ty), depth_plane(600), 0, 0, 255, True, 70, 80, image=50))
@@ -317,8 +318,8 @@ def case_idle_end():
     return builder
 
 
-def case_reset_a():
-    builder = StreamBuilder(LAYERS_PER_PASS)
+def case_reset_a(n):
+    builder = StreamBuilder(n)
     builder.frame_start()
     ty = 5
     builder.set_layer(Layer(0, shifted(-20.25, 4.5, 0, ty), depth_plane(700), 0, 0, 255, True, 400, 100, image=60))
@@ -330,9 +331,9 @@ def case_reset_a():
     return builder
 
 
-def case_reset_b():
+def case_reset_b(n):
     # every screen tile is its own frame and sends few beats, so that frame starts are never far apart
-    builder = StreamBuilder(LAYERS_PER_PASS)
+    builder = StreamBuilder(n)
     ty = 0
     for t in range(12):
         builder.frame_start()
@@ -345,6 +346,182 @@ def case_reset_b():
     return builder
 
 
+# screen tiles on a band rectangle given in full, which is sent whole or, when every segment of it is already in
+# the slot's buffer half, not at all
+RENDERED = {}
+
+
+def band_key(band):
+    return band.vy, band.vn, band.vk, band.vm
+
+
+def tile_key(tile):
+    return tile.tx, tile.ty, tuple(tuple(None if slot is None else (slot.layer, band_key(slot.band)) for slot in slots)
+                                   for slots in tile.passes)
+
+
+def render_once(tile):
+    key = tile_key(tile)
+    if key not in RENDERED:
+        RENDERED[key] = render_screen_tile(tile, lambda p, s, slot: source_fetch(slot.layer, slot.band))
+    return RENDERED[key]
+
+
+def banded_tile(builder, tx, ty, order, band, whole=False, last=False):
+    n = builder.layers_per_pass
+    passes = []
+    halves = []
+    entries = {}
+    texel_beats = []
+    for p in range((len(order) + n - 1) // n):
+        half = builder.pass_count % 2
+        builder.pass_count += 1
+        halves.append(half)
+        slots = []
+        slot_rows = []
+        for s in range(n):
+            position = p * n + s
+            if position >= len(order):
+                slots.append(None)
+                continue
+            layer = builder.layers[order[position]]
+            cells = {buffer_cell(half, s, segment, row): (layer.image, layer.width, row, segment)
+                     for row in range(band.vy, band.vy + band.vn) for segment in range(band.vk, band.vk + band.vm)}
+            if whole or any(builder.resident.get(cell) != key for cell, key in cells.items()):
+                rows = [[texel_beat(segment_texels(layer, segment, row)) for segment in range(band.vk, band.vk + band.vm)]
+                        for row in range(band.vy, band.vy + band.vn)]
+                builder.resident.update(cells)
+                sent = Band(band.vy, band.vn, band.vk, band.vm, band.vy, band.vn, band.vk, band.vm)
+            else:
+                rows = []
+                sent = Band(band.vy, band.vn, band.vk, band.vm, band.vy, 0, band.vk, 0)
+            slots.append(PassSlot(layer, sent))
+            slot_rows.append(rows)
+            entries[entry_index(position, n)] = entry_value(layer.index, sent)
+        texel_beats += interleave_rows(slot_rows)
+        passes.append(slots)
+    tile = ScreenTile(tx, ty, last, passes, builder.frame_pending, halves)
+    builder.frame_pending = False
+    builder.beats.append(screen_tile_beat(tx, ty, len(order), last, entries))
+    builder.beats += texel_beats
+    builder.words += output_words(render_once(tile), tile.frame_start, last)
+    builder.tiles.append(tile)
+    return tile
+
+
+# four layers on one image at half a texel from the identity, depth test off, each band 64 rows by four segments
+RESIDENT_BAND = Band(952, 64, 59, 4)
+RESIDENT_TILE = (30, 30)
+HALF_TEXEL = (65536, 0, 32768, 0, 65536, 32768, 0, 0, 65536)
+
+
+def resident_layers(builder):
+    for index, opacity in enumerate((255, 225, 195, 165)):
+        builder.set_layer(Layer(index, HALF_TEXEL, 0, 0, 0, opacity, False, 4096, 4096, image=90))
+
+
+# the order turns from one screen tile to the next, so that neighbours differ in every word
+RESIDENT_ORDERS = [(0, 1, 2, 3), (1, 2, 3, 0), (2, 3, 0, 1), (3, 0, 1, 2)]
+
+
+def resident_tiles(builder, count, first=0, last=False):
+    for t in range(count):
+        order = RESIDENT_ORDERS[(first + t) % len(RESIDENT_ORDERS)]
+        banded_tile(builder, *RESIDENT_TILE, order, RESIDENT_BAND, last=last and t == count - 1)
+
+
+# out_ready falls after the 125th word of a screen tile, when the drain has read all 128 addresses and the last three
+# words wait at the output, and stays low for each length of the sweep in turn, with a screen tile between stalls.
+# The descriptors send nothing, so their pass ends reach the band writer while the issue waits for the drain. Every
+# length is taken over one pass period around the length from which such a stall once stopped the block for good,
+# and every 64th length up to four pass periods.
+STALL_AFTER_WORDS = 125
+STALL_FINE = {2: range(169, 297), 3: range(290, 418)}
+STALL_COARSE = range(1, 1024, 64)
+STALL_GAP_TILES = 1
+
+
+def case_stalls(n):
+    builder = case_workload(n)
+    builder.stalls = {0: (64, 2000)}
+
+    builder.frame_start()
+    resident_layers(builder)
+    for whole in range(2):
+        banded_tile(builder, *RESIDENT_TILE, RESIDENT_ORDERS[whole], RESIDENT_BAND, whole=True)
+    resident_tiles(builder, 4, first=2)
+    for number, length in enumerate(sorted(set(STALL_FINE[n]) | set(STALL_COARSE))):
+        builder.stalls[len(builder.tiles)] = (STALL_AFTER_WORDS, length)
+        resident_tiles(builder, 1 + STALL_GAP_TILES, first=6 + number * (1 + STALL_GAP_TILES))
+    resident_tiles(builder, 6, last=True)
+    return builder
+
+
+# LAYERS_PER_PASS = 3: the layer in slot 2 is the nearest of pass 0, so the partial composite after it takes its depth
+# and pass 1 sorts layer 3 under it
+def case_third_slot(n):
+    builder = StreamBuilder(n)
+    builder.frame_start()
+    tx, ty = 10, 10
+    for index, depth, opacity in ((0, 5000, 255), (1, 3000, 0), (2, 100, 255), (3, 1000, 255)):
+        builder.set_layer(Layer(index, HALF_TEXEL, depth_plane(depth), 0, 0, opacity, True, 1024, 1024,
+                                image=100 + index))
+    builder.screen_tile(tx, ty, [0, 1, 2, 3])
+
+    # slot 2 between the others, then farthest, then with its test off
+    builder.screen_tile(tx + 1, ty, [2, 0, 3, 1])
+    builder.screen_tile(tx + 2, ty, [3, 2, 0])
+    builder.set_layer(Layer(1, HALF_TEXEL, depth_plane(50), 0, 0, 190, False, 1024, 1024, image=101))
+    builder.screen_tile(tx + 3, ty, [0, 3, 1], last=True)
+    return builder
+
+
+# three and four layers of random warps, depth planes, opacities and flags, with a layer or two changed before
+# each screen tile
+def case_random(n):
+    rng = random.Random(0x3A5D)
+    builder = StreamBuilder(n)
+    builder.frame_start()
+    ty = 7
+    for t in range(10):
+        tx = 3 + t
+        for index in range(4):
+            if t > 0 and rng.random() < 0.5:
+                continue
+            step = rng.choice([1.0, 1.0, 0.8, 1.2, 147 / 256, 365 / 256, 0.5])
+            rotation = rng.choice([0.0, 0.0, rng.uniform(-20.0, 20.0)])
+            coefficients = warp(step, step * rng.uniform(0.9, 1.1), rng.uniform(-12.0, 180.0),
+                                rng.uniform(-12.0, 150.0), tx, ty, rotation)
+            zx = rng.randint(-40, 40)
+            zy = rng.randint(-40, 40)
+            plane = depth_plane(rng.choice([rng.randint(0, 3000), 1500]), zx, zy, 32 * tx, 32 * ty)
+            opacity = rng.choice([255, 255, 0, rng.randint(1, 254)])
+            builder.set_layer(Layer(index, coefficients, plane, zx, zy, opacity, rng.random() < 0.75,
+                                    rng.randint(120, 260), rng.randint(100, 200), image=110 + rng.randint(0, 7)))
+        count = rng.choice([3, 3, 4, 4, 4, 1, 2])
+        builder.screen_tile(tx, ty, rng.sample(range(4), count), last=t == 9)
+    return builder
+
+
+# eight screen tiles of each layer count from four down to one, with every band already in both buffer halves of
+# every slot
+RATE_TILES = 8
+
+
+def case_rates(n):
+    builder = StreamBuilder(n)
+    builder.frame_start()
+    resident_layers(builder)
+    for _ in range(2):
+        banded_tile(builder, *RESIDENT_TILE, tuple(range(n)), RESIDENT_BAND)
+    for layers in (4, 3, 2, 1):
+        orders = list(itertools.permutations(range(4), layers))
+        for t in range(RATE_TILES):
+            banded_tile(builder, *RESIDENT_TILE, orders[t % len(orders)], RESIDENT_BAND,
+                        last=layers == 1 and t == RATE_TILES - 1)
+    return builder
+
+
 TOP_CASES = [
     ("workload", case_workload, 3500),
     ("layers", case_layers, 4000),
@@ -354,24 +531,43 @@ TOP_CASES = [
     ("reset_a", case_reset_a, 4000),
     ("reset_b", case_reset_b, 4000),
     ("small", case_small, 4000),
+    ("stalls", case_stalls, 8000),
+]
+
+THREE_SLOT_CASES = [
+    ("third_slot", case_third_slot, 4000),
+    ("random", case_random, 8000),
+    ("rates", case_rates, 4000),
 ]
 
 
-def write_top_case(name, builder, beat_limit):
+def write_top_case(directory, name, builder, beat_limit):
+    n = builder.layers_per_pass
     beats = builder.beats
     words = builder.words
     assert len(beats) <= beat_limit, (name, len(beats))
-    decoded, tiles = decode_stream(beats, LAYERS_PER_PASS)
+    decoded, tiles = decode_stream(beats, n)
     assert decoded == words, f"{name}: the stream does not reproduce the model's words"
     issues = 0
+    counted = {}
     for tile in builder.tiles:
-        partials, count = render_screen_tile_by_issue(tile, lambda p, s, slot: source_fetch(slot.layer, slot.band),
-                                                      LAYERS_PER_PASS)
-        issues += count
-    size = write_lines(f"{name}.stream.hex", [f"{beat:0128x}" for beat in beats])
-    size += write_lines(f"{name}.expect.hex", [f"{word:064x}" for word in words])
-    size += write_lines(f"{name}.count.hex", [f"{len(beats):08x}", f"{len(words):08x}"])
-    print(f"{name}: {len(beats)} beats, {len(words)} words, {len(builder.tiles)} tiles, {issues} span issues")
+        key = tile_key(tile)
+        if key not in counted:
+            counted[key] = render_screen_tile_by_issue(tile, lambda p, s, slot: source_fetch(slot.layer, slot.band),
+                                                       n)[1]
+        issues += counted[key]
+    stalls = getattr(builder, "stalls", {})
+    plan = []
+    for number, tile in enumerate(builder.tiles):
+        after, length = stalls.get(number, (0, 0))
+        assert 0 <= after < WORDS_PER_TILE and 0 <= length < (1 << 24)
+        plan.append(f"{tile.count:x}{after:02x}{length:06x}")
+    size = write_lines(os.path.join(directory, f"{name}.stream.hex"), [f"{beat:0128x}" for beat in beats])
+    size += write_lines(os.path.join(directory, f"{name}.expect.hex"), [f"{word:064x}" for word in words])
+    size += write_lines(os.path.join(directory, f"{name}.count.hex"), [f"{len(beats):08x}", f"{len(words):08x}"])
+    size += write_lines(os.path.join(directory, f"{name}.tiles.hex"), plan)
+    print(f"{name} (N = {n}): {len(beats)} beats, {len(words)} words, {len(builder.tiles)} tiles, "
+          f"{issues} span issues, {len(stalls)} output stalls")
     return size
 
 
@@ -654,21 +850,22 @@ def case_tile_directed(n):
 
 
 def main():
-    os.makedirs(CASE_DIRECTORY, exist_ok=True)
     total = 0
-    workload = None
-    for name, make, limit in TOP_CASES:
-        builder = make()
-        if name == "workload":
-            workload = builder
-        total += write_top_case(name, builder, limit)
+    three_slot_cases = [case for case in TOP_CASES if case[0] != "small"] + THREE_SLOT_CASES
+    for n, directory, cases in ((2, "", TOP_CASES), (3, "three_slots", three_slot_cases)):
+        os.makedirs(os.path.join(CASE_DIRECTORY, directory), exist_ok=True)
+        workload = None
+        for name, make, limit in cases:
+            builder = make(n)
+            if name == "workload":
+                workload = builder
+            total += write_top_case(directory, name, builder, limit)
+        gaps = steady_state(workload)
+        beats = max(set(gaps), key=gaps.count)
+        print(f"workload (N = {n}): {beats} beats per four-layer screen tile at steady state, "
+              f"{beats * CORE_MHZ / FABRIC_MHZ:.1f} core cycles at the stream rate")
     total += write_tile_case("random", case_tile_random(LAYERS_PER_PASS), LAYERS_PER_PASS)
     total += write_tile_case("directed", case_tile_directed(LAYERS_PER_PASS), LAYERS_PER_PASS)
-
-    gaps = steady_state(workload)
-    beats = max(set(gaps), key=gaps.count)
-    print(f"workload: {beats} beats per four-layer screen tile at steady state, "
-          f"{beats * CORE_MHZ / FABRIC_MHZ:.1f} core cycles at the stream rate")
     print(f"total {total} bytes in {CASE_DIRECTORY}")
 
 

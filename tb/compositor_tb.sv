@@ -3,8 +3,16 @@ module compositor_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // the sign-off bench builds the design at its defaults, and the three-slot
+  // build defines BENCH_LAYERS_PER_PASS
+`ifdef BENCH_LAYERS_PER_PASS
+  localparam int LAYERS_PER_PASS = `BENCH_LAYERS_PER_PASS;
+`else
+  localparam int LAYERS_PER_PASS = 2;
+`endif
+
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_WORDS = 4096;
+  localparam int MAX_WORDS = 40960;
   localparam int WORDS_PER_TILE = 128;
   localparam int MAX_TILES = MAX_WORDS / WORDS_PER_TILE;
   localparam real FABRIC_PERIOD_NS = 1.111;
@@ -15,12 +23,11 @@ module compositor_tb;
   localparam int OWN_GRACE_CYCLES = 5;
   localparam int CROSS_GRACE_CYCLES = 10;
 
-  localparam int STALL_CYCLES = 2000;
-  localparam int STALL_AFTER_WORDS = 64;
   localparam int IDLE_CHECK_CYCLES = 400;
   localparam int PROGRESS_LIMIT = 6000;
+  localparam string COUNT_NAMES [4] = '{"one", "two", "three", "four"};
 
-  typedef enum int {READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_LONG_STALL} ready_pattern_t;
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_PLAN} ready_pattern_t;
   typedef enum int {GAPS_NONE, GAPS_RANDOM, GAPS_LENGTHS} gap_pattern_t;
   typedef enum int {RESET_NONE, RESET_CORE, RESET_FABRIC} reset_domain_t;
   typedef enum int {PHASE_POWER_ON, PHASE_FIRST, PHASE_MID_RESET, PHASE_SECOND} phase_t;
@@ -40,7 +47,13 @@ module compositor_tb;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
 
+`ifdef BENCH_LAYERS_PER_PASS
+  compositor #(
+    .LAYERS_PER_PASS(LAYERS_PER_PASS)
+  ) dut (
+`else
   compositor dut (
+`endif
     .core_clk(core_clk),
     .fabric_clk(fabric_clk),
     .core_rst_n(core_rst_n),
@@ -62,6 +75,9 @@ module compositor_tb;
   logic [511:0] second_stream [MAX_BEATS];
   logic [255:0] second_expected [MAX_WORDS];
   logic [31:0] case_counts [2];
+  // per screen tile of the first case: layer count, then the word after
+  // which out_ready falls and for how many cycles
+  logic [35:0] tile_plan [MAX_TILES];
   int first_beats;
   int first_words;
   int second_beats;
@@ -69,6 +85,7 @@ module compositor_tb;
 
   // run setup
   string test_name;
+  string case_folder;
   string first_case;
   string second_case;
   ready_pattern_t ready_pattern = READY_HIGH;
@@ -131,16 +148,18 @@ module compositor_tb;
   endtask
 
   task automatic load_case(input string name, input bit second);
-    string stream_path = {"tests/cases/", name, ".stream.hex"};
-    string expect_path = {"tests/cases/", name, ".expect.hex"};
-    string count_path = {"tests/cases/", name, ".count.hex"};
+    string stream_path = {case_folder, name, ".stream.hex"};
+    string expect_path = {case_folder, name, ".expect.hex"};
+    string count_path = {case_folder, name, ".count.hex"};
+    string plan_path = {case_folder, name, ".tiles.hex"};
     int beats;
     int words;
 
     foreach (case_counts[i])
       case_counts[i] = '0;
-    if (!file_exists(stream_path) || !file_exists(expect_path) || !file_exists(count_path)) begin
-      fail($sformatf("case %s is missing one of its files under tests/cases", name));
+    if (!file_exists(stream_path) || !file_exists(expect_path) || !file_exists(count_path)
+        || !file_exists(plan_path)) begin
+      fail($sformatf("case %s is missing one of its files under %s", name, case_folder));
       return;
     end
     $readmemh(count_path, case_counts);
@@ -162,10 +181,18 @@ module compositor_tb;
       second_words = words;
     end
     else begin
+      foreach (tile_plan[i])
+        tile_plan[i] = '0;
       $readmemh(stream_path, first_stream);
       $readmemh(expect_path, first_expected);
+      $readmemh(plan_path, tile_plan);
       first_beats = beats;
       first_words = words;
+      for (int t = 0; t < words / WORDS_PER_TILE; t++)
+        if (tile_plan[t][35:32] < 4'd1 || tile_plan[t][35:32] > 4'd4 || tile_plan[t][31:24] >= WORDS_PER_TILE) begin
+          fail($sformatf("case %s has a bad plan line %h for screen tile %0d", name, tile_plan[t], t));
+          return;
+        end
     end
     $display("case %s: %0d beats, %0d words", name, beats, words);
   endtask
@@ -183,7 +210,11 @@ module compositor_tb;
     if (seed == 0)
       seed = 32'h1234_5678;
     second_case = "";
-    $display("test %s, core_clk %0.3f ns, fabric_clk %0.3f ns, seed %0d", test_name, core_period_ns, FABRIC_PERIOD_NS, seed);
+    case_folder = LAYERS_PER_PASS == 3 ? "tests/cases/three_slots/" : "tests/cases/";
+    $display("test %s, core_clk %0.3f ns, fabric_clk %0.3f ns, seed %0d, %0d layers per pass", test_name,
+             core_period_ns, FABRIC_PERIOD_NS, seed, LAYERS_PER_PASS);
+    if (LAYERS_PER_PASS != 2 && LAYERS_PER_PASS != 3)
+      fail($sformatf("no cases for %0d layers per pass", LAYERS_PER_PASS));
 
     case (test_name)
       "workload": first_case = "workload";
@@ -201,8 +232,15 @@ module compositor_tb;
         gap_pattern = GAPS_RANDOM;
       end
       "long_stall": begin
-        first_case = "workload";
-        ready_pattern = READY_LONG_STALL;
+        first_case = "stalls";
+        ready_pattern = READY_PLAN;
+      end
+      "third_slot": first_case = "third_slot";
+      "rates": first_case = "rates";
+      "random": begin
+        first_case = "random";
+        ready_pattern = READY_RANDOM;
+        gap_pattern = GAPS_RANDOM;
       end
       "gaps": begin
         first_case = "steps";
@@ -505,14 +543,17 @@ module compositor_tb;
     real seen_at;
     logic [31:0] random_state;
     int density;
-    longint stall_start;
+    int plan_tile;
+    int stall_tile;
+    longint stall_left;
 
     wait (setup_done);
     valid_seen = 1'b0;
     data_seen = '0;
     seen_at = 0.0;
     density = 4;
-    stall_start = -1;
+    stall_tile = 0;
+    stall_left = 0;
     random_state = xorshift(seed ^ 32'h9e37_79b9);
 
     forever begin
@@ -564,13 +605,18 @@ module compositor_tb;
           out_ready = core_cycle[0];
         READY_RANDOM:
           out_ready = density == 4 ? random_state[3:0] != 4'd0 : random_state[7:0] < 8'(64 * density);
-        READY_LONG_STALL: begin
-          if (stall_start < 0 && first_received >= STALL_AFTER_WORDS) begin
-            stall_start = core_cycle;
-            $display("out_ready low from core cycle %0d, with %0d of %0d beats sent and %0d words received",
-                     core_cycle, beats_sent, first_beats, first_received);
+        READY_PLAN: begin
+          plan_tile = first_received / WORDS_PER_TILE;
+          if (stall_left == 0 && plan_tile >= stall_tile && first_received < first_words
+              && tile_plan[plan_tile][23:0] != '0 && first_received % WORDS_PER_TILE == int'(tile_plan[plan_tile][31:24])) begin
+            stall_left = longint'(tile_plan[plan_tile][23:0]);
+            stall_tile = plan_tile + 1;
+            $display("out_ready low from core cycle %0d for %0d cycles, after word %0d of screen tile %0d, with %0d of %0d beats sent",
+                     core_cycle, stall_left, first_received % WORDS_PER_TILE, plan_tile, beats_sent, first_beats);
           end
-          out_ready = stall_start < 0 || core_cycle - stall_start >= STALL_CYCLES;
+          out_ready = stall_left == 0;
+          if (stall_left > 0)
+            stall_left--;
         end
       endcase
     end
@@ -598,6 +644,7 @@ module compositor_tb;
              first_received + second_received, core_cycle);
     $display("input stall cycles %0d of %0d fabric cycles with a beat offered", stall_cycles, offered_cycles);
 
+
     // steady-state rate over the later screen tiles
     if (tile_starts >= 3 && reset_domain == RESET_NONE) begin
       from = tile_starts / 4 > 0 ? tile_starts / 4 : 1;
@@ -610,6 +657,32 @@ module compositor_tb;
     end
     else if (test_name == "workload") begin
       fail($sformatf("workload gives %0d screen tiles, too few to measure the rate", tile_starts));
+    end
+
+    // rate by layer count, from screen tiles whose three predecessors have
+    // the same count, so that the pipeline holds only that kind
+    if (test_name == "rates") begin
+      for (int count = 1; count <= 4; count++) begin
+        longint cycles;
+        int gaps;
+
+        cycles = 0;
+        gaps = 0;
+        for (int t = 3; t < tile_starts; t++)
+          if (tile_plan[t][35:32] == 4'(count) && tile_plan[t - 1][35:32] == 4'(count)
+              && tile_plan[t - 2][35:32] == 4'(count) && tile_plan[t - 3][35:32] == 4'(count)) begin
+            cycles += tile_start_cycle[t] - tile_start_cycle[t - 1];
+            gaps++;
+          end
+        if (gaps < 4) begin
+          fail($sformatf("rates has %0d steady screen tiles of %0d layers, too few to measure", gaps, count));
+        end
+        else begin
+          per_tile = real'(cycles) / real'(gaps);
+          $display("core cycles per screen tile of %0d layers %0.1f over %0d screen tiles", count, per_tile, gaps);
+          $display("FIGURE cycles_per_%s_layer_tile %0.1f", COUNT_NAMES[count - 1], per_tile);
+        end
+      end
     end
 
     if (!failed)
