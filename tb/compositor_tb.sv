@@ -644,6 +644,11 @@ module compositor_tb;
              first_received + second_received, core_cycle);
     $display("input stall cycles %0d of %0d fabric cycles with a beat offered", stall_cycles, offered_cycles);
 
+    // with two slots the input stream binds the workload, and the bank writes
+    // and the issue have room to spare, so the block takes nearly every beat
+    if (test_name == "workload" && LAYERS_PER_PASS == 2 && stall_cycles * 100 > offered_cycles)
+      fail($sformatf("the workload's input stalled in %0d of %0d fabric cycles with a beat offered, over 1%%",
+                     stall_cycles, offered_cycles));
 
     // steady-state rate over the later screen tiles
     if (tile_starts >= 3 && reset_domain == RESET_NONE) begin
