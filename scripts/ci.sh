@@ -31,6 +31,7 @@ function_checks() {
     step tile-function signoff run signoff/compositor_tile.toml --only lock,design,bench,mutants,coverage --out "$out/tile-function"
     step top-function signoff run signoff/compositor.toml --only lock,design,bench,mutants,coverage --out "$out/top-function"
     step four-state scripts/four_state.sh
+    step bench-layers3 scripts/bench_layers3.sh
     echo "$passed $failed$failures" > "$out/function.counts"
 }
 
