@@ -237,9 +237,11 @@ Throughput and budgets
 
 The panel shows two eyes of 3,840 x 3,840 pixels at 120 Hz, which is
 3.539 Gpixel/s or 3.456 million screen tiles a second. At 1.06 GHz that
-leaves 306 core cycles per screen tile. Two passes of 128 spans take 256
-cycles, so span masking, pass turnaround and refill stalls share 50
-cycles.
+leaves 306 core cycles per screen tile. With two slots
+(``LAYERS_PER_PASS`` = 2), two passes of 128 spans take 256 cycles, so
+span masking, pass turnaround and refill stalls share 50 cycles. The
+budgets and figures in this section are for two slots, except where the
+last paragraph gives three.
 
 Three budgets meet in a four-layer screen tile at unit step:
 
@@ -265,6 +267,15 @@ would not fit in a buffer half, so it is sent twice. The stream then needs
 312 cycles against the panel's 306, 2% short. This is a conflict between
 the stated stream width, the fabric clock and the panel rate, and it
 stands as an open item until a change of one of them removes it.
+
+With three slots a three-layer pass needs six anchors per screen-tile row
+through the warp unit's one shared reciprocal, so its 128 spans take 192
+cycles. A four-layer screen tile at unit step then takes 350 core cycles
+with nothing to refill and 383 on the sustained workload, a one-pass
+three-layer screen tile 199, and a screen tile of one or two layers 151,
+as with two slots (the three-slot bench, ``scripts/bench_layers3.sh``,
+runs ``rates`` and ``workload``). The three-slot build does not meet the
+panel rate.
 
 Floorplan
 ---------

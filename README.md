@@ -84,14 +84,15 @@ typical-only view, so it is an estimate.
 | SLVT share | at most 32% per partition | tile 0.4%, top 0.7% (e064fad) | runs/signoff_run_2.rst |
 | cells, top's own | 200,000 planned, at most 300,000 | 103,307 at synthesis; sign-off's size check passes | runs/signoff_run_4.rst |
 | power, workload | | tile 19.5 mW, top 564.3 mW before the ECO | runs/tile_route_4.rst, runs/signoff_run_4.rst |
-| sustained workload | at most 306 cycles per screen tile | 312.2 | bench `test=workload` |
+| sustained workload | at most 306 cycles per screen tile | 312.2 with two slots; 383.0 with three, which does not meet the panel rate | bench `test=workload`; `scripts/bench_layers3.sh`, run `workload` |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench |
 | scan chains | every chain shifts | 40 chains: 32 x 978, 6 x 4,223, 2 x 809 flops (e064fad) | `make scan-shift-top` in runs/signoff_run_2.rst |
 
-The workload figure is a conflict between the stated stream width, fabric
-clock and panel rate: 265 beats per four-layer screen tile at 900 MHz take
-312 core cycles against 306 (doc/specification.rst, Throughput and
-budgets).
+The two-slot workload figure is a conflict between the stated stream
+width, fabric clock and panel rate: 265 beats per four-layer screen tile
+at 900 MHz take 312 core cycles against 306. With three slots the warp
+unit's shared reciprocal binds instead, at 192 cycles a pass of three
+layers (specification, Throughput and budgets).
 
 ## Using the repository
 
