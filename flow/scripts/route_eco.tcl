@@ -4,7 +4,7 @@
 # machine's memory once the router started (runs/top_eco_2.rst), so the router now runs alone.
 # Margins: ROUTE_ECO_SLEW_MARGIN in percent (default 30), ROUTE_ECO_SETUP_MARGIN and
 # ROUTE_ECO_HOLD_MARGIN in ps (default 10 each). ROUTE_ECO_SOURCE names the routed database
-# (default 5_2_route_drt.odb).
+# (default 5_2_route_drt.odb), ROUTE_ECO_END_ITERATION the router's last iteration (default 20).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -239,7 +239,10 @@ proc route_session {} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # the route stage's six iterations can leave a few violations (six on the top of commit
+  # 93dfc1e, unchanged over its last two), which end this stage, and at that count an
+  # iteration takes seconds
+  lappend route_args -droute_end_iter [margin ROUTE_ECO_END_ITERATION 20]
   lappend route_args -verbose 1
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
