@@ -103,7 +103,7 @@ KLayout's Python module and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, the register copy proofs, bench, mutants and coverage of both levels, four-state simulation, the tile through placement, and `signoff --early` on both levels |
+| `make ci` | the test command: model self-checks, case regeneration, the register copy proofs, bench, mutants and coverage of both levels, the three-slot bench, four-state simulation, the tile through placement, the scan enable check, and `signoff --early` on both levels |
 | `make signoff` | every level to GDS with the top's route ECO, `signoff run` at each level, the project's own checks and the hand-off views (hours); it keeps every step whose stamp still matches; `make signoff-plan` lists what it would run |
 | `make handoff` | the hand-off views and their manifest in `build/handoff`, from both levels' final databases and sign-off's parasitics |
 | `make stage-table` | the tile's per-stage timing table, `doc/stage_table.rst`, from the routed tile |
@@ -113,6 +113,8 @@ KLayout's Python module and Python 3.
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
 | `make flat-timing` | both levels' routed netlists and parasitics in one timing run |
 | `python3 model/gen_cases.py` | regenerates every case under `tests/cases` |
+| `scripts/bench_layers3.sh` | the top testbench with the design at `LAYERS_PER_PASS` = 3, which sign-off's bench does not build, on its cases in `tests/cases/three_slots` |
+| `scripts/check_scan_en.tcl` | in the shift mode, `scan_en` reaches every scan flop's SE pin, clock gate's test enable and tile `scan_en` pin with a setup and a hold check (`make ci` on the tile's placement and the top's synthesis, `make signoff` on both final databases) |
 
 `build/` holds every run. Make it a link to a folder outside the checkout,
 so that a fresh clone starts empty. Each stage of the flow and each
@@ -125,7 +127,7 @@ still matches. File dates play no part.
 | `rtl/` | SystemVerilog, one module a file; `rtl/models/` the SRAM models |
 | `tb/` | the top and tile testbenches and the four-state bench |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected results |
+| `tests/cases/` | generated stimulus and expected results, with the three-slot cases in `three_slots/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and hook scripts |
 | `scripts/` | CI, `make signoff`, `make handoff` and the project's own checks |
