@@ -75,8 +75,12 @@ proc route_markers {} {
   return [$category getMarkerCount]
 }
 
+# The timer's threaded arrival search crashed (signal 11 in enqueueRefPinInputDelays) on the first
+# timing of the routed top of 93dfc1e with its parasitics, at 11 threads in two runs of three, and
+# passed at one, so the sessions that time run the timer on one thread; the router keeps them all.
 proc repair_session {} {
   global source_name repaired_db
+  set_thread_count 1
   if {![file exists $::env(RESULTS_DIR)/$source_name]} {
     error "route_eco: no routed database $::env(RESULTS_DIR)/$source_name"
   }
@@ -276,6 +280,7 @@ proc route_session {} {
 
 proc check_session {} {
   global routed_db
+  set_thread_count 1
   load_design $routed_db 5_1_grt.sdc
   timing_setup
   extract_corners $::env(RESULTS_DIR)/$routed_db
