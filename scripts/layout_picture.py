@@ -21,16 +21,25 @@ view.load_layout(definition, options, True)
 view.set_config("background-color", "#ffffff")
 view.max_hier_levels = 1
 
-# the power mesh hides the cells unless layers above PICTURE_TOP_LAYER are switched off
+# the power mesh hides the cells unless layers above PICTURE_TOP_LAYER are switched off, and
+# the filled rows hide the routing unless the threshold-voltage layers and the metal below
+# PICTURE_BOTTOM_LAYER are
 top_layer = os.environ.get("PICTURE_TOP_LAYER")
-if top_layer:
-    highest = int(top_layer.lstrip("M"))
+bottom_layer = os.environ.get("PICTURE_BOTTOM_LAYER")
+if top_layer or bottom_layer:
+    highest = int(top_layer.lstrip("M")) if top_layer else 99
+    lowest = int(bottom_layer.lstrip("M")) if bottom_layer else 0
     properties = view.begin_layers()
     while not properties.at_end():
-        name = properties.current().source_name or properties.current().name or ""
+        name = (properties.current().source_name or properties.current().name or "").split(".")[0]
         level = name.rstrip("0123456789")
         number = name[len(level):]
-        if level in ("M", "V") and number and int(number) > highest - (1 if level == "V" else 0):
+        # via n joins metal n and n + 1
+        if level in ("M", "V") and number:
+            top = int(number) + (1 if level == "V" else 0)
+            if int(number) < lowest or top > highest:
+                properties.current().visible = False
+        elif bottom_layer and name.endswith(("VTN", "VTP")):
             properties.current().visible = False
         properties.next()
 view.zoom_fit()
