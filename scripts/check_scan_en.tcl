@@ -77,38 +77,18 @@ if {[dict get $counts tile] && ![llength [get_lib_cells -quiet */compositor_tile
 }
 
 # connectivity, through buffers and inverters
-# a pin behind an odd number of inverters gets the complement of scan_en, so it is not reached
-proc reached {net inverted depth} {
+# a pin behind an odd number of inverters gets the complement of scan_en, so it is not reached.
+# The top's flow buffers scan_en as a chain along its sinks, 86 repeaters deep on one routed
+# top, so the walk goes net by net with no depth bound.
+proc repeater_kind {master} {
   global repeaters
-  if {$depth > 64} {
-    error "repeater chain deeper than 64 at [$net getName]"
+  set name [$master getName]
+  if {![dict exists $repeaters $name]} {
+    set cell [get_lib_cells -quiet */$name]
+    dict set repeaters $name [expr {[llength $cell] == 0 || [$master isBlock] ? "" :
+      [get_property $cell is_inverter] ? "inverter" : [get_property $cell is_buffer] ? "buffer" : ""}]
   }
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    set name [$master getName]
-    if {![dict exists $repeaters $name]} {
-      set cell [get_lib_cells -quiet */$name]
-      dict set repeaters $name [expr {[llength $cell] == 0 || [$master isBlock] ? "" :
-        [get_property $cell is_inverter] ? "inverter" : [get_property $cell is_buffer] ? "buffer" : ""}]
-    }
-    set kind [dict get $repeaters $name]
-    if {$kind eq ""} {
-      if {!$inverted} {
-        lappend found $iterm
-      }
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[reached [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
+  return [dict get $repeaters $name]
 }
 set repeaters {}
 set port [$block findBTerm scan_en]
@@ -117,8 +97,37 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   exit 1
 }
 set connected {}
-foreach iterm [reached [$port getNet] 0 0] {
-  dict set connected $iterm 1
+set visited {}
+set queue [list [list [$port getNet] 0]]
+set depth 0
+while {[llength $queue]} {
+  set next {}
+  foreach entry $queue {
+    lassign $entry net inverted
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set kind [repeater_kind [[$iterm getInst] getMaster]]
+      if {$kind eq ""} {
+        if {!$inverted} {
+          dict set connected $iterm 1
+        }
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [list [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}]]
+        }
+      }
+    }
+  }
+  set queue $next
+  incr depth
 }
 set unreached {}
 dict for {iterm name} $wanted {
@@ -174,6 +183,7 @@ foreach side {max min} {
 puts "database $database"
 puts "constraints $::env(CHECK_SDC)"
 puts "design [$block getName], corner slow, parasitics $parasitics, clock [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+puts "repeater levels on scan_en: [expr {$depth - 1}]"
 puts "pins [dict size $wanted]: [dict get $counts scan] scan flop SE, [dict get $counts gate] clock gate SE, [dict get $counts tile] tile scan_en"
 puts "worst setup slack from scan_en $figure(setup)"
 puts "worst hold slack from scan_en $figure(hold)"
