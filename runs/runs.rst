@@ -691,3 +691,14 @@ overflow are given where the run reached the stage that measures them.
      - 0 router violations
      - tile SIGNOFF PASS with the same figures (+15.5 ps setup, +2.5 ps hold, 0.55% drop); tile checks pass
      - signoff_run_5.rst
+   * - top 43
+     - 93dfc1e to the detailed route, 6dae864 from the route ECO; clean clone
+     - both
+     - make signoff end to end in one session: both levels to GDS with the route ECO (0 violations, router to iteration 20, timing on one thread), both sign-off runs and the project's checks
+     - -39.0 ps func SS after the ECO (-43.8 before it, -8.4 on global routes); -785.8 ps shift SS from scan_en
+     - -625.5 ps func SS (the ECO's own check)
+     - -13.9 ps SS, -15.3 ps FF (sign-off); -9.7 ps FF (the ECO's own check)
+     - 0 on every layer, 2.759 m
+     - 0 router violations after the ECO (6 left by the route stage)
+     - tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL (24 pass; drc, clocks, record fail; slack, goals open); 2,217 ECO buffers; scan_en a chain of 86 repeaters
+     - signoff_run_6.rst

@@ -13,80 +13,70 @@ the stream input, the feeders, the collector and all 32 SRAMs.
 
 ## Status
 
-The block is **not signed off**. The last complete account is `make
-signoff` from a clean checkout of commit e064fad (runs/signoff_run_1.rst,
-runs/signoff_run_2.rst): both levels to GDS, both sign-off runs and the
-project's own checks. The tile gave SIGNOFF PASS and the top SIGNOFF FAIL.
+The block is **not signed off**. The present account is `make signoff` in
+a clean clone (runs/signoff_run_6.rst): the tile's and the top's stages
+from commit 93dfc1e, the route ECO and everything after it from commit
+6dae864, whose changes since touch no file that the earlier stages read.
+It ran end to end in one working session: both levels to GDS with the
+route ECO, both sign-off runs and the project's own checks. The tile
+gives SIGNOFF PASS and the top SIGNOFF FAIL: 24 of its checks pass, and
+drc, clocks and record fail while slack and goals are open.
 
-The design has changed since, to close the misses at their causes: the
-tile's stages rebalanced and its copies sized for the scan link, the
-top's register copies and clock-gate enables sized for the fanout limit,
-one set of feed launch registers per tile at its west edge, the planned
-clock spine with leaf buffers for far clock pins, a power-only M8 and M9
-mesh with bumps on a 43.2 um array, timing views written with undriven
-ports, the route ECO as a stage of `make signoff`, and `make handoff`.
-The RTL froze at commit 6e3f9f7; each RTL change since names the report
-that called for it in its commit message.
+The top's misses, each listed in `signoff/pending`:
 
-`make signoff` of commit 843b746 in a clean clone (runs/signoff_run_4.rst)
-rebuilt the tile, which gives SIGNOFF PASS with 28 checks (stage spread
-148.6 ps against 189 ps, runs/tile_route_4.rst), and took the top
-through the detailed route with 0 violations: setup +52.6 ps at
-placement; at the tree step no clock pin over 60 ps at TT and every port
-register within 28 ps of the mean; at global route no overflow and setup
--11.1 ps at SS. Routed and extracted, the top read setup -58.1 ps at SS
-and hold -28.2 ps at FF before the route ECO. Judged in partial sign-off
-runs on a scratch copy of that route, the size and clocks checks pass
-(port registers within 45.3 ps of the mean, clock slew 51.1 ps at TT), 7
-pins miss slew at SS, and with the bump array two strap pitches west
-the drop is 2.21% on VDD and 2.17% on VSS (runs/top_ir_4.rst).
+- setup -39.0 ps in the functional mode at SS, on a flight down the tile
+  column from `u_window_trunk/span_delay[1238]` through a hold buffer and
+  six placement and wire buffers;
+- hold -13.9 ps at SS and -15.3 ps at FF in both modes, worst from
+  `scan_in[37]` to the first flop of its chain;
+- setup -785.8 ps in the shift mode at SS, from `scan_en` to the tiles'
+  `scan_en` pins (-1,016.6 ps in flat timing). The flow buffers `scan_en`
+  for fanout as a chain 86 repeaters deep and times only its hold, so
+  its setup at the 10 ns shift period was never repaired;
+- port registers within 54.7 ps of their mean against 47.15 ps, and a
+  clock slew of 61.9 ps at TT against 60 ps, each on two pins;
+- two markers of the DRC rule V1.S.2, which the router's own check did
+  not report.
 
-The route ECO stage runs its repair, detailed route and check in
-sessions of its own. Its first run on that route repaired setup and hold
-in memory (+10.2 ps and +10.0 ps) and lost them in the reroute (setup
--538.0 ps), since its slew repair took the `HB1xp67` delay cells as wire
-buffers (runs/top_eco_3.rst). The delay cells now serve the hold repair
-only, and only changed nets get new global routes. That version has
-not yet given a routed result, so the top has no repaired route and no
-sign-off run of the present design.
+The record check failed because `runs/signoff.csv` held an earlier
+build's figures; the shift mode now times `scan_en`, which moved the
+counts of timed and excepted endpoints.
 
-`make signoff` of commit aafd781 in a clean clone (runs/signoff_run_5.rst)
-gave the tile SIGNOFF PASS again with the same figures, and the top the
-same results to global route as commit 843b746's build and a detailed
-route with 0 violations. On this machine each step took 1.7 to 2.9 times
-as long (the detailed route 3 h 6 min, 2.9 times), so `make signoff` end to end
-needs more than one working session; that run stopped in the route ECO
-stage.
+The route ECO repaired setup and hold in memory (+6.5 ps at SS, +10.0 ps
+at FF) and lost most of it in its reroute (-39.0 ps and -9.7 ps on its
+own extraction), since every signal wire is routed again from the kept
+guides and the nets it did not touch change their parasitics too.
 
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures name their run. Sign-off figures are at the corner named, with
-extracted parasitics and 5% derate. "Before the ECO" is the routed top of
-make signoff's build of commit 843b746, judged by partial sign-off runs
-(runs/signoff_run_4.rst). Every figure that involves an SRAM rests on its
-typical-only view, so it is an estimate.
+extracted parasitics and 5% derate, from make signoff's build of this
+account (runs/signoff_run_6.rst) unless the row names another run.
+Every figure that involves an SRAM rests on its typical-only view, so it
+is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks: setup +15.5 ps (func, SS), hold +2.5 ps at FF, drop 0.55%, 0 DRC markers | make signoff of 843b746 (runs/signoff_run_4.rst), the same tile as runs/tile_route_4.rst; again in make signoff of aafd781 with the same figures, 27 checks passing and 7 N/A, the lock comparison among them since that clone had no specification lock beside it (runs/signoff_run_5.rst) |
-| sign-off, top | SIGNOFF PASS | not run on the present top; FAIL on e064fad's | runs/signoff_run_2.rst |
-| setup, top | 943 ps at SS | -58.1 ps func SS before the ECO (77 endpoints); +10.2 ps after the ECO's repair; -538.0 ps after its first reroute (the ECO's own check, OpenRCX parasitics), whose cause is fixed and not yet run again | runs/signoff_run_4.rst, runs/top_eco_3.rst |
-| hold, top | SS and FF | -27.3 ps SS, -26.0 ps FF before the ECO (30 endpoints at FF); +10.0 ps after the ECO's repair; -12.9 ps FF after its first reroute (the ECO's own check) | runs/signoff_run_4.rst, runs/top_eco_3.rst |
-| slew, top | 320 ps at SS | 7 pins over before the ECO, worst 415.7 ps; 0 after the ECO's repair, 2,542 after its first reroute (the ECO's own check) | runs/signoff_run_4.rst, runs/top_eco_3.rst |
-| port register skew | within 47.15 ps of the mean | 45.3 ps before the ECO (clocks check passes) | runs/signoff_run_4.rst |
-| clock slew | 60 ps at TT | 51.1 ps worst before the ECO | runs/signoff_run_4.rst |
-| IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.21% VDD and 2.17% VSS before the ECO, bump array two strap pitches west (ir passes) | runs/signoff_run_4.rst, runs/top_ir_4.rst |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks: setup +15.5 ps (func, SS), hold +2.5 ps at FF, drop 0.55%, 0 DRC violations | runs/signoff_run_6.rst |
+| sign-off, top | SIGNOFF PASS | FAIL: 24 checks pass; drc (2 markers of V1.S.2), clocks and record fail, slack and goals open | runs/signoff_run_6.rst |
+| setup, top | 943 ps at SS | -39.0 ps func SS; -785.8 ps shift SS, from `scan_en` | runs/signoff_run_6.rst |
+| hold, top | SS and FF | -13.9 ps SS, -16.4 ps TT, -15.3 ps FF, both modes | runs/signoff_run_6.rst |
+| slew, top | 320 ps at SS | worst 295.8 ps at SS; capacitance and fanout within their limits (the timer's reports of the top's sign-off run) | runs/signoff_run_6.rst |
+| port register skew | within 47.15 ps of the mean | 54.7 ps at SS in func (2 of 304 port registers over) | runs/signoff_run_6.rst |
+| clock slew | 60 ps at TT | 61.9 ps at TT (2 of 32,271 pins over) | runs/signoff_run_6.rst |
+| IR drop | tile 0.7%, top 2.3% | tile 0.55%; top 2.21% VDD and 2.17% VSS | runs/signoff_run_6.rst |
 | tile stage balance | spread under 189 ps | 148.6 ps routed | runs/tile_route_4.rst |
-| flop fanout | at most 32 sinks | tile 30; top 32 routed before the ECO | runs/tile_route_4.rst, runs/signoff_run_4.rst |
+| flop fanout | at most 32 sinks | tile 30, top 32 (scripts/check_fanout.tcl on both final databases) | runs/tile_route_4.rst, runs/signoff_run_6.rst |
 | tile outline | die area at most 7,500 um2 (goal), 58% | 82.134 x 90.45 um (7,429 um2), 55.9% | runs/tile_route_4.rst |
-| SLVT share | at most 32% per partition | tile 0.4%, top 0.7% (e064fad) | runs/signoff_run_2.rst |
-| cells, top's own | 200,000 planned, at most 300,000 | 103,307 at synthesis; sign-off's size check passes | runs/signoff_run_4.rst |
-| power, workload | | tile 19.5 mW, top 564.3 mW before the ECO | runs/tile_route_4.rst, runs/signoff_run_4.rst |
+| SLVT share | at most 32% per partition | tile 0.4%, top 0.4% | runs/signoff_run_6.rst |
+| cells, top's own | 200,000 planned, at most 300,000 | 103,269 at synthesis; sign-off's size check passes | runs/signoff_run_6.rst |
+| power, workload | | tile 19.5 mW, top 564.2 mW | runs/signoff_run_6.rst |
 | sustained workload | at most 306 cycles per screen tile | 312.2 with two slots; 383.0 with three, which does not meet the panel rate | bench `test=workload`; `scripts/bench_layers3.sh`, run `workload` |
 | tile latency | exactly 12 cycles | 12, every result checked | tile bench |
-| scan chains | every chain shifts | 40 chains: 32 x 978, 6 x 4,223, 2 x 809 flops (e064fad) | `make scan-shift-top` in runs/signoff_run_2.rst |
+| scan chains | every chain shifts | 40 chains pass | `scan-shift-top` in runs/signoff_run_6.rst |
+| scan enable | timed in the shift mode | 33,549 pins with setup and hold checks at the top, 3,966 at the tile; 86 repeater levels at the top | scripts/check_scan_en.tcl in runs/signoff_run_6.rst |
 
 The two-slot workload figure is a conflict between the stated stream
 width, fabric clock and panel rate: 265 beats per four-layer screen tile
