@@ -9,7 +9,7 @@ built on ASAP7 at 1.06 GHz as two levels: `compositor_tile`, a hardened
 partition placed eight times in one column, under `compositor`, which holds
 the stream input, the feeders, the collector and all 32 SRAMs.
 
-![routed top, make signoff at e064fad (runs/signoff_run_2.rst)](runs/compositor_route_2.png)
+![routed top after the route ECO, M2 to M7, make signoff of the build in runs/signoff_run_6.rst](runs/compositor_route_3.png)
 
 ## Status
 
@@ -47,7 +47,9 @@ at FF) and lost most of it in its reroute (-39.0 ps and -9.7 ps on its
 own extraction), since every signal wire is routed again from the kept
 guides and the nets it did not touch change their parasitics too.
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure. The RTL froze
+at commit 6e3f9f7; each RTL change since names in its commit message the
+failing case or report that called for it.
 
 ## Targets and results
 
