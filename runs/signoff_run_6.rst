@@ -249,7 +249,12 @@ paths into core registers). The routing check ran the router's DRC on the
 die in strips at two sizes; its logs hold 119 markers at the first size,
 mostly end-of-line keep-outs on M2, and the check passed.
 
-Not run or not finished: the tile's views and the hand-off were written
-after the sign-off; the layout picture is ``compositor_route_3.png``,
-from ``6_final.odb`` by ``PICTURE_BOTTOM_LAYER=M2 PICTURE_TOP_LAYER=M7
-scripts/layout_picture.sh`` at 300 x 800 pixels.
+``make handoff`` then wrote 30 views and ``MANIFEST.txt`` in 608 s. The
+slow Liberty models of the top and the tile both carry setup and hold
+checks on ``scan_en`` (the top's against both clocks). ``make signoff``
+ended with 16 steps passed, 18 kept and 3 failed: the top's sign-off,
+flat timing and the top's scan enable check.
+
+The layout picture is ``compositor_route_3.png``, from ``6_final.odb`` by
+``PICTURE_BOTTOM_LAYER=M2 PICTURE_TOP_LAYER=M7 scripts/layout_picture.sh``
+at 300 x 800 pixels.
