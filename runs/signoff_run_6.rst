@@ -258,3 +258,19 @@ flat timing and the top's scan enable check.
 The layout picture is ``compositor_route_3.png``, from ``6_final.odb`` by
 ``PICTURE_BOTTOM_LAYER=M2 PICTURE_TOP_LAYER=M7 scripts/layout_picture.sh``
 at 300 x 800 pixels.
+
+Record
+------
+
+``signoff run signoff/compositor.toml --only
+bench,size,routing,slack,power,exceptions --record -j 6``, started on
+the same database in a clone of its own while the whole run went on,
+renewed ten of the top's figures in ``runs/signoff.csv`` (setup -785.8 ps,
+hold -16.4 ps, 67,182 excepted endpoints, 564.2 mW among them). Its
+routing check stopped with ``openroad exited with -9`` in one of its
+strips, with the machine's memory shared between the two runs; the whole
+run's routing check passed. ``cell_area_um2`` and ``timed_endpoints``
+come from checks that the recording run left out, so the file still
+holds the build of commit e064fad's 20,011 um2 and 132,798 endpoints
+against this build's 22,779 um2 and 186,920, and the record check will
+fail on those two until they are recorded.

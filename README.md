@@ -40,7 +40,9 @@ The top's misses, each listed in `signoff/pending`:
 
 The record check failed because `runs/signoff.csv` held an earlier
 build's figures; the shift mode now times `scan_en`, which moved the
-counts of timed and excepted endpoints.
+counts of timed and excepted endpoints. A recording run has renewed ten
+of the top's figures; its cell area and timed endpoints are still the
+earlier build's.
 
 The route ECO repaired setup and hold in memory (+6.5 ps at SS, +10.0 ps
 at FF) and lost most of it in its reroute (-39.0 ps and -9.7 ps on its
