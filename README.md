@@ -16,11 +16,15 @@ the stream input, the feeders, the collector and all 32 SRAMs.
 The block is **not signed off**. The present account is `make signoff` in
 a clean clone (runs/signoff_run_6.rst): the tile's and the top's stages
 from commit 93dfc1e, the route ECO and everything after it from commit
-6dae864, whose changes since touch no file that the earlier stages read.
+6dae864, whose changes since 93dfc1e touch no file that the earlier
+stages read.
 It ran end to end in one working session: both levels to GDS with the
 route ECO, both sign-off runs and the project's own checks. The tile
 gives SIGNOFF PASS and the top SIGNOFF FAIL: 24 of its checks pass, and
-drc, clocks and record fail while slack and goals are open.
+drc, clocks and record fail while slack and goals are open. Of the
+project's own checks, flat timing fails on the same misses, and the top's
+scan enable check stopped at a repeater bound that commit 99383e5
+removes; run again on the same database, it passes.
 
 The top's misses, each listed in `signoff/pending`:
 
