@@ -104,10 +104,10 @@ while {[llength $queue]} {
   set next {}
   foreach entry $queue {
     lassign $entry net inverted
-    if {[dict exists $visited [$net getId]]} {
+    if {[dict exists $visited $entry]} {
       continue
     }
-    dict set visited [$net getId] 1
+    dict set visited $entry 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
